@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements and the
+plan alone. The review worked concrete cases through it, recomputed its
+budgets and kept only faults that it could show. Every finding was accepted
+and the specification carries the fix. R21 to R25 came from a second reading
+of the plan, and their fixes replace parts of R4, R5, R6 and R8.
+
+Testbench runs are named by their ``+test`` value. The update pipeline model
+and the record path model are described in *Model checking*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A read-and-clear wrote a zero entry with valid 0. A flow polled after
+       its last packet was never aged again and never timed out.
+     - serious
+     - Read-and-clear zeroes the counts and saturate and keeps valid and age.
+     - ``read_clear``, a flow polled every pass times out
+   * - R2
+     - An update that read row r at t − 5 writes it at t. A visit reading r
+       at t wrote the stale entry back at t + 5 and the packet was lost. An
+       update reading r at t + 5 met the visit's write at the same edge.
+     - serious
+     - Cancel the visit when an update or read-and-clear of the row reads at
+       t − 5 to t + 5 inclusive. The late side is compared against the issue
+       stage's next read address.
+     - ``cancel`` at every offset, update pipeline model
+   * - R3
+     - A read-and-clear or a double wrap makes two eviction records in one
+       cycle. Sixteen read-and-clears back to back make 32 records in 16
+       cycles, more than a queue with one write port takes.
+     - serious
+     - The eviction queue takes 0, 1 or 2 records a cycle, and credits are
+       debited by the number created.
+     - ``read_clear`` until refused, the queue's overrun assertion, record
+       path model
+   * - R4
+     - Credits were judged per record. With one credit left, an update that
+       wraps both counters queued two records into one slot, or dropped the
+       packet record without setting saturate. Status and error records took
+       no credit.
+     - serious
+     - The need is the number of wraps. One credit queues the byte record
+       and saturates packets, none saturates both. Status records take a
+       credit. The error case is replaced by R22.
+     - ``overflow`` with 2, 1 and 0 credits
+   * - R5
+     - A reset of one domain zeroed that side's Gray pointer. With write
+       pointer 13 and read pointer 11, a core reset made the read side see 5
+       words and send 3 stale ones again, and the host added 2\ :sup:`32`
+       twice for a repeated overflow record.
+     - serious
+     - A reset of one domain changes neither pointer. Clearing is replaced
+       by the handshake of R24.
+     - ``reset_core``, ``reset_dma``, sequence numbers
+   * - R6
+     - ``record_tvalid`` low in either reset withdrew a presented word during
+       a core reset, against the AXI4-Stream rule. With a purely synchronous
+       reset a transfer could complete in the first edges of a DMA reset.
+     - serious
+     - A core reset leaves the output alone and a DMA reset gates
+       ``record_tvalid``. The gating is replaced by R23.
+     - ``reset_core`` and ``reset_dma`` with ``record_tready`` low and high,
+       an access in the first cycle after each reset
+   * - R7
+     - A DMA reset alone flushed FIFO words whose counts the core had already
+       cleared or wrapped, and the host lost them.
+     - serious
+     - A DMA reset flushes nothing. The read pointer advances only on an
+       accepted transfer and the oldest unaccepted word is presented again.
+     - ``reset_dma`` with read-and-clear and overflow records in the FIFO,
+       host totals
+   * - R8
+     - Reset synchronizers on the source clocks had no clock in
+       ``scan_shift``. In ``func_low`` the core synchronizer on ``clk_hi``
+       released the core asynchronously to ``clk_core``.
+     - serious
+     - Each synchronizer runs on its own tree clock after the test mux. The
+       switch's own synchronizers are removed by R25.
+     - sign-off early run, constraints and crossings in all three modes
+   * - R9
+     - Holding the active side's gate enable at 1 passes no rising edge in
+       the timer, and the whole core was untimed in both functional modes.
+     - serious
+     - Case analysis 0 on the idle side's enable. The flow's SDC leaves
+       ``scan_en`` free.
+     - the flow's check for unconstrained endpoints, placed timing in
+       ``func_high`` and ``func_low``
+   * - R10
+     - Four macros side by side with their channels need about 75 µm, but the
+       foot of a 155 × 118 µm box is 54 µm wide.
+     - serious
+     - A 140 × 131 µm box. The foot holds two columns of two macros facing a
+       common channel, and the head two facing pairs.
+     - floorplan script, the floorplan check in CI
+   * - R11
+     - The port buffer, switch and test mux take 85 to 141 ps at SS by Vt. A
+       tree of 315 ps then gave 400 to 456 ps of insertion against 380.
+     - serious
+     - SLVT root, trunk and tree, the OR and test mux possibly merged into an
+       ``AO222``, clock nets on M5 and M6 with matching wire RC. Budget 85 ps
+       root and 285 ps tree.
+     - insertion delay and skew check after the tree in ``func_high`` and
+       ``func_low``
+   * - R12
+     - The 85 ps flop overhead holds only for SLVT. RVT flops leave 665 ps,
+       which the select stage does not fit.
+     - minor
+     - LVT flops, LVT or faster cells on the select and accumulate paths, a
+       700 ps budget.
+     - placed timing at SS with scan flops
+   * - R13
+     - A macro's clock pins (50 fF) on a leaf buffer break the 60 ps clock
+       slew limit and shift the leaf's flops by 14 ps.
+     - minor
+     - A driver of its own for each macro, a stage above the leaves, and
+       delay cells on the 73 inputs that pass no logic.
+     - sign-off clock slew, hold at FF
+   * - R14
+     - The platform's Liberty gives each macro about 6 mW of clock power and
+       the specified 3 mW is added on top.
+     - minor
+     - The flow and sign-off read a copy of the macro Liberty with its
+       internal power zeroed, made at build time.
+     - sign-off power report, 24 mW for the macros
+   * - R15
+     - The status record sent after a core reset carried the reset value of
+       the stage identifier.
+     - minor
+     - The first configuration write after the reset queues the status
+       record.
+     - ``reset_core``, ``config``
+   * - R16
+     - An equality compare missed an entry for good once ``AGE_LIMIT`` was
+       lowered below its age.
+     - minor
+     - Timeout when the new age is at least ``AGE_LIMIT``. 0 disables
+       timeouts.
+     - ``config``
+   * - R17
+     - With all 1,024 flows idle at once, about 100 timeouts leave per pass
+       and the last comes about 10 passes late.
+     - minor
+     - No change. The stream's rate sets the delay, which the specification
+       states.
+     - ``workload``, which ends with every flow idle
+   * - R18
+     - A macro model that returns X for a collision proves nothing in a
+       two-state simulator.
+     - minor
+     - The model returns the old word with a double-bit error.
+     - a planted fault that removes forwarding of the oldest result in
+       flight must fail the testbench
+   * - R19
+     - An uncorrectable flag read during a forwarding hit would queue an
+       error record for every packet of a burst.
+     - minor
+     - A forwarding hit masks the flag.
+     - ``ecc``, one error record for a burst
+   * - R20
+     - A read-and-clear that cancels a visit leaves the row one aging step
+       behind.
+     - minor
+     - No change. It costs at most one pass, which the specification states.
+     - ``read_clear``, timeout within ``AGE_LIMIT`` + 1 passes
+   * - R21
+     - With the eviction queue full, a sweeper that found an uncorrectable
+       entry still pushed its error record, which no credit covered, and the
+       queue overran.
+     - serious
+     - The sweeper's error record uses the timeout queue port with request,
+       grant and commit. The entry is cleared only when granted.
+     - ``ecc``, the queue's overrun assertion, record path model
+   * - R22
+     - An update that found an uncorrectable entry with no credit wrote the
+       corrupt word back with fresh check bits and saturate set, and the
+       host later read garbage as counts. A read-and-clear of an
+       uncorrectable entry had no rule.
+     - serious
+     - With no credit the update restarts the entry from its packet and sets
+       saturate. A read-and-clear sends an error record and zeroes the entry,
+       or with no credit zeroes it and sets saturate.
+     - ``ecc`` with ``record_tready`` held low, update pipeline model
+   * - R23
+     - ``record_tvalid`` and ``match_valid`` were gated by the synchronizers'
+       asynchronous outputs. A reset arriving just before an edge could drop
+       ``record_tvalid`` at the port while the read pointer logic still saw
+       it high, or the reverse, and a word was lost or sent twice.
+     - serious
+     - Each reset is synchronized on both edges into a registered
+       ``core_reset`` or ``dma_reset``. ``record_tvalid`` is valid and not
+       ``dma_reset``, registered, and the read pointer advances on that same
+       valid with ``record_tready``.
+     - ``reset_core``, ``reset_dma``, sign-off crossings, record path model
+   * - R24
+     - Each side zeroed its pointer when it saw both domains in reset. With
+       the core held in reset, a DMA reset that began about 1 ns before the
+       core reset ended was seen as an overlap by the DMA side only. Only the
+       read pointer was zeroed, and the read side sent stale words again.
+     - serious
+     - A clear handshake that zeroes both pointers or neither, with reads and
+       writes blocked until it is complete.
+     - ``reset_overlap``, record path model
+   * - R25
+     - Resetting the switch's flops to off stops ``clk_core``, and the core's
+       synchronous resets never act. Resetting them to one side can turn it
+       on while the other still runs, and the ORed clocks then have short
+       phases.
+     - serious
+     - No reset. The cross-coupled enables settle from any state within a
+       few cycles of each clock.
+     - switchover simulation from random start states, record path model

@@ -1,0 +1,642 @@
+Interface
+=========
+
+The block takes one match word per core cycle on the match bus and sends
+records to the host on one AXI4-Stream. Configuration and read-and-clear
+commands arrive in band on the match bus, and every answer, status included,
+leaves as a record on the stream. A core cycle is one cycle of ``clk_core``,
+which runs on ``clk_hi`` or ``clk_lo`` as ``rate_select`` chooses.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``NUM_BANKS``
+     - 8
+     - counter banks of 128 flows, legal 6 to 10
+   * - ``SCAN_CHAINS``
+     - 9
+     - scan chains, eight for the core and one for the DMA domain
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_hi``
+     - in
+     - 1
+     -
+     - core clock at the high rate, 888.9 ps
+   * - ``clk_lo``
+     - in
+     - 1
+     -
+     - core clock at the low rate, 1333.3 ps
+   * - ``clk_dma``
+     - in
+     - 1
+     -
+     - stream clock, 2000 ps
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 10 ns
+   * - ``rate_select``
+     - in
+     - 1
+     - async
+     - 1 selects ``clk_lo``, 0 selects ``clk_hi``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_dma_n``
+     - in
+     - 1
+     - async
+     - DMA reset, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 puts ``scan_clk`` on both clock trees
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable, in the RTL only on the clock gates' test enables
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - ``scan_clk``
+     - chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - ``scan_clk``
+     - chain outputs, 0 in the RTL
+   * - ``match_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a match word is present
+   * - ``match_type``
+     - in
+     - 2
+     - ``clk_core``
+     - kind of match word
+   * - ``match_data``
+     - in
+     - 64
+     - ``clk_core``
+     - match word
+   * - ``record_tdata``
+     - out
+     - 64
+     - ``clk_dma``
+     - stream word
+   * - ``record_tvalid``
+     - out
+     - 1
+     - ``clk_dma``
+     - stream word valid
+   * - ``record_tready``
+     - in
+     - 1
+     - ``clk_dma``
+     - sink ready
+
+The scan chains are stitched in layout. In the netlist after layout,
+``scan_out`` carries the last flop of each chain and is not compared with the
+RTL.
+
+Match words
+-----------
+
+The match bus has no back pressure. While the port is open, every word with
+``match_valid`` high at a rising ``clk_core`` edge is taken. ``match_type``
+and ``match_data`` are ignored while ``match_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Type
+     - Command
+     - Fields of ``match_data``
+   * - 0
+     - update
+     - [9:0] flow index, [23:10] packet length in bytes
+   * - 1
+     - configuration write
+     - [39:32] address, [31:0] value
+   * - 2
+     - read-and-clear
+     - [9:0] flow index
+   * - 3
+     - reserved
+     - none, the word is dropped and counted
+
+Bits not listed are ignored. A packet length of 0 is legal and counts a packet
+of no bytes.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 10 48
+
+   * - Address
+     - Register
+     - Width
+     - Reset
+     - Behaviour
+   * - 0
+     - ``STAGE_ID``
+     - 6
+     - 0
+     - stage identifier in the header of each stream word
+   * - 1
+     - ``SWEEP_PERIOD``
+     - 16
+     - 2200
+     - core cycles between the starts of sweep passes, a value below 2200 is
+       taken as 2200
+   * - 2
+     - ``AGE_LIMIT``
+     - 3
+     - 0
+     - sweep passes without traffic before a timeout, 0 disables timeouts
+   * - 3
+     - ``STATUS_REQUEST``
+     -
+     -
+     - a write queues a status record, the value is ignored
+
+A register takes the low bits of the value. Writes to other addresses are
+ignored and not counted. The first configuration write after a core reset, to
+any address, also queues a status record. It queues one record in all, also
+when it is a write of ``STATUS_REQUEST``. Registers cannot be read back.
+
+Entry
+-----
+
+Each flow has one entry of 57 data bits. It is stored with seven check bits,
+and any one flipped bit of the stored word is corrected while any two are
+detected. Three or more flipped bits are outside this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - bytes
+     - byte count since the last read-and-clear
+   * - [51:32]
+     - packets
+     - packet count since the last read-and-clear
+   * - [54:52]
+     - age
+     - sweep passes since the last update, holds at 7
+   * - [55]
+     - valid
+     - set by an update, cleared by a timeout or when the entry is zeroed
+   * - [56]
+     - saturate
+     - a record was not queued for lack of credits and the host's totals
+       are short
+
+After the table clear that follows a core reset, every entry is zero.
+
+Records
+-------
+
+A record is 48 bits: kind [47:44], flow index [43:34] and payload [33:0].
+Payload bits not listed are 0. Kinds 0 and 8 to 15 never appear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Kind
+     - Name
+     - Payload
+   * - 1
+     - byte overflow
+     - 0, the host adds 2\ :sup:`32` to the flow's byte total
+   * - 2
+     - packet overflow
+     - 0, the host adds 2\ :sup:`20` to the flow's packet total
+   * - 3
+     - idle timeout
+     - [2:0] the new age
+   * - 4
+     - read-and-clear bytes
+     - [31:0] byte count
+   * - 5
+     - read-and-clear packets
+     - [19:0] packet count, [20] saturate, [21] valid, [24:22] age, all as
+       they were before the clear
+   * - 6
+     - uncorrectable entry
+     - [1:0] finder: 0 update, 1 read-and-clear, 2 sweeper
+   * - 7
+     - status
+     - the four drop counters (see below), flow field 0
+
+Records found by the sweeper carry the flow index of their bank and row (see
+*Specification*, section *Hash*).
+
+Stream word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:58]
+     - stage identifier
+     - ``STAGE_ID`` when the word entered the FIFO
+   * - [57:56]
+     - source
+     - 0 eviction queue, 1 timeout queue
+   * - [55:48]
+     - sequence
+     - counts the block's words from 0, wraps at 256, restarts at 0 after a
+       core reset
+   * - [47:0]
+     - record
+     - as above
+
+Timeout records (kind 3) and the sweeper's error records (kind 6, finder 2)
+come from the timeout queue. All other records come from the eviction queue.
+
+Drop counters
+-------------
+
+A status record carries four 8-bit counters. Each holds at 255, and is cleared
+when a status record is queued and by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Payload
+     - Counts
+   * - [7:0]
+     - valid words that arrived while the core reset or the table clear kept
+       the port closed
+   * - [15:8]
+     - words of the reserved type 3
+   * - [23:16]
+     - updates and read-and-clears with a flow index of 128 × ``NUM_BANKS``
+       or more, which only occur for 6 and 7 banks
+   * - [31:24]
+     - read-and-clears refused for lack of credits
+
+Entry rules
+-----------
+
+The eviction queue is guarded by credits, which are its free slots less the
+records already on their way to it. There are 32 after a core reset. A sink
+that holds ``record_tready`` low uses them up after about 40 records, 8 in the
+FIFO and 32 in the queue. Unless a record says otherwise, an update leaves age
+0 and valid 1, and leaves saturate as it was.
+
+.. list-table:: Update of a good or forwarded entry
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - Counters that wrap
+     - Credits
+     - Records
+     - Entry
+   * - none
+     - any
+     - none
+     - bytes + length, packets + 1
+   * - bytes
+     - 1 or more
+     - byte overflow
+     - bytes keep their low 32 bits
+   * - bytes
+     - 0
+     - none
+     - bytes all ones, saturate 1
+   * - packets
+     - 1 or more
+     - packet overflow
+     - packets keep their low 20 bits
+   * - packets
+     - 0
+     - none
+     - packets all ones, saturate 1
+   * - both
+     - 2 or more
+     - byte overflow, then packet overflow
+     - both keep their low bits
+   * - both
+     - 1
+     - byte overflow
+     - bytes keep their low bits, packets all ones, saturate 1
+   * - both
+     - 0
+     - none
+     - both all ones, saturate 1
+
+.. list-table:: Other operations
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Case
+     - Credits
+     - Records
+     - Entry
+   * - Update, uncorrectable entry
+     - 1 or more
+     - uncorrectable, finder 0
+     - restarts from this packet: bytes = length, packets 1, age 0, valid 1,
+       saturate 0
+   * - Update, uncorrectable entry
+     - 0
+     - none
+     - restarts from this packet with saturate 1
+   * - Read-and-clear, good entry
+     - 2 or more
+     - bytes, then packets
+     - counts and saturate 0, valid and age kept
+   * - Read-and-clear, good entry
+     - 0 or 1
+     - none, refused count + 1
+     - unchanged
+   * - Read-and-clear, uncorrectable entry
+     - 1 or more
+     - uncorrectable, finder 1
+     - all zero
+   * - Read-and-clear, uncorrectable entry
+     - 0
+     - none
+     - all zero but saturate 1
+   * - Status record wanted
+     - 1 or more
+     - status
+     - none
+   * - Status record wanted
+     - 0
+     - none, the request is dropped and the counts kept
+     - none
+
+A read-and-clear of a good entry always sends both records, also when the
+counts are zero or valid is 0. A single-bit error is corrected in every case.
+The rules above hold equally once saturate is set.
+
+For each flow, the host's totals (the overflow records' additions plus the
+read-and-clear counts) equal the bytes and packets sent to the block, unless a
+packets record reported saturate or an uncorrectable record was sent for the
+flow. In those cases the totals are a lower bound.
+
+Sweep visits
+------------
+
+In each pass every row of every bank is visited once. The sweeper takes no
+eviction credits. Its records go to the timeout queue, which takes one record
+a cycle by round robin among the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Entry at the visit
+     - Record
+     - Entry after
+   * - valid, new age below ``AGE_LIMIT`` or ``AGE_LIMIT`` 0
+     - none
+     - age + 1, holding at 7
+   * - valid, new age ``AGE_LIMIT`` or more, granted
+     - idle timeout with the new age
+     - age = new age, valid 0, counts kept
+   * - not valid
+     - none
+     - unchanged
+   * - uncorrectable, granted
+     - uncorrectable, finder 2
+     - all zero
+   * - record wanted but not granted (queue full or another bank won)
+     - none
+     - unchanged, visited again next pass
+
+Every visit that writes corrects a single-bit error.
+
+Passes start every ``SWEEP_PERIOD`` core cycles, the first within
+``SWEEP_PERIOD`` core cycles after the table clear ends. As long as upstream
+leaves one slot in 16 free, a pass ends within 2,200 core cycles of its start.
+A flow's timeout is queued at the ``AGE_LIMIT``-th counted visit after its
+last update. A visit is not counted when it is cancelled or not granted.
+Taking P as ``SWEEP_PERIOD``, the k-th counted visit after an update at time T
+falls after T + (k − 2) × P and no later than T + (k + 1) × P. Each visit that
+is not counted adds one pass. The record then waits in the queue and the FIFO
+like any other.
+
+When all 1,024 flows go idle together, about 100 timeouts leave per pass and
+the last can come about 10 passes late (see *Specification*, section
+*Sweeper*).
+
+Where requests meet
+-------------------
+
+Operations on one flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+Updates and read-and-clears of one flow give the same entry and records as if
+each finished before the next began, at any distance. Results still in flight
+are forwarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Distance between input registers
+     - The later operation takes
+   * - 1
+     - the result of the accumulate loop
+   * - 2 to 5
+     - the result from the history, youngest first
+   * - 6 or more
+     - the entry from the bank
+
+When a result is forwarded, the uncorrectable flag of the word read from the
+bank is ignored. A burst of updates to a flow whose entry has a double-bit
+error therefore gives exactly one uncorrectable record, from the first update.
+
+Sweep visits and operations on one row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a visit that reads a row at edge t. An update or read-and-clear of the
+same flow reads at edge u, two edges after its input register. When u lies
+between t − 5 and t + 5 inclusive, the operation wins and the visit is
+cancelled. It writes nothing and queues nothing, and the cursor moves on.
+
+* After an update the entry is the update's result with age 0, and nothing is
+  lost.
+* After a read-and-clear the entry keeps its age. The flow is then one aging
+  step behind for that pass, and its timeout can come one pass later.
+* A single-bit error is corrected by the operation. An uncorrectable entry is
+  handled by the operation's own rule.
+
+Outside the window the two do not interact.
+
+Refused and dropped words
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Word
+     - Outcome
+   * - reserved type 3
+     - dropped, counted in [15:8]
+   * - update or read-and-clear with an index out of range
+     - dropped, counted in [23:16]
+   * - read-and-clear of a good entry with fewer than 2 credits
+     - refused, entry unchanged, counted in [31:24]
+   * - any valid word while the port is closed after a core reset
+     - dropped, counted in [7:0] (see Resets for the cycles counted)
+   * - configuration write to an address above 3
+     - ignored, not counted
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration write takes effect at the issue stage, so every operation
+behind it sees the new value and none ahead of it does.
+
+* Visits that read after a write of ``AGE_LIMIT`` use the new limit. A limit
+  lowered below an entry's age times it out at its next counted visit.
+* A new ``SWEEP_PERIOD`` applies no later than the second pass start after the
+  write.
+* Every word that enters the FIFO after a write of ``STAGE_ID`` carries the
+  new value. Records still queued at the write may carry either value.
+* The status record that a write of ``STATUS_REQUEST`` queues holds the counts
+  up to the write.
+
+Record order
+~~~~~~~~~~~~
+
+Records from the eviction queue leave in the order they were created, and the
+bytes record of a read-and-clear or a double wrap comes before the packets
+record. Timeout queue records leave in the order they were granted. The order
+between the two queues is free.
+
+Resets
+------
+
+Each reset is taken through a synchronizer on its own clock, and the block
+enters and leaves reset two or three edges after the port changes. No port
+takes or completes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Bound
+   * - ``rst_core_n`` falls, match port closed
+     - by the 4th core edge
+   * - ``rst_core_n`` rises, table clear starts
+     - 2 to 4 core edges later
+   * - table clear
+     - 128 core cycles
+   * - ``rst_core_n`` rises, match port open
+     - by the 144th core edge
+   * - ``rst_dma_n`` falls, ``record_tvalid`` low
+     - by the 4th ``clk_dma`` edge
+   * - ``rst_dma_n`` rises, oldest unaccepted word presented again
+     - by the 8th ``clk_dma`` edge
+   * - both resets held together, FIFO cleared
+     - 32 ``clk_dma`` cycles or more
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* The queues, the pipeline and the configuration registers are cleared, and
+  the records in the queues are lost. Credits return to 32, the drop counters
+  and the sequence number to 0.
+* After the reset, every entry of every bank is written with zero.
+* A valid word from the 5th to the 128th core edge after ``rst_core_n`` rises
+  is dropped and counted. A word before the 5th edge can be lost without a
+  count. A word from the 129th to the 144th edge is either counted or taken,
+  and every word after that is taken.
+* The stream is not affected. Words already in the FIFO go out with their old
+  sequence numbers, and the first word created after the reset has sequence 0.
+* The first configuration write queues a status record, which carries the
+  count of dropped words.
+
+DMA reset alone
+~~~~~~~~~~~~~~~
+
+* ``record_tvalid`` falls and ``record_tdata`` goes to 0. Transfers at the
+  edges before that complete normally.
+* The FIFO keeps every unaccepted word. After the reset the oldest one is
+  presented again with its sequence number. The sink sees no word lost or
+  repeated.
+* The core goes on. Records back up into the FIFO and the queues, and the
+  entry rules for too few credits apply once they are full.
+
+Both resets
+~~~~~~~~~~~
+
+When both domains are in reset together, a handshake between them clears both
+FIFO pointers, and the words in the FIFO are lost. Held together for 32
+``clk_dma`` cycles or more, the clear always happens. After a shorter overlap
+it happens to both pointers or to neither. In the second case the sink sees
+the unaccepted words again, as after a DMA reset alone. The sink therefore
+gets either all of the unaccepted words or none of them, and never a word
+twice. Reads and writes of the FIFO wait until the handshake is complete.
+
+Clock switch
+------------
+
+``rate_select`` may change only while upstream is drained. ``match_valid``
+must be low at every ``clk_core`` edge from the change until the switch is
+complete, and ``rate_select`` must not change back within that time.
+
+* The switch is complete within 16 ``clk_lo`` cycles (21.3 ns) of the change.
+* ``clk_core`` stays low between the last edge of the old clock and the first
+  of the new one, and no high or low phase is shorter than 444 ps.
+* Operations in flight, sweep passes and the stream go on without loss. Timing
+  in core cycles follows the new clock.
+
+Record stream
+-------------
+
+``record_tdata`` and ``record_tvalid`` come from registers on ``clk_dma``. A
+word is accepted at a rising ``clk_dma`` edge with both ``record_tvalid`` and
+``record_tready`` high.
+
+* ``record_tdata`` is 0 whenever ``record_tvalid`` is low.
+* Once ``record_tvalid`` is high, it and ``record_tdata`` hold until the word
+  is accepted.
+* Only a DMA reset withdraws a word, and the same word is presented first
+  after it.
+* ``record_tready`` may stay low for any time.

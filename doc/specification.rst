@@ -1,0 +1,819 @@
+Specification
+=============
+
+The flow counter table keeps a byte count and a packet count for each of the
+1,024 flows of one match-action stage, and tells the host when a flow has gone
+idle. The die carries 48 copies, one per stage. Every match result does a
+read-modify-write of its flow's entry, one operation per core cycle and
+without stalls.
+
+The entries are held in ``NUM_BANKS`` two-port register files
+(``fakeregfile_128x64``, 128 rows of 64 bits). An entry has 57 data bits
+(bytes, packets, age, valid, saturate) and seven check bits of a Hamming
+(63,57) code with overall parity, which corrects one flipped bit and detects
+two. Each bank has a sweeper that uses the read ports which updates leave
+free. It ages valid entries, writes single-bit errors back corrected and
+queues an idle timeout record when an entry has been idle for the configured
+number of passes.
+
+Counter overflows, read-and-clear results, error records and status records go
+to the eviction queue, and timeouts to the timeout queue. An arbiter moves the
+records into an asynchronous FIFO, from which they leave on one AXI4-Stream on
+the DMA clock. The host keeps 64-bit totals for each flow and adds 2\
+:sup:`32` or 2\ :sup:`20` for each overflow record.
+
+The core clock is a glitch-free switch between ``clk_hi`` (1.125 GHz) and
+``clk_lo`` (750 MHz). The block is built flat in ASAP7 as one level, with one
+netlist and one layout for the three modes. What is seen at the ports and
+registers, and the outcome wherever requests meet, is specified in
+*Interface*.
+
+.. list-table:: Fixed names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``flow_counter``
+   * - Modes
+     - ``func_high``, ``func_low``, ``scan_shift``
+   * - Clocks (ports and SDC names)
+     - ``clk_hi`` 888.9 ps, ``clk_lo`` 1333.3 ps, ``clk_dma`` 2000 ps,
+       ``scan_clk`` 10 ns
+   * - Tree clocks
+     - ``clk_core`` (after the switch and test mux), ``clk_dma_tree``
+   * - Macro
+     - ``fakeregfile_128x64``, 8.36 × 33.6 µm, instance ``u_macro`` in the
+       wrapper ``bank_ram``
+   * - Parameters
+     - ``NUM_BANKS`` (8, legal 6 to 10), ``SCAN_CHAINS`` (9)
+
+Update pipeline
+---------------
+
+One operation enters every core cycle. Edges are counted from the input
+register of that operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - input
+     - port register of the match bus, ``match_valid`` gated by the core reset
+       and the table clear
+   * - 1
+     - issue
+     - decode, hash to bank and row, choose update or sweeper for each bank's
+       read port, load the bank's read-address register beside its macro
+   * - 2
+     - read
+     - macro latches the read address
+   * - 3
+     - data
+     - macro output (218 ps typical, 240 ps with the 10% derate) into the
+       bank's data register
+   * - 4
+     - select
+     - SEC-DED correction in each bank, bank read mux across the notch corner,
+       forwarding pre-select
+   * - 5
+     - accumulate
+     - the one-cycle loop: forward select, 32-bit add of the length, 20-bit
+       increment, overflow and saturate select, credits, record creation
+   * - 6
+     - return
+     - result carried back across the corner into the bank's write register
+   * - 7
+     - write
+     - ECC encode, macro latches the write
+
+The write lands seven cycles after the input register, inside the limit of
+eight. The select and return stages are whole cycles because the bank mux and
+the write data must cross up to about 110 µm between the update core and the
+far banks.
+
+Forwarding
+----------
+
+An operation reads its entry at edge 2 and writes it at edge 7. The five
+operations ahead of it write at edges 2 to 6 of its own count, and their
+results are not yet in the macro when it reads. Forwarding therefore covers
+five results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Distance (cycles)
+     - Source of the entry
+     - Earlier write, from the later read
+   * - 1
+     - loop result
+     - 4 cycles later
+   * - 2, 3, 4
+     - history entries 1 to 3
+     - 3, 2, 1 cycles later
+   * - 5
+     - history entry 4
+     - same edge
+   * - 6 or more
+     - macro
+     - before the read
+
+The history entries are tagged with bank and row. The tag compare is done and
+registered in the select stage, which leaves only a select in the accumulate
+loop. The youngest match wins. A hit also masks the uncorrectable flag of the
+macro word, since that word is stale.
+
+At distance 5 the macro sees a read and a write of one row at one edge. We
+never use that word. The testbench's macro model returns the old word with
+bits 0 and 1 inverted. That is a double-bit error, and a missed forward shows
+up as an error record even in a two-state simulation.
+
+Sweep visits take no part in forwarding. Cancellation keeps them apart from
+updates (see Sweeper).
+
+Hash
+----
+
+For ``NUM_BANKS`` = 8 the flow index ``f`` maps to
+
+* bank = f[2:0] xor f[5:3] xor f[8:6]
+* row = f[9:3]
+
+This is a bijection of the 1,024 indices. The row gives f[9:3], so f[2:0] =
+bank xor row[2:0] xor row[5:3], which the sweeper uses to fill the flow field
+of its records. Consecutive flows fall in different banks.
+
+For any other N, bank = f mod N and row = f div N, and the inverse is f = row
+× N + bank. Indices of 128 × N and above are dropped and counted as out of
+range. This only happens for N = 6 (768 to 1,023) and N = 7 (896 to 1,023).
+
+Eviction credits
+----------------
+
+The accumulate stage holds a count of free eviction queue slots. It is 32
+after a core reset, is debited by the number of records an operation creates
+(0, 1 or 2) and is credited by ``evict_pop`` each time a record leaves the
+queue toward the FIFO. The return may be registered, which only makes the
+count low by one for a cycle.
+
+Because records are counted when they are created, the records between the
+accumulate stage and the queue are always covered, and the queue can never
+overrun. An assertion in the queue checks this. The queue takes up to two
+records a cycle (``evict_push[1:0]``, ``evict_rec0`` older than
+``evict_rec1``). A status record takes a credit like any other record.
+
+When the count is too low the accumulate stage saturates a counter, refuses a
+read-and-clear, or restarts or clears an uncorrectable entry with saturate
+set. The outcome of every case is tabled in *Interface*, section *Entry
+rules*.
+
+Sweeper
+-------
+
+Pacing
+~~~~~~
+
+Passes start every ``SWEEP_PERIOD`` core cycles (2,200 at least). In a pass
+each bank's cursor visits its 128 rows once. A visit takes the bank's read
+port in a cycle in which no update or read-and-clear reads that bank, and its
+write uses the write slot that the idle read leaves five cycles later. The
+sweeper never needs a write slot of its own.
+
+The bound comes from the worst case, in which every update hashes to one bank.
+Upstream leaves one slot free in every 16, and that bank's sweeper gets 128
+slots in 128 × 16 = 2,048 cycles. With the seven cycles from the pass start to
+the last write, the pass ends after about 2,055 cycles, inside 2,200. Every
+other bank finishes sooner. The testbench reports the longest pass as ``FIGURE
+sweep_cycles``.
+
+Visit
+~~~~~
+
+A visit reads row r at edge t. The bank's read-address register is loaded at
+t−1, and updates and read-and-clears have priority for the read port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Visit
+   * - t
+     - macro read
+   * - t+1
+     - data register
+   * - t+2
+     - SEC-DED correction
+   * - t+3
+     - decide age, timeout and error, and register ``sweep_req[b]`` and
+       ``sweep_rec[b][47:0]`` if a record is wanted
+   * - t+4
+     - ``sweep_grant[b]`` registered in the timeout queue, ``sweep_commit[b]``
+       registered in the bank (record still wanted, visit not cancelled),
+       write register loaded
+   * - t+5
+     - macro write if the visit is not cancelled and its record was granted
+       or none was needed, queue write of the record if grant and commit
+
+The timeout queue grants at most one requester a cycle, by round robin, and
+only when a slot is free counting the grants not yet committed. It keeps its
+own copy of the record taken with the grant. A grant that is not committed
+frees its slot again.
+
+A visit writes the entry back corrected and with fresh check bits. A valid
+entry ages by one, holding at 7. When ``AGE_LIMIT`` is not 0 and the new age
+is at least ``AGE_LIMIT``, the visit queues a timeout record and clears valid,
+and the counts stay until the host reads and clears them. An uncorrectable
+entry queues an error record through the same port and is written as a zero
+entry. A visit that wants a record and is not granted, because the queue is
+full or another bank won, leaves the entry unchanged and is repeated on the
+next pass.
+
+Cancellation
+~~~~~~~~~~~~
+
+A visit to row r of bank b reads at t and writes at t+5. An update or
+read-and-clear of the same row that reads at edge u writes at u+5.
+
+* For u from t−5 to t−1 the write lands at t to t+4. The visit has read the
+  entry before that write, or at u = t−5 a word corrupted by the write at the
+  same edge, and its write at t+5 would undo the update.
+* For u from t+1 to t+5 the operation reads the entry before the visit's write
+  has landed, or at u = t+5 at the same edge. Its result would drop the
+  visit's change, and a timeout or error record could be sent twice.
+* u = t does not occur, because the operation takes the read port first.
+
+So a visit is cancelled when an update or read-and-clear of the same bank and
+row reads at any edge from t−5 to t+5 inclusive. The operation wins, the visit
+writes nothing and queues nothing, and the cursor moves on. The early side is
+compared at the visit's read against the rows that the bank read in the five
+cycles before. The late side is compared against the issue stage's next read
+address for the bank, which gives the row of a read at t+5 before edge t+4, in
+time for ``sweep_commit`` to stop both writes at t+5.
+
+Nothing is lost when an update wins, because it rewrites the entry with age 0
+and fresh check bits. A read-and-clear keeps the age, and a row whose visit it
+cancels is one aging step behind for that pass (R20).
+
+Timeouts when every flow goes idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When all 1,024 flows go idle together, every row wants a timeout record in the
+same pass. With no updates a pass takes 128 cycles. In that time the timeout
+queue (32) and the FIFO (8) fill, and the stream drains one word per
+``clk_dma`` cycle, which is 500 / 1,125 = 0.44 words per core cycle at
+``clk_hi``, or 57 words in 128 cycles. About 32 + 8 + 57 = 97 records get out
+in a pass and the rest are repeated on later passes. The queues empty long
+before the next pass starts.
+
+So 1,024 timeouts take 1,024 / 97 = 10.6 passes, and the last one can come
+about 10 passes late, which is about 20 µs at a ``SWEEP_PERIOD`` of 2,200. At
+``clk_lo`` the stream drains 0.67 words per core cycle, about 125 records get
+out in a pass and the last timeout is about 8 passes late. A late record
+carries the same age as an early one, because a refused visit leaves the entry
+unchanged.
+
+Queues, FIFO and output
+-----------------------
+
+* The eviction queue holds 32 records of 48 bits and takes up to two records a
+  cycle from the return stage. The timeout queue holds 32 records and takes
+  one a cycle from the sweepers. Both are flop FIFOs with clock-gated entries.
+* The arbiter takes one record a core cycle, by round robin between the two
+  queues, whenever the FIFO has room. It adds the 16-bit header (stage
+  identifier, source, sequence number) before the FIFO, and only whole words
+  cross the clock boundary.
+* The asynchronous FIFO holds 8 words of 64 bits in the core domain. Its Gray
+  pointers cross through two-stage synchronizers (``sync_cell``) and have no
+  reset.
+* The read side feeds an output register on ``clk_dma``. The read pointer
+  advances only on an accepted transfer. The word on ``record_tdata``
+  therefore stays in the FIFO until the sink takes it.
+
+Under load the FIFO is full, because the stream sends at most one word per
+``clk_dma`` cycle and the arbiter one per core cycle. Its depth only has to
+cover the pointer round trip of about three cycles of each clock. Eight words
+do that.
+
+Clocks and resets
+-----------------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` is the test mux output of ``scan_mode ? scan_clk : switch(clk_hi,
+clk_lo, rate_select)``, and ``clk_dma_tree`` is the test mux output of
+``scan_mode ? scan_clk : clk_dma``. Both test muxes are kit cells behind the
+wrapper ``clock_mux``, which keeps synthesis from restructuring them.
+
+The clock switch (``clock_switch``) has one side per source. Each side
+synchronizes its own request with two flops on its own source clock and drives
+the enable of a ``clock_gate`` wrapper. The two gated clocks are ORed.
+
+* The high side requests when ``rate_select`` is 0 and the low side's enable
+  is off.
+* The low side requests when ``rate_select`` is 1 and the high side's enable
+  is off.
+
+The switch has no reset. Forcing its flops either way fails (see *Design
+review*, R25). From any start state, including both enables on, it settles
+within a few cycles of each clock.
+
+Switchover
+~~~~~~~~~~
+
+After ``rate_select`` changes, the old side's synchronizer takes two cycles of
+its clock and its gate closes at the next low phase, about three cycles of the
+old clock. The new side then sees that enable fall through its own
+synchronizer and opens at its next low phase, about three cycles of the new
+clock. From ``clk_hi`` to ``clk_lo`` that is 3 × 0.889 + 3 × 1.333 = 6.7 ns,
+about five ``clk_lo`` cycles, and the other direction takes the same. The
+requirement is 16 ``clk_lo`` cycles (21.3 ns).
+
+Because a clock gate passes only whole high phases of its source, ``clk_core``
+has no high or low phase shorter than 444 ps. It stays low between the last
+edge of the old clock and the first of the new one. Upstream is drained while
+``rate_select`` changes (see *Interface*, section *Clock switch*).
+
+Resets
+~~~~~~
+
+Every functional flop has a synchronous reset, because ASAP7 has no scan flop
+with an asynchronous reset. ``rst_core_n`` and ``rst_dma_n`` each go through a
+two-flop synchronizer (``reset_sync``) clocked by its own tree clock after the
+test mux, which is ``scan_clk`` in scan shift. The synchronizer works on both
+edges of the reset, and its registered output is ``core_reset`` or
+``dma_reset`` (active high).
+
+* ``match_valid`` is gated with the registered ``core_reset``.
+* ``record_tvalid`` is the output register's valid and not ``dma_reset``,
+  registered, and the FIFO read pointer advances on that same gated valid and
+  ``record_tready``. The block and the sink therefore agree on every edge.
+
+Gating the ports with the synchronizers' asynchronous outputs instead could
+race a clock edge (R23). The reset synchronizers and the switch flops are not
+on scan chains.
+
+A core reset alone clears the queues, the pipeline and the configuration
+registers. After it, every row of every bank is written with a zero entry (128
+cycles, all banks at once), and the match port takes nothing until this table
+clear ends. The core side stops writing the FIFO and keeps its pointer, and
+words already in the FIFO drain normally.
+
+A DMA reset alone withdraws ``record_tvalid`` and keeps the read pointer.
+After it the oldest unaccepted word is presented again, and nothing is lost or
+repeated. Records back up into the FIFO and the queues meanwhile. The exact
+timing of both is given in *Interface*, section *Resets*.
+
+FIFO clear
+~~~~~~~~~~
+
+The pointers are cleared by a handshake that zeroes both or neither, because a
+rule evaluated separately on each side let a short overlap of the resets clear
+only one pointer (R24).
+
+1. A side that sees both domains in reset (its own reset, and the other's
+   reset through a synchronizer) raises a clear request.
+2. Each side that sees a request, its own or the other's through a
+   synchronizer, zeroes its own pointer and acknowledges.
+3. Both sides block FIFO writes and reads until the handshake is complete.
+
+A reset of one domain alone changes neither pointer. Counting two to three
+cycles for each synchronizer, the handshake takes about 20 ns with the core at
+``clk_lo``, or ten ``clk_dma`` cycles. We ask for both resets to be held
+together for at least 32 ``clk_dma`` cycles (64 ns) at power-up, which also
+leaves time for the clock switch to settle first.
+
+Modes and constraints
+---------------------
+
+All four clocks are defined on their ports in every mode, and case analysis
+chooses what reaches the two trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - Core tree
+     - DMA tree
+     - Case analysis
+   * - ``func_high``
+     - ``clk_hi``
+     - ``clk_dma``
+     - ``scan_mode`` 0, ``scan_en`` 0, low side's gate enable 0
+   * - ``func_low``
+     - ``clk_lo``
+     - ``clk_dma``
+     - ``scan_mode`` 0, ``scan_en`` 0, high side's gate enable 0
+   * - ``scan_shift``
+     - ``scan_clk``
+     - ``scan_clk``
+     - ``scan_mode`` 1, ``scan_en`` 1, low side's gate enable 0
+
+The switch is held with a 0 on the idle side's gate enable. A 1 on the active
+side's enable would pass no rising edge in the timer and leave the whole core
+untimed (R9). The flow's own SDC leaves ``scan_en`` free, so that shift paths
+get hold repair, and only the sign-off modes set it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delays below count from the mean clock arrival at the block's
+registers. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 14
+
+   * - Ports
+     - Clock
+     - ``func_high``
+     - ``func_low``
+     - ``scan_shift``
+   * - ``match_*`` in
+     - core
+     - 355.6 ps
+     - 533.3 ps
+     - 4,000 ps
+   * - ``record_tready`` in
+     - DMA
+     - 1,000 ps
+     - 1,000 ps
+     - 4,000 ps
+   * - ``record_tdata``, ``record_tvalid`` out
+     - DMA
+     - 1,100 ps
+     - 1,100 ps
+     - 4,000 ps
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``scan_clk``
+     - 4,000 ps
+     - 4,000 ps
+     - 4,000 ps
+
+The match inputs get 40% of the core period. What is left inside is 888.9 −
+355.6 − 27 = 506 ps at ``clk_hi`` and 760 ps at ``clk_lo``, for a path from
+the pin to the input register beside it. The stream output has 2,000 − 1,100 −
+60 = 840 ps and ``record_tready`` 940 ps, both next to the left edge. In scan
+shift every port gets 40% of the scan period.
+
+Uncertainty, derates and corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Uncertainty
+     - ``clk_hi``
+     - ``clk_lo``
+     - ``clk_dma``
+     - ``scan_clk``
+   * - Setup
+     - 27 ps
+     - 40 ps
+     - 60 ps
+     - 300 ps
+   * - Hold
+     - 8 ps
+     - 8 ps
+     - 8 ps
+     - 8 ps
+
+Every mode is timed for setup and hold at SS (0.63 V, 100 °C) and for hold at
+FF, with 5% derates early and late on cells and nets. The macro has only a
+typical view and gets 10%, which makes its read 240 ps and its hold 55 ps.
+These two figures are estimates.
+
+Crossings
+~~~~~~~~~
+
+Each crossing and asynchronous input has ``set_max_delay
+-ignore_clock_latency`` of at most 889 ps with the hold check cut:
+
+* ``rate_select`` into both switch sides, and each side's enable into the
+  other side
+* ``rst_core_n`` and ``rst_dma_n`` into their synchronizers
+* the Gray write pointer into the DMA domain and the Gray read pointer into
+  the core domain
+* the FIFO words, read in the DMA domain under the synchronized write pointer
+* the clear requests and acknowledges, and each domain's reset into the other
+  domain for the clear
+
+``scan_mode`` is static and set by case analysis.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The area comes from the size estimate (see Size).
+
+* Macros: 8 × 8.36 × 33.6 µm = 2,247 µm².
+* Flops: about 7,000 scan flops of 0.365 µm² (``SDFHx1``), 2,560 µm².
+* Other cells: 30,000 to 40,000 at about 0.09 µm², 2,700 to 3,600 µm².
+
+We size for the upper end, about 8,400 µm². At the starting utilization of 54%
+the L's core needs 8,400 / 0.54 = 15,560 µm². The outline is a W × H box less
+a notch of 0.35 W × 0.45 H at its upper right. The L then has 0.8425 × W × H,
+and W × H must be about 18,470 µm².
+
+The macro's 210 signal pins are all on one edge, on M4, which runs
+horizontally. The pin edge must therefore stay vertical (R0 or MY), and each
+macro stands 33.6 µm tall. The part below the notch must hold two macros one
+above the other. That needs 0.55 H ≥ 2 × 33.6 µm plus room for rows and halos,
+which gives H = 131 µm and then W = 18,470 / 131 = 141 µm. We take 140 × 131
+µm, whose L has 15,450 µm² (54.4%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Part
+     - Size
+     - Position (origin at the lower left)
+   * - Box
+     - 140 × 131 µm
+     - 0 to 140, 0 to 131
+   * - Notch
+     - 49 × 59 µm
+     - 91 to 140, 72 to 131
+   * - Foot (below the notch)
+     - 49 × 72 µm
+     - 91 to 140, 0 to 72
+   * - Body
+     - 91 × 72 µm
+     - 0 to 91, 0 to 72
+   * - Head
+     - 91 × 59 µm
+     - 0 to 91, 72 to 131
+
+A flatter box of 155 × 118 µm would have a foot only 54 µm wide, where four
+macros side by side with their channels need about 75 µm (R10).
+
+This outline holds eight banks. For any other ``NUM_BANKS`` the outline is
+derived again with the same rules before RTL freeze.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+* Banks 0 to 3 stand in the foot in two columns of two. The left column is MY
+  and the right column R0, with their pin edges facing across a channel of
+  about 20 µm. A column pair is 8.36 + 20 + 8.36 = 36.7 µm wide in a foot of
+  49 µm, and two macros are 67.2 µm tall in 72 µm.
+* Banks 4 to 7 stand along the top edge of the head as two such facing pairs,
+  2 × 36.7 = 73.4 µm of its 91 µm.
+* Each channel holds both banks' read-address, data and write registers, their
+  decoders and encoders, and their sweepers.
+* The update core (input register, hash, bank mux, forwarding, accumulate)
+  sits at the notch's inner corner (91, 72). The foot channel is about 60 µm
+  away and the two head channels about 75 and 110 µm.
+* The queues and the FIFO's write side fill the body toward the left edge, and
+  the FIFO's read side and the output register sit at the left edge.
+
+Pins
+~~~~
+
+* The match bus enters on the notch's vertical edge near its inner corner,
+  facing the neighbouring stage.
+* The record stream leaves on the left edge, the far outer edge, toward the
+  DMA spine.
+* Clocks, ``rate_select``, resets and scan are on the bottom edge, the long
+  outer edge.
+
+The order along each edge is given in *Integration notes*, section *Pins*.
+
+Clock root
+~~~~~~~~~~
+
+The L's centroid lies at (61.5, 58.8) µm. The clock switch and test mux sit at
+the bottom edge below it, at x = 61 µm, and a trunk of 59 µm runs up to the
+centroid. From there the far corners are about 136 µm away, and the core tree
+reaches about 195 µm from the switch.
+
+Notch, layers and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The notch has a hard placement blockage and routing obstructions on M1 to
+  M7. It is kept for the neighbouring stage's TCAM.
+* Signals route on M1 to M7. Clock nets use M5 and M6, with the wire RC set to
+  match for the tree.
+* The power grid's top straps and the supply pins are on M7. The top's M8
+  straps cross them, and those crossings are the IR feed points.
+
+Macro clock and hold
+~~~~~~~~~~~~~~~~~~~~
+
+A macro's ``rclk`` and ``wclk`` load 25 fF each. On a leaf buffer they would
+break the 60 ps clock slew limit and shift the leaf's flops by about 14 ps
+(R13). Each macro gets its own driver, tapped from the register tree a stage
+above the leaves after the tree is built. The earlier clock that this gives,
+with delay cells on the 73 macro inputs that come straight from a register,
+covers the macro's hold of 55 ps at FF (63 ps with uncertainty).
+
+Budgets
+-------
+
+Setup
+~~~~~
+
+At ``clk_hi`` a path has 888.9 − 27 ps uncertainty − about 20 ps clock OCV
+after pessimism removal = 842 ps. The flop's clock-to-output and setup come
+out of that, and the 5% derate out of the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Flop Vt (``SDFHx1``)
+     - Clock-to-output and setup
+     - Logic and wire at ``clk_hi``
+     - Logic and wire at ``clk_lo``
+   * - RVT
+     - 144 ps
+     - 665 ps
+     - 1,076 ps
+   * - LVT
+     - 106 ps
+     - 701 ps
+     - 1,112 ps
+   * - SLVT
+     - 85 ps
+     - 721 ps
+     - 1,132 ps
+
+We estimate the select stage at 600 to 640 ps at LVT, which does not fit RVT
+flops. Flops are LVT, and the select and accumulate paths use LVT or faster
+cells. The accumulate loop needs a parallel-prefix adder (about 500 ps at
+LVT), since a ripple adder of full adders takes about 1.6 ns. ``clk_lo`` has
+more than 400 ps in hand on every path.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The core tree may take 380 ps from the ``clk_hi`` or ``clk_lo`` pin to the
+registers, in both modes, with skew of 80 ps or less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - SLVT
+     - LVT
+     - RVT
+   * - Port buffer, switch and test mux
+     - 85 ps
+     - 105 ps
+     - 141 ps
+   * - Trunk and tree
+     - 285 ps
+     -
+     -
+   * - Margin
+     - 10 ps
+     -
+     -
+
+Only SLVT leaves the tree enough time for a reach of about 195 µm. The root,
+trunk and tree buffers are therefore SLVT (about 700 cells), and the switch's
+OR and the test mux may be merged into one ``AO222`` cell. The DMA tree may
+take 350 ps with 80 ps skew. It has only the test mux and the small DMA domain
+at the left edge.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT may be used on at most 25% of the cells, counted at the actual cell
+count. At 30,000 cells that is 7,500, of which the clock tree takes about 700,
+which leaves about 6,800 for critical paths.
+
+Power
+~~~~~
+
+Each macro is taken as 3 mW at 1.125 GHz with both ports active every cycle,
+24 mW for eight. The platform's Liberty gives each clock pin 1.345 pJ an edge,
+which is 2 pins × 2 edges × 1.345 pJ × 1.125 GHz = 6.1 mW a macro. The flow
+and sign-off therefore read a copy of that Liberty, made at build time with
+the internal power set to zero, and add the specified 3 mW (R14). We estimate
+the logic at 25 to 35 mW and the whole block at about 50 to 60 mW. All of
+these are estimates, since the macro has only a typical model.
+
+IR drop
+~~~~~~~
+
+The limit is 2% per rail, and the drops of the block and the top add. We give
+each level half. The block may drop 1% (7 mV at the typical 0.7 V) from its M7
+feed points to any cell, and the top 1% from the bumps to the feed points. At
+60 mW the block draws about 86 mA per rail.
+
+Size
+----
+
+.. list-table:: Flop estimate for N = 8
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Flops
+   * - Eviction and timeout queues, 2 × 32 × 48
+     - 3,072
+   * - FIFO storage 8 × 64, pointers and output register
+     - 600
+   * - Update pipeline with four history entries
+     - 600
+   * - Banks, each with read-address, data and write registers and a sweeper
+       (about 330)
+     - 2,640
+   * - Configuration, counters and synchronizers
+     - 100
+   * - Total
+     - about 7,000
+
+We expect 30,000 to 50,000 cells at N = 8. The requirement is about 50,000
+cells. ``NUM_BANKS`` is therefore set after the first synthesis to the value
+from 6 to 10 that comes nearest 50,000 cells. Each bank adds a macro, a bank
+slice and a leg of the bank mux, while the queues and the FIFO stay the same.
+The first synthesis count and the chosen ``NUM_BANKS`` are recorded in the run
+record of the first synthesis.
+
+Core chains hold at most 900 flops (the limit is 1,000) and the DMA domain has
+a chain of its own. About 6,900 core flops need eight chains, so
+``SCAN_CHAINS`` is 9 until the first synthesis sets it again.
+
+Verification
+------------
+
+* **Reference model.** A Python model of the whole block works at the level of
+  transactions. It replays the match words that the testbench prints and
+  checks every record on the stream. Where the outcome depends on queue
+  occupancy or sweep timing, it checks that the record seen is one the rules
+  allow. At the end it checks that each flow's host total equals what was
+  sent, exactly unless saturate was reported.
+* **Murphi models.** The update pipeline model and the record path model are
+  described in *Model checking*, with what they leave out. Each counterexample
+  is also a testbench case.
+* **Testbench runs.** The self-checking testbench is written from this
+  specification, not from the RTL. Each run below is chosen with
+  ``+test=NAME``, and all runs together take less than 40 s.
+* **Switchover simulation.** Both directions with sweeps and record output
+  running. It passes when no ``clk_core`` phase is shorter than 444 ps, no
+  update is lost against the reference model and the switch completes within
+  16 ``clk_lo`` cycles. Its record is handed over.
+* **Scan shift simulation.** A pattern is shifted through every chain of the
+  final netlist in ``scan_shift``.
+* **Four-state run.** A short run in the simulator in which no control output
+  is unknown after reset.
+* **Gate-level runs.** Sign-off runs the same testbench on the netlists, from
+  a random start state.
+
+The results of these runs are kept in the run records.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - full load with one free slot in 16 and random flows, prints
+       ``FIGURE update_rate_pct`` (at least 93.75), gives the activity for
+       power, and ends with every flow idle (R17)
+   * - ``sweep_bound``
+     - every update to one bank at full load, times the longest pass from
+       timeout records with ``AGE_LIMIT`` 1, prints ``FIGURE sweep_cycles``
+       (at most 2,200)
+   * - ``overflow``
+     - byte and packet wraps, both wrapping with 2, 1 and 0 credits (credits
+       used up by holding ``record_tready`` low), saturate, host totals
+   * - ``read_clear``
+     - back-to-back read-and-clears until refused, the refused count, a polled
+       flow that still times out (R1, R20)
+   * - ``cancel``
+     - updates and read-and-clears around sweep visits at every offset from
+       −5 to +5
+   * - ``ecc``
+     - scrub of single-bit errors, double-bit errors found by an update, a
+       read-and-clear and the sweeper, one error record for a burst, no credit
+   * - ``reset_core``
+     - core reset alone in mid-traffic with ``record_tready`` low and high, an
+       access in the first cycle after, status record contents
+   * - ``reset_dma``
+     - DMA reset alone in mid-traffic, the word presented again, no loss or
+       repeat
+   * - ``reset_overlap``
+     - short overlaps of both resets in both orders, and both held long
+   * - ``config``
+     - stage identifier, period clamp, ``AGE_LIMIT`` lowered in traffic and 0,
+       reserved type, out-of-range index (N < 8 only), status request
+   * - ``random``
+     - random mix with ``+seed=N``
