@@ -56,4 +56,118 @@ package flow_counter_pkg;
   localparam logic [7:0] ADDR_AGE_LIMIT = 8'd2;
   localparam logic [7:0] ADDR_STATUS_REQUEST = 8'd3;
 
+  // SEC-DED LAYOUT
+  // Word bit 0 holds the overall parity and bits 1 to 63 are Hamming positions, so the
+  // check bits sit at the powers of two and the 57 data bits fill the rest in order.
+  localparam int CHECK_BITS = 6;
+
+  function automatic logic [WORD_BITS-1:0] secded_check_mask(input int check);
+    logic [WORD_BITS-1:0] mask;
+    mask = '0;
+    for (int position = 1; position < WORD_BITS; position++) begin
+      mask[position] = ((position >> check) & 1) == 1;
+    end
+    return mask;
+  endfunction
+
+  // The overall parity of a codeword equals the parity of the data bits at positions with
+  // an even number of ones. A data bit at a position with an odd number of ones is also
+  // counted by an odd number of check bits and drops out. The encoder uses this to keep
+  // the parity tree as shallow as the check trees.
+  function automatic logic [WORD_BITS-1:0] secded_parity_mask();
+    logic [WORD_BITS-1:0] mask;
+    mask = '0;
+    for (int position = 1; position < WORD_BITS; position++) begin
+      mask[position] = (position & (position - 1)) != 0 && ($countones(position) % 2) == 0;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] secded_place(input logic [ENTRY_BITS-1:0] data);
+    logic [WORD_BITS-1:0] word;
+    int index;
+    word = '0;
+    index = 0;
+    for (int position = 1; position < WORD_BITS; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        word[position] = data[index];
+        index++;
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] secded_extract(input logic [WORD_BITS-1:0] word);
+    logic [ENTRY_BITS-1:0] data;
+    int index;
+    data = '0;
+    index = 0;
+    for (int position = 1; position < WORD_BITS; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        data[index] = word[position];
+        index++;
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic int secded_position(input int index);
+    int position;
+    int count;
+    position = 0;
+    count = 0;
+    for (int candidate = 1; candidate < WORD_BITS; candidate++) begin
+      if ((candidate & (candidate - 1)) != 0) begin
+        if (count == index) begin
+          position = candidate;
+        end
+        count++;
+      end
+    end
+    return position;
+  endfunction
+
+  // FLOW HASH
+  // Eight banks use the xor fold. Any other bank count uses flow mod N and flow div N, with
+  // the division written as restoring steps on constants so that synthesis folds it.
+  localparam int BANK_INDEX_BITS = 4;
+
+  function automatic logic [BANK_INDEX_BITS-1:0] hash_bank(input logic [FLOW_BITS-1:0] flow, input int num_banks);
+    logic [FLOW_BITS:0] remainder;
+    if (num_banks == 8) begin
+      return {1'b0, flow[2:0] ^ flow[5:3] ^ flow[8:6]};
+    end
+    remainder = {1'b0, flow};
+    for (int step = ROW_BITS - 1; step >= 0; step--) begin
+      if (remainder >= (FLOW_BITS + 1)'(num_banks << step)) begin
+        remainder = remainder - (FLOW_BITS + 1)'(num_banks << step);
+      end
+    end
+    return BANK_INDEX_BITS'(remainder);
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] hash_row(input logic [FLOW_BITS-1:0] flow, input int num_banks);
+    logic [FLOW_BITS:0] remainder;
+    logic [ROW_BITS-1:0] quotient;
+    if (num_banks == 8) begin
+      return flow[9:3];
+    end
+    remainder = {1'b0, flow};
+    quotient = '0;
+    for (int step = ROW_BITS - 1; step >= 0; step--) begin
+      if (remainder >= (FLOW_BITS + 1)'(num_banks << step)) begin
+        remainder = remainder - (FLOW_BITS + 1)'(num_banks << step);
+        quotient[step] = 1'b1;
+      end
+    end
+    return quotient;
+  endfunction
+
+  function automatic logic [FLOW_BITS-1:0] flow_of(input logic [BANK_INDEX_BITS-1:0] bank, input logic [ROW_BITS-1:0] row, input int num_banks);
+    if (num_banks == 8) begin
+      return {row, bank[2:0] ^ row[2:0] ^ row[5:3]};
+    end
+    return FLOW_BITS'(row * num_banks + bank);
+  endfunction
+
 endpackage
