@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+NUM_BANKS ?= 8
+SIGNOFF_CONFIG := signoff/flow_counter.toml
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/flow.mk
+include model/murphi/model.mk
+
+# VIEWS
+MACRO_VIEW := build/views/fakeregfile_128x64.lib
+
+$(MACRO_VIEW): scripts/zero_macro_power.py
+	mkdir -p $(dir $@)
+	python3 scripts/zero_macro_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+# FUNCTION
+.PHONY: check-function unit model-test
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+unit:
+	python3 tests/unit/run_unit.py --build build/unit --seeds 4
+
+model-test:
+	python3 -m pytest -q tests
+
+# LAYOUT THROUGH PLACEMENT
+.PHONY: early
+early: place $(MACRO_VIEW)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: check-function unit model-test synth place equivalence early floorplan-check

@@ -1,0 +1,5 @@
+set mode func_low
+set here [file dirname [info script]]
+source $here/clocks.sdc
+source $here/crossings.sdc
+source $here/ports.sdc
