@@ -1,0 +1,55 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = flow_counter
+export DESIGN_NICKNAME = flow_counter
+export NUM_CORES ?= 4
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/flow_counter.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export CHECKED_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform assigns DONT_USE_CELLS outright, so the whole list is set here with override.
+# DFFHQx4 and DFFLQx4 have no scan twin and stay out of every step.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+export DONT_USE_CELLS
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export FLOOR_UTILIZATION = 54
+export FLOOR_NOTCH = 0.35 0.45
+export FLOOR_CORE_MARGIN = 1.08
+export FLOOR_CHANNEL = 10 20
+export FLOOR_MACRO_HALO = 2.16
+export MACRO_ROWS_HALO_X = $(FLOOR_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# SCAN
+export SCAN_CHAIN_LIMIT = 900
+export SCAN_DMA_CLOCK = clk_dma
+export SCAN_KEEP_PATTERNS = *u_sync_cell* *reset_sync* *clock_switch*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
