@@ -8,10 +8,11 @@ module async_fifo
   input  logic                 write_enable,
   input  logic [WORD_BITS-1:0] write_data,
   output logic                 write_ready,
+  output logic                 write_clearing,  // both domains seen in reset
   input  logic                 read_clk,
   input  logic                 read_reset,
-  output logic                 read_valid,   // head after this cycle's accept
-  output logic [WORD_BITS-1:0] read_data,    // zero when read_valid is low
+  output logic                 read_valid,      // head after this cycle's accept
+  output logic [WORD_BITS-1:0] read_data,       // zero when read_valid is low
   input  logic                 read_accept
 );
 
@@ -45,7 +46,7 @@ module async_fifo
   logic                    clear_wait;
   logic                    read_blocked;
 
-  logic [WORD_BITS-1:0]    storage [FIFO_DEPTH];
+  logic [WORD_STORED_BITS-1:0] storage [FIFO_DEPTH];
 
   // CLEAR HANDSHAKE, READ SIDE
   // The read side alone starts a clear, and only from inside its own reset, so a clear
@@ -81,6 +82,7 @@ module async_fifo
                                        read_pointer_seen[POINTER_BITS-3:0]};
   assign write_ready = ~write_blocked & ~full;
   assign write_accept = write_enable & write_ready;
+  assign write_clearing = clear_request_seen;
 
   always_ff @(posedge write_clk) begin
     if (clear_request_seen) begin
@@ -94,8 +96,8 @@ module async_fifo
 
   // STORAGE
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
-    logic                 entry_clk;
-    logic [WORD_BITS-1:0] word;
+    logic                        entry_clk;
+    logic [WORD_STORED_BITS-1:0] word;
 
     clock_gate u_clock_gate (
       .clk(write_clk),
@@ -105,7 +107,7 @@ module async_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= write_data;
+      word <= word_store(write_data);
     end
 
     assign storage[entry] = word;
@@ -125,7 +127,7 @@ module async_fifo
   end
 
   assign read_valid = ~read_blocked & (to_gray(read_pointer_next) != write_pointer_seen);
-  assign read_data = read_valid ? storage[read_pointer_next[ADDRESS_BITS-1:0]] : '0;
+  assign read_data = read_valid ? word_load(storage[read_pointer_next[ADDRESS_BITS-1:0]]) : '0;
 
   // SYNCHRONIZERS
   sync_cell #(
@@ -174,9 +176,11 @@ module async_fifo
   );
 
   // ASSERTIONS
-  write_when_ready: assert property (@(posedge write_clk) disable iff (write_reset)
+  write_when_ready: assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0)
     !write_enable || write_ready);
-  accept_when_open: assert property (@(posedge read_clk) disable iff (read_reset)
+  stored_form: assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0)
+    !write_accept || word_load(word_store(write_data)) == write_data);
+  accept_when_open: assert property (@(posedge read_clk) disable iff (read_reset !== 1'b0)
     !read_accept || !read_blocked);
 
 endmodule

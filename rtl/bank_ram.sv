@@ -12,7 +12,6 @@ module bank_ram
 );
 
   // Supply pins are left to the layout, which connects them from the LEF.
-  /* verilator lint_off PINMISSING */
   fakeregfile_128x64 u_macro (
     .rclk(clk),
     .ren_in(read_enable),
@@ -24,6 +23,5 @@ module bank_ram
     .wdata_in(write_word),
     .wmask_in({WORD_BITS{1'b1}})
   );
-  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -16,10 +16,9 @@ module config_registers
   output logic [AGE_BITS-1:0]      age_limit,
 
   input  logic                     blocked_word,
+  input  logic                     fifo_clearing,    // both domains in reset
   input  logic                     reserved_word,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                     range_word,       // not used with eight banks
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                     range_word,       // never set with eight banks or more
   input  logic                     refused_read_clear,
   input  logic                     status_taken,     // counts go out in a status record at this edge
   output logic [31:0]              status_counts
@@ -29,6 +28,8 @@ module config_registers
   logic [7:0] reserved_count;
   logic [7:0] range_count;
   logic [7:0] refused_count;
+  logic       reset_delayed;
+  logic       blocked_restart;
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -72,18 +73,34 @@ module config_registers
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      blocked_count <= '0;
       reserved_count <= '0;
       refused_count <= '0;
     end else begin
-      blocked_count <= next_count(blocked_count, status_taken, blocked_word);
       reserved_count <= next_count(reserved_count, status_taken, reserved_word);
       refused_count <= next_count(refused_count, status_taken, refused_read_clear);
     end
   end
 
-  // Eight banks hold every flow index, so nothing is out of range.
-  if (NUM_BANKS == 8) begin : g_no_range
+  // BLOCKED WORDS
+  // The count runs on through the core reset and restarts at the first edge that sees it.
+  // It is also held at zero while both domains are in reset, because the edge detect
+  // powers up in an unknown state and a power-up always holds both resets.
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset;
+  end
+
+  assign blocked_restart = reset && (!reset_delayed || fifo_clearing);
+
+  always_ff @(posedge clk) begin
+    if (blocked_restart) begin
+      blocked_count <= '0;
+    end else begin
+      blocked_count <= next_count(blocked_count, status_taken, blocked_word);
+    end
+  end
+
+  // Eight banks or more hold every flow index, so nothing is out of range.
+  if (ROWS * NUM_BANKS >= (1 << FLOW_BITS)) begin : g_no_range
     assign range_count = '0;
   end else begin : g_range
     always_ff @(posedge clk) begin

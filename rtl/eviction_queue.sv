@@ -16,13 +16,13 @@ module eviction_queue
 
   localparam int ADDRESS_BITS = $clog2(QUEUE_DEPTH);
 
-  logic [ADDRESS_BITS-1:0] write_address;
-  logic [ADDRESS_BITS-1:0] second_address;
-  logic [ADDRESS_BITS-1:0] read_address;
-  logic [ADDRESS_BITS:0]   count;
-  logic [1:0]              push_count;
-  logic                    pop;
-  logic [RECORD_BITS-1:0]  storage [QUEUE_DEPTH];
+  logic [ADDRESS_BITS-1:0]         write_address;
+  logic [ADDRESS_BITS-1:0]         second_address;
+  logic [ADDRESS_BITS-1:0]         read_address;
+  logic [ADDRESS_BITS:0]           count;
+  logic [1:0]                      push_count;
+  logic                            pop;
+  logic [EVICTION_STORED_BITS-1:0] storage [QUEUE_DEPTH];
 
   assign second_address = write_address + 1'b1;
   assign push_count = {1'b0, push[0]} + {1'b0, push[1]};
@@ -30,10 +30,10 @@ module eviction_queue
 
   // STORAGE
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic                   take_first;
-    logic                   take_second;
-    logic                   entry_clk;
-    logic [RECORD_BITS-1:0] word;
+    logic                            take_first;
+    logic                            take_second;
+    logic                            entry_clk;
+    logic [EVICTION_STORED_BITS-1:0] word;
 
     assign take_first = push[0] & (write_address == ADDRESS_BITS'(entry));
     assign take_second = push[1] & (second_address == ADDRESS_BITS'(entry));
@@ -46,7 +46,7 @@ module eviction_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= take_first ? push_record0 : push_record1;
+      word <= eviction_store(take_first ? push_record0 : push_record1);
     end
 
     assign storage[entry] = word;
@@ -69,11 +69,14 @@ module eviction_queue
 
   // OUTPUT
   assign out_valid = count != '0;
-  assign out_record = storage[read_address];
+  assign out_record = eviction_load(storage[read_address]);
 
   // ASSERTIONS
-  push_order: assert property (@(posedge clk) disable iff (reset) !push[1] || push[0]);
-  no_overrun: assert property (@(posedge clk) disable iff (reset)
+  push_order: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push[1] || push[0]);
+  no_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     int'(count) + int'(push_count) <= QUEUE_DEPTH + int'(pop));
+  stored_form: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (!push[0] || eviction_load(eviction_store(push_record0)) == push_record0)
+    && (!push[1] || eviction_load(eviction_store(push_record1)) == push_record1));
 
 endmodule

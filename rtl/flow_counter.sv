@@ -2,7 +2,7 @@
 module flow_counter
   import flow_counter_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
+  parameter int NUM_BANKS = 10,
   parameter int SCAN_CHAINS = 9,
   localparam int BANK_BITS = $clog2(NUM_BANKS)
 ) (
@@ -15,9 +15,7 @@ module flow_counter
   input  logic                   rst_dma_n,
   input  logic                   scan_mode,
   input  logic                   scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out,
 
   input  logic                   match_valid,
@@ -112,6 +110,7 @@ module flow_counter
   logic                   fifo_write;
   logic [WORD_BITS-1:0]   fifo_word;
   logic                   fifo_ready;
+  logic                   fifo_clearing;
   logic                   fifo_valid;
   logic [WORD_BITS-1:0]   fifo_data;
   logic                   fifo_accept;
@@ -144,7 +143,8 @@ module flow_counter
     .port_open(!table_clear),
     .match_valid(match_valid),
     .match_type(match_type),
-    .match_data(match_data),
+    .match_address(match_data[39:32]),
+    .match_value(match_data[23:0]),
     .in_valid(in_valid),
     .in_type(in_type),
     .in_data(in_data),
@@ -190,6 +190,7 @@ module flow_counter
     .sweep_period(sweep_period),
     .age_limit(age_limit),
     .blocked_word(blocked_word),
+    .fifo_clearing(fifo_clearing),
     .reserved_word(reserved_word),
     .range_word(range_word),
     .refused_read_clear(refused_read_clear),
@@ -368,6 +369,7 @@ module flow_counter
     .write_enable(fifo_write),
     .write_data(fifo_word),
     .write_ready(fifo_ready),
+    .write_clearing(fifo_clearing),
     .read_clk(clk_dma_tree),
     .read_reset(dma_reset),
     .read_valid(fifo_valid),

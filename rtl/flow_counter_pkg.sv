@@ -50,6 +50,41 @@ package flow_counter_pkg;
   localparam logic [1:0] SOURCE_EVICTION = 2'd0;
   localparam logic [1:0] SOURCE_TIMEOUT = 2'd1;
 
+  // STORED FORMS
+  // Queue and FIFO entries keep only the record bits that can vary. Kind bit 3 and payload
+  // bits 33:32 are 0 in every record, and source bit 1 in every stream word. The timeout
+  // queue holds idle timeouts (payload is the new age) and sweeper error records (payload
+  // is the finder), so kind bit 2 and three payload bits cover both.
+  localparam int EVICTION_STORED_BITS = RECORD_BITS - 3;
+  localparam int TIMEOUT_STORED_BITS = 1 + FLOW_BITS + AGE_BITS;
+  localparam int WORD_STORED_BITS = WORD_BITS - 4;
+
+  function automatic logic [EVICTION_STORED_BITS-1:0] eviction_store(input logic [RECORD_BITS-1:0] record);
+    return {record[46:34], record[31:0]};
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] eviction_load(input logic [EVICTION_STORED_BITS-1:0] stored);
+    return {1'b0, stored[44:32], 2'b00, stored[31:0]};
+  endfunction
+
+  function automatic logic [TIMEOUT_STORED_BITS-1:0] timeout_store(input logic [RECORD_BITS-1:0] record);
+    return {record[46], record[43:34], record[AGE_BITS-1:0]};
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] timeout_load(input logic [TIMEOUT_STORED_BITS-1:0] stored);
+    logic [3:0] kind;
+    kind = stored[TIMEOUT_STORED_BITS-1] ? KIND_UNCORRECTABLE : KIND_IDLE_TIMEOUT;
+    return {kind, stored[AGE_BITS +: FLOW_BITS], PAYLOAD_BITS'(stored[AGE_BITS-1:0])};
+  endfunction
+
+  function automatic logic [WORD_STORED_BITS-1:0] word_store(input logic [WORD_BITS-1:0] word);
+    return {word[63:58], word[56:48], word[46:34], word[31:0]};
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] word_load(input logic [WORD_STORED_BITS-1:0] stored);
+    return {stored[59:54], 1'b0, stored[53:45], 1'b0, stored[44:32], 2'b00, stored[31:0]};
+  endfunction
+
   // CONFIGURATION ADDRESSES
   localparam logic [7:0] ADDR_STAGE_ID = 8'd0;
   localparam logic [7:0] ADDR_SWEEP_PERIOD = 8'd1;

@@ -11,12 +11,10 @@ module prefix_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [LEVELS:0][WIDTH-1:0] carry_generate;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LEVELS:0][WIDTH-1:0] carry_propagate;   // the last level is not needed
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [WIDTH-1:0] half_sum;
-  logic [WIDTH:0] carry;
+  logic [LEVELS:0][WIDTH-1:0]   carry_generate;
+  logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;  // the last level needs none
+  logic [WIDTH-1:0]             half_sum;
+  logic [WIDTH:0]               carry;
 
   // BIT TERMS
   // The carry in is folded into bit 0, so the tree needs no extra column.
@@ -30,9 +28,12 @@ module prefix_adder #(
     for (genvar position = 0; position < WIDTH; position++) begin : g_position
       if (position >= SPAN) begin : g_combine
         assign carry_generate[level][position] = carry_generate[level-1][position] | (carry_propagate[level-1][position] & carry_generate[level-1][position-SPAN]);
-        assign carry_propagate[level][position] = carry_propagate[level-1][position] & carry_propagate[level-1][position-SPAN];
       end else begin : g_pass
         assign carry_generate[level][position] = carry_generate[level-1][position];
+      end
+      if (level < LEVELS && position >= SPAN) begin : g_propagate
+        assign carry_propagate[level][position] = carry_propagate[level-1][position] & carry_propagate[level-1][position-SPAN];
+      end else if (level < LEVELS) begin : g_propagate_pass
         assign carry_propagate[level][position] = carry_propagate[level-1][position];
       end
     end

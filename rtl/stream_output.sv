@@ -12,25 +12,25 @@ module stream_output
   input  logic                 record_tready
 );
 
-  logic                 output_valid;
-  logic [WORD_BITS-1:0] output_data;
+  logic                        output_valid;
+  logic [WORD_STORED_BITS-1:0] output_data;
 
   // No reset here. The register reloads the FIFO head every cycle and the head moves only
   // on an accepted transfer, so the word held through a DMA reset is presented again in the
   // first cycle after it.
   always_ff @(posedge clk) begin
     output_valid <= fifo_valid;
-    output_data <= fifo_data;
+    output_data <= word_store(fifo_data);
   end
 
   assign record_tvalid = output_valid & ~reset;
-  assign record_tdata = output_data & {WORD_BITS{record_tvalid}};
+  assign record_tdata = word_load(output_data) & {WORD_BITS{record_tvalid}};
   assign fifo_accept = record_tvalid & record_tready;
 
   // ASSERTIONS
   // The sampled reset in the property covers a one-cycle reset, which disable iff misses
   // because it reads the reset after the edge.
-  stable_data: assert property (@(posedge clk) disable iff (reset)
+  stable_data: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !$past(record_tvalid & ~record_tready) || reset
     || record_tvalid && record_tdata == $past(record_tdata));
 

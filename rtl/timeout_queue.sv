@@ -19,17 +19,17 @@ module timeout_queue
   localparam int ADDRESS_BITS = $clog2(QUEUE_DEPTH);
   localparam int BANK_BITS = $clog2(NUM_BANKS);
 
-  logic [ADDRESS_BITS-1:0] write_address;
-  logic [ADDRESS_BITS-1:0] read_address;
-  logic [ADDRESS_BITS:0]   count;
-  logic [RECORD_BITS-1:0]  granted_record;
-  logic [BANK_BITS-1:0]    last_bank;
-  logic [BANK_BITS-1:0]    winner;
-  logic                    winner_found;
-  logic                    slot_free;
-  logic                    write_enable;
-  logic                    pop;
-  logic [RECORD_BITS-1:0]  storage [QUEUE_DEPTH];
+  logic [ADDRESS_BITS-1:0]        write_address;
+  logic [ADDRESS_BITS-1:0]        read_address;
+  logic [ADDRESS_BITS:0]          count;
+  logic [TIMEOUT_STORED_BITS-1:0] granted_record;
+  logic [BANK_BITS-1:0]           last_bank;
+  logic [BANK_BITS-1:0]           winner;
+  logic                           winner_found;
+  logic                           slot_free;
+  logic                           write_enable;
+  logic                           pop;
+  logic [TIMEOUT_STORED_BITS-1:0] storage [QUEUE_DEPTH];
 
   // ROUND ROBIN
   // Lowest requester above the last winner, else the lowest requester.
@@ -72,7 +72,7 @@ module timeout_queue
 
   always_ff @(posedge clk) begin
     if (winner_found && slot_free) begin
-      granted_record <= sweep_record[winner];
+      granted_record <= timeout_store(sweep_record[winner]);
     end
   end
 
@@ -81,8 +81,8 @@ module timeout_queue
   assign pop = out_valid & out_ready;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic                   entry_clk;
-    logic [RECORD_BITS-1:0] word;
+    logic                           entry_clk;
+    logic [TIMEOUT_STORED_BITS-1:0] word;
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -113,14 +113,16 @@ module timeout_queue
 
   // OUTPUT
   assign out_valid = count != '0;
-  assign out_record = storage[read_address];
+  assign out_record = timeout_load(storage[read_address]);
 
   // ASSERTIONS
-  one_grant: assert property (@(posedge clk) disable iff (reset)
+  one_grant: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (sweep_grant & (sweep_grant - 1'b1)) == '0);
-  grant_requested: assert property (@(posedge clk) disable iff (reset)
+  grant_requested: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (sweep_grant & ~$past(sweep_req)) == '0);
-  no_overrun: assert property (@(posedge clk) disable iff (reset)
+  no_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     int'(count) + int'(write_enable) <= QUEUE_DEPTH + int'(pop));
+  stored_form: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !winner_found || timeout_load(timeout_store(sweep_record[winner])) == sweep_record[winner]);
 
 endmodule

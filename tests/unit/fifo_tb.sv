@@ -68,6 +68,7 @@ module fifo_tb;
     .write_enable(write_enable),
     .write_data(write_data),
     .write_ready(write_ready),
+    .write_clearing(),
     .read_clk(dma_clk),
     .read_reset(dma_reset),
     .read_valid(read_valid),
@@ -87,7 +88,8 @@ module fifo_tb;
   );
 
   assign write_enable = want_write & write_ready;
-  assign write_data = {~word_count[31:0], word_count[31:0]};
+  // Words take the stream word's form, whose constant bits the FIFO does not store.
+  assign write_data = word_load(word_store({~word_count[31:0], word_count[31:0]}));
 
   // WRITER
   always @(posedge core_clk) begin

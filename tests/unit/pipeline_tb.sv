@@ -51,21 +51,21 @@ module pipeline_tb #(
   );
 
   // REFERENCE TOTALS
-  longint unsigned sent_bytes [FLOWS];
-  longint unsigned sent_packets [FLOWS];
-  longint unsigned host_bytes [FLOWS];
-  longint unsigned host_packets [FLOWS];
-  bit touched [FLOWS];
-  int timeouts [FLOWS];
-  bit clear_valid [FLOWS];
+  longint unsigned sent_bytes [FLOWS] = '{default: 0};
+  longint unsigned sent_packets [FLOWS] = '{default: 0};
+  longint unsigned host_bytes [FLOWS] = '{default: 0};
+  longint unsigned host_packets [FLOWS] = '{default: 0};
+  bit touched [FLOWS] = '{default: 0};
+  int timeouts [FLOWS] = '{default: 0};
+  bit clear_valid [FLOWS] = '{default: 0};
   int errors = 0;
   int error_records = 0;
   int saturated = 0;
   int refused = 0;
   int status_records = 0;
   int blocked_words = 0;
-  int forward_hits [1:5];
-  int cancel_offsets [-5:5];
+  int forward_hits [1:5] = '{default: 0};
+  int cancel_offsets [-5:5] = '{default: 0};
   int sweep_reads = 0;
   int sweep_cancels = 0;
   int pending_clears [$];
@@ -122,11 +122,14 @@ module pipeline_tb #(
     endcase
   endtask
 
+  // Monitors start once the power-up reset has cleared the random start state.
+  bit powered_up = 1'b0;
+
   always @(posedge dut.clk_core) begin
-    if (dut.evict_push[0]) begin
+    if (powered_up && dut.evict_push[0]) begin
       take_eviction(dut.evict_record0);
     end
-    if (dut.evict_push[1]) begin
+    if (powered_up && dut.evict_push[1]) begin
       take_eviction(dut.evict_record1);
     end
   end
@@ -136,7 +139,7 @@ module pipeline_tb #(
 
   always @(posedge dut.clk_core) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (dut.sweep_grant[bank] && dut.sweep_commit[bank]) begin
+      if (powered_up && dut.sweep_grant[bank] && dut.sweep_commit[bank]) begin
         logic [3:0] kind;
         logic [FLOW_BITS-1:0] flow;
         logic [PAYLOAD_BITS-1:0] payload;
@@ -152,19 +155,27 @@ module pipeline_tb #(
     end
   end
 
+  // The count restarts at the first edge that sees the core reset and takes every word
+  // sampled from that edge on while the reset or the table clear closes the port.
+  logic core_reset_before = 1'b0;
+
   always @(posedge dut.clk_core) begin
-    if (match_valid && dut.table_clear && !dut.core_reset) begin
+    if (dut.core_reset === 1'b1 && core_reset_before !== 1'b1) begin
+      blocked_words = 0;
+    end
+    if (match_valid && (dut.core_reset === 1'b1 || dut.table_clear)) begin
       blocked_words++;
     end
+    core_reset_before <= dut.core_reset;
   end
 
   always @(posedge dut.clk_core) begin
-    if (dut.u_accumulate.refused_read_clear) begin
+    if (powered_up && dut.u_accumulate.refused_read_clear) begin
       refused++;
       refused_since_status++;
       pending_clears.push_back(flow_at(int'(dut.select_bank), int'(dut.select_row)));
     end
-    if (dut.u_accumulate.status_taken) begin
+    if (powered_up && dut.u_accumulate.status_taken) begin
       expected_refused.push_back(refused_since_status > 255 ? 255 : refused_since_status);
       refused_since_status = 0;
     end
@@ -174,8 +185,8 @@ module pipeline_tb #(
   // Reads are logged per bank; each sweep read is matched against update reads of its row.
   localparam int LOG = 16;
   int read_cycle = 0;
-  logic [NUM_BANKS-1:0][LOG-1:0] log_update;
-  logic [NUM_BANKS-1:0][LOG-1:0] log_sweep;
+  logic [NUM_BANKS-1:0][LOG-1:0] log_update = '0;
+  logic [NUM_BANKS-1:0][LOG-1:0] log_sweep = '0;
   logic [NUM_BANKS-1:0][LOG-1:0][ROW_BITS-1:0] log_row;
 
   logic [NUM_BANKS-1:0] probe_sweep;
@@ -195,13 +206,13 @@ module pipeline_tb #(
 
   always @(posedge dut.clk_core) begin
     for (int distance = 1; distance <= 5; distance++) begin
-      if (dut.u_select.data_hit[distance] && (dut.u_select.data_update || dut.u_select.data_read_clear)) begin
+      if (powered_up && dut.u_select.data_hit[distance] && (dut.u_select.data_update || dut.u_select.data_read_clear)) begin
         forward_hits[distance]++;
       end
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      log_update[bank] <= {log_update[bank][LOG-2:0], probe_read[bank] && !probe_sweep[bank]};
-      log_sweep[bank] <= {log_sweep[bank][LOG-2:0], probe_sweep[bank]};
+      log_update[bank] <= {log_update[bank][LOG-2:0], powered_up && probe_read[bank] && !probe_sweep[bank]};
+      log_sweep[bank] <= {log_sweep[bank][LOG-2:0], powered_up && probe_sweep[bank]};
       log_row[bank] <= {log_row[bank][LOG-2:0], probe_row[bank]};
       // index 5 of the log is the sweep read, indexes 0 to 10 are offsets +5 to -5
       if (log_sweep[bank][5]) begin
@@ -309,6 +320,23 @@ module pipeline_tb #(
     match_data = data;
   endtask
 
+  // An update of flow 1 with length 0. One that the port takes before it sees the reset
+  // is wiped by the table clear that follows.
+  task automatic offer_word();
+    match_valid = 1'b1;
+    match_type = TYPE_UPDATE;
+    match_data = 64'd1;
+    @(negedge dut.clk_core);
+  endtask
+
+  task automatic offer_until_open();
+    @(negedge dut.clk_core);
+    while (dut.core_reset || dut.table_clear) begin
+      offer_word();
+    end
+    match_valid = 1'b0;
+  endtask
+
   task automatic update(input int flow, input int length);
     send(TYPE_UPDATE, {40'd0, LENGTH_BITS'(length), FLOW_BITS'(flow)});
     sent_bytes[flow] += length;
@@ -361,19 +389,28 @@ module pipeline_tb #(
     int watchdog_cycles;
 
     // RESET AND TABLE CLEAR
-    // Words offered during the clear are dropped and counted in the first status record.
-    #(20ns);
+    // Assertions and monitors wait until the reset synchronizers have filled from the
+    // random start. Words offered during the clear after power-up are dropped. A core
+    // reset alone then restarts the count, and the first status record holds the words
+    // offered through that reset and its clear.
+    $assertoff;
+    #(10ns);
+    $asserton;
+    powered_up = 1'b1;
+    #(10ns);
     rst_dma_n = 1'b1;
     rst_core_n = 1'b1;
     wait (dut.core_reset == 1'b0);
+    offer_until_open();
+    idle(10);
     @(negedge dut.clk_core);
-    while (dut.table_clear) begin
-      match_valid = 1'b1;
-      match_type = TYPE_UPDATE;
-      match_data = 64'd1;
-      @(negedge dut.clk_core);
+    rst_core_n = 1'b0;
+    repeat (30) begin
+      offer_word();
     end
-    match_valid = 1'b0;
+    rst_core_n = 1'b1;
+    wait (dut.core_reset == 1'b0);
+    offer_until_open();
     configure(ADDR_STAGE_ID, 32'd5);
     idle(10);
 
@@ -614,7 +651,7 @@ module pipeline_tb #(
     $display("sweep reads %0d, same-row update reads at offsets -5..+5: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", sweep_reads,
       cancel_offsets[-5], cancel_offsets[-4], cancel_offsets[-3], cancel_offsets[-2], cancel_offsets[-1], cancel_offsets[0],
       cancel_offsets[1], cancel_offsets[2], cancel_offsets[3], cancel_offsets[4], cancel_offsets[5]);
-    $display("refused read-and-clears %0d, saturated flags %0d, status records %0d, words blocked by the clear %0d", refused, saturated, status_records, blocked_words);
+    $display("refused read-and-clears %0d, saturated flags %0d, status records %0d, words blocked by the reset and clear %0d", refused, saturated, status_records, blocked_words);
     begin
       int flows_touched;
       int timeout_total;

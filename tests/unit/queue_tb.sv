@@ -113,6 +113,16 @@ module queue_tb;
     return {kind, 10'(tag), 34'(record_number)};
   endfunction
 
+  // The timeout queue stores only what a sweeper record can hold: an idle timeout with an
+  // age of 1 to 7, or an error record with finder 2, so the number goes into the flow field.
+  function automatic logic [RECORD_BITS-1:0] new_sweeper_record();
+    record_number++;
+    if (record_number % 5 == 0) begin
+      return {KIND_UNCORRECTABLE, 10'(record_number), 34'(FINDER_SWEEPER)};
+    end
+    return {KIND_IDLE_TIMEOUT, 10'(record_number), 34'(record_number % 7 + 1)};
+  endfunction
+
   task automatic fail(input string message);
     $display("ERROR %t %s", $realtime, message);
     errors++;
@@ -203,7 +213,7 @@ module queue_tb;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         next_requested[bank] = $urandom_range(99) < request_percent;
         if (next_requested[bank]) begin
-          record = new_record(KIND_IDLE_TIMEOUT, bank);
+          record = new_sweeper_record();
           sweep_record[bank] <= record;
           requested_record[bank] = record;
         end
