@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := ci
 
-NUM_BANKS ?= 8
+NUM_BANKS ?= 10
 SIGNOFF_CONFIG := signoff/flow_counter.toml
 
 include tools/synth.mk

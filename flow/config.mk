@@ -21,7 +21,12 @@ export DONT_USE_CELLS
 
 # MACROS AND CORNERS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The macro Liberty is a build-time copy with the internal power set to zero, because the
+# specification's 3 mW a macro is added on its own. Its timing arcs are the platform's.
+export MACRO_LIB ?= $(PROJECT_DIR)/build/views/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -35,6 +40,7 @@ export FLOOR_NOTCH = 0.35 0.45
 export FLOOR_CORE_MARGIN = 1.08
 export FLOOR_CHANNEL = 10 20
 export FLOOR_MACRO_HALO = 2.16
+export FLOOR_BANK_REACH = 110
 export MACRO_ROWS_HALO_X = $(FLOOR_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -7,6 +7,7 @@ import sys
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 PASS_THROUGH = ("BUF", "HB", "INV")
 EDGE_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 1.0
 SUPPLY_TOLERANCE = 0.05
 MAX_FAULTS_SHOWN = 40
 ORIENT_TRANSFORMS = {
@@ -27,8 +28,8 @@ def read_settings(path):
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    needed = ["FLOOR_UTILIZATION", "FLOOR_NOTCH", "FLOOR_MACRO_HALO", "MAX_ROUTING_LAYER",
-              "SCAN_CHAIN_LIMIT", "SCAN_KEEP_PATTERNS"]
+    needed = ["FLOOR_UTILIZATION", "FLOOR_NOTCH", "FLOOR_MACRO_HALO", "FLOOR_CHANNEL", "FLOOR_BANK_REACH",
+              "MAX_ROUTING_LAYER", "SCAN_CHAIN_LIMIT", "SCAN_KEEP_PATTERNS"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{path} lacks {' '.join(missing)}")
@@ -254,7 +255,45 @@ def check_macros(design, masters, site, core, notch, settings, report):
                          f"macro {name} overlaps {other_name} or its halo")
         boxes.append((name, box))
     report.check(boxes, "no macro")
-    return len(boxes)
+    farthest = check_channels(design, boxes, core, notch, settings, report)
+    return len(boxes), farthest
+
+
+def check_channels(design, boxes, core, notch, settings, report):
+    dbu = design["dbu"]
+    least = float(settings["FLOOR_CHANNEL"].split()[0]) * dbu
+    reach = float(settings["FLOOR_BANK_REACH"])
+    components = design["components"]
+
+    # R0 keeps the pin edge on the left, MY turns it to the right.
+    def facing(name, box):
+        return (box[0], -1) if components[name]["location"][2] == "N" else (box[2], 1)
+
+    unpaired = []
+    farthest = 0.0
+    for name, box in boxes:
+        edge, direction = facing(name, box)
+        ahead = []
+        for other_name, other in boxes:
+            near = other[0] if direction > 0 else other[2]
+            if other[1] < box[3] and box[1] < other[3] and (near - edge) * direction >= 0:
+                ahead.append((abs(near - edge), other_name, other))
+        if ahead:
+            gap, other_name, other = min(ahead)
+            report.check(gap >= least, f"macro {name} has {gap / dbu:.2f} um before its pins, less than the channel")
+            if facing(other_name, other)[1] == direction:
+                unpaired.append(name)
+        else:
+            room = core[2] - edge if direction > 0 else edge - core[0]
+            report.check(room >= least, f"macro {name} faces the core edge at {room / dbu:.2f} um")
+            unpaired.append(name)
+        distance = abs(edge - notch[0]) + abs((box[1] + box[3]) / 2 - notch[1])
+        farthest = max(farthest, distance / dbu)
+        report.check(distance / dbu <= reach,
+                     f"macro {name} has its pins {distance / dbu:.1f} um from the inner corner, over {reach:.0f}")
+    report.check(len(unpaired) <= len(boxes) % 2,
+                 f"macros without a facing partner: {' '.join(unpaired)}")
+    return farthest
 
 
 def check_pins(design, notch, layers, report):
@@ -400,9 +439,10 @@ def main():
     start_utilization = utilization(start, masters, core_area)
     placed_utilization = utilization(placed, masters, core_area)
     target = float(settings["FLOOR_UTILIZATION"])
-    report.check(abs(start_utilization - target) <= 3.0,
-                 f"starting utilization {start_utilization:.1f} % is not within 3 points of {target:.0f} %")
-    macros = check_macros(placed, masters, site, core, notch, settings, report)
+    report.check(abs(start_utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {start_utilization:.1f} % is not within {UTILIZATION_TOLERANCE:.0f} point "
+                 f"of {target:.0f} %")
+    macros, farthest = check_macros(placed, masters, site, core, notch, settings, report)
     check_pins(placed, notch, layers, report)
     lengths = trace_chains(placed, masters, settings, report)
     for layer, box in placed["special"]:
@@ -413,7 +453,8 @@ def main():
     print(f"check_floorplan: die {die[2] / dbu:.3f} x {die[3] / dbu:.3f} um, L core {core_area:.1f} um2, "
           f"notch from ({notch[0] / dbu:.3f}, {notch[1] / dbu:.3f})")
     print(f"check_floorplan: utilization {start_utilization:.1f} % at the start, {placed_utilization:.1f} % placed")
-    print(f"check_floorplan: {macros} macros, {len(lengths)} chains of {', '.join(lengths)} flops")
+    print(f"check_floorplan: {macros} macros, the farthest pin edge {farthest:.1f} um from the inner corner")
+    print(f"check_floorplan: {len(lengths)} chains of {', '.join(lengths)} flops")
     for fault in report.faults[:MAX_FAULTS_SHOWN]:
         print(f"check_floorplan: FAIL {fault}")
     if len(report.faults) > MAX_FAULTS_SHOWN:

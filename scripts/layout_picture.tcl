@@ -1,0 +1,26 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# VIEW
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+
+# IMAGE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set margin 2.0
+set resolution [expr {($width + 2 * $margin) / $::env(PICTURE_WIDTH)}]
+save_image -area [list -$margin -$margin [expr {$width + $margin}] [expr {$height + $margin}]] \
+  -resolution $resolution $::env(PICTURE_PNG)
+exit
