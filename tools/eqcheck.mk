@@ -20,7 +20,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/flow_counter.v tools/eqcheck.yaml
 	  -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 
-	perl -0pe 's/(module\s+flow_counter\s*\([^)]*?)\bscan_out\s*,\s*/$$1/s or die "no scan_out in the port list\n";' \
+	perl -0pe 's/(module\s+flow_counter\s*\([^)]*?)(?:\bscan_out\s*,\s*|,\s*scan_out(?=\s*\)))/$$1/s or die "no scan_out in the port list\n";' \
 	  -e 's/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/ or die "no scan_out output\n";' \
 	  $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
 

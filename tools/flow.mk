@@ -1,24 +1,38 @@
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
-FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/flow_counter.v
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/flow.sdc
 FLOW_THREADS ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/flow_counter/base
-FLOW_SCRIPTS = $(wildcard $(FLOW_PROJECT)/flow/*.tcl) $(FLOW_PROJECT)/flow/config.mk
+FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_PROJECT)/flow/*.tcl)) $(FLOW_PROJECT)/flow/config.mk
+FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
 LAYPNR ?= $(shell command -v laypnr)
+
+# The synthesis netlist and the zero-power macro view are named as their own rules name
+# them, relative to the project, so that make builds them first.
+FLOW_NETLIST ?= build/synth/flow_counter.v
+FLOW_MACRO_LIB ?= build/views/fakeregfile_128x64.lib
 
 # The netlist and SDC are copied in as the synthesis results of the stock flow, and -o keeps
 # it from running Yosys on them.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_SDC) MACRO_LIB=$(abspath $(FLOW_MACRO_LIB)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: place floorplan-check
+.PHONY: place floorplan-check flow-inputs
+flow-inputs:
 
-# A new netlist, SDC or flow script restarts the flow at the floorplan.
-$(FLOW_WORK)/inputs.stamp: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS)
+# A checkout dates every file anew while build/ is kept, so the flow restarts on a change
+# of its inputs' content. inputs.sha is rewritten only when a hash differs.
+$(FLOW_WORK)/inputs.sha: $(FLOW_NETLIST) $(FLOW_MACRO_LIB) flow-inputs
+	mkdir -p $(FLOW_WORK)
+	sha256sum $(abspath $(FLOW_NETLIST) $(FLOW_MACRO_LIB)) $(sort $(FLOW_SDC) $(FLOW_CONSTRAINTS)) $(FLOW_SCRIPTS) \
+	  | sed 's| $(FLOW_PROJECT)/| |' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A new netlist, SDC, macro view or flow script restarts the flow at the floorplan.
+$(FLOW_WORK)/inputs.stamp: $(FLOW_WORK)/inputs.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -33,7 +47,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+# The placed netlist carries the stitched scan chains, for the equivalence check.
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl
+
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_RESULTS)/2_floorplan.def
 
 FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOW_LEFS = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -44,3 +62,15 @@ floorplan-check: place
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py --config $(FLOW_PROJECT)/flow/config.mk \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
 		$(addprefix --lef ,$(FLOW_LEFS))
+
+# The placed layout as shown in the README, about 800 pixels wide.
+FLOW_PICTURE ?= runs/flow_counter_placed.png
+
+.PHONY: picture
+picture: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(dir $(FLOW_PICTURE))
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(FLOW_PICTURE)) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_WORK)/picture.log; exit 1; }
+	convert $(FLOW_PICTURE) -resize 480x -colors 64 -strip PNG8:$(FLOW_PICTURE)
+	test -s $(FLOW_PICTURE)

@@ -1,4 +1,4 @@
-NUM_BANKS ?= 8
+NUM_BANKS ?= 10
 SYNTH_DIR := build/synth
 SYNTH_SDC ?= constraints/flow.sdc
 DESIGN_JSON ?= design.json
@@ -16,7 +16,18 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
 .PHONY: synth
 synth: $(SYNTH_DIR)/flow_counter.v
 
-$(SYNTH_DIR)/flow_counter.v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc)
+# A checkout dates every file anew while build/ is kept, so synthesis is redone on a change
+# of its inputs' content or of the bank count. inputs.sha is rewritten only when it differs.
+.PHONY: synth-inputs
+synth-inputs:
+
+$(SYNTH_DIR)/inputs.sha: synth-inputs
+	mkdir -p $(SYNTH_DIR)
+	{ echo "NUM_BANKS $(NUM_BANKS) $(SYNTH_SDC)"; \
+	  sha256sum tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)); } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/flow_counter.v: $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(NUM_BANKS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
