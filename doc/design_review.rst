@@ -99,14 +99,15 @@ and the record path model are described in *Model checking*.
      - Four macros side by side with their channels need about 75 µm, but the
        foot of a 155 × 118 µm box is 54 µm wide.
      - serious
-     - A 140 × 131 µm box. The foot holds two columns of two macros facing a
-       common channel, and the head two facing pairs.
+     - A box tall enough for two macros one above the other in the foot. The
+       foot holds two facing pairs that share a channel each, and the other
+       banks stand in facing pairs in the head.
      - floorplan script, the floorplan check in CI
    * - R11
      - The port buffer, switch and test mux take 85 to 141 ps at SS by Vt. A
        tree of 315 ps then gave 400 to 456 ps of insertion against 380.
      - serious
-     - SLVT root, trunk and tree, the OR and test mux possibly merged into an
+     - SLVT root, trunk and tree, the switch's OR and the test mux in one
        ``AO222``, clock nets on M5 and M6 with matching wire RC. Budget 85 ps
        root and 285 ps tree.
      - insertion delay and skew check after the tree in ``func_high`` and
@@ -208,7 +209,9 @@ and the record path model are described in *Model checking*.
        read pointer was zeroed, and the read side sent stale words again.
      - serious
      - A clear handshake that zeroes both pointers or neither, with reads and
-       writes blocked until it is complete.
+       writes blocked until it is complete. Only the DMA side starts it, from
+       inside its own reset, and writes wait 16 core cycles after a core reset
+       so that a late clear drops no word.
      - ``reset_overlap``, record path model
    * - R25
      - Resetting the switch's flops to off stops ``clk_core``, and the core's

@@ -2,10 +2,11 @@ Integration notes
 =================
 
 The block is hardened flat and placed 48 times, once per match-action stage.
-Its outline is an L, a 140 × 131 µm box less a 49 × 59 µm notch at the upper
-right, which holds the neighbouring stage's TCAM. The match bus comes in on
-the notch edge from that stage, and the record stream leaves on the far edge
-toward the DMA spine.
+Its outline is an L, a box less a notch of 35% of its width and 45% of its
+height at the upper right, which holds the neighbouring stage's TCAM. The match
+bus comes in on the notch edge from that stage, and the record stream leaves
+on the far edge toward the DMA spine. The outline figures are recorded in the
+placement run record, and the LEF gives them exactly.
 
 Views
 -----
@@ -19,7 +20,7 @@ Views
      - Variants
    * - GDS
      - the routed block merged with the kit's cells. The register-file macro
-       has no layout in the kit, and its eight cells are empty.
+       has no layout in the kit, and its ten instances are empty.
      - one
    * - LEF
      - outline, signal pins, supply pins on M7, obstructions on M1 to M7
@@ -47,9 +48,8 @@ Views
 Outline and notch
 -----------------
 
-The notch spans x = 91 to 140 µm and y = 72 to 131 µm, with the origin at the
-box's lower left. It holds no cell, pin or wire of the block, and is kept for
-the neighbour's TCAM. The LEF must describe the outline as the L, so that the
+The notch holds no cell, pin or wire of the block, and is kept for the
+neighbour's TCAM. The LEF must describe the outline as the L, so that the
 top can place the TCAM there. The block's own placement blockage and routing
 obstructions over the notch serve only its own flow.
 
@@ -68,8 +68,8 @@ the order along them follow the data flow.
 
    * - Edge
      - Pins, in order
-   * - notch, vertical edge at x = 91 µm
-     - from the inner corner (91, 72) upward: ``match_valid``,
+   * - notch, vertical edge
+     - from the inner corner upward: ``match_valid``,
        ``match_type[1:0]``, ``match_data[63:0]`` from bit 0
    * - left, far outer edge
      - from the bottom upward: ``record_tready``, ``record_tvalid``,
@@ -77,7 +77,7 @@ the order along them follow the data flow.
    * - bottom, long outer edge
      - from the left: ``clk_dma`` and ``rst_dma_n`` at the DMA end, then
        ``clk_hi``, ``clk_lo``, ``rate_select``, ``scan_clk``, ``scan_mode``
-       and ``rst_core_n`` around x = 61 µm beside the clock switch, then
+       and ``rst_core_n`` beside the clock switch below the L's centroid, then
        ``scan_en``, ``scan_in`` and ``scan_out``
 
 The port budgets are those of *Specification*, section *Port budgets*. Each
@@ -158,9 +158,9 @@ The IR limit of 2% per rail is split evenly between the levels.
      - 1%
      - 7 mV
 
-We estimate the block at 50 to 60 mW at 1.125 GHz, about 86 mA per rail at 60
-mW, with each register file taken as 3 mW. The sign-off power report gives the
-figure from the workload run.
+We estimate the block at 55 to 65 mW at 1.125 GHz, about 93 mA per rail at 65
+mW, with each of the ten register files taken as 3 mW. The sign-off power
+report gives the figure from the workload run.
 
 Scan
 ----

@@ -15,7 +15,7 @@ which runs on ``clk_hi`` or ``clk_lo`` as ``rate_select`` chooses.
      - Default
      - Meaning
    * - ``NUM_BANKS``
-     - 8
+     - 10
      - counter banks of 128 flows, legal 6 to 10
    * - ``SCAN_CHAINS``
      - 9
@@ -187,10 +187,15 @@ Configuration registers
      -
      - a write queues a status record, the value is ignored
 
-A register takes the low bits of the value. Writes to other addresses are
-ignored and not counted. The first configuration write after a core reset, to
-any address, also queues a status record. It queues one record in all, also
-when it is a write of ``STATUS_REQUEST``. Registers cannot be read back.
+A register takes as many low bits of the value as it is wide, and the higher
+bits are ignored. ``SWEEP_PERIOD`` applies its floor of 2200 to bits 15:0. A
+write to any other address changes nothing and is not counted. Registers
+cannot be read back.
+
+The first configuration write after a core reset also queues a status record,
+whatever its address, so a write to an ignored address counts as that first
+write. When the first write is itself a write of ``STATUS_REQUEST``, it queues
+one status record, not two.
 
 Entry
 -----
@@ -214,7 +219,7 @@ detected. Three or more flipped bits are outside this specification.
      - packet count since the last read-and-clear
    * - [54:52]
      - age
-     - sweep passes since the last update, holds at 7
+     - sweep passes since the last update
    * - [55]
      - valid
      - set by an update, cleared by a timeout or when the entry is zeroed
@@ -294,8 +299,8 @@ come from the timeout queue. All other records come from the eviction queue.
 Drop counters
 -------------
 
-A status record carries four 8-bit counters. Each holds at 255, and is cleared
-when a status record is queued and by a core reset.
+A status record carries four 8-bit counts. Each holds at 255 and is cleared
+when a status record carrying it is queued.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +315,21 @@ when a status record is queued and by a core reset.
      - words of the reserved type 3
    * - [23:16]
      - updates and read-and-clears with a flow index of 128 × ``NUM_BANKS``
-       or more, which only occur for 6 and 7 banks
+       or more, which only occur for 6 and 7 banks (always 0 at 10 banks)
    * - [31:24]
      - read-and-clears refused for lack of credits
+
+A core reset clears the reserved, out-of-range and refused counts. The count
+of words dropped while the port is closed works differently, so that the first
+status record after a reset can report them:
+
+* It restarts from 0 at the first core edge that sees the reset, and then
+  counts valid words through the reset and the table clear (see Resets for the
+  edges).
+* It is held at 0 while both domains are in reset, and for up to 12 ns after
+  the overlap ends. A power-up therefore starts it at 0, and after both resets
+  overlap in mid-traffic the words dropped up to the end of the overlap are
+  not counted.
 
 Entry rules
 -----------
@@ -437,7 +454,7 @@ a cycle by round robin among the banks.
      - age = new age, valid 0, counts kept
    * - not valid
      - none
-     - unchanged
+     - unchanged, or written back corrected after a single-bit error
    * - uncorrectable, granted
      - uncorrectable, finder 2
      - all zero
@@ -447,9 +464,12 @@ a cycle by round robin among the banks.
 
 Every visit that writes corrects a single-bit error.
 
-Passes start every ``SWEEP_PERIOD`` core cycles, the first within
-``SWEEP_PERIOD`` core cycles after the table clear ends. As long as upstream
-leaves one slot in 16 free, a pass ends within 2,200 core cycles of its start.
+The first pass starts at the core edge at which the match port opens after the
+table clear, and a pass starts every ``SWEEP_PERIOD`` core cycles after that.
+A start that falls while a pass is still running waits until that pass ends.
+As long as upstream leaves one slot in 16 free, a pass ends within 2,200 core
+cycles of its start, so no start has to wait.
+
 A flow's timeout is queued at the ``AGE_LIMIT``-th counted visit after its
 last update. A visit is not counted when it is cancelled or not granted.
 Taking P as ``SWEEP_PERIOD``, the k-th counted visit after an update at time T
@@ -458,8 +478,10 @@ is not counted adds one pass. The record then waits in the queue and the FIFO
 like any other.
 
 When all 1,024 flows go idle together, about 100 timeouts leave per pass and
-the last can come about 10 passes late (see *Specification*, section
-*Sweeper*).
+the last can come about 10 passes late. When one row is uncorrectable in every
+bank, the sweepers' error records leave one per pass, and the last can come
+``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
+section *Late sweeper records*.
 
 Where requests meet
 -------------------
@@ -521,9 +543,9 @@ Refused and dropped words
    * - read-and-clear of a good entry with fewer than 2 credits
      - refused, entry unchanged, counted in [31:24]
    * - any valid word while the port is closed after a core reset
-     - dropped, counted in [7:0] (see Resets for the cycles counted)
+     - dropped, counted in [7:0] (see Resets for the edges)
    * - configuration write to an address above 3
-     - ignored, not counted
+     - changes no register, not counted
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -537,8 +559,10 @@ behind it sees the new value and none ahead of it does.
   write.
 * Every word that enters the FIFO after a write of ``STAGE_ID`` carries the
   new value. Records still queued at the write may carry either value.
-* The status record that a write of ``STATUS_REQUEST`` queues holds the counts
-  up to the write.
+* A status record counts every word ahead of the write that queued it.
+  Reserved and out-of-range words that enter up to three core cycles after
+  the write are counted in it too, while read-and-clears behind the write are
+  never in it.
 
 Record order
 ~~~~~~~~~~~~
@@ -553,40 +577,41 @@ Resets
 
 Each reset is taken through a synchronizer on its own clock, and the block
 enters and leaves reset two or three edges after the port changes. No port
-takes or completes a transfer while the logic behind it is in reset.
+takes or completes a transfer while the logic behind it is in reset. Edges in
+the table are rising edges of ``clk_core`` or ``clk_dma``, counted from the
+change of the reset port. The later figure applies when the synchronizer
+needs an extra cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Event
-     - Bound
-   * - ``rst_core_n`` falls, match port closed
-     - by the 4th core edge
-   * - ``rst_core_n`` rises, table clear starts
-     - 2 to 4 core edges later
-   * - table clear
-     - 128 core cycles
-   * - ``rst_core_n`` rises, match port open
-     - by the 144th core edge
-   * - ``rst_dma_n`` falls, ``record_tvalid`` low
-     - by the 4th ``clk_dma`` edge
-   * - ``rst_dma_n`` rises, oldest unaccepted word presented again
-     - by the 8th ``clk_dma`` edge
-   * - both resets held together, FIFO cleared
-     - 32 ``clk_dma`` cycles or more
+     - Edge
+   * - ``rst_core_n`` falls, last word that is taken and then lost without a
+       count
+     - 2nd or 3rd core edge
+   * - ``rst_core_n`` rises, last word that is dropped and counted
+     - 130th or 131st core edge
+   * - ``rst_core_n`` rises, first word taken and first sweep pass started
+     - 131st or 132nd core edge
+   * - ``rst_dma_n`` falls, last transfer that can complete
+     - 2nd or 3rd ``clk_dma`` edge
+   * - ``rst_dma_n`` rises, first edge that can accept the oldest unaccepted
+       word
+     - 3rd or 4th ``clk_dma`` edge
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * The queues, the pipeline and the configuration registers are cleared, and
-  the records in the queues are lost. Credits return to 32, the drop counters
-  and the sequence number to 0.
-* After the reset, every entry of every bank is written with zero.
-* A valid word from the 5th to the 128th core edge after ``rst_core_n`` rises
-  is dropped and counted. A word before the 5th edge can be lost without a
-  count. A word from the 129th to the 144th edge is either counted or taken,
-  and every word after that is taken.
+  the records in the queues are lost. Credits return to 32 and the sequence
+  number to 0.
+* After the reset, every entry of every bank is written with zero. This table
+  clear takes 128 core cycles.
+* The match port stays closed from the reset until the table clear ends.
+  Valid words that arrive meanwhile are dropped and counted as given in *Drop
+  counters*.
 * The stream is not affected. Words already in the FIFO go out with their old
   sequence numbers, and the first word created after the reset has sequence 0.
 * The first configuration write queues a status record, which carries the
@@ -597,22 +622,25 @@ DMA reset alone
 
 * ``record_tvalid`` falls and ``record_tdata`` goes to 0. Transfers at the
   edges before that complete normally.
-* The FIFO keeps every unaccepted word. After the reset the oldest one is
-  presented again with its sequence number. The sink sees no word lost or
-  repeated.
+* The FIFO keeps every unaccepted word. In the first cycle after the reset
+  the oldest one is presented again with its sequence number. The sink sees no
+  word lost or repeated.
 * The core goes on. Records back up into the FIFO and the queues, and the
   entry rules for too few credits apply once they are full.
 
 Both resets
 ~~~~~~~~~~~
 
-When both domains are in reset together, a handshake between them clears both
-FIFO pointers, and the words in the FIFO are lost. Held together for 32
-``clk_dma`` cycles or more, the clear always happens. After a shorter overlap
-it happens to both pointers or to neither. In the second case the sink sees
-the unaccepted words again, as after a DMA reset alone. The sink therefore
-gets either all of the unaccepted words or none of them, and never a word
-twice. Reads and writes of the FIFO wait until the handshake is complete.
+When the DMA side is in reset and sees the core in reset, it clears both FIFO
+pointers through a handshake with the core side, and the words in the FIFO are
+lost. The DMA side sees the core reset through a synchronizer, so a DMA reset
+that begins up to about 10 ns after ``rst_core_n`` rises can still start a
+clear. Held together for 32 ``clk_dma`` cycles or more, the resets always
+clear the FIFO. After a shorter overlap the clear happens to both pointers or
+to neither. In the second case the sink sees the unaccepted words again, as
+after a DMA reset alone. The sink therefore gets either all of the unaccepted
+words or none of them, and never a word twice. Reads and writes of the FIFO
+wait until the handshake is complete.
 
 Clock switch
 ------------
@@ -637,6 +665,6 @@ word is accepted at a rising ``clk_dma`` edge with both ``record_tvalid`` and
 * ``record_tdata`` is 0 whenever ``record_tvalid`` is low.
 * Once ``record_tvalid`` is high, it and ``record_tdata`` hold until the word
   is accepted.
-* Only a DMA reset withdraws a word, and the same word is presented first
-  after it.
+* Only a DMA reset withdraws a word. The same word is presented first after
+  it, unless both resets cleared the FIFO.
 * ``record_tready`` may stay low for any time.

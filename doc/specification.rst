@@ -47,7 +47,7 @@ registers, and the outcome wherever requests meet, is specified in
      - ``fakeregfile_128x64``, 8.36 × 33.6 µm, instance ``u_macro`` in the
        wrapper ``bank_ram``
    * - Parameters
-     - ``NUM_BANKS`` (8, legal 6 to 10), ``SCAN_CHAINS`` (9)
+     - ``NUM_BANKS`` (10, legal 6 to 10), ``SCAN_CHAINS`` (9)
 
 Update pipeline
 ---------------
@@ -94,8 +94,8 @@ register of that operation.
 
 The write lands seven cycles after the input register, inside the limit of
 eight. The select and return stages are whole cycles because the bank mux and
-the write data must cross up to about 110 µm between the update core and the
-far banks.
+the write data must reach banks up to 110 µm from the update core, the limit
+that the floorplan keeps (see Floorplan).
 
 Forwarding
 ----------
@@ -141,18 +141,21 @@ updates (see Sweeper).
 Hash
 ----
 
-For ``NUM_BANKS`` = 8 the flow index ``f`` maps to
+With the 10 banks of this block, the flow index ``f`` maps to
 
-* bank = f[2:0] xor f[5:3] xor f[8:6]
-* row = f[9:3]
+* bank = f mod 10
+* row = f div 10
 
-This is a bijection of the 1,024 indices. The row gives f[9:3], so f[2:0] =
-bank xor row[2:0] xor row[5:3], which the sweeper uses to fill the flow field
-of its records. Consecutive flows fall in different banks.
+The sweeper fills the flow field of its records with the inverse, f = row ×
+10 + bank. Consecutive flows fall in different banks. Every 10-bit index has a
+place, and the flows use rows 0 to 102 of banks 0 to 3 and rows 0 to 101 of
+banks 4 to 9. The sweepers still read all 128 rows, so a pass takes 128 visits
+in every bank.
 
-For any other N, bank = f mod N and row = f div N, and the inverse is f = row
-× N + bank. Indices of 128 × N and above are dropped and counted as out of
-range. This only happens for N = 6 (768 to 1,023) and N = 7 (896 to 1,023).
+The same rule holds for 6, 7 and 9 banks. With 6 or 7 banks the indices from
+128 × N up (768 or 896 to 1,023) have no place and are dropped and counted as
+out of range. With 8 banks the RTL uses bank = f[2:0] xor f[5:3] xor f[8:6]
+and row = f[9:3] instead.
 
 Eviction credits
 ----------------
@@ -180,7 +183,8 @@ Sweeper
 Pacing
 ~~~~~~
 
-Passes start every ``SWEEP_PERIOD`` core cycles (2,200 at least). In a pass
+Passes start every ``SWEEP_PERIOD`` core cycles (2,200 at least), the first
+when the table clear ends (see *Interface*, section *Sweep visits*). In a pass
 each bank's cursor visits its 128 rows once. A visit takes the bank's read
 port in a cycle in which no update or read-and-clear reads that bank, and its
 write uses the write slot that the idle read leaves five cycles later. The
@@ -227,14 +231,15 @@ only when a slot is free counting the grants not yet committed. It keeps its
 own copy of the record taken with the grant. A grant that is not committed
 frees its slot again.
 
-A visit writes the entry back corrected and with fresh check bits. A valid
-entry ages by one, holding at 7. When ``AGE_LIMIT`` is not 0 and the new age
-is at least ``AGE_LIMIT``, the visit queues a timeout record and clears valid,
-and the counts stay until the host reads and clears them. An uncorrectable
-entry queues an error record through the same port and is written as a zero
-entry. A visit that wants a record and is not granted, because the queue is
-full or another bank won, leaves the entry unchanged and is repeated on the
-next pass.
+A visit rewrites every valid entry, on every pass, with its age stepped and
+fresh check bits, which also scrubs a single-bit error. An entry that is not
+valid is rewritten only to correct a single-bit error. When ``AGE_LIMIT`` is
+not 0 and the new age is at least ``AGE_LIMIT``, the visit queues a timeout
+record and clears valid, and the counts stay until the host reads and clears
+them. An uncorrectable entry queues an error record through the same port and
+is written as a zero entry. A visit that wants a record and is not granted,
+because the queue is full or another bank won, leaves the entry unchanged and
+is repeated on the next pass.
 
 Cancellation
 ~~~~~~~~~~~~
@@ -262,8 +267,8 @@ Nothing is lost when an update wins, because it rewrites the entry with age 0
 and fresh check bits. A read-and-clear keeps the age, and a row whose visit it
 cancels is one aging step behind for that pass (R20).
 
-Timeouts when every flow goes idle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Late sweeper records
+~~~~~~~~~~~~~~~~~~~~
 
 When all 1,024 flows go idle together, every row wants a timeout record in the
 same pass. With no updates a pass takes 128 cycles. In that time the timeout
@@ -279,6 +284,14 @@ about 10 passes late, which is about 20 µs at a ``SWEEP_PERIOD`` of 2,200. At
 out in a pass and the last timeout is about 8 passes late. A late record
 carries the same age as an early one, because a refused visit leaves the entry
 unchanged.
+
+The sweepers' uncorrectable records take the same port of the timeout queue
+(R21), which grants one request a cycle. When one row is uncorrectable in every
+bank and the sweepers reach it in the same cycle, one of them is granted in
+each pass and the others retry. The records then leave one per pass, and the
+last comes up to ``NUM_BANKS`` − 1 = 9 passes late, about 18 µs at a
+``SWEEP_PERIOD`` of 2,200 and ``clk_hi``. A full queue delays them further,
+as it does timeouts.
 
 Queues, FIFO and output
 -----------------------
@@ -296,6 +309,8 @@ Queues, FIFO and output
 * The read side feeds an output register on ``clk_dma``. The read pointer
   advances only on an accepted transfer. The word on ``record_tdata``
   therefore stays in the FIFO until the sink takes it.
+* The output register has no reset and reloads the FIFO head every cycle.
+  ``record_tdata`` is zero while ``record_tvalid`` is low.
 
 Under load the FIFO is full, because the stream sends at most one word per
 ``clk_dma`` cycle and the arbiter one per core cycle. Its depth only has to
@@ -311,7 +326,9 @@ Clock structure
 ``clk_core`` is the test mux output of ``scan_mode ? scan_clk : switch(clk_hi,
 clk_lo, rate_select)``, and ``clk_dma_tree`` is the test mux output of
 ``scan_mode ? scan_clk : clk_dma``. Both test muxes are kit cells behind the
-wrapper ``clock_mux``, which keeps synthesis from restructuring them.
+wrapper ``clock_mux``, which keeps synthesis from restructuring them. The
+switch's OR and the core test mux are one ``AO222`` cell, which saves a stage
+of insertion delay.
 
 The clock switch (``clock_switch``) has one side per source. Each side
 synchronizes its own request with two flops on its own source clock and drives
@@ -368,28 +385,35 @@ clear ends. The core side stops writing the FIFO and keeps its pointer, and
 words already in the FIFO drain normally.
 
 A DMA reset alone withdraws ``record_tvalid`` and keeps the read pointer.
-After it the oldest unaccepted word is presented again, and nothing is lost or
+Because the output register has no reset, the oldest unaccepted word is
+presented again in the first cycle after the reset, and nothing is lost or
 repeated. Records back up into the FIFO and the queues meanwhile. The exact
-timing of both is given in *Interface*, section *Resets*.
+timing of both resets is given in *Interface*, section *Resets*.
 
 FIFO clear
 ~~~~~~~~~~
 
 The pointers are cleared by a handshake that zeroes both or neither, because a
 rule evaluated separately on each side let a short overlap of the resets clear
-only one pointer (R24).
+only one pointer (R24). Only the read side starts it.
 
-1. A side that sees both domains in reset (its own reset, and the other's
-   reset through a synchronizer) raises a clear request.
-2. Each side that sees a request, its own or the other's through a
-   synchronizer, zeroes its own pointer and acknowledges.
-3. Both sides block FIFO writes and reads until the handshake is complete.
+1. The read side raises a clear request while it is in its own reset and sees
+   the core reset through a synchronizer. It zeroes its pointer and holds the
+   request until the acknowledge comes back.
+2. The write side follows every request it sees. It zeroes its pointer and
+   acknowledges.
+3. Reads wait until the acknowledge has been seen and dropped again, and
+   writes until the request and the acknowledge are gone.
 
-A reset of one domain alone changes neither pointer. Counting two to three
-cycles for each synchronizer, the handshake takes about 20 ns with the core at
-``clk_lo``, or ten ``clk_dma`` cycles. We ask for both resets to be held
-together for at least 32 ``clk_dma`` cycles (64 ns) at power-up, which also
-leaves time for the clock switch to settle first.
+Because the request rises only inside a DMA reset, a clear never withdraws a
+presented word. A reset of one domain alone changes neither pointer. The read
+side can still see a core reset for up to 10 ns after it ends and start a
+clear then, which would drop a word written meanwhile. Writes therefore wait
+16 core cycles after a core reset ends. The 128-cycle table clear creates no
+records, so this costs nothing. Counting two to three cycles for each
+synchronizer, the handshake takes about 20 ns with the core at ``clk_lo``, or
+ten ``clk_dma`` cycles. The power-up sequence that lets it finish is given in
+*Integration notes*, section *Reset sequencing*.
 
 Modes and constraints
 ---------------------
@@ -516,67 +540,35 @@ Floorplan
 Outline
 ~~~~~~~
 
-The area comes from the size estimate (see Size).
-
-* Macros: 8 × 8.36 × 33.6 µm = 2,247 µm².
-* Flops: about 7,000 scan flops of 0.365 µm² (``SDFHx1``), 2,560 µm².
-* Other cells: 30,000 to 40,000 at about 0.09 µm², 2,700 to 3,600 µm².
-
-We size for the upper end, about 8,400 µm². At the starting utilization of 54%
-the L's core needs 8,400 / 0.54 = 15,560 µm². The outline is a W × H box less
-a notch of 0.35 W × 0.45 H at its upper right. The L then has 0.8425 × W × H,
-and W × H must be about 18,470 µm².
+The outline is a W × H box less a notch of 0.35 W × 0.45 H at its upper
+right, which holds the neighbouring stage's TCAM. The L then has 0.8425 × W ×
+H. We size it from the area of the synthesized cells and the ten macros
+(10 × 8.36 × 33.6 = 2,809 µm²) at a starting utilization of 54%.
 
 The macro's 210 signal pins are all on one edge, on M4, which runs
 horizontally. The pin edge must therefore stay vertical (R0 or MY), and each
-macro stands 33.6 µm tall. The part below the notch must hold two macros one
-above the other. That needs 0.55 H ≥ 2 × 33.6 µm plus room for rows and halos,
-which gives H = 131 µm and then W = 18,470 / 131 = 141 µm. We take 140 × 131
-µm, whose L has 15,450 µm² (54.4%).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - Part
-     - Size
-     - Position (origin at the lower left)
-   * - Box
-     - 140 × 131 µm
-     - 0 to 140, 0 to 131
-   * - Notch
-     - 49 × 59 µm
-     - 91 to 140, 72 to 131
-   * - Foot (below the notch)
-     - 49 × 72 µm
-     - 91 to 140, 0 to 72
-   * - Body
-     - 91 × 72 µm
-     - 0 to 91, 0 to 72
-   * - Head
-     - 91 × 59 µm
-     - 0 to 91, 72 to 131
-
-A flatter box of 155 × 118 µm would have a foot only 54 µm wide, where four
-macros side by side with their channels need about 75 µm (R10).
-
-This outline holds eight banks. For any other ``NUM_BANKS`` the outline is
-derived again with the same rules before RTL freeze.
+macro stands 33.6 µm tall. The foot below the notch holds two macros one above
+the other, so 0.55 H must cover 2 × 33.6 µm plus room for rows and halos,
+which sets the height. The utilization then sets the width. The channels
+between facing macros take 10 to 20 µm, and where even the narrowest does not
+fit, the box grows and the utilization falls below 54%. The outline figures
+are recorded in the placement run record.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
-* Banks 0 to 3 stand in the foot in two columns of two. The left column is MY
-  and the right column R0, with their pin edges facing across a channel of
-  about 20 µm. A column pair is 8.36 + 20 + 8.36 = 36.7 µm wide in a foot of
-  49 µm, and two macros are 67.2 µm tall in 72 µm.
-* Banks 4 to 7 stand along the top edge of the head as two such facing pairs,
-  2 × 36.7 = 73.4 µm of its 91 µm.
+* Banks 0 to 3 stand in the foot as two facing pairs, one above the other. In
+  each pair the left macro is MY and the right R0, so the pin edges face
+  across a shared channel.
+* The other six banks stand in facing pairs of the same kind in the head,
+  along its top edge or stacked below a pair there, as close to the notch's
+  inner corner as the channels allow.
+* The middle of every pin edge lies within 110 µm of the inner corner, counting
+  the x and y distances together.
 * Each channel holds both banks' read-address, data and write registers, their
   decoders and encoders, and their sweepers.
 * The update core (input register, hash, bank mux, forwarding, accumulate)
-  sits at the notch's inner corner (91, 72). The foot channel is about 60 µm
-  away and the two head channels about 75 and 110 µm.
+  sits at the notch's inner corner.
 * The queues and the FIFO's write side fill the body toward the left edge, and
   the FIFO's read side and the output register sit at the left edge.
 
@@ -595,10 +587,10 @@ The order along each edge is given in *Integration notes*, section *Pins*.
 Clock root
 ~~~~~~~~~~
 
-The L's centroid lies at (61.5, 58.8) µm. The clock switch and test mux sit at
-the bottom edge below it, at x = 61 µm, and a trunk of 59 µm runs up to the
-centroid. From there the far corners are about 136 µm away, and the core tree
-reaches about 195 µm from the switch.
+The clock switch and test mux sit at the bottom edge below the L's centroid,
+and a trunk runs up to the centroid, from where the tree spreads to the
+corners. The centroid and the reach of the tree are recorded in the placement
+run record.
 
 Notch, layers and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,28 +676,28 @@ registers, in both modes, with skew of 80 ps or less.
      -
      -
 
-Only SLVT leaves the tree enough time for a reach of about 195 µm. The root,
-trunk and tree buffers are therefore SLVT (about 700 cells), and the switch's
-OR and the test mux may be merged into one ``AO222`` cell. The DMA tree may
-take 350 ps with 80 ps skew. It has only the test mux and the small DMA domain
-at the left edge.
+Only SLVT leaves the tree enough time to reach the far corners of the L from
+the root at the bottom edge. The root, trunk and tree buffers are therefore
+SLVT (about 700 cells). The DMA tree may take 350 ps with 80 ps skew. It has
+only the test mux and the small DMA domain at the left edge.
 
 SLVT share
 ~~~~~~~~~~
 
 SLVT may be used on at most 25% of the cells, counted at the actual cell
-count. At 30,000 cells that is 7,500, of which the clock tree takes about 700,
-which leaves about 6,800 for critical paths.
+count. At the 21,628 cells of the synthesized block that is about 5,400, of
+which the clock tree takes about 700, which leaves about 4,700 for critical
+paths.
 
 Power
 ~~~~~
 
 Each macro is taken as 3 mW at 1.125 GHz with both ports active every cycle,
-24 mW for eight. The platform's Liberty gives each clock pin 1.345 pJ an edge,
+30 mW for ten. The platform's Liberty gives each clock pin 1.345 pJ an edge,
 which is 2 pins × 2 edges × 1.345 pJ × 1.125 GHz = 6.1 mW a macro. The flow
 and sign-off therefore read a copy of that Liberty, made at build time with
 the internal power set to zero, and add the specified 3 mW (R14). We estimate
-the logic at 25 to 35 mW and the whole block at about 50 to 60 mW. All of
+the logic at 25 to 35 mW and the whole block at about 55 to 65 mW. All of
 these are estimates, since the macro has only a typical model.
 
 IR drop
@@ -714,51 +706,50 @@ IR drop
 The limit is 2% per rail, and the drops of the block and the top add. We give
 each level half. The block may drop 1% (7 mV at the typical 0.7 V) from its M7
 feed points to any cell, and the top 1% from the bumps to the feed points. At
-60 mW the block draws about 86 mA per rail.
+65 mW the block draws about 93 mA per rail.
 
 Size
 ----
 
-.. list-table:: Flop estimate for N = 8
+The requirement estimates about 50,000 cells and accepts 6 to 10 banks, so we
+synthesized the whole RTL for three bank counts before choosing. Each bank
+adds a macro, a bank slice and a leg of the bank mux, while the queues and the
+FIFO stay the same. The counts below leave out the macros.
+
+.. list-table:: Synthesis results
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
-   * - Part
-     - Flops
-   * - Eviction and timeout queues, 2 × 32 × 48
-     - 3,072
-   * - FIFO storage 8 × 64, pointers and output register
-     - 600
-   * - Update pipeline with four history entries
-     - 600
-   * - Banks, each with read-address, data and write registers and a sweeper
-       (about 330)
-     - 2,640
-   * - Configuration, counters and synchronizers
-     - 100
-   * - Total
-     - about 7,000
+   * - ``NUM_BANKS``
+     - Cells
+     - Registers
+   * - 6
+     - 18,131
+     -
+   * - 8
+     - 20,646
+     - 7,210
+   * - 10
+     - 23,640
+     -
+   * - 10, constant record registers removed
+     - 21,628
+     - 6,649
 
-We expect 30,000 to 50,000 cells at N = 8. The requirement is about 50,000
-cells. ``NUM_BANKS`` is therefore set after the first synthesis to the value
-from 6 to 10 that comes nearest 50,000 cells. Each bank adds a macro, a bank
-slice and a leg of the bank mux, while the queues and the FIFO stay the same.
-The first synthesis count and the chosen ``NUM_BANKS`` are recorded in the run
-record of the first synthesis.
+Ten banks come nearest the estimate, and we set ``NUM_BANKS`` to 10. The block
+is still far below 50,000 cells. We neither pad the design nor cut its
+function to close the gap. The run record *First synthesis and the bank
+count* explains the gap and describes the registers that were removed.
 
 Core chains hold at most 900 flops (the limit is 1,000) and the DMA domain has
-a chain of its own. About 6,900 core flops need eight chains, so
-``SCAN_CHAINS`` is 9 until the first synthesis sets it again.
+a chain of its own. At 10 banks about 6,560 core flops and 81 DMA flops go on
+chains, so eight core chains and one DMA chain are needed, and ``SCAN_CHAINS``
+is 9.
 
 Verification
 ------------
 
-* **Reference model.** A Python model of the whole block works at the level of
-  transactions. It replays the match words that the testbench prints and
-  checks every record on the stream. Where the outcome depends on queue
-  occupancy or sweep timing, it checks that the record seen is one the rules
-  allow. At the end it checks that each flow's host total equals what was
-  sent, exactly unless saturate was reported.
+* **Reference model.** The model and its trace checker are described below.
 * **Murphi models.** The update pipeline model and the record path model are
   described in *Model checking*, with what they leave out. Each counterexample
   is also a testbench case.
@@ -777,6 +768,34 @@ Verification
   a random start state.
 
 The results of these runs are kept in the run records.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is written in Python from this specification and works at
+the level of transactions. It holds the table, the entry rules, the records,
+the configuration registers and drop counts, the sweepers' aging and
+timeouts, the stream header and the host's totals.
+
+A trace checker replays the match words that the testbench prints and checks
+the record stream against the model. Where an outcome depends on queue
+occupancy, it takes the outcome that the stream shows. It accepts a full-queue
+outcome (a saturated counter, a refused read-and-clear, a status record not
+queued) only when records not yet seen on the stream could fill the queue. At
+the end it checks each flow's host totals against what the testbench sent,
+exactly unless a saturate flag or an uncorrectable record was reported.
+
+The model leaves out:
+
+* cycle timing and queue occupancy
+* the order between the two queues
+* the exact age of a flow that could already have timed out
+* the cycle in which a sweeper reaches a row
+* records lost when a core reset clears the queues
+* clock switching, scan and the ECC code itself
+
+Testbench runs
+~~~~~~~~~~~~~~
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -814,6 +833,6 @@ The results of these runs are kept in the run records.
      - short overlaps of both resets in both orders, and both held long
    * - ``config``
      - stage identifier, period clamp, ``AGE_LIMIT`` lowered in traffic and 0,
-       reserved type, out-of-range index (N < 8 only), status request
+       reserved type, out-of-range index (6 and 7 banks only), status request
    * - ``random``
      - random mix with ``+seed=N``

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import math
 import re
 import sys
 from collections import defaultdict
@@ -68,8 +69,17 @@ STALE_WORDS_MAX = 11
 # Drop counts may be taken a few stages away from the status snapshot, so a
 # report can include or miss this many match words on either side.
 COUNT_SKEW_OPS = 6
-# Words in the reset release cycles are not counted.
-CLEAR_SLACK_WORDS = 4
+# Words driven in the first three core cycles after rst_core_n falls can be
+# taken before the synchronizer closes the port, and are lost without a
+# count. So can words near the end of the table clear, which are either
+# counted or taken. The first window is timed at the slow core clock and the
+# second at the fast one, so that both hold at either rate.
+RESET_EDGE_PS = 4 * 1333.3
+CLEAR_END_PS = (CLEAR_CYCLES - 1) * CORE_PERIOD_PS
+# While both domains are in reset the blocked-word count is held at zero. The
+# hold ends when the core side sees the clear request fall, up to three
+# clk_dma and three slow core cycles after the overlap, plus margin.
+OVERLAP_SLACK_PS = 5 * DMA_PERIOD_PS + 4 * 1333.3
 # A sweeper record can wait about ten passes behind a full timeout queue.
 REPORT_PASSES = 12
 SLOW_PERIOD_PS = 1333.3
@@ -179,6 +189,8 @@ class Epoch:
         self.updates = defaultdict(list)
         self.injections = defaultdict(list)
         self.words = []
+        self.hold_until = None
+        self.clear_end = math.inf
 
     def age_limits_between(self, start, end):
         times = [time for time, _ in self.age_history]
@@ -192,7 +204,6 @@ class Trace:
         check_banks(banks)
         self.banks = banks
         self.failures = {name: [] for name in CHECKS}
-        self.carried_counts = [0] * 8
         self.lines = defaultdict(list)
         self.end_time = None
         self._parse(text)
@@ -266,6 +277,21 @@ class Trace:
             self.core_resets.append((core_low, None))
         if dma_low is not None:
             self.dma_resets.append((dma_low, None))
+        self._count_windows()
+
+    def _count_windows(self):
+        for core_start, core_end in self.core_resets:
+            epoch = self.epoch_at(core_start)
+            if core_end is not None:
+                epoch.clear_end = core_end + CLEAR_END_PS
+            for dma_start, dma_end in self.dma_resets:
+                start = max(core_start, dma_start)
+                ends = [end for end in (core_end, dma_end) if end is not None]
+                end = min(ends) if ends else math.inf
+                if start >= end:
+                    continue
+                hold = end + OVERLAP_SLACK_PS
+                epoch.hold_until = hold if epoch.hold_until is None else max(epoch.hold_until, hold)
 
     def _add_match(self, epoch, item):
         epoch.events.append(("IN", item))
@@ -425,7 +451,9 @@ class Trace:
                 limits = epoch.age_limits_between(updates[0], item.time)
                 if not any(1 <= limit <= age for limit in limits):
                     self.fail("timeouts", f"{where}: AGE_LIMIT was {sorted(set(limits))}")
-                earliest = updates[0] + (age - 1) * MIN_SWEEP_PERIOD * CORE_PERIOD_PS
+                # A visit late in a slow pass and one early in the next can be
+                # little more than a period less the pass length apart.
+                earliest = updates[0] + max(age - 2, 0) * MIN_SWEEP_PERIOD * CORE_PERIOD_PS
                 if item.time < earliest:
                     self.fail("timeouts", f"{where}: too soon after the first update at {updates[0]} ps")
 
@@ -633,14 +661,6 @@ class Replay:
             clears.append(clears[-1] + (item.match_type == TYPE_READ_CLEAR and not missing))
         self.prefix = {RESERVED: reserved, OUT_OF_RANGE: out_of_range, REFUSED: clears}
 
-    def unseen_counts(self, counters):
-        drops = sum(tag == "DROP" for tag, _ in self.epoch.events)
-        counts = [0] * 8
-        counts[DROPPED + 1] = counters[DROPPED + 1] + drops
-        for counter in (RESERVED, OUT_OF_RANGE, REFUSED):
-            counts[counter + 1] = counters[counter + 1] + self.prefix[counter][-1]
-        return counts
-
     def skew(self, counter, index):
         prefix = self.prefix[counter]
         count = len(prefix) - 1
@@ -677,20 +697,22 @@ class Replay:
         return self.passed
 
     def run(self):
-        # A core reset may or may not clear the drop counts, so only the
-        # upper bounds carry into the next epoch. A trial replay leaves the
-        # carried counts alone and takes them as unknown.
-        carried = [0, COUNT_MAX] * 4 if self.trial else self.trace.carried_counts
-        counters = [0] * 8
-        for counter in (DROPPED, RESERVED, OUT_OF_RANGE, REFUSED):
-            counters[counter + 1] = max(carried[counter + 1], 0)
-        states = [ReplayState(counters)]
-        if not self.trial:
-            self.trace.carried_counts = self.unseen_counts(counters)
+        # A core reset clears every drop count, so each epoch starts from zero.
+        # A word dropped before a reset overlap ends may have been wiped by
+        # the hold, and a word at either end of the closed port may have
+        # been taken, so these raise only the upper bound.
+        states = [ReplayState([0] * 8)]
+        hold_until = self.epoch.hold_until
         for tag, item in self.events:
             if tag == "DROP":
+                held = hold_until is not None and item.time <= hold_until
+                early = item.time <= self.epoch.start + RESET_EDGE_PS
+                uncertain = early or item.time >= self.epoch.clear_end
                 for state in states:
-                    state.counters[DROPPED] += 1
+                    if held:
+                        state.counters[DROPPED] = 0
+                    elif not uncertain:
+                        state.counters[DROPPED] += 1
                     state.counters[DROPPED + 1] += 1
                 continue
             if tag == "INJECT":
@@ -709,10 +731,6 @@ class Replay:
                 self.fail(f"{item.time} ps: more than {STATE_LIMIT} readings of the record stream remain")
                 following = following[:STATE_LIMIT]
             states = following
-        # Refusals and status reports after the last surviving record are
-        # unseen, so such an epoch carries only the count of its own events.
-        if not self.trial and not self.lost(states[0]):
-            self.trace.carried_counts = states[0].counters
         if not any(state.position == len(self.records) for state in states):
             state = max(states, key=lambda candidate: candidate.position)
             extra = self.records[state.position]
@@ -895,9 +913,7 @@ class Replay:
         for counter, shift in ((DROPPED, 0), (RESERVED, 8), (OUT_OF_RANGE, 16), (REFUSED, 24)):
             value = (record.payload >> shift) & 0xFF
             low, high = state.counters[counter], state.counters[counter + 1]
-            if counter == DROPPED:
-                low -= CLEAR_SLACK_WORDS
-            else:
+            if counter != DROPPED:
                 before, after = self.skew(counter, index)
                 low -= before
                 high += after

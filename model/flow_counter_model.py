@@ -4,7 +4,7 @@ from typing import NamedTuple
 # SIZES
 FLOWS = 1024
 ROWS = 128
-DEFAULT_BANKS = 8
+DEFAULT_BANKS = 10
 LEGAL_BANKS = range(6, 11)
 BYTE_LIMIT = 1 << 32
 PACKET_LIMIT = 1 << 20
@@ -339,20 +339,25 @@ class FlowCounterModel:
     def __init__(self, banks=DEFAULT_BANKS):
         check_banks(banks)
         self.banks = banks
-        self.dropped = 0
-        self.reserved = 0
-        self.out_of_range = 0
-        self.refused = 0
         self.core_reset()
 
     def core_reset(self):
-        # The four drop counts survive a core reset, because the first
-        # status record after the reset must report the words it dropped.
+        # The blocked-word count restarts here and then counts the words
+        # dropped through the reset and the table clear, so the first status
+        # record after the reset reports them.
         self.table = {}
         self.config = Config()
         self.credits = QUEUE_DEPTH
         self.sequence = 0
         self.first_config = True
+        self.dropped = 0
+        self.reserved = 0
+        self.out_of_range = 0
+        self.refused = 0
+
+    def both_resets(self):
+        # Both domains in reset hold the blocked-word count at zero.
+        self.dropped = 0
 
     def entry(self, flow):
         return self.table.get(flow, EMPTY_ENTRY)

@@ -12,6 +12,7 @@ import check_trace
 from flow_counter_model import (
     BYTE_LIMIT,
     BYTE_ONES,
+    DEFAULT_BANKS,
     FLOWS,
     PACKET_ONES,
     SOURCE_EVICTION,
@@ -56,7 +57,7 @@ def config_word(address, value):
 
 # TRACE WRITER
 class Bench:
-    def __init__(self, banks=8):
+    def __init__(self, banks=DEFAULT_BANKS):
         self.model = FlowCounterModel(banks)
         self.time = 0
         self.lines = []
@@ -85,13 +86,16 @@ class Bench:
         self.waiting = self.waiting[:FIFO_DEPTH]
         self.corrupt = set()
         self.model.core_reset()
-        for _ in range(dropped):
-            self.tick(CORE_PS)
-            self.lines.append(f"TRACE DROP {self.time} 0 {update_word(1, 64):016x}")
-            self.model.drop_word()
+        self.drop(dropped)
         self.tick(20000)
         self.reset("core", 0)
         self.tick(140 * CORE_PS)
+
+    def drop(self, count):
+        for _ in range(count):
+            self.tick(CORE_PS)
+            self.lines.append(f"TRACE DROP {self.time} 0 {update_word(1, 64):016x}")
+            self.model.drop_word()
 
     def send(self, match_type, data, uncorrectable_entry=False):
         flow = data & 0x3FF
@@ -127,7 +131,7 @@ class Bench:
     def inject(self, row, mask):
         self.lines.append(f"TRACE INJECT {self.time} {row} {mask:016x}")
         if bin(mask).count("1") >= 2:
-            self.corrupt.update(flows_in_row(row))
+            self.corrupt.update(flows_in_row(row, self.model.banks))
 
     def drain(self, count=None):
         count = len(self.waiting) if count is None else count
@@ -146,7 +150,7 @@ class Bench:
         return "\n".join(self.lines) + "\n"
 
 
-def check(text, banks=8):
+def check(text, banks=DEFAULT_BANKS):
     trace = check_trace.Trace(text, banks).run()
     failed = {name: messages for name, messages in trace.failures.items() if messages}
     return failed
@@ -169,11 +173,20 @@ def basic_bench():
 
 # HASH
 def test_hash_is_a_bijection_for_eight_banks():
-    places = {locate(flow) for flow in range(FLOWS)}
+    places = {locate(flow, 8) for flow in range(FLOWS)}
     assert len(places) == FLOWS
     for flow in range(FLOWS):
-        bank, row = locate(flow)
-        assert flow_at(bank, row) == flow
+        bank, row = locate(flow, 8)
+        assert flow_at(bank, row, 8) == flow
+
+
+def test_ten_banks_address_rows_up_to_102():
+    assert DEFAULT_BANKS == 10
+    rows = {bank: {locate(flow)[1] for flow in range(FLOWS) if locate(flow)[0] == bank} for bank in range(10)}
+    for bank in range(10):
+        assert rows[bank] == set(range(103 if bank < 4 else 102))
+    assert flows_in_row(102) == [1020, 1021, 1022, 1023]
+    assert flows_in_row(127) == []
 
 
 @pytest.mark.parametrize("banks", [6, 7, 9, 10])
@@ -311,7 +324,7 @@ def test_basic_bench_trace_passes():
 @pytest.mark.parametrize("name", ["basic.log", "resets.log", "timeout.log", "injected.log"])
 def test_good_cases_pass(name):
     result = subprocess.run(
-        [sys.executable, str(ROOT / "model" / "check_trace.py"), str(CASES / name)],
+        [sys.executable, str(ROOT / "model" / "check_trace.py"), "--banks", "8", str(CASES / name)],
         capture_output=True,
         text=True,
     )
@@ -414,6 +427,32 @@ def test_timeout_needs_age_limit_and_an_update():
     assert "timeouts" in check(never)
 
 
+def test_timeout_within_one_pass_of_the_age_limit_fails():
+    bench = Bench()
+    bench.power_up()
+    bench.config(2, 3)
+    bench.update(40, 64)
+    bench.tick(2300 * CORE_PS)
+    for _ in range(3):
+        bench.sweep()
+    bench.read_clear(40)
+    text = bench.end()
+    assert idle_timeout(40, 3) in [word.record for word in bench.sent]
+    assert check(text) == {}
+
+    bench = Bench()
+    bench.power_up()
+    bench.config(2, 3)
+    bench.update(40, 64)
+    bench.tick(1000 * CORE_PS)
+    for _ in range(3):
+        bench.sweep()
+    bench.read_clear(40)
+    failed = check(bench.end())
+    assert set(failed) == {"timeouts"}
+    assert "too soon" in failed["timeouts"][0]
+
+
 def test_unparsed_trace_line_fails(tmp_path):
     log = tmp_path / "bad.log"
     log.write_text(basic_bench().end().replace("TRACE IN", "TRACE INN", 1))
@@ -448,7 +487,7 @@ def test_missing_end_fails():
 )
 def test_bad_cases_fail(name, checks):
     result = subprocess.run(
-        [sys.executable, str(ROOT / "model" / "check_trace.py"), str(CASES / name)],
+        [sys.executable, str(ROOT / "model" / "check_trace.py"), "--banks", "8", str(CASES / name)],
         capture_output=True,
         text=True,
     )
@@ -496,6 +535,67 @@ def test_status_counts_must_match_the_dropped_words():
     assert set(check(replace_word(text, word, word._replace(record=status(1, 1, 0, 0))))) == {"eviction"}
 
 
+def test_core_reset_clears_counts_and_restarts_the_blocked_count():
+    model = FlowCounterModel(banks=6)
+    model.apply(TYPE_RESERVED, 0)
+    model.apply(TYPE_UPDATE, update_word(900, 1))
+    model.credits = 1
+    model.apply(TYPE_READ_CLEAR, 5)
+    model.drop_word()
+    model.core_reset()
+    model.drop_word()
+    model.drop_word()
+    assert model.apply(TYPE_CONFIG, config_word(0, 1)) == [status(2, 0, 0, 0)]
+    model.both_resets()
+    assert model.apply(TYPE_CONFIG, config_word(3, 0)) == [status(0, 0, 0, 0)]
+
+
+def reset_count_bench(overlap):
+    bench = Bench()
+    bench.power_up()
+    bench.config(0, 5)
+    bench.send(TYPE_RESERVED, 0)
+    bench.drain()
+    bench.tick(CORE_PS)
+    bench.reset("core", 1)
+    bench.model.core_reset()
+    bench.drop(3)
+    if overlap:
+        bench.reset("dma", 1)
+        bench.tick(20 * DMA_PS)
+        bench.reset("dma", 0)
+        bench.model.both_resets()
+    bench.tick(10 * DMA_PS)
+    bench.drop(4)
+    bench.tick(10000)
+    bench.reset("core", 0)
+    bench.tick(140 * CORE_PS)
+    bench.config(0, 6)
+    bench.update(3, 100)
+    bench.read_clear(3)
+    text = bench.end()
+    return bench, text
+
+
+def test_status_after_a_core_reset_counts_only_its_own_drops():
+    bench, text = reset_count_bench(overlap=False)
+    word = [word for word in bench.sent if word.record.kind == 7][-1]
+    assert word.record == status(7, 0, 0, 0)
+    assert check(text) == {}
+    for forged in (status(7, 1, 0, 0), status(2, 0, 0, 0), status(9, 0, 0, 0)):
+        assert set(check(replace_word(text, word, word._replace(record=forged)))) == {"eviction"}
+
+
+def test_drops_before_the_end_of_a_reset_overlap_may_go_uncounted():
+    bench, text = reset_count_bench(overlap=True)
+    word = [word for word in bench.sent if word.record.kind == 7][-1]
+    assert word.record == status(4, 0, 0, 0)
+    assert check(text) == {}
+    assert check(replace_word(text, word, word._replace(record=status(7, 0, 0, 0)))) == {}
+    for forged in (status(1, 0, 0, 0), status(8, 0, 0, 0)):
+        assert set(check(replace_word(text, word, word._replace(record=forged)))) == {"eviction"}
+
+
 def test_out_of_range_flows_are_counted_with_six_banks():
     bench = Bench(banks=6)
     bench.power_up()
@@ -508,7 +608,7 @@ def test_out_of_range_flows_are_counted_with_six_banks():
     text = bench.end()
     assert bench.sent[-1].record == status(0, 0, 2, 0)
     assert check(text, banks=6) == {}
-    assert "eviction" in check(text, banks=8)
+    assert "eviction" in check(text, banks=10)
 
 
 def test_error_record_needs_an_injected_row():
@@ -612,7 +712,7 @@ def test_random_workload_passes(seed):
     assert check(bench.end()) == {}
 
 
-@pytest.mark.parametrize("seed", [4, 5, 7])
+@pytest.mark.parametrize("seed", [4, 5, 10])
 def test_random_workload_with_sweeps_passes(seed):
     bench, _ = random_bench(seed, sweeps=True)
     kinds = {word.record.kind for word in bench.sent}
@@ -643,4 +743,4 @@ def test_unreported_injection_fails():
     bench.read_clear(17)
     failed = check(bench.end())
     assert set(failed) == {"errors"}
-    assert len(failed["errors"]) == 8
+    assert len(failed["errors"]) == len(flows_in_row(locate(17)[1]))
