@@ -75,7 +75,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep_bound",
+      "+test=overflow",
+      "+test=read_clear",
+      "+test=cancel",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_dma",
+      "+test=reset_overlap",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

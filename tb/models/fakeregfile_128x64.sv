@@ -125,11 +125,15 @@ module fakeregfile_128x64 (
     fakeregfile_inject_pkg::request(row, bits);
   endtask
 
+  // The time goes through a real variable, because the simulator truncates $realtime to
+  // whole nanoseconds in arithmetic inside a function.
   function automatic void flip(logic [6:0] row, logic [63:0] bits, int unsigned index);
+    real now;
     mem[row] = mem[row] ^ bits;
     if (fakeregfile_inject_pkg::reported_count <= index) begin
       fakeregfile_inject_pkg::reported_count = index + 1;
-      $display("TRACE INJECT %0d %0d %016h", longint'($realtime * 1000.0), row, bits);
+      now = $realtime;
+      $display("TRACE INJECT %0d %0d %016h", longint'(now * 1000.0), row, bits);
     end
   endfunction
 

@@ -1,0 +1,2400 @@
+`timescale 1ns/1ps
+
+module flow_counter_tb;
+
+  import flow_counter_pkg::*;
+
+  // SIZES
+  localparam int NUM_BANKS = 10;       // must follow the default of flow_counter
+  localparam int SCAN_CHAINS = 9;
+  localparam int FLOWS = (ROWS * NUM_BANKS < 1024) ? ROWS * NUM_BANKS : 1024;
+  localparam longint unsigned BYTE_WRAP = 64'h1_0000_0000;
+  localparam longint unsigned PACKET_WRAP = 64'h10_0000;
+  localparam real LO_PERIOD = 1.3333;
+  localparam real DMA_PERIOD = 2.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int CLEAR_WAIT = 150;     // table clear and reset synchronizers, core cycles
+  localparam real GRACE_NS = 2000.0;   // records already queued when a setting changes
+
+  // READY MODES
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_COUNT = 3;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [9:0] flow;
+    logic [33:0] payload;
+    logic [33:0] mask;
+    logic [15:0] stage_index;
+    logic [63:0] created_ps;
+  } expect_t;
+
+  // DUT
+  logic clk_hi = 1'b0;
+  logic clk_lo = 1'b0;
+  logic clk_dma = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rate_select = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_dma_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic match_valid = 1'b0;
+  logic [1:0] match_type = 2'd0;
+  logic [63:0] match_data = 64'd0;
+  logic [63:0] record_tdata;
+  logic record_tvalid;
+  logic record_tready = 1'b0;
+
+  flow_counter dut (
+    .clk_hi(clk_hi),
+    .clk_lo(clk_lo),
+    .clk_dma(clk_dma),
+    .scan_clk(scan_clk),
+    .rate_select(rate_select),
+    .rst_core_n(rst_core_n),
+    .rst_dma_n(rst_dma_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .match_valid(match_valid),
+    .match_type(match_type),
+    .match_data(match_data),
+    .record_tdata(record_tdata),
+    .record_tvalid(record_tvalid),
+    .record_tready(record_tready)
+  );
+
+  // RUN STATE
+  real hi_period = 0.8889;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit trace_on = 1'b1;
+  bit trace_hold = 1'b0;
+  string held_lines [$];
+  int held_stream [$];
+  bit port_open = 1'b0;
+  bit judge_outputs = 1'b0;
+  bit core_on_lo = 1'b0;
+
+  // FLOW STATE
+  longint unsigned sent_bytes [1024];
+  longint unsigned sent_packets [1024];
+  longint unsigned lost_bytes [1024];
+  longint unsigned lost_packets [1024];
+  longint unsigned host_bytes [1024];
+  longint unsigned host_packets [1024];
+  longint unsigned entry_bytes [1024];
+  longint unsigned entry_packets [1024];
+  bit entry_saturate [1024];
+  bit touched [1024];
+  bit updated [1024];
+  bit loose [1024];                    // entry no longer predicted exactly
+  bit saturate_reported [1024];
+  bit corrupt [1024];                  // double-bit error injected, not yet found
+  bit pending_read [1024];             // read-and-clear that may have been refused
+  longint unsigned snap_bytes [1024];
+  longint unsigned snap_packets [1024];
+  bit snap_saturate [1024];
+  int read_records [1024];
+  real last_update_ns [1024];
+  real last_timeout_ns [1024];
+  int timeouts_since_update [1024];
+
+  // EPOCH STATE
+  expect_t evict_expected [$];
+  expect_t old_expected [$];
+  bit old_words_allowed = 1'b0;
+  int last_sequence = 255;
+  logic [5:0] stage_history [$];
+  int stage_index = 0;
+  int created_max = 0;
+  int evict_received = 0;
+  int credit_exact = -1;
+  int status_allowance = 0;
+  bit status_fill = 1'b0;
+  bit first_config_pending = 1'b1;
+  int count_dropped = 0;
+  int count_reserved = 0;
+  int count_range = 0;
+  int count_refused = 0;
+  int pending_reads = 0;
+  bit drop_field_unknown = 1'b0;
+  int status_seen_dropped = -1;
+  int age_limit = 0;
+  real age_limit_changed_ns = -1.0e9;
+  real age_limit_on_until_ns = -1.0e9;
+  int sweep_period = MIN_SWEEP_PERIOD;
+  int timeouts_received = 0;
+  int errors_received = 0;
+  int stream_words = 0;
+
+  // DMA MONITOR STATE
+  int ready_mode = READY_HIGH;
+  int ready_percent = 80;
+  int ready_allowance = 0;
+  int transfers = 0;
+  real last_transfer_ns = 0.0;
+  real last_ready_ns = 0.0;
+  real stall_free_since_ns = 0.0;
+  real dma_exempt_until_ns = 0.0;
+  int dma_reset_edges = 0;
+
+  // READ-AND-CLEAR SNAPSHOTS
+  typedef struct packed {
+    logic [9:0] flow;
+    logic was_updated;
+    logic timeouts_on;
+    logic timed_out;                   // a timeout came after the last update
+    logic [31:0] timeouts_seen;
+    logic [63:0] update_ps;
+  } read_snapshot_t;
+
+  read_snapshot_t read_snapshots [$];
+  int timeouts_total [1024];
+  int owed_total [1024];
+
+  // MATCH PORT QUEUE
+  typedef struct packed {
+    logic valid;
+    logic [1:0] kind;
+    logic [63:0] data;
+    logic [15:0] stream_index;         // held trace line of a stream word, or all ones
+  } operation_t;
+
+  operation_t operations [$];
+  longint operations_done = 0;
+  longint operations_queued = 0;
+
+  // OUTPUT SAMPLES
+  bit sampled_valid = 1'b0;
+  bit sampled_ready = 1'b0;
+  logic [63:0] sampled_data = '0;
+  bit have_sample = 1'b0;
+  int stage_index_seen = 0;
+
+  // OUTPUT HISTORY
+  real word_ns [10];
+  bit previous_from_timeout = 1'b0;
+
+  // TIMEOUT LOG
+  int timeout_log_flow [$];
+  real timeout_log_ns [$];
+  bit log_timeouts = 1'b0;
+
+  // TRAFFIC
+  int recent [$];
+
+  // Inside a class method the simulator truncates $realtime in arithmetic to whole
+  // nanoseconds, so the methods take the time from here.
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  class Bench;
+
+    // REPORTING
+    static function automatic longint ps_now();
+      return longint'(now_ns() * 1000.0);
+    endfunction
+
+    static function automatic void fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0d ps: %s", ps_now(), message);
+      if (errors >= 25) begin
+        $display("BENCH FAIL stopping after %0d errors", errors);
+        $finish;
+      end
+    endfunction
+
+    static function automatic void note(string message);
+      $display("NOTE %0d ps: %s", ps_now(), message);
+    endfunction
+
+    // Lines of a stream whose drops are only known later are held, then printed in order.
+    static function automatic void trace(string line, int stream_index = -1);
+      if (!trace_on) begin
+        return;
+      end
+      if (trace_hold) begin
+        held_lines.push_back(line);
+        held_stream.push_back(stream_index);
+      end else begin
+        $display("%s", line);
+      end
+    endfunction
+
+    static function automatic void release_trace(int dropped);
+      trace_hold = 1'b0;
+      while (held_lines.size() > 0) begin
+        string line;
+        int index;
+        line = held_lines.pop_front();
+        index = held_stream.pop_front();
+        if (index >= 0) begin
+          line = {(index < dropped) ? "TRACE DROP" : "TRACE IN", line};
+        end
+        trace(line);
+      end
+    endfunction
+
+    static function automatic real core_period();
+      return core_on_lo ? LO_PERIOD : hi_period;
+    endfunction
+
+    // FLAGS READ BY OTHER PROCESSES
+    // Tests change flags that other processes read only through these methods. Written
+    // directly in a task, a flag set before a wait and cleared after it was dropped by the
+    // simulator's optimizer, which does not see the readers in other processes.
+    static function automatic void set_logging(bit on);
+      log_timeouts = on;
+    endfunction
+
+    static function automatic void set_ready(int mode);
+      ready_mode = mode;
+    endfunction
+
+    static function automatic void set_trace(bit on);
+      trace_on = on;
+    endfunction
+
+    static function automatic void set_fill(bit on);
+      status_fill = on;
+    endfunction
+
+    static function automatic void set_exact_credits(int count);
+      credit_exact = count;
+    endfunction
+
+    // HASH
+    static function automatic int bank_of(int flow);
+      if (NUM_BANKS == 8) begin
+        return (flow & 7) ^ ((flow >> 3) & 7) ^ ((flow >> 6) & 7);
+      end
+      return flow % NUM_BANKS;
+    endfunction
+
+    static function automatic int row_of(int flow);
+      if (NUM_BANKS == 8) begin
+        return flow >> 3;
+      end
+      return flow / NUM_BANKS;
+    endfunction
+
+    static function automatic int flow_at(int bank, int row);
+      if (NUM_BANKS == 8) begin
+        return (row << 3) | (bank ^ (row & 7) ^ ((row >> 3) & 7));
+      end
+      return row * NUM_BANKS + bank;
+    endfunction
+
+    // Rows of a bank that hold a flow. With more than 8 banks the last rows are empty.
+    static function automatic int rows_in_bank(int bank);
+      int rows;
+      rows = 0;
+      while (rows < ROWS && flow_at(bank, rows) < FLOWS) begin
+        rows++;
+      end
+      return rows;
+    endfunction
+
+    static function automatic int common_rows();
+      int rows;
+      rows = ROWS;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        rows = (rows_in_bank(bank) < rows) ? rows_in_bank(bank) : rows;
+      end
+      return rows;
+    endfunction
+
+    // STATE RESET
+    static function automatic void clear_flow_state();
+      for (int flow = 0; flow < 1024; flow++) begin
+        sent_bytes[flow] = 0;
+        sent_packets[flow] = 0;
+        lost_bytes[flow] = 0;
+        lost_packets[flow] = 0;
+        host_bytes[flow] = 0;
+        host_packets[flow] = 0;
+        entry_bytes[flow] = 0;
+        entry_packets[flow] = 0;
+        entry_saturate[flow] = 1'b0;
+        touched[flow] = 1'b0;
+        updated[flow] = 1'b0;
+        loose[flow] = 1'b0;
+        saturate_reported[flow] = 1'b0;
+        corrupt[flow] = 1'b0;
+        pending_read[flow] = 1'b0;
+        snap_bytes[flow] = 0;
+        snap_packets[flow] = 0;
+        snap_saturate[flow] = 1'b0;
+        read_records[flow] = 0;
+        last_update_ns[flow] = -1.0e9;
+        last_timeout_ns[flow] = -1.0e9;
+        timeouts_since_update[flow] = 0;
+        timeouts_total[flow] = 0;
+        owed_total[flow] = 0;
+      end
+    endfunction
+
+    static function automatic void clear_epoch();
+      clear_flow_state();
+      evict_expected.delete();
+      read_snapshots.delete();
+      for (int index = 0; index < 10; index++) begin
+        word_ns[index] = 0.0;
+      end
+      stage_history.delete();
+      stage_history.push_back(6'd0);
+      stage_index = 0;
+      created_max = 0;
+      evict_received = 0;
+      set_exact_credits(-1);
+      status_allowance = 0;
+      set_fill(1'b0);
+      first_config_pending = 1'b1;
+      count_dropped = 0;
+      count_reserved = 0;
+      count_range = 0;
+      count_refused = 0;
+      pending_reads = 0;
+      drop_field_unknown = 1'b0;
+      age_limit = 0;
+      age_limit_changed_ns = now_ns();
+      age_limit_on_until_ns = -1.0e9;
+      sweep_period = MIN_SWEEP_PERIOD;
+    endfunction
+
+    static function automatic int saturating(int count, int step);
+      return (count + step > 255) ? 255 : count + step;
+    endfunction
+
+    // CREDITS
+    // The block's credit count is at least the queue depth less the records created and not
+    // yet seen at the output. In directed runs the exact count is set up by filling the path.
+    static function automatic int credit_floor();
+      return QUEUE_DEPTH - (created_max - evict_received);
+    endfunction
+
+    static function automatic int credits_for(int need);
+      if (credit_exact >= 0) begin
+        return (credit_exact < need) ? credit_exact : need;
+      end
+      if (credit_floor() >= need) begin
+        return need;
+      end
+      return -1;
+    endfunction
+
+    static function automatic void spend(int records);
+      created_max += records;
+      if (credit_exact >= 0) begin
+        credit_exact -= records;
+      end
+    endfunction
+
+    static function automatic void resync_credits();
+      created_max = evict_received;
+    endfunction
+
+    // EXPECTED RECORDS
+    static function automatic void expect_evict(logic [3:0] kind, int flow, logic [33:0] payload, logic [33:0] mask);
+      expect_t item;
+      item.kind = kind;
+      item.flow = flow[9:0];
+      item.payload = payload;
+      item.mask = mask;
+      item.stage_index = stage_index[15:0];
+      item.created_ps = ps_now();
+      evict_expected.push_back(item);
+    endfunction
+
+    static function automatic bit timeouts_possible(int flow);
+      return age_limit != 0 || age_limit_on_until_ns + GRACE_NS > last_update_ns[flow];
+    endfunction
+
+    static function automatic logic [33:0] packets_payload(int flow);
+      logic [33:0] payload;
+      payload = '0;
+      payload[19:0] = entry_packets[flow][19:0];
+      payload[20] = entry_saturate[flow];
+      payload[21] = updated[flow];
+      return payload;
+    endfunction
+
+    static function automatic logic [33:0] packets_mask(int flow);
+      logic [33:0] mask;
+      mask = '1;
+      mask[24:22] = 3'b000;
+      if (timeouts_possible(flow)) begin
+        mask[21] = 1'b0;
+      end
+      return mask;
+    endfunction
+
+    static function automatic logic [33:0] status_payload();
+      logic [33:0] payload;
+      payload = '0;
+      payload[7:0] = count_dropped[7:0];
+      payload[15:8] = count_reserved[7:0];
+      payload[23:16] = count_range[7:0];
+      payload[31:24] = count_refused[7:0];
+      return payload;
+    endfunction
+
+    // MODEL OF THE INPUT OPERATIONS
+    static function automatic void model_update(int flow, int length);
+      longint unsigned bytes;
+      longint unsigned packets;
+      int need;
+      int available;
+      touched[flow] = 1'b1;
+      sent_bytes[flow] += longint'(length);
+      sent_packets[flow] += 1;
+      if (flow >= FLOWS) begin
+        count_range = saturating(count_range, 1);
+        return;
+      end
+      if (pending_read[flow]) begin
+        fail($sformatf("bench: update of flow %0d while its read-and-clear is unresolved", flow));
+      end
+      last_update_ns[flow] = now_ns();
+      timeouts_since_update[flow] = 0;
+      bytes = entry_bytes[flow] + longint'(length);
+      packets = entry_packets[flow] + 1;
+      updated[flow] = 1'b1;
+      if (corrupt[flow]) begin
+        corrupt[flow] = 1'b0;
+        lost_bytes[flow] += entry_bytes[flow];
+        lost_packets[flow] += entry_packets[flow];
+        entry_bytes[flow] = longint'(length);
+        entry_packets[flow] = 1;
+        entry_saturate[flow] = 1'b0;
+        available = credits_for(1);
+        if (available == 1) begin
+          expect_evict(KIND_UNCORRECTABLE, flow, {32'd0, FINDER_UPDATE}, '1);
+          spend(1);
+        end else if (available == 0) begin
+          entry_saturate[flow] = 1'b1;
+        end else begin
+          fail("bench: uncorrectable entry met with an unknown credit count");
+        end
+        return;
+      end
+      if (loose[flow]) begin
+        entry_bytes[flow] = bytes;
+        entry_packets[flow] = packets;
+        if (bytes >= BYTE_WRAP || packets >= PACKET_WRAP) begin
+          spend(2);
+        end
+        return;
+      end
+      need = int'(bytes >= BYTE_WRAP) + int'(packets >= PACKET_WRAP);
+      available = (need == 0) ? 0 : credits_for(need);
+      if (available < 0) begin
+        loose[flow] = 1'b1;
+        entry_bytes[flow] = bytes;
+        entry_packets[flow] = packets;
+        spend(need);
+        return;
+      end
+      if (bytes >= BYTE_WRAP) begin
+        if (available > 0) begin
+          expect_evict(KIND_BYTE_OVERFLOW, flow, '0, '1);
+          spend(1);
+          available--;
+          bytes -= BYTE_WRAP;
+        end else begin
+          bytes = BYTE_WRAP - 1;
+          entry_saturate[flow] = 1'b1;
+        end
+      end
+      if (packets >= PACKET_WRAP) begin
+        if (available > 0) begin
+          expect_evict(KIND_PACKET_OVERFLOW, flow, '0, '1);
+          spend(1);
+          packets -= PACKET_WRAP;
+        end else begin
+          packets = PACKET_WRAP - 1;
+          entry_saturate[flow] = 1'b1;
+        end
+      end
+      entry_bytes[flow] = bytes;
+      entry_packets[flow] = packets;
+    endfunction
+
+    static function automatic void snapshot_read(int flow);
+      read_snapshot_t snapshot;
+      snapshot.flow = flow[9:0];
+      snapshot.was_updated = updated[flow];
+      snapshot.timeouts_on = timeouts_possible(flow);
+      snapshot.timed_out = timeouts_since_update[flow] > 0;
+      snapshot.timeouts_seen = timeouts_total[flow];
+      snapshot.update_ps = longint'(last_update_ns[flow] * 1000.0);
+      read_snapshots.push_back(snapshot);
+    endfunction
+
+    static function automatic void forget_snapshot(int flow);
+      for (int index = 0; index < read_snapshots.size(); index++) begin
+        if (int'(read_snapshots[index].flow) == flow) begin
+          read_snapshots.delete(index);
+          return;
+        end
+      end
+    endfunction
+
+    static function automatic void model_read_clear(int flow);
+      int available;
+      touched[flow] = 1'b1;
+      if (flow >= FLOWS) begin
+        count_range = saturating(count_range, 1);
+        return;
+      end
+      if (pending_read[flow]) begin
+        fail($sformatf("bench: second read-and-clear of flow %0d while the first is unresolved", flow));
+      end
+      if (corrupt[flow]) begin
+        corrupt[flow] = 1'b0;
+        lost_bytes[flow] += entry_bytes[flow];
+        lost_packets[flow] += entry_packets[flow];
+        entry_bytes[flow] = 0;
+        entry_packets[flow] = 0;
+        entry_saturate[flow] = 1'b0;
+        updated[flow] = 1'b0;
+        available = credits_for(1);
+        if (available == 1) begin
+          expect_evict(KIND_UNCORRECTABLE, flow, {32'd0, FINDER_READ_CLEAR}, '1);
+          spend(1);
+        end else if (available == 0) begin
+          entry_saturate[flow] = 1'b1;
+        end else begin
+          fail("bench: uncorrectable entry met with an unknown credit count");
+        end
+        return;
+      end
+      available = credits_for(2);
+      if (loose[flow] || available < 0) begin
+        pending_read[flow] = 1'b1;
+        pending_reads++;
+        snap_bytes[flow] = entry_bytes[flow];
+        snap_packets[flow] = entry_packets[flow];
+        snap_saturate[flow] = entry_saturate[flow];
+        read_records[flow] = 0;
+        snapshot_read(flow);
+        spend(2);
+        return;
+      end
+      if (available < 2) begin
+        count_refused = saturating(count_refused, 1);
+        return;
+      end
+      snapshot_read(flow);
+      expect_evict(KIND_CLEAR_BYTES, flow, {2'b00, entry_bytes[flow][31:0]}, '1);
+      expect_evict(KIND_CLEAR_PACKETS, flow, packets_payload(flow), packets_mask(flow));
+      spend(2);
+      entry_bytes[flow] = 0;
+      entry_packets[flow] = 0;
+      entry_saturate[flow] = 1'b0;
+    endfunction
+
+    // A read-and-clear sent with too few credits is settled once the output has drained.
+    static function automatic void settle_reads();
+      for (int flow = 0; flow < 1024; flow++) begin
+        if (pending_read[flow]) begin
+          pending_read[flow] = 1'b0;
+          pending_reads--;
+          if (read_records[flow] == 2) begin
+            entry_bytes[flow] = 0;
+            entry_packets[flow] = 0;
+            entry_saturate[flow] = 1'b0;
+          end else if (read_records[flow] == 0) begin
+            count_refused = saturating(count_refused, 1);
+            forget_snapshot(flow);
+          end else begin
+            fail($sformatf("read-and-clear of flow %0d gave %0d records", flow, read_records[flow]));
+          end
+          read_records[flow] = 0;
+        end
+      end
+    endfunction
+
+    static function automatic void queue_status();
+      int available;
+      if (status_fill) begin
+        if (status_payload() != 0) begin
+          fail("bench: status fill started with nonzero counts");
+        end
+        status_allowance++;
+        spend(1);
+        return;
+      end
+      if (pending_reads != 0) begin
+        fail("bench: status requested while read-and-clears are unresolved");
+      end
+      available = credits_for(1);
+      if (available == 1) begin
+        logic [33:0] mask;
+        mask = '1;
+        if (drop_field_unknown) begin
+          mask[7:0] = 8'h00;
+        end
+        expect_evict(KIND_STATUS, 0, status_payload(), mask);
+        spend(1);
+        count_dropped = 0;
+        count_reserved = 0;
+        count_range = 0;
+        count_refused = 0;
+      end else if (available < 0) begin
+        fail("bench: status requested with an unknown credit count");
+      end
+    endfunction
+
+    static function automatic void model_config(logic [7:0] address, logic [31:0] value);
+      bit first;
+      first = first_config_pending;
+      first_config_pending = 1'b0;
+      case (address)
+        ADDR_STAGE_ID: begin
+          stage_history.push_back(value[5:0]);
+          stage_index = stage_history.size() - 1;
+        end
+        ADDR_SWEEP_PERIOD: begin
+          sweep_period = (int'(value[15:0]) < MIN_SWEEP_PERIOD) ? MIN_SWEEP_PERIOD : int'(value[15:0]);
+        end
+        ADDR_AGE_LIMIT: begin
+          if (age_limit != 0) begin
+            age_limit_on_until_ns = now_ns();
+          end
+          age_limit = int'(value[2:0]);
+          age_limit_changed_ns = now_ns();
+        end
+        default: begin
+        end
+      endcase
+      if (first || address == ADDR_STATUS_REQUEST) begin
+        queue_status();
+      end
+    endfunction
+
+    // MATCH PORT
+    static task automatic wait_core_edge();
+      if (core_on_lo) begin
+        @(posedge clk_lo);
+      end else begin
+        @(posedge clk_hi);
+      end
+    endtask
+
+    static function automatic string input_line(logic [1:0] kind, logic [63:0] data);
+      return $sformatf(" %0d %0d %016h", ps_now(), kind, data);
+    endfunction
+
+    static function automatic void apply(operation_t operation);
+      int flow;
+      flow = int'(operation.data[9:0]);
+      if (operation.stream_index != 16'hFFFF) begin
+        trace(input_line(operation.kind, operation.data), int'(operation.stream_index));
+        return;
+      end
+      if (trace_on) begin
+        trace({port_open ? "TRACE IN" : "TRACE DROP", input_line(operation.kind, operation.data)});
+      end
+      if (!port_open) begin
+        return;
+      end
+      case (operation.kind)
+        TYPE_UPDATE: model_update(flow, int'(operation.data[23:10]));
+        TYPE_READ_CLEAR: model_read_clear(flow);
+        TYPE_CONFIG: model_config(operation.data[39:32], operation.data[31:0]);
+        default: count_reserved = saturating(count_reserved, 1);
+      endcase
+    endfunction
+
+    static task automatic submit(logic valid, logic [1:0] kind, logic [63:0] data, int stream_index = -1);
+      operation_t operation;
+      longint ticket;
+      operation.valid = valid;
+      operation.kind = kind;
+      operation.data = data;
+      operation.stream_index = 16'(stream_index);
+      operations.push_back(operation);
+      operations_queued++;
+      ticket = operations_queued;
+      wait (operations_done >= ticket);
+    endtask
+
+    static task automatic idle(int cycles);
+      repeat (cycles) begin
+        submit(1'b0, 2'd0, 64'd0);
+      end
+    endtask
+
+    static task automatic send_update(int flow, int length);
+      submit(1'b1, TYPE_UPDATE, {40'd0, 14'(length), 10'(flow)});
+    endtask
+
+    static task automatic send_read_clear(int flow);
+      submit(1'b1, TYPE_READ_CLEAR, {54'd0, 10'(flow)});
+    endtask
+
+    static task automatic send_config(logic [7:0] address, logic [31:0] value);
+      submit(1'b1, TYPE_CONFIG, {24'd0, address, value});
+    endtask
+
+    static task automatic send_reserved();
+      submit(1'b1, TYPE_RESERVED, {$urandom, $urandom});
+    endtask
+
+    // Update or read-and-clear that only goes out when its records are sure of a credit.
+    static task automatic wait_credit(int need);
+      int waited;
+      waited = 0;
+      while (credits_for(need) != need) begin
+        idle(1);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("no eviction credit came back for %0d core cycles", waited));
+          return;
+        end
+      end
+    endtask
+
+    // FAULT INJECTION
+    static task automatic inject(int row, logic [63:0] bits);
+      fakeregfile_inject_pkg::request(row[6:0], bits);
+    endtask
+
+    static function automatic void mark_corrupt(int row);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (flow_at(bank, row) < FLOWS) begin
+          corrupt[flow_at(bank, row)] = 1'b1;
+        end
+      end
+    endfunction
+
+    // An update or read-and-clear reads the macro three core edges after it is driven. The
+    // flip lands on the falling edge just before that read, so no sweep write can restore
+    // the row between the flip and the read.
+    static task automatic update_into_error(int flow, int length, logic [63:0] bits, int burst);
+      corrupt[flow] = 1'b1;
+      send_update(flow, length);
+      for (int index = 1; index <= 2; index++) begin
+        if (index < burst) begin
+          send_update(flow, length + index);
+        end else begin
+          idle(1);
+        end
+      end
+      inject(row_of(flow), bits);
+      mark_corrupt(row_of(flow));
+      corrupt[flow] = 1'b0;
+      for (int index = 3; index < burst; index++) begin
+        send_update(flow, length + index);
+      end
+    endtask
+
+    // The flow's update or read-and-clear has already been modelled as meeting the error,
+    // so only the other banks' flows of the row are left for the sweepers.
+    static task automatic read_into_error(int flow, logic [63:0] bits);
+      corrupt[flow] = 1'b1;
+      send_read_clear(flow);
+      idle(2);
+      inject(row_of(flow), bits);
+      mark_corrupt(row_of(flow));
+      corrupt[flow] = 1'b0;
+    endtask
+
+    // RESETS
+    static task automatic assert_core_reset();
+      rst_core_n = 1'b0;
+      trace($sformatf("TRACE RESET %0d core 1", ps_now()));
+      port_open = 1'b0;
+      old_expected = evict_expected;
+      old_words_allowed = 1'b1;
+      clear_epoch();
+    endtask
+
+    static task automatic release_core_reset();
+      rst_core_n = 1'b1;
+      trace($sformatf("TRACE RESET %0d core 0", ps_now()));
+    endtask
+
+    static task automatic assert_dma_reset();
+      rst_dma_n = 1'b0;
+      dma_exempt_until_ns = 1.0e12;
+      trace($sformatf("TRACE RESET %0d dma 1", ps_now()));
+    endtask
+
+    static task automatic release_dma_reset();
+      rst_dma_n = 1'b1;
+      dma_exempt_until_ns = now_ns() + 5 * DMA_PERIOD;
+      trace($sformatf("TRACE RESET %0d dma 0", ps_now()));
+    endtask
+
+    static task automatic wait_clear();
+      idle(CLEAR_WAIT);
+      port_open = 1'b1;
+    endtask
+
+    // OUTPUT SIDE
+    static function automatic bit next_ready();
+      case (ready_mode)
+        READY_HIGH: return 1'b1;
+        READY_LOW: return 1'b0;
+        READY_RANDOM: return $urandom_range(99, 0) < ready_percent;
+        default: return ready_allowance > 0;
+      endcase
+    endfunction
+
+    static function automatic string describe(logic [47:0] record);
+      return $sformatf("kind %0d flow %0d payload %09h", record[47:44], record[43:34], record[33:0]);
+    endfunction
+
+    static function automatic void check_stage(logic [5:0] stage, int lower);
+      int index;
+      index = (lower > stage_index) ? stage_index : lower;
+      while (index < stage_history.size() && stage_history[index] != stage) begin
+        index++;
+      end
+      if (index >= stage_history.size()) begin
+        fail($sformatf("stream header stage_id %0d, expected one of the values set since index %0d (now %0d)",
+                       stage, lower, stage_history[stage_index]));
+      end else begin
+        stage_index_seen = index;
+      end
+    endfunction
+
+    static function automatic void take_word(logic [63:0] word);
+      logic [5:0] stage;
+      logic [1:0] source;
+      logic [7:0] sequence_number;
+      logic [47:0] record;
+      stage = word[63:58];
+      source = word[57:56];
+      sequence_number = word[55:48];
+      record = word[47:0];
+      trace($sformatf("TRACE OUT %0d %016h", ps_now(), word));
+      stream_words++;
+
+      // SEQUENCE AND EPOCH
+      if (old_words_allowed && sequence_number == 8'd0
+          && (last_sequence != 255 || record[47:44] == KIND_STATUS)) begin
+        old_words_allowed = 1'b0;
+        old_expected.delete();
+        last_sequence = 255;
+        stage_index_seen = 0;
+      end
+      if (sequence_number != 8'((last_sequence + 1) % 256)) begin
+        fail($sformatf("sequence %0d after %0d (%s)", sequence_number, last_sequence, describe(record)));
+      end
+      last_sequence = int'(sequence_number);
+      if (old_words_allowed) begin
+        take_old_word(source, record);
+        return;
+      end
+
+      if (source == SOURCE_EVICTION && evict_expected.size() > 0 && record_matches(evict_expected[0], record)
+          && int'(evict_expected[0].stage_index) > stage_index_seen) begin
+        check_stage(stage, int'(evict_expected[0].stage_index));
+      end else begin
+        check_stage(stage, stage_index_seen);
+      end
+      check_format(source, record);
+      check_alternation(source);
+      if (source == SOURCE_EVICTION) begin
+        evict_received++;
+        take_eviction(record);
+      end else if (source == SOURCE_TIMEOUT) begin
+        take_timeout(record);
+      end else begin
+        fail($sformatf("stream source %0d", source));
+      end
+    endfunction
+
+    // The arbiter takes the two queues in turn. A word leaves about nine words after it
+    // was arbitrated, so two timeout words in a row while an eviction record older than
+    // the word nine back is still waiting mean the eviction queue was passed over.
+    static function automatic void check_alternation(logic [1:0] source);
+      real arbitrated_ns;
+      arbitrated_ns = word_ns[9] - 20.0;
+      if (source == SOURCE_TIMEOUT && previous_from_timeout && evict_expected.size() > 0
+          && real'(evict_expected[0].created_ps) / 1000.0 < arbitrated_ns) begin
+        fail($sformatf("two timeout words in a row while eviction record kind %0d flow %0d waited since %0d ps",
+                       evict_expected[0].kind, evict_expected[0].flow, evict_expected[0].created_ps));
+      end
+      previous_from_timeout = source == SOURCE_TIMEOUT;
+      for (int index = 9; index > 0; index--) begin
+        word_ns[index] = word_ns[index - 1];
+      end
+      word_ns[0] = now_ns();
+    endfunction
+
+    static function automatic void take_old_word(logic [1:0] source, logic [47:0] record);
+      check_format(source, record);
+      if (source != SOURCE_EVICTION) begin
+        return;
+      end
+      if (old_expected.size() > 0 && record_matches(old_expected[0], record)) begin
+        void'(old_expected.pop_front());
+      end else if (!(record[47:44] == KIND_STATUS && record[33:0] == 0)) begin
+        fail($sformatf("word from before the core reset out of order: %s", describe(record)));
+      end
+    endfunction
+
+    static function automatic bit record_matches(expect_t item, logic [47:0] record);
+      return record[47:44] == item.kind && record[43:34] == item.flow
+             && ((record[33:0] ^ item.payload) & item.mask) == 0;
+    endfunction
+
+    // Field rules of every record kind
+    static function automatic void check_format(logic [1:0] source, logic [47:0] record);
+      logic [3:0] kind;
+      logic [33:0] payload;
+      kind = record[47:44];
+      payload = record[33:0];
+      case (kind)
+        KIND_BYTE_OVERFLOW, KIND_PACKET_OVERFLOW: begin
+          if (payload != 0 || source != SOURCE_EVICTION) begin
+            fail($sformatf("bad overflow record %s from source %0d", describe(record), source));
+          end
+        end
+        KIND_IDLE_TIMEOUT: begin
+          if (payload[33:3] != 0 || payload[2:0] == 0 || source != SOURCE_TIMEOUT) begin
+            fail($sformatf("bad timeout record %s from source %0d", describe(record), source));
+          end
+        end
+        KIND_CLEAR_BYTES: begin
+          if (payload[33:32] != 0 || source != SOURCE_EVICTION) begin
+            fail($sformatf("bad read-and-clear bytes record %s", describe(record)));
+          end
+        end
+        KIND_CLEAR_PACKETS: begin
+          if (payload[33:25] != 0 || source != SOURCE_EVICTION) begin
+            fail($sformatf("bad read-and-clear packets record %s", describe(record)));
+          end
+        end
+        KIND_UNCORRECTABLE: begin
+          if (payload[33:2] != 0 || payload[1:0] == 2'd3
+              || (source == SOURCE_TIMEOUT) != (payload[1:0] == FINDER_SWEEPER)) begin
+            fail($sformatf("bad uncorrectable record %s from source %0d", describe(record), source));
+          end
+        end
+        KIND_STATUS: begin
+          if (payload[33:32] != 0 || record[43:34] != 0 || source != SOURCE_EVICTION) begin
+            fail($sformatf("bad status record %s", describe(record)));
+          end
+        end
+        default: begin
+          fail($sformatf("record of kind %0d: %s", kind, describe(record)));
+        end
+      endcase
+    endfunction
+
+    static function automatic void add_to_host(int flow, logic [3:0] kind, logic [33:0] payload);
+      case (kind)
+        KIND_BYTE_OVERFLOW: host_bytes[flow] += BYTE_WRAP;
+        KIND_PACKET_OVERFLOW: host_packets[flow] += PACKET_WRAP;
+        KIND_CLEAR_BYTES: host_bytes[flow] += longint'(payload[31:0]);
+        KIND_CLEAR_PACKETS: begin
+          host_packets[flow] += longint'(payload[19:0]);
+          if (payload[20]) begin
+            saturate_reported[flow] = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    static function automatic void take_eviction(logic [47:0] record);
+      logic [3:0] kind;
+      int flow;
+      logic [33:0] payload;
+      kind = record[47:44];
+      flow = int'(record[43:34]);
+      payload = record[33:0];
+      if (kind == KIND_STATUS) begin
+        if (status_allowance > 0 && payload == 0
+            && (evict_expected.size() == 0 || evict_expected[0].kind != KIND_STATUS)) begin
+          status_allowance--;
+          return;
+        end
+        if (evict_expected.size() > 0 && evict_expected[0].kind == KIND_STATUS) begin
+          status_seen_dropped = int'(payload[7:0]);
+        end
+      end else begin
+        if (!touched[flow]) begin
+          fail($sformatf("record for a flow that was never used: %s", describe(record)));
+        end
+        add_to_host(flow, kind, payload);
+        if (kind == KIND_CLEAR_PACKETS) begin
+          check_clear_flags(flow, payload);
+        end
+        if (pending_read[flow] && (kind == KIND_CLEAR_BYTES || kind == KIND_CLEAR_PACKETS)) begin
+          read_records[flow]++;
+          if (kind == KIND_CLEAR_BYTES && payload[31:0] != snap_bytes[flow][31:0] && !loose[flow]) begin
+            fail($sformatf("read-and-clear bytes of flow %0d: %0d, expected %0d", flow, payload[31:0],
+                           snap_bytes[flow]));
+          end
+          if (kind == KIND_CLEAR_PACKETS && !loose[flow]
+              && (payload[19:0] != snap_packets[flow][19:0] || payload[20] != snap_saturate[flow])) begin
+            fail($sformatf("read-and-clear packets of flow %0d: %s, expected %0d packets saturate %0d",
+                           flow, describe(record), snap_packets[flow], snap_saturate[flow]));
+          end
+          return;
+        end
+        if (loose[flow]) begin
+          return;
+        end
+      end
+      if (evict_expected.size() == 0) begin
+        fail($sformatf("eviction record not expected: %s", describe(record)));
+        return;
+      end
+      if (!record_matches(evict_expected[0], record)) begin
+        fail($sformatf("eviction record %s, expected kind %0d flow %0d payload %09h mask %09h", describe(record),
+                       evict_expected[0].kind, evict_expected[0].flow, evict_expected[0].payload,
+                       evict_expected[0].mask));
+      end
+      void'(evict_expected.pop_front());
+    endfunction
+
+    // Age can rise at most once a pass, and an entry that shows valid 0 after an update must
+    // send a timeout record, before or after this one.
+    static function automatic void check_clear_flags(int flow, logic [33:0] payload);
+      read_snapshot_t snapshot;
+      int index;
+      int age;
+      real passes;
+      index = 0;
+      while (index < read_snapshots.size() && int'(read_snapshots[index].flow) != flow) begin
+        index++;
+      end
+      if (index >= read_snapshots.size()) begin
+        fail($sformatf("read-and-clear packets record for flow %0d that no read-and-clear asked for", flow));
+        return;
+      end
+      snapshot = read_snapshots[index];
+      read_snapshots.delete(index);
+      age = int'(payload[24:22]);
+      if (!snapshot.was_updated) begin
+        if (payload[21] || age != 0) begin
+          fail($sformatf("read-and-clear of flow %0d without a valid entry shows valid %0d age %0d", flow,
+                         payload[21], age));
+        end
+        return;
+      end
+      passes = (now_ns() - real'(snapshot.update_ps) / 1000.0) / (MIN_SWEEP_PERIOD * hi_period);
+      if (age > int'(passes) + 1) begin
+        fail($sformatf("flow %0d has age %0d only %0.2f passes after its update", flow, age, passes));
+      end
+      if (!payload[21]) begin
+        if (!snapshot.timeouts_on) begin
+          fail($sformatf("flow %0d lost valid with timeouts disabled", flow));
+        end else if (!snapshot.timed_out && owed_total[flow] < int'(snapshot.timeouts_seen) + 1) begin
+          owed_total[flow] = int'(snapshot.timeouts_seen) + 1;
+        end
+      end
+    endfunction
+
+    static function automatic void take_timeout(logic [47:0] record);
+      logic [3:0] kind;
+      int flow;
+      logic [33:0] payload;
+      int age;
+      real earliest;
+      kind = record[47:44];
+      flow = int'(record[43:34]);
+      payload = record[33:0];
+      if (kind == KIND_UNCORRECTABLE) begin
+        errors_received++;
+        if (!corrupt[flow]) begin
+          fail($sformatf("sweeper error record for flow %0d, where no error was injected", flow));
+          return;
+        end
+        corrupt[flow] = 1'b0;
+        lost_bytes[flow] += entry_bytes[flow];
+        lost_packets[flow] += entry_packets[flow];
+        entry_bytes[flow] = 0;
+        entry_packets[flow] = 0;
+        entry_saturate[flow] = 1'b0;
+        updated[flow] = 1'b0;
+        return;
+      end
+      if (kind != KIND_IDLE_TIMEOUT) begin
+        return;
+      end
+      timeouts_received++;
+      age = int'(payload[2:0]);
+      if (!updated[flow]) begin
+        fail($sformatf("timeout for flow %0d, which holds no valid entry", flow));
+        return;
+      end
+      if (corrupt[flow]) begin
+        fail($sformatf("timeout for flow %0d, whose entry is uncorrectable", flow));
+      end
+      if (age_limit == 0 && now_ns() - age_limit_changed_ns > GRACE_NS) begin
+        fail($sformatf("timeout for flow %0d with AGE_LIMIT 0", flow));
+      end
+      if (now_ns() - age_limit_changed_ns > GRACE_NS && age_limit != 0) begin
+        if (age_limit_changed_ns < last_update_ns[flow] && age != age_limit) begin
+          fail($sformatf("timeout of flow %0d carries age %0d, AGE_LIMIT is %0d", flow, age, age_limit));
+        end
+        if (age < age_limit) begin
+          fail($sformatf("timeout of flow %0d at age %0d below AGE_LIMIT %0d", flow, age, age_limit));
+        end
+        if (age_limit >= 2 && age_limit_changed_ns < last_update_ns[flow]) begin
+          earliest = last_update_ns[flow] + (age_limit - 2) * MIN_SWEEP_PERIOD * hi_period;
+          if (now_ns() < earliest) begin
+            fail($sformatf("timeout of flow %0d after %0.1f ns idle, AGE_LIMIT %0d", flow,
+                           now_ns() - last_update_ns[flow], age_limit));
+          end
+        end
+      end
+      if (timeouts_since_update[flow] > 0 && last_update_ns[flow] < last_timeout_ns[flow] - 1000.0
+          && stall_free_since() < last_timeout_ns[flow] - 1000.0) begin
+        fail($sformatf("second timeout of flow %0d without an update between", flow));
+      end
+      timeouts_since_update[flow]++;
+      timeouts_total[flow]++;
+      last_timeout_ns[flow] = now_ns();
+      on_timeout(flow);
+    endfunction
+
+    // Time since which the output has not been stopped for long, so record latency is short
+    static function automatic real stall_free_since();
+      if (now_ns() - last_ready_ns > 100.0) begin
+        return now_ns();
+      end
+      return stall_free_since_ns;
+    endfunction
+
+    static function automatic void on_timeout(int flow);
+      if (log_timeouts) begin
+        timeout_log_flow.push_back(flow);
+        timeout_log_ns.push_back(now_ns());
+      end
+    endfunction
+
+    // WAITS
+    static task automatic wait_transfers(int count, int limit_cycles);
+      int target;
+      int waited;
+      target = transfers + count;
+      waited = 0;
+      while (transfers < target && waited < limit_cycles) begin
+        idle(1);
+        waited++;
+      end
+      if (transfers < target) begin
+        fail($sformatf("only %0d of %0d transfers came", count - (target - transfers), count));
+      end
+    endtask
+
+    // The output has drained when every expected eviction record has come and no word has
+    // been presented for 100 DMA cycles.
+    static task automatic wait_drain(int limit_cycles);
+      int waited;
+      waited = 0;
+      forever begin
+        idle(1);
+        waited++;
+        if (evict_expected.size() == 0 && !old_words_allowed && !sampled_valid
+            && now_ns() - last_transfer_ns > 100 * DMA_PERIOD) begin
+          break;
+        end
+        if (waited >= limit_cycles) begin
+          fail($sformatf("output did not drain in %0d core cycles; %0d eviction records missing%s", waited,
+                         evict_expected.size(), evict_expected.size() > 0 ?
+                         $sformatf(", next kind %0d flow %0d", evict_expected[0].kind, evict_expected[0].flow) : ""));
+          break;
+        end
+      end
+    endtask
+
+    // START AND FINISH
+    static task automatic start_run(bit set_stage = 1'b1);
+      clear_epoch();
+      trace("TRACE RESET 0 core 1");
+      trace("TRACE RESET 0 dma 1");
+      // Both resets are held for 50 DMA cycles, so the FIFO clear handshake always runs.
+      #30;
+      judge_outputs = 1'b1;
+      #70;
+      release_core_reset();
+      #2.3;
+      release_dma_reset();
+      wait_clear();
+      if (set_stage) begin
+        send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      end
+    endtask
+
+    static task automatic final_sweep();
+      idle(16);
+      if (age_limit != 0) begin
+        wait_credit(1);
+        send_config(ADDR_AGE_LIMIT, 0);
+      end
+      wait_drain(40000);
+      settle_reads();
+      resync_credits();
+      for (int flow = 0; flow < 1024; flow++) begin
+        if (corrupt[flow]) begin
+          fail($sformatf("injected error in flow %0d was never reported", flow));
+          corrupt[flow] = 1'b0;
+        end
+      end
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        wait_credit(2);
+        send_read_clear(flow);
+      end
+      idle(16);
+      wait_credit(1);
+      send_config(ADDR_STATUS_REQUEST, 0);
+      wait_drain(40000);
+      settle_reads();
+      check_totals();
+      trace($sformatf("TRACE END %0d", ps_now()));
+    endtask
+
+    static function automatic void check_totals();
+      int exact_flows;
+      exact_flows = 0;
+      for (int flow = 0; flow < 1024; flow++) begin
+        longint unsigned want_bytes;
+        longint unsigned want_packets;
+        if (flow >= FLOWS) begin
+          if (host_bytes[flow] != 0 || host_packets[flow] != 0) begin
+            fail($sformatf("counts for out-of-range flow %0d", flow));
+          end
+          continue;
+        end
+        want_bytes = sent_bytes[flow] - lost_bytes[flow];
+        want_packets = sent_packets[flow] - lost_packets[flow];
+        if (saturate_reported[flow] || loose[flow]) begin
+          if (host_bytes[flow] > want_bytes || host_packets[flow] > want_packets) begin
+            fail($sformatf("flow %0d host total %0d bytes %0d packets exceeds the %0d bytes %0d packets sent",
+                           flow, host_bytes[flow], host_packets[flow], want_bytes, want_packets));
+          end
+        end else begin
+          exact_flows++;
+          if (host_bytes[flow] != want_bytes || host_packets[flow] != want_packets) begin
+            fail($sformatf("flow %0d host total %0d bytes %0d packets, sent %0d bytes %0d packets", flow,
+                           host_bytes[flow], host_packets[flow], want_bytes, want_packets));
+          end
+        end
+        if (timeouts_total[flow] < owed_total[flow]) begin
+          fail($sformatf("flow %0d lost valid but sent no timeout record", flow));
+        end
+      end
+      if (evict_expected.size() != 0) begin
+        fail($sformatf("%0d eviction records never came", evict_expected.size()));
+      end
+      note($sformatf("%0d words out, %0d timeouts, %0d sweeper errors, %0d flows checked exactly",
+                     stream_words, timeouts_received, errors_received, exact_flows));
+    endfunction
+
+    static task automatic conclude();
+      idle(4);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", errors);
+      end
+      $finish;
+    endtask
+
+    // TRAFFIC
+    static function automatic int pick_flow(int working_set);
+      int flow;
+      if (recent.size() > 0 && $urandom_range(99, 0) < 25) begin
+        flow = recent[$urandom_range(recent.size() - 1, 0)];
+      end else begin
+        flow = (working_set >= FLOWS) ? $urandom_range(FLOWS - 1, 0) : $urandom_range(working_set - 1, 0);
+      end
+      recent.push_back(flow);
+      if (recent.size() > 6) begin
+        void'(recent.pop_front());
+      end
+      return flow;
+    endfunction
+
+    static function automatic int pick_length();
+      case ($urandom_range(3, 0))
+        0: return $urandom_range(16383, 0);
+        1: return $urandom_range(1518, 64);
+        2: return 16383;
+        default: return $urandom_range(255, 0);
+      endcase
+    endfunction
+
+    // One frame of 16 core cycles: 15 operations from the mix and one free slot.
+    static task automatic random_frame(int working_set, int read_percent, int other_percent);
+      for (int slot = 0; slot < 15; slot++) begin
+        int choice;
+        int flow;
+        choice = $urandom_range(99, 0);
+        flow = pick_flow(working_set);
+        if (pending_read[flow]) begin
+          idle(1);
+        end else if (choice < read_percent && credits_for(2) == 2) begin
+          send_read_clear(flow);
+        end else if (choice >= 100 - other_percent) begin
+          random_other();
+        end else begin
+          send_update(flow, pick_length());
+        end
+      end
+      idle(1);
+    endtask
+
+    static task automatic random_other();
+      case ($urandom_range(9, 0))
+        0: send_config(ADDR_STAGE_ID, $urandom);
+        1: send_config(ADDR_AGE_LIMIT, $urandom_range(3, 0));
+        2: send_config(ADDR_SWEEP_PERIOD, $urandom_range(3000, 1000));
+        3, 4: send_reserved();
+        5: begin
+          if (credits_for(1) == 1 && pending_reads == 0) begin
+            send_config(ADDR_STATUS_REQUEST, $urandom);
+          end else begin
+            idle(1);
+          end
+        end
+        6: send_config(8'($urandom_range(255, 4)), $urandom);
+        default: idle(1);
+      endcase
+    endtask
+
+    // With the output stopped, status requests fill the FIFO and the eviction queue, and the
+    // credits run out. Then `count` transfers free as many slots, which sets the count exactly.
+    static task automatic set_credits(int count);
+      wait_drain(20000);
+      resync_credits();
+      set_ready(READY_LOW);
+      idle(8);
+      set_fill(1'b1);
+      for (int index = 0; index < QUEUE_DEPTH + 24; index++) begin
+        send_config(ADDR_STATUS_REQUEST, 0);
+      end
+      set_fill(1'b0);
+      idle(40);
+      set_exact_credits(0);
+      ready_allowance = count;
+      set_ready(READY_COUNT);
+      wait_transfers(count, 200);
+      set_ready(READY_LOW);
+      idle(40);
+      set_exact_credits(count);
+    endtask
+
+    static task automatic open_output();
+      set_ready(READY_HIGH);
+      set_exact_credits(-1);
+    endtask
+
+    // TESTS
+
+    // Sustained load with one free slot in 16, then every flow idle at once
+    static task automatic test_workload();
+      int frames;
+      longint unsigned retired;
+      real rate;
+      if (!$value$plusargs("frames=%d", frames)) begin
+        frames = 1000;
+      end
+      start_run();
+      idle(16);
+      $display("FIGURE load_start_ns %0d", longint'(now_ns()));
+      for (int frame = 0; frame < frames; frame++) begin
+        random_frame(FLOWS, 0, 0);
+      end
+      $display("FIGURE load_end_ns %0d", longint'(now_ns()));
+      all_idle_timeouts(16);
+      final_sweep();
+      retired = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        retired += host_packets[flow];
+      end
+      rate = 100.0 * retired / (16.0 * frames);
+      $display("FIGURE update_rate_pct %0.2f", rate);
+      if (rate < 93.75) begin
+        fail($sformatf("update rate %0.2f%% below 93.75%%", rate));
+      end
+    endtask
+
+    // All valid flows go idle together. Only about 100 timeouts leave per pass, so the last
+    // may come about 10 passes late, and none may be lost.
+    static task automatic all_idle_timeouts(int limit_passes);
+      int waiting;
+      real start_ns;
+      real pass_ns;
+      bit seen_bank [NUM_BANKS];
+      int banks;
+      start_ns = now_ns();
+      pass_ns = MIN_SWEEP_PERIOD * core_period();
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      set_logging(1'b1);
+      send_config(ADDR_AGE_LIMIT, 1);
+      forever begin
+        idle(200);
+        waiting = 0;
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          if (updated[flow] && timeouts_since_update[flow] == 0) begin
+            waiting++;
+          end
+        end
+        if (waiting == 0) begin
+          break;
+        end
+        if (now_ns() - start_ns > limit_passes * pass_ns) begin
+          fail($sformatf("%0d idle flows sent no timeout in %0d passes", waiting, limit_passes));
+          break;
+        end
+      end
+      set_logging(1'b0);
+      note($sformatf("every idle flow timed out within %0.1f passes", (now_ns() - start_ns) / pass_ns));
+
+      // The sweepers visit each row in the same cycle, so the first timeouts of the pass come
+      // from banks in turn when the timeout queue grants round robin.
+      banks = 0;
+      foreach (seen_bank[bank]) begin
+        seen_bank[bank] = 1'b0;
+      end
+      for (int index = 0; index < 2 * NUM_BANKS && index < timeout_log_flow.size(); index++) begin
+        if (!seen_bank[bank_of(timeout_log_flow[index])]) begin
+          seen_bank[bank_of(timeout_log_flow[index])] = 1'b1;
+          banks++;
+        end
+      end
+      if (banks < NUM_BANKS / 2) begin
+        fail($sformatf("the first %0d timeouts of the idle pass came from only %0d banks", 2 * NUM_BANKS, banks));
+      end
+    endtask
+
+    // Every update goes to one bank at full load. The bank's idle rows are re-armed after each
+    // timeout, so their timeouts trace the sweeper through every pass.
+    static task automatic test_sweep_bound();
+      int bank;
+      int rows;
+      int hot [$];
+      int rearm [$];
+      int next_hot;
+      int idle_rows;
+      int pass_rows [$];
+      real pass_ns [$];
+      int complete;
+      int longest;
+      real previous_start;
+      bit idle_row [128];
+      bank = $urandom_range(NUM_BANKS - 1, 0);
+      rows = rows_in_bank(bank);
+      idle_rows = 0;
+      for (int row = 0; row < rows; row++) begin
+        idle_row[row] = (row < rows / 2 - 8 || row >= rows / 2 + 8);
+        if (idle_row[row]) begin
+          idle_rows++;
+        end else begin
+          hot.push_back(flow_at(bank, row));
+        end
+      end
+      start_run();
+      for (int row = 0; row < rows; row++) begin
+        send_update(flow_at(bank, row), pick_length());
+      end
+      idle(20);
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      set_logging(1'b1);
+      send_config(ADDR_AGE_LIMIT, 1);
+      next_hot = 0;
+      complete = 0;
+      longest = 0;
+      previous_start = -1.0;
+      for (int frame = 0; frame < 800 && complete < 3; frame++) begin
+        for (int slot = 0; slot < 15; slot++) begin
+          if (rearm.size() > 0) begin
+            send_update(rearm.pop_front(), pick_length());
+          end else begin
+            send_update(hot[next_hot], pick_length());
+            next_hot = (next_hot + 1) % hot.size();
+          end
+        end
+        idle(1);
+        while (timeout_log_flow.size() > 0) begin
+          int flow;
+          real arrival;
+          flow = timeout_log_flow.pop_front();
+          arrival = timeout_log_ns.pop_front();
+          if (bank_of(flow) != bank) begin
+            fail($sformatf("timeout for flow %0d outside the loaded bank", flow));
+          end else if (idle_row[row_of(flow)]) begin
+            rearm.push_back(flow);
+            if (pass_rows.size() > 0 && row_of(flow) < pass_rows[$]) begin
+              if (pass_rows.size() == idle_rows) begin
+                int cycles;
+                cycles = sweep_pass_cycles(pass_rows[0], pass_ns[0], pass_rows[$], pass_ns[$]);
+                complete++;
+                longest = (cycles > longest) ? cycles : longest;
+                if (previous_start > 0.0) begin
+                  int spacing;
+                  spacing = int'((pass_ns[0] - previous_start) / hi_period);
+                  if (spacing < sweep_period - 24 || spacing > sweep_period + 24) begin
+                    fail($sformatf("sweep passes start %0d core cycles apart, SWEEP_PERIOD is %0d", spacing,
+                                   sweep_period));
+                  end
+                end
+                previous_start = pass_ns[0];
+              end
+              pass_rows.delete();
+              pass_ns.delete();
+            end
+            pass_rows.push_back(row_of(flow));
+            pass_ns.push_back(arrival);
+          end
+        end
+      end
+      set_logging(1'b0);
+      $display("FIGURE sweep_cycles %0d", longest);
+      if (complete < 2) begin
+        fail($sformatf("only %0d complete sweep passes seen in the loaded bank", complete));
+      end
+      if (longest > MIN_SWEEP_PERIOD) begin
+        fail($sformatf("a sweep pass took %0d core cycles, more than %0d", longest, MIN_SWEEP_PERIOD));
+      end
+      final_sweep();
+    endtask
+
+    // The timeouts show when the first and the last row with a flow were visited. Rows
+    // beyond the last flow hold no flow and give no record, so with more than 8 banks the
+    // span is scaled to all 128 rows at the rate seen.
+    static function automatic int sweep_pass_cycles(int first_row, real first_ns, int last_row, real last_ns);
+      real span;
+      int cycles;
+      span = (last_ns - first_ns) / hi_period;
+      cycles = int'(span * (ROWS - 1) / (last_row - first_row)) + 1;
+      note($sformatf("sweep pass: rows %0d to %0d in %0d core cycles, %0d for a whole pass", first_row, last_row,
+                     int'(span) + 1, cycles));
+      return cycles;
+    endfunction
+
+    // Counter wraps need real traffic: 262,160 updates of the longest packet bring the byte
+    // counter 16 short of 2^32. Two flows get there, then one wraps with the last credit and
+    // the other with none. With +full, three more flows go to the packet wrap, for double
+    // wraps with 2, 1 and 0 credits, which takes about 3.4 million core cycles.
+    static task automatic test_overflow();
+      bit full;
+      int count;
+      int flow [$];
+      int length [$];
+      longint unsigned goal [$];
+      longint unsigned done [$];
+      int turn;
+      longint unsigned remaining;
+      int refused_before;
+      full = $test$plusargs("full");
+      count = full ? 6 : 3;
+      while (flow.size() < count) begin
+        int candidate;
+        candidate = $urandom_range(FLOWS - 1, 0);
+        if (!(candidate inside {flow})) begin
+          flow.push_back(candidate);
+        end
+      end
+      length = '{16383, 16383, 1500};
+      goal = '{262160, 262160, 3};
+      if (full) begin
+        length = '{16383, 16383, 1500, 12288, 8192, 4096};
+        goal = '{262160, 262160, 3, PACKET_WRAP - 1, PACKET_WRAP - 1, PACKET_WRAP - 1};
+      end
+      start_run();
+
+      // BULK
+      note($sformatf("bulk phase of %0d flows, trace lines left out until it ends", count));
+      set_trace(1'b0);
+      remaining = 0;
+      foreach (goal[index]) begin
+        done.push_back(0);
+        remaining += goal[index];
+      end
+      turn = 0;
+      while (remaining > 0) begin
+        for (int slot = 0; slot < 15 && remaining > 0; slot++) begin
+          while (done[turn] >= goal[turn]) begin
+            turn = (turn + 1) % count;
+          end
+          send_update(flow[turn], length[turn]);
+          done[turn]++;
+          remaining--;
+          turn = (turn + 1) % count;
+        end
+        idle(1);
+      end
+      set_trace(1'b1);
+      note("bulk phase over");
+
+      // EXACT CREDITS
+      set_credits(full ? 4 : 1);
+      refused_before = count_refused;
+      send_update(flow[0], 16383);
+      if (full) begin
+        send_update(flow[3], length[3] + 100);
+        send_update(flow[4], length[4] + 100);
+        send_update(flow[5], length[5] + 100);
+      end
+      send_update(flow[1], 16383);
+      send_read_clear(flow[2]);
+      if (!entry_saturate[flow[1]] || count_refused != refused_before + 1
+          || (full && !(entry_saturate[flow[4]] && entry_saturate[flow[5]] && !entry_saturate[flow[3]]))) begin
+        fail("bench: the wraps in the credit window were not modelled as planned");
+      end
+      idle(20);
+      open_output();
+      final_sweep();
+    endtask
+
+    // Back-to-back read-and-clears until refused, then a polled flow that still times out
+    static task automatic test_read_clear();
+      int burst [$];
+      int polled;
+      int quiet;
+      real update_ns;
+      real bound_ns;
+      start_run();
+      while (burst.size() < 48) begin
+        int flow;
+        flow = $urandom_range(FLOWS - 1, 0);
+        if (!touched[flow]) begin
+          burst.push_back(flow);
+          repeat ($urandom_range(3, 1)) begin
+            send_update(flow, pick_length());
+          end
+        end
+      end
+      wait_drain(20000);
+      resync_credits();
+
+      // BURST
+      set_ready(READY_LOW);
+      idle(4);
+      foreach (burst[index]) begin
+        send_read_clear(burst[index]);
+      end
+      idle(20);
+      open_output();
+      wait_drain(20000);
+      settle_reads();
+      resync_credits();
+      note($sformatf("%0d of %0d back-to-back read-and-clears refused", count_refused, burst.size()));
+      if (count_refused == 0) begin
+        fail("no read-and-clear was refused with the output stopped");
+      end
+      idle(12);
+      send_config(ADDR_STATUS_REQUEST, 0);
+      foreach (burst[index]) begin
+        wait_credit(2);
+        send_read_clear(burst[index]);
+      end
+      wait_drain(20000);
+
+      // POLLED FLOW
+      polled = burst[0];
+      quiet = burst[1];
+      send_config(ADDR_AGE_LIMIT, 2);
+      idle(4);
+      send_update(polled, 100);
+      send_update(quiet, 100);
+      update_ns = now_ns();
+      bound_ns = (age_limit + 2) * MIN_SWEEP_PERIOD * hi_period + 1000.0;
+      while ((timeouts_since_update[polled] == 0 || timeouts_since_update[quiet] == 0)
+             && now_ns() - update_ns < bound_ns) begin
+        idle(97);
+        if (timeouts_since_update[polled] == 0) begin
+          wait_credit(2);
+          send_read_clear(polled);
+        end
+      end
+      if (timeouts_since_update[polled] == 0) begin
+        fail($sformatf("polled flow %0d sent no timeout within AGE_LIMIT + 1 passes", polled));
+      end
+      if (timeouts_since_update[quiet] == 0) begin
+        fail($sformatf("idle flow %0d sent no timeout within AGE_LIMIT + 1 passes", quiet));
+      end
+      final_sweep();
+    endtask
+
+    // Eleven flows in two banks each get an operation every 11 cycles, so every sweep visit
+    // to their rows falls inside the cancel window, at offsets from -5 to +5.
+    static task automatic test_cancel();
+      int bank_x;
+      int bank_y;
+      int hot [11];
+      int background [$];
+      real window_start;
+      real window_end;
+      int hot_timeouts;
+      bit used_row [NUM_BANKS][128];
+      bank_x = $urandom_range(NUM_BANKS - 1, 0);
+      bank_y = (bank_x + $urandom_range(NUM_BANKS - 1, 1)) % NUM_BANKS;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int row = 0; row < 128; row++) begin
+          used_row[bank][row] = 1'b0;
+        end
+      end
+      for (int index = 0; index < 11; index++) begin
+        int bank;
+        int row;
+        bank = (index % 2 == 0) ? bank_x : bank_y;
+        do begin
+          row = $urandom_range(rows_in_bank(bank) - 1, 0);
+        end while (used_row[bank][row]);
+        used_row[bank][row] = 1'b1;
+        hot[index] = flow_at(bank, row);
+      end
+      for (int index = 0; index < 24; index++) begin
+        int bank;
+        int row;
+        bank = (index < 8) ? bank_x : (index < 16) ? bank_y : $urandom_range(NUM_BANKS - 1, 0);
+        do begin
+          row = $urandom_range(rows_in_bank(bank) - 1, 0);
+        end while (used_row[bank][row]);
+        used_row[bank][row] = 1'b1;
+        background.push_back(flow_at(bank, row));
+      end
+      start_run();
+      foreach (background[index]) begin
+        send_update(background[index], pick_length());
+      end
+      foreach (hot[index]) begin
+        send_update(hot[index], pick_length());
+      end
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      set_logging(1'b1);
+      send_config(ADDR_AGE_LIMIT, 1);
+      window_start = now_ns() + 200 * hi_period;
+      for (int cycle = 0; cycle < 3 * MIN_SWEEP_PERIOD; cycle++) begin
+        int flow;
+        flow = hot[cycle % 11];
+        if ($urandom_range(99, 0) < 20 && credits_for(2) == 2) begin
+          send_read_clear(flow);
+        end else begin
+          send_update(flow, pick_length());
+        end
+      end
+      window_end = now_ns();
+      idle(200);
+      set_logging(1'b0);
+      hot_timeouts = 0;
+      foreach (timeout_log_flow[index]) begin
+        foreach (hot[slot]) begin
+          if (timeout_log_flow[index] == hot[slot] && timeout_log_ns[index] > window_start
+              && timeout_log_ns[index] < window_end) begin
+            hot_timeouts++;
+            fail($sformatf("flow %0d timed out although an operation met every sweep visit", hot[slot]));
+          end
+        end
+      end
+      foreach (background[index]) begin
+        if (timeouts_since_update[background[index]] == 0) begin
+          fail($sformatf("idle flow %0d in a loaded bank never timed out", background[index]));
+        end
+      end
+      final_sweep();
+    endtask
+
+    static task automatic wait_resolved(int limit_cycles);
+      int left;
+      for (int waited = 0; waited < limit_cycles; waited += 100) begin
+        idle(100);
+        left = 0;
+        for (int flow = 0; flow < 1024; flow++) begin
+          left += corrupt[flow];
+        end
+        if (left == 0) begin
+          return;
+        end
+      end
+      fail($sformatf("%0d injected errors not reported after %0d core cycles", left, limit_cycles));
+    endtask
+
+    // Single-bit errors corrected and scrubbed, double-bit errors found by an update, a
+    // read-and-clear and the sweepers, and both finders again with no credit. The sweepers
+    // of all banks visit a row in the same cycle and the timeout queue grants one of them, so
+    // an error in every bank of a row takes up to NUM_BANKS passes to report.
+    static task automatic test_ecc();
+      int rows [6];
+      bit used [128];
+      for (int row = 0; row < 128; row++) begin
+        used[row] = 1'b0;
+      end
+      foreach (rows[index]) begin
+        do begin
+          rows[index] = $urandom_range(common_rows() - 1, 0);
+        end while (used[rows[index]]);
+        used[rows[index]] = 1'b1;
+      end
+      start_run();
+      foreach (rows[index]) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          if (!(index == 3 && bank == NUM_BANKS - 1)) begin
+            repeat ($urandom_range(2, 1)) begin
+              send_update(flow_at(bank, rows[index]), pick_length());
+            end
+          end
+        end
+      end
+      wait_drain(20000);
+
+      // SINGLE BIT
+      send_update(flow_at(0, rows[0]), 77);
+      idle(1);
+      send_read_clear(flow_at(1, rows[0]));
+      inject(rows[0], 64'd1 << 5);
+
+      // DOUBLE BIT
+      update_into_error(flow_at(2, rows[1]), 300, (64'd1 << 3) | (64'd1 << 17), 4);
+      idle(8);
+      read_into_error(flow_at(3, rows[2]), (64'd1 << 8) | (64'd1 << 60));
+      idle(8);
+      inject(rows[3], (64'd1 << 0) | (64'd1 << 63));
+      mark_corrupt(rows[3]);
+      wait_resolved((NUM_BANKS + 3) * MIN_SWEEP_PERIOD);
+
+      // A second flip of the first row is still a single error only if the sweeper scrubbed
+      // the first one.
+      inject(rows[0], 64'd1 << 40);
+      idle(MIN_SWEEP_PERIOD + 300);
+
+      // NO CREDIT
+      set_credits(0);
+      update_into_error(flow_at(4, rows[4]), 500, (64'd1 << 21) | (64'd1 << 50), 1);
+      idle(8);
+      read_into_error(flow_at(5, rows[5]), (64'd1 << 33) | (64'd1 << 34));
+      idle(20);
+      open_output();
+      wait_resolved((NUM_BANKS + 3) * MIN_SWEEP_PERIOD);
+      final_sweep();
+    endtask
+
+    // A stream of updates to distinct flows straddles the end of the table clear. The status
+    // record gives the count dropped, and the final read-and-clears show which were taken.
+    static task automatic reset_core_with_stream(int stream_base);
+      int stream_length;
+      stream_length = 200;
+      idle(10);
+      trace_hold = 1'b1;
+      for (int index = 0; index < stream_length; index++) begin
+        submit(1'b1, TYPE_UPDATE, {40'd0, 14'(index + 1), 10'(stream_base + index)}, index);
+      end
+      port_open = 1'b1;
+      drop_field_unknown = 1'b1;
+      status_seen_dropped = -1;
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      idle(40);
+      set_ready(READY_HIGH);
+      wait_drain(20000);
+      drop_field_unknown = 1'b0;
+      if (status_seen_dropped < 0) begin
+        fail("no status record after the core reset");
+        status_seen_dropped = 0;
+      end
+      note($sformatf("%0d words dropped during the table clear", status_seen_dropped));
+      if (status_seen_dropped < 100 || status_seen_dropped > 140) begin
+        fail($sformatf("table clear dropped %0d words, expected about 120", status_seen_dropped));
+      end
+      release_trace(status_seen_dropped);
+      for (int index = status_seen_dropped; index < stream_length; index++) begin
+        model_update((stream_base + index) % 1024, index + 1);
+      end
+      for (int index = 0; index < status_seen_dropped && index < stream_length; index++) begin
+        touched[(stream_base + index) % 1024] = 1'b1;
+      end
+    endtask
+
+    static task automatic traffic(int frames, int read_percent);
+      for (int frame = 0; frame < frames; frame++) begin
+        random_frame(FLOWS, read_percent, 0);
+      end
+    endtask
+
+    static task automatic test_reset_core();
+      start_run();
+
+      // WITH THE OUTPUT RUNNING
+      traffic(20, 12);
+      #(core_period() * $urandom_range(90, 10) / 100.0);
+      assert_core_reset();
+      idle(30);
+      release_core_reset();
+      reset_core_with_stream(0);
+
+      // WITH THE OUTPUT STOPPED
+      traffic(10, 12);
+      set_ready(READY_LOW);
+      traffic(10, 12);
+      assert_core_reset();
+      idle(30);
+      release_core_reset();
+      reset_core_with_stream(512);
+
+      // IDLE
+      wait_drain(20000);
+      assert_core_reset();
+      idle(20);
+      release_core_reset();
+      wait_clear();
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      traffic(10, 12);
+      final_sweep();
+    endtask
+
+    static task automatic check_first_transfer(int owed_words);
+      int transfers_before;
+      transfers_before = transfers;
+      idle(int'(10 * DMA_PERIOD / core_period()));
+      if (owed_words > 0 && transfers == transfers_before) begin
+        fail("no transfer in the first cycles after the DMA reset");
+      end
+    endtask
+
+    static task automatic test_reset_dma();
+      int owed;
+      start_run();
+      traffic(20, 20);
+
+      // WITH READY HIGH
+      assert_dma_reset();
+      traffic(4, 20);
+      owed = evict_expected.size();
+      release_dma_reset();
+      check_first_transfer(owed);
+      traffic(20, 20);
+
+      // WITH READY LOW
+      set_ready(READY_LOW);
+      traffic(4, 20);
+      assert_dma_reset();
+      traffic(4, 20);
+      set_ready(READY_HIGH);
+      owed = evict_expected.size();
+      release_dma_reset();
+      check_first_transfer(owed);
+      traffic(20, 20);
+
+      // WITH THE FIFO IDLE
+      wait_drain(20000);
+      assert_dma_reset();
+      idle(40);
+      release_dma_reset();
+      traffic(20, 20);
+      final_sweep();
+    endtask
+
+    static task automatic test_reset_overlap();
+      start_run();
+      for (int event_index = 0; event_index < 3; event_index++) begin
+        traffic(10, 25);
+        set_ready(READY_LOW);
+        traffic(6, 25);
+        case (event_index)
+          0: begin
+            assert_core_reset();
+            #20;
+            assert_dma_reset();
+            #1;
+            release_core_reset();
+            #20;
+            release_dma_reset();
+          end
+          1: begin
+            assert_dma_reset();
+            #20;
+            assert_core_reset();
+            #1.5;
+            release_dma_reset();
+            #20;
+            release_core_reset();
+          end
+          default: begin
+            assert_core_reset();
+            assert_dma_reset();
+            #200;
+            old_words_allowed = 1'b0;
+            old_expected.delete();
+            last_sequence = 255;
+            release_dma_reset();
+            release_core_reset();
+          end
+        endcase
+        set_ready(READY_HIGH);
+        wait_clear();
+        send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      end
+      traffic(10, 25);
+      final_sweep();
+    endtask
+
+    // Consecutive timeouts of a re-armed flow are one pass apart.
+    static task automatic measure_period(int watch [$], int passes, int period);
+      int seen;
+      int flow;
+      int spacing;
+      real arrival;
+      real previous [1024];
+      int rearm [$];
+      foreach (watch[index]) begin
+        previous[watch[index]] = -1.0;
+        rearm.push_back(watch[index]);
+      end
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      set_logging(1'b1);
+      seen = 0;
+      for (int waited = 0; waited < (passes + 2) * period && seen < passes * watch.size(); waited += 16) begin
+        while (rearm.size() > 0) begin
+          send_update(rearm.pop_front(), 64);
+        end
+        idle(16);
+        while (timeout_log_flow.size() > 0) begin
+          flow = timeout_log_flow.pop_front();
+          arrival = timeout_log_ns.pop_front();
+          if (previous[flow] > 0.0) begin
+            spacing = int'((arrival - previous[flow]) / hi_period);
+            seen++;
+            if (spacing < period - 12 || spacing > period + 12) begin
+              fail($sformatf("flow %0d timed out %0d core cycles after its last timeout, SWEEP_PERIOD is %0d",
+                             flow, spacing, period));
+            end
+          end
+          previous[flow] = arrival;
+          rearm.push_back(flow);
+        end
+      end
+      set_logging(1'b0);
+      if (seen < passes * watch.size()) begin
+        fail($sformatf("only %0d timeout intervals measured for SWEEP_PERIOD %0d", seen, period));
+      end
+    endtask
+
+    // Register widths, ignored addresses, the SWEEP_PERIOD clamp, AGE_LIMIT 0 and lowered,
+    // and the reserved-type count
+    static task automatic test_config();
+      int watch [$];
+      start_run();
+
+      // REGISTER WIDTHS AND IGNORED ADDRESSES
+      send_config(ADDR_STAGE_ID, 32'hFFFF_FFD5);
+      for (int index = 0; index < 4; index++) begin
+        send_update(index * 9, 100 + index);
+      end
+      idle(12);
+      send_config(4, $urandom);
+      send_config(8'h80, $urandom);
+      send_config(8'hFF, $urandom);
+      idle(12);
+      send_config(ADDR_STATUS_REQUEST, 0);
+      for (int index = 0; index < 4; index++) begin
+        send_read_clear(index * 9);
+      end
+      wait_drain(20000);
+
+      // SWEEP PERIOD
+      for (int bank = 0; bank < 4; bank++) begin
+        watch.push_back(flow_at(bank * (NUM_BANKS / 4), 20 + 25 * bank));
+      end
+      foreach (watch[index]) begin
+        send_update(watch[index], 64);
+      end
+      send_config(ADDR_SWEEP_PERIOD, 3000);
+      send_config(ADDR_AGE_LIMIT, 32'hFFFF_FFF9);
+      if (age_limit != 1) begin
+        fail("bench: AGE_LIMIT not modelled as three bits");
+      end
+      idle(3000);
+      measure_period(watch, 2, 3000);
+      send_config(ADDR_SWEEP_PERIOD, 100);
+      idle(3000);
+      measure_period(watch, 2, MIN_SWEEP_PERIOD);
+
+      // AGE LIMIT 0, THEN LOWERED BELOW THE AGES REACHED
+      send_config(ADDR_AGE_LIMIT, 0);
+      idle(200);
+      foreach (watch[index]) begin
+        send_update(watch[index], 64);
+      end
+      idle(3 * MIN_SWEEP_PERIOD + 100);
+      set_logging(1'b1);
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      send_config(ADDR_AGE_LIMIT, 2);
+      idle(MIN_SWEEP_PERIOD + 200);
+      set_logging(1'b0);
+      foreach (watch[index]) begin
+        if (timeouts_since_update[watch[index]] == 0) begin
+          fail($sformatf("flow %0d, idle for three passes, did not time out one pass after AGE_LIMIT fell to 2",
+                         watch[index]));
+        end
+      end
+
+      // RESERVED TYPE
+      repeat (300) begin
+        send_reserved();
+      end
+      idle(12);
+      send_config(ADDR_STATUS_REQUEST, 0);
+      idle(12);
+      send_config(ADDR_STATUS_REQUEST, 0);
+
+      // The status record holds the counts up to its request, so the words right after the
+      // request go into the next record.
+      for (int after = 1; after <= 4; after++) begin
+        idle(12);
+        send_reserved();
+        send_config(ADDR_STATUS_REQUEST, 0);
+        idle(after - 1);
+        repeat (2) begin
+          send_reserved();
+        end
+      end
+      idle(12);
+      send_config(ADDR_STATUS_REQUEST, 0);
+      if (NUM_BANKS >= 8) begin
+        note("no flow index is out of range with NUM_BANKS 8 or more");
+      end else begin
+        for (int flow = FLOWS; flow < FLOWS + 5; flow++) begin
+          send_update(flow, 10);
+        end
+        idle(12);
+        send_config(ADDR_STATUS_REQUEST, 0);
+      end
+      final_sweep();
+    endtask
+
+    static task automatic switch_rate(bit to_low);
+      idle(16);
+      rate_select = to_low;
+      #40;
+      core_on_lo = to_low;
+      idle(8);
+    endtask
+
+    static task automatic test_random();
+      int frames;
+      bit used [128];
+      if (!$value$plusargs("frames=%d", frames)) begin
+        frames = 700;
+      end
+      for (int row = 0; row < 128; row++) begin
+        used[row] = 1'b0;
+      end
+      start_run();
+      set_ready(READY_RANDOM);
+      ready_percent = $urandom_range(95, 50);
+      for (int frame = 0; frame < frames; frame++) begin
+        random_frame(256, 10, 5);
+        if (frame % 150 == 75) begin
+          int row;
+          row = $urandom_range(common_rows() - 1, 0);
+          if (!used[row]) begin
+            used[row] = 1'b1;
+            inject(row, 64'd1 << $urandom_range(63, 0));
+          end
+        end
+        if (frame == frames / 3 && seed % 2 == 1) begin
+          assert_dma_reset();
+          traffic(3, 10);
+          release_dma_reset();
+        end
+        if (frame == frames / 3 && seed % 2 == 0) begin
+          switch_rate(1'b1);
+        end
+        if (frame == 2 * frames / 3 && seed % 2 == 0) begin
+          switch_rate(1'b0);
+        end
+      end
+      set_ready(READY_HIGH);
+      final_sweep();
+    endtask
+
+  endclass
+
+  // CLOCKS
+  initial begin : hi_clock
+    real edge_ns;
+    if (!$value$plusargs("period_ns=%f", hi_period)) begin
+      hi_period = 0.8889;
+    end
+    edge_ns = 0.0;
+    forever begin
+      edge_ns = edge_ns + hi_period / 2.0;
+      #(edge_ns - $realtime);
+      clk_hi = ~clk_hi;
+    end
+  end
+
+  initial begin : lo_clock
+    real edge_ns;
+    edge_ns = 0.11;
+    forever begin
+      edge_ns = edge_ns + LO_PERIOD / 2.0;
+      #(edge_ns - $realtime);
+      clk_lo = ~clk_lo;
+    end
+  end
+
+  initial begin : dma_clock
+    real edge_ns;
+    edge_ns = 0.23;
+    forever begin
+      edge_ns = edge_ns + DMA_PERIOD / 2.0;
+      #(edge_ns - $realtime);
+      clk_dma = ~clk_dma;
+    end
+  end
+
+  initial begin : scan_clock
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // MATCH PORT DRIVER
+  // Tests queue operations and wait for them, and this process puts them on the port, one
+  // a core cycle, so that the model is called from one place. Inputs change 40% of a period
+  // after the edge, as the port budget allows.
+  initial begin : driver
+    operation_t operation;
+    forever begin
+      Bench::wait_core_edge();
+      #(0.4 * Bench::core_period());
+      if (operations.size() == 0) begin
+        match_valid = 1'b0;
+        match_type = 2'($urandom);
+        match_data = {$urandom, $urandom};
+      end else begin
+        operation = operations.pop_front();
+        match_valid = operation.valid;
+        if (operation.valid) begin
+          match_type = operation.kind;
+          match_data = operation.data;
+          Bench::apply(operation);
+        end else begin
+          match_type = 2'($urandom);
+          match_data = {$urandom, $urandom};
+        end
+        operations_done++;
+      end
+    end
+  end
+
+  // OUTPUT MONITOR
+  // The outputs are sampled half a DMA cycle before each edge. A transfer happens at the
+  // edge when the sample shows valid and ready.
+  initial begin : dma_side
+    bit valid;
+    logic [63:0] data;
+    forever begin
+      @(posedge clk_dma);
+      if (!rst_dma_n) begin
+        dma_reset_edges++;
+      end else begin
+        dma_reset_edges = 0;
+      end
+      if (judge_outputs && have_sample && sampled_valid && sampled_ready) begin
+        transfers++;
+        last_transfer_ns = $realtime;
+        if (ready_mode == READY_COUNT && ready_allowance > 0) begin
+          ready_allowance--;
+        end
+        Bench::take_word(sampled_data);
+      end
+      #0.3;
+      record_tready = Bench::next_ready();
+      if (record_tready) begin
+        if ($realtime - last_ready_ns > 100.0) begin
+          stall_free_since_ns = $realtime;
+        end
+        last_ready_ns = $realtime;
+      end
+      #(DMA_PERIOD / 2.0 - 0.3 + 0.5);
+      valid = record_tvalid;
+      data = record_tdata;
+      if (judge_outputs) begin
+        if ($isunknown(record_tvalid) || $isunknown(record_tdata)) begin
+          Bench::fail($sformatf("unknown bits on the stream: record_tvalid %b record_tdata %h", record_tvalid,
+                                record_tdata));
+        end
+        if (!valid && data != 0) begin
+          Bench::fail($sformatf("record_tdata %016h while record_tvalid is low", data));
+        end
+        if (have_sample && sampled_valid && !sampled_ready && $realtime > dma_exempt_until_ns) begin
+          if (!valid) begin
+            Bench::fail("record_tvalid withdrawn before the transfer");
+          end else if (data != sampled_data) begin
+            Bench::fail($sformatf("record_tdata changed from %016h to %016h before the transfer", sampled_data, data));
+          end
+        end
+        if (valid && dma_reset_edges >= 4) begin
+          Bench::fail("record_tvalid high during DMA reset");
+        end
+      end
+      sampled_valid = valid;
+      sampled_data = data;
+      sampled_ready = record_tready;
+      have_sample = 1'b1;
+    end
+  end
+
+  // MAIN
+  initial begin : main
+    Bench::clear_epoch();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    case (test_name)
+      "workload": Bench::test_workload();
+      "sweep_bound": Bench::test_sweep_bound();
+      "overflow": Bench::test_overflow();
+      "read_clear": Bench::test_read_clear();
+      "cancel": Bench::test_cancel();
+      "ecc": Bench::test_ecc();
+      "reset_core": Bench::test_reset_core();
+      "reset_dma": Bench::test_reset_dma();
+      "reset_overlap": Bench::test_reset_overlap();
+      "config": Bench::test_config();
+      "random": Bench::test_random();
+      default: Bench::fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    Bench::conclude();
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    longint limit_us;
+    string name;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = (name == "overflow") ? 12000 : 400;
+    end
+    #(limit_us * 1000.0);
+    Bench::fail($sformatf("watchdog: run '%s' still going after %0d us", name, limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
