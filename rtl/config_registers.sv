@@ -30,6 +30,7 @@ module config_registers
   logic [7:0] refused_count;
   logic       reset_delayed;
   logic       blocked_restart;
+  logic [2:0] reserved_late;
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -71,12 +72,23 @@ module config_registers
     return base;
   endfunction
 
+  // Dropped words are seen at the issue stage, three edges before a status request in
+  // the same slot reaches accumulate. They are delayed to that edge, so that a record
+  // holds exactly the words that came before its request.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved_late <= '0;
+    end else begin
+      reserved_late <= {reserved_late[1:0], reserved_word};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved_count <= '0;
       refused_count <= '0;
     end else begin
-      reserved_count <= next_count(reserved_count, status_taken, reserved_word);
+      reserved_count <= next_count(reserved_count, status_taken, reserved_late[2]);
       refused_count <= next_count(refused_count, status_taken, refused_read_clear);
     end
   end
@@ -103,11 +115,15 @@ module config_registers
   if (ROWS * NUM_BANKS >= (1 << FLOW_BITS)) begin : g_no_range
     assign range_count = '0;
   end else begin : g_range
+    logic [2:0] range_late;
+
     always_ff @(posedge clk) begin
       if (reset) begin
+        range_late <= '0;
         range_count <= '0;
       end else begin
-        range_count <= next_count(range_count, status_taken, range_word);
+        range_late <= {range_late[1:0], range_word};
+        range_count <= next_count(range_count, status_taken, range_late[2]);
       end
     end
   end
