@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/flow.mk
 include model/murphi/model.mk
+include tools/checks.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
