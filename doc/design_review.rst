@@ -151,8 +151,8 @@ and the record path model are described in *Model checking*.
      - With all 1,024 flows idle at once, about 100 timeouts leave per pass
        and the last comes about 10 passes late.
      - minor
-     - No change. The stream's rate sets the delay, which the specification
-       states.
+     - No change. The stream's rate and the shared sweep timer set the delay
+       (R30), which the specification states.
      - ``workload``, which ends with every flow idle
    * - R18
      - A macro model that returns X for a collision proves nothing in a
@@ -222,3 +222,40 @@ and the record path model are described in *Model checking*.
      - No reset. The cross-coupled enables settle from any state within a
        few cycles of each clock.
      - switchover simulation from random start states, record path model
+   * - R26
+     - A status record counted reserved-type words that arrived up to three
+       cycles after its request, because the counts were taken at the issue
+       stage and read at accumulate.
+     - minor
+     - The counts are delayed to the accumulate edge.
+     - ``config``, ``random``
+   * - R27
+     - A FIFO clear that either side could start took a stale acknowledge, or
+       the answer to its own request, as the other side's answer. Only one
+       pointer was zeroed.
+     - serious
+     - Only the read side starts a clear (R24). Each side zeroes its pointer
+       on every edge that it sees a request.
+     - record path model, ``reset_overlap``
+   * - R28
+     - A DMA reset that begins within about two ``clk_dma`` cycles after a
+       core reset ends still sees that reset and starts a clear. A word
+       written within six core cycles of the core reset was flushed.
+     - serious
+     - Writes wait 16 core cycles after a core reset. The model needs at
+       least 7.
+     - record path model
+   * - R29
+     - ``rate_select`` changed back before a switch was complete opens both
+       clock gates.
+     - serious
+     - The interface requires ``rate_select`` to hold until the switch is
+       complete (at most 4 ``clk_lo`` cycles in the model, 16 allowed).
+     - record path model, switchover simulation
+   * - R30
+     - The sweepers share one pass timer and reach a row together, and the
+       timeout queue grants one a cycle. With every flow idle the last
+       timeout came 15.8 passes late, not about 10.
+     - minor
+     - No change. The specification states the measured delay.
+     - ``workload``, which ends with every flow idle

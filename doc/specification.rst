@@ -274,16 +274,19 @@ When all 1,024 flows go idle together, every row wants a timeout record in the
 same pass. With no updates a pass takes 128 cycles. In that time the timeout
 queue (32) and the FIFO (8) fill, and the stream drains one word per
 ``clk_dma`` cycle, which is 500 / 1,125 = 0.44 words per core cycle at
-``clk_hi``, or 57 words in 128 cycles. About 32 + 8 + 57 = 97 records get out
-in a pass and the rest are repeated on later passes. The queues empty long
-before the next pass starts.
+``clk_hi``, or 57 words in 128 cycles. At most 32 + 8 + 57 = 97 records get out
+in a pass, and the rest are repeated on later passes.
 
-So 1,024 timeouts take 1,024 / 97 = 10.6 passes, and the last one can come
-about 10 passes late, which is about 20 µs at a ``SWEEP_PERIOD`` of 2,200. At
-``clk_lo`` the stream drains 0.67 words per core cycle, about 125 records get
-out in a pass and the last timeout is about 8 passes late. A late record
-carries the same age as an early one, because a refused visit leaves the entry
-unchanged.
+The sweepers share one pass timer and visit the same row in the same cycle, and
+the timeout queue grants one request a cycle. So each row gives at most one
+timeout a pass, whatever the number of banks with an idle flow in that row. At
+10 banks a row holds up to 10 flows, and the last timeout needs about 10
+passes for that reason alone. The two limits together give about 80 timeouts in
+the first pass and about 40 in each later one. The workload run measures the
+last of the 1,024 timeouts 15.8 passes after the flows went idle, about 35 µs
+at a ``SWEEP_PERIOD`` of 2,200 and ``clk_hi``, and the bench holds it to 16
+passes. A late record carries the same age as an early one, because a refused
+visit leaves the entry unchanged.
 
 The sweepers' uncorrectable records take the same port of the timeout queue
 (R21), which grants one request a cycle. When one row is uncorrectable in every
