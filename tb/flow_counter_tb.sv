@@ -111,6 +111,10 @@ module flow_counter_tb;
   expect_t evict_expected [$];
   expect_t old_expected [$];
   bit old_words_allowed = 1'b0;
+  int old_words_taken = 0;
+  int old_words_mark = 0;
+  int transfers_at_clear = 0;          // transfers when the FIFO pointers were last zeroed
+  int transfers_at_reset = 0;
   int last_sequence = 255;
   logic [5:0] stage_history [$];
   int stage_index = 0;
@@ -120,6 +124,7 @@ module flow_counter_tb;
   int status_allowance = 0;
   bit status_fill = 1'b0;
   bit first_config_pending = 1'b1;
+  bit strict_read = 1'b0;              // next read-and-clear checks valid and age too
   int count_dropped = 0;
   int count_reserved = 0;
   int count_range = 0;
@@ -131,6 +136,7 @@ module flow_counter_tb;
   real age_limit_changed_ns = -1.0e9;
   real age_limit_on_until_ns = -1.0e9;
   int sweep_period = MIN_SWEEP_PERIOD;
+  real longest_pass_ns = 0.0;
   int timeouts_received = 0;
   int errors_received = 0;
   int stream_words = 0;
@@ -143,8 +149,8 @@ module flow_counter_tb;
   real last_transfer_ns = 0.0;
   real last_ready_ns = 0.0;
   real stall_free_since_ns = 0.0;
-  real dma_exempt_until_ns = 0.0;
   int dma_reset_edges = 0;
+  bit [1:0] dma_low_edges = 2'b00;     // rst_dma_n low at the last two clk_dma edges
 
   // READ-AND-CLEAR SNAPSHOTS
   typedef struct packed {
@@ -154,6 +160,7 @@ module flow_counter_tb;
     logic timed_out;                   // a timeout came after the last update
     logic [31:0] timeouts_seen;
     logic [63:0] update_ps;
+    logic [63:0] read_ps;
   } read_snapshot_t;
 
   read_snapshot_t read_snapshots [$];
@@ -171,6 +178,8 @@ module flow_counter_tb;
   operation_t operations [$];
   longint operations_done = 0;
   longint operations_queued = 0;
+  longint core_edges = 0;
+  longint release_edge = 0;            // core edges before rst_core_n last rose
 
   // OUTPUT SAMPLES
   bit sampled_valid = 1'b0;
@@ -266,6 +275,10 @@ module flow_counter_tb;
 
     static function automatic void set_fill(bit on);
       status_fill = on;
+    endfunction
+
+    static function automatic void set_strict_read(bit on);
+      strict_read = on;
     endfunction
 
     static function automatic void set_exact_credits(int count);
@@ -369,6 +382,13 @@ module flow_counter_tb;
       age_limit_changed_ns = now_ns();
       age_limit_on_until_ns = -1.0e9;
       sweep_period = MIN_SWEEP_PERIOD;
+      longest_pass_ns = 0.0;
+    endfunction
+
+    static function automatic void note_pass_length();
+      if (sweep_period * core_period() > longest_pass_ns) begin
+        longest_pass_ns = sweep_period * core_period();
+      end
     endfunction
 
     static function automatic int saturating(int count, int step);
@@ -431,6 +451,9 @@ module flow_counter_tb;
     static function automatic logic [33:0] packets_mask(int flow);
       logic [33:0] mask;
       mask = '1;
+      if (strict_read) begin
+        return mask;
+      end
       mask[24:22] = 3'b000;
       if (timeouts_possible(flow)) begin
         mask[21] = 1'b0;
@@ -537,6 +560,7 @@ module flow_counter_tb;
       snapshot.timed_out = timeouts_since_update[flow] > 0;
       snapshot.timeouts_seen = timeouts_total[flow];
       snapshot.update_ps = longint'(last_update_ns[flow] * 1000.0);
+      snapshot.read_ps = ps_now();
       read_snapshots.push_back(snapshot);
     endfunction
 
@@ -666,6 +690,7 @@ module flow_counter_tb;
         end
         ADDR_SWEEP_PERIOD: begin
           sweep_period = (int'(value[15:0]) < MIN_SWEEP_PERIOD) ? MIN_SWEEP_PERIOD : int'(value[15:0]);
+          note_pass_length();
         end
         ADDR_AGE_LIMIT: begin
           if (age_limit != 0) begin
@@ -732,6 +757,14 @@ module flow_counter_tb;
     static task automatic idle(int cycles);
       repeat (cycles) begin
         submit(1'b0, 2'd0, 64'd0);
+      end
+    endtask
+
+    // The next operation is driven after core edge `target` and reads the bank three edges
+    // later.
+    static task automatic wait_edge(longint target);
+      while (core_edges < target - 1) begin
+        idle(1);
       end
     endtask
 
@@ -815,25 +848,31 @@ module flow_counter_tb;
       rst_core_n = 1'b0;
       trace($sformatf("TRACE RESET %0d core 1", ps_now()));
       port_open = 1'b0;
-      old_expected = evict_expected;
+      // No word has come since the last core reset, so the earlier words may still be queued.
+      if (old_words_allowed) begin
+        foreach (evict_expected[index]) begin
+          old_expected.push_back(evict_expected[index]);
+        end
+      end else begin
+        old_expected = evict_expected;
+      end
       old_words_allowed = 1'b1;
       clear_epoch();
     endtask
 
     static task automatic release_core_reset();
       rst_core_n = 1'b1;
+      release_edge = core_edges;
       trace($sformatf("TRACE RESET %0d core 0", ps_now()));
     endtask
 
     static task automatic assert_dma_reset();
       rst_dma_n = 1'b0;
-      dma_exempt_until_ns = 1.0e12;
       trace($sformatf("TRACE RESET %0d dma 1", ps_now()));
     endtask
 
     static task automatic release_dma_reset();
       rst_dma_n = 1'b1;
-      dma_exempt_until_ns = now_ns() + 5 * DMA_PERIOD;
       trace($sformatf("TRACE RESET %0d dma 0", ps_now()));
     endtask
 
@@ -936,6 +975,7 @@ module flow_counter_tb;
     endfunction
 
     static function automatic void take_old_word(logic [1:0] source, logic [47:0] record);
+      old_words_taken++;
       check_format(source, record);
       if (source != SOURCE_EVICTION) begin
         return;
@@ -1071,6 +1111,7 @@ module flow_counter_tb;
       read_snapshot_t snapshot;
       int index;
       int age;
+      int least_age;
       real passes;
       index = 0;
       while (index < read_snapshots.size() && int'(read_snapshots[index].flow) != flow) begin
@@ -1093,6 +1134,16 @@ module flow_counter_tb;
       passes = (now_ns() - real'(snapshot.update_ps) / 1000.0) / (MIN_SWEEP_PERIOD * hi_period);
       if (age > int'(passes) + 1) begin
         fail($sformatf("flow %0d has age %0d only %0.2f passes after its update", flow, age, passes));
+      end
+
+      // With timeouts off no visit is refused, and only the flow's own operations cancel
+      // one. A row's visits can drift by up to a pass under load, hence the factor of two.
+      note_pass_length();
+      least_age = int'($floor(real'(snapshot.read_ps - snapshot.update_ps) / 1000.0 / (2.0 * longest_pass_ns))) - 1;
+      least_age = (least_age > 7) ? 7 : least_age;
+      if (!snapshot.timeouts_on && age < least_age) begin
+        fail($sformatf("flow %0d has age %0d after %0.1f ns idle with timeouts off, at least %0d expected", flow, age,
+                       real'(snapshot.read_ps - snapshot.update_ps) / 1000.0, least_age));
       end
       if (!payload[21]) begin
         if (!snapshot.timeouts_on) begin
@@ -1220,13 +1271,18 @@ module flow_counter_tb;
 
     // START AND FINISH
     static task automatic start_run(bit set_stage = 1'b1);
+      real hold_ns;
+      if (!$value$plusargs("hold_ns=%f", hold_ns)) begin
+        hold_ns = 100.0;
+      end
       clear_epoch();
       trace("TRACE RESET 0 core 1");
       trace("TRACE RESET 0 dma 1");
-      // Both resets are held for 50 DMA cycles, so the FIFO clear handshake always runs.
-      #30;
+      // Both resets are held for 50 DMA cycles unless +hold_ns says otherwise. *Integration
+      // notes*, section *Reset sequencing*, asks for 32, and the FIFO clear needs about 10.
+      #(hold_ns / 2.0);
       judge_outputs = 1'b1;
-      #70;
+      #(hold_ns / 2.0);
       release_core_reset();
       #2.3;
       release_dma_reset();
@@ -1495,7 +1551,9 @@ module flow_counter_tb;
       int longest;
       real previous_start;
       bit idle_row [128];
-      bank = $urandom_range(NUM_BANKS - 1, 0);
+      // The last bank alone requests timeouts, so the round robin must grant it again with
+      // no lower bank between.
+      bank = NUM_BANKS - 1;
       rows = rows_in_bank(bank);
       idle_rows = 0;
       for (int row = 0; row < rows; row++) begin
@@ -1600,6 +1658,7 @@ module flow_counter_tb;
       int turn;
       longint unsigned remaining;
       int refused_before;
+      int error_row;
       full = $test$plusargs("full");
       count = full ? 6 : 3;
       while (flow.size() < count) begin
@@ -1643,6 +1702,17 @@ module flow_counter_tb;
 
       // EXACT CREDITS
       set_credits(full ? 4 : 1);
+
+      // SWEEPER ERRORS WITH THE EVICTION QUEUE FULL
+      // Their records take the timeout queue and no eviction credit, so the wraps below still
+      // see the credits set above.
+      do begin
+        error_row = $urandom_range(common_rows() - 1, 0);
+      end while (error_row inside {row_of(flow[0]), row_of(flow[1]), row_of(flow[2])}
+                 || (full && error_row inside {row_of(flow[3]), row_of(flow[4]), row_of(flow[5])}));
+      inject(error_row, (64'd1 << 12) | (64'd1 << 45));
+      mark_corrupt(error_row);
+      idle((NUM_BANKS + 1) * MIN_SWEEP_PERIOD);
       refused_before = count_refused;
       send_update(flow[0], 16383);
       if (full) begin
@@ -1731,6 +1801,96 @@ module flow_counter_tb;
       final_sweep();
     endtask
 
+    // Two sweepers want the one free timeout slot on consecutive cycles. The first (bank 1,
+    // row 4) is granted, and an update of its flow cancels it at a different distance in each
+    // pass. The second (row 5) is refused while the first grant is uncommitted, unless the
+    // first never asked. Refused fillers further down take a slot left unused.
+    static task automatic shared_slot_trials();
+      localparam int TRIALS = 8;
+      localparam int FIRST_ROW = 4;
+      int first;
+      int second;
+      int fillers [$];
+      longint pass_zero;
+      int logged;
+      string pattern;
+      int state;
+      first = flow_at(1, FIRST_ROW);
+      second = flow_at((1 + $urandom_range(NUM_BANKS - 1, 1)) % NUM_BANKS, FIRST_ROW + 1);
+      for (int row = 30; row < 90; row++) begin
+        fillers.push_back(flow_at($urandom_range(NUM_BANKS - 1, 0), row));
+      end
+      pass_zero = release_edge + 131;
+      wait_drain(20000);
+
+      // FILL THE QUEUE
+      timeout_log_flow.delete();
+      timeout_log_ns.delete();
+      set_logging(1'b1);
+      send_config(ADDR_AGE_LIMIT, 1);
+      foreach (fillers[index]) begin
+        send_update(fillers[index], 64);
+      end
+      set_ready(READY_LOW);
+
+      // TRIALS
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        longint pass_start;
+        pass_start = pass_zero + longint'(trial + 2) * MIN_SWEEP_PERIOD;
+        wait_edge(pass_start - MIN_SWEEP_PERIOD + 400);
+        ready_allowance = 1;
+        set_ready(READY_COUNT);
+        wait_transfers(1, 200);
+        set_ready(READY_LOW);
+        send_update(first, 100);
+        send_update(second, 100);
+        wait_edge(pass_start + FIRST_ROW + 5 + trial - 3);
+        send_update(first, 200 + trial);
+      end
+      wait_edge(pass_zero + longint'(TRIALS + 1) * MIN_SWEEP_PERIOD + 200);
+      send_config(ADDR_AGE_LIMIT, 0);
+      set_ready(READY_HIGH);
+      wait_drain(20000);
+      set_logging(1'b0);
+
+      // OUTCOMES
+      // Each trial leaves exactly one record, and as the update moves later the slot goes
+      // to the second sweeper, then to a filler (granted and cancelled), then to the first.
+      logged = timeout_log_flow.size();
+      if (logged != QUEUE_DEPTH + FIFO_DEPTH + TRIALS) begin
+        fail($sformatf("%0d timeouts with a full queue and %0d single transfers, expected %0d", logged, TRIALS,
+                       QUEUE_DEPTH + FIFO_DEPTH + TRIALS));
+      end
+      pattern = "";
+      state = 0;
+      for (int index = (logged > TRIALS) ? logged - TRIALS : 0; index < logged; index++) begin
+        int flow;
+        byte outcome;
+        flow = timeout_log_flow[index];
+        outcome = (flow == first) ? "1" : (flow == second) ? "2" : (flow inside {fillers}) ? "f" : "?";
+        pattern = {pattern, string'(outcome)};
+        // States: 0 first only, 1 second, 2 cancelled grant, 3 first again, 4 out of order
+        case (outcome)
+          "1": state = (state == 1 || state == 4) ? 4 : (state >= 2) ? 3 : state;
+          "2": state = (state <= 1) ? 1 : 4;
+          "f": state = (state <= 1) ? 2 : 4;
+          default: state = 4;
+        endcase
+      end
+      note($sformatf("shared slot trials by update distance: %s (1 first, 2 second, f granted and cancelled)",
+                     pattern));
+      if (state < 2 || state == 4) begin
+        fail($sformatf("shared slot trials gave %s, expected the pattern 1*2*f1*", pattern));
+      end
+
+      // The refused second flow keeps its entry, valid at age 0.
+      wait_credit(2);
+      set_strict_read(1'b1);
+      send_read_clear(second);
+      set_strict_read(1'b0);
+      wait_drain(20000);
+    endtask
+
     // Eleven flows in two banks each get an operation every 11 cycles, so every sweep visit
     // to their rows falls inside the cancel window, at offsets from -5 to +5.
     static task automatic test_cancel();
@@ -1738,9 +1898,6 @@ module flow_counter_tb;
       int bank_y;
       int hot [11];
       int background [$];
-      real window_start;
-      real window_end;
-      int hot_timeouts;
       bit used_row [NUM_BANKS][128];
       bank_x = $urandom_range(NUM_BANKS - 1, 0);
       bank_y = (bank_x + $urandom_range(NUM_BANKS - 1, 1)) % NUM_BANKS;
@@ -1770,18 +1927,50 @@ module flow_counter_tb;
         background.push_back(flow_at(bank, row));
       end
       start_run();
+      shared_slot_trials();
       foreach (background[index]) begin
         send_update(background[index], pick_length());
       end
       foreach (hot[index]) begin
         send_update(hot[index], pick_length());
       end
+      send_config(ADDR_AGE_LIMIT, 1);
+      hot_traffic(hot, 3 * MIN_SWEEP_PERIOD);
+      foreach (background[index]) begin
+        if (timeouts_since_update[background[index]] == 0) begin
+          fail($sformatf("idle flow %0d in a loaded bank never timed out", background[index]));
+        end
+      end
+
+      // EVERY BANK
+      // One hot flow in each bank. With a sweep period of 2,201 cycles the visits move by one
+      // cycle against the operations in each pass, so in 11 passes every bank meets every
+      // offset.
+      for (int index = 0; index < 11; index++) begin
+        int bank;
+        int row;
+        bank = index % NUM_BANKS;
+        do begin
+          row = $urandom_range(rows_in_bank(bank) - 1, 0);
+        end while (used_row[bank][row]);
+        used_row[bank][row] = 1'b1;
+        hot[index] = flow_at(bank, row);
+      end
+      send_config(ADDR_SWEEP_PERIOD, MIN_SWEEP_PERIOD + 1);
+      hot_traffic(hot, 11 * (MIN_SWEEP_PERIOD + 1) + 200);
+      final_sweep();
+    endtask
+
+    // Each hot flow gets an update or a read-and-clear every 11 cycles, so every visit to it
+    // is cancelled and none may time out.
+    static task automatic hot_traffic(int hot [11], int cycles);
+      real window_start;
+      real window_end;
       timeout_log_flow.delete();
       timeout_log_ns.delete();
       set_logging(1'b1);
-      send_config(ADDR_AGE_LIMIT, 1);
       window_start = now_ns() + 200 * hi_period;
-      for (int cycle = 0; cycle < 3 * MIN_SWEEP_PERIOD; cycle++) begin
+      for (int cycle = 0; cycle < cycles; cycle++) begin
         int flow;
         flow = hot[cycle % 11];
         if ($urandom_range(99, 0) < 20 && credits_for(2) == 2) begin
@@ -1793,22 +1982,14 @@ module flow_counter_tb;
       window_end = now_ns();
       idle(200);
       set_logging(1'b0);
-      hot_timeouts = 0;
       foreach (timeout_log_flow[index]) begin
         foreach (hot[slot]) begin
           if (timeout_log_flow[index] == hot[slot] && timeout_log_ns[index] > window_start
               && timeout_log_ns[index] < window_end) begin
-            hot_timeouts++;
             fail($sformatf("flow %0d timed out although an operation met every sweep visit", hot[slot]));
           end
         end
       end
-      foreach (background[index]) begin
-        if (timeouts_since_update[background[index]] == 0) begin
-          fail($sformatf("idle flow %0d in a loaded bank never timed out", background[index]));
-        end
-      end
-      final_sweep();
     endtask
 
     static task automatic wait_resolved(int limit_cycles);
@@ -1833,6 +2014,7 @@ module flow_counter_tb;
     static task automatic test_ecc();
       int rows [6];
       bit used [128];
+      int aged [$];
       for (int row = 0; row < 128; row++) begin
         used[row] = 1'b0;
       end
@@ -1842,7 +2024,17 @@ module flow_counter_tb;
         end while (used[rows[index]]);
         used[rows[index]] = 1'b1;
       end
+      while (aged.size() < 200) begin
+        int flow;
+        flow = $urandom_range(FLOWS - 1, 0);
+        if (!used[row_of(flow)] && !(flow inside {aged})) begin
+          aged.push_back(flow);
+        end
+      end
       start_run();
+      foreach (aged[index]) begin
+        send_update(aged[index], pick_length());
+      end
       foreach (rows[index]) begin
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           if (!(index == 3 && bank == NUM_BANKS - 1)) begin
@@ -1876,12 +2068,33 @@ module flow_counter_tb;
 
       // NO CREDIT
       set_credits(0);
-      update_into_error(flow_at(4, rows[4]), 500, (64'd1 << 21) | (64'd1 << 50), 1);
+      update_into_error(flow_at(4, rows[4]), 500, (64'd1 << 21) | (64'd1 << 50), 4);
       idle(8);
       read_into_error(flow_at(5, rows[5]), (64'd1 << 33) | (64'd1 << 34));
       idle(20);
       open_output();
       wait_resolved((NUM_BANKS + 3) * MIN_SWEEP_PERIOD);
+
+      // EVERY BIT POSITION
+      // One flip per row, at each of the 64 bit positions in turn, in every bank. A bit that
+      // is not corrected shows up in the final read-and-clears, valid or not.
+      for (int position = 0; position < 64; position++) begin
+        inject((rows[0] + 1 + position) % common_rows(), 64'd1 << position);
+      end
+      idle(MIN_SWEEP_PERIOD + 300);
+
+      // AGED ENTRIES
+      // Flows idle since the start report age 7. A status record between the two halves
+      // moves the packets records to the other half of the queue entries.
+      foreach (aged[index]) begin
+        wait_credit(2);
+        send_read_clear(aged[index]);
+        if (index == aged.size() / 2) begin
+          wait_credit(1);
+          send_config(ADDR_STATUS_REQUEST, 0);
+        end
+      end
+      wait_drain(20000);
       final_sweep();
     endtask
 
@@ -1954,6 +2167,21 @@ module flow_counter_tb;
       wait_clear();
       send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
       traffic(10, 12);
+
+      // FALL TIME ACROSS A CORE CYCLE
+      // Records are being written into the FIFO when rst_core_n falls.
+      set_ready(READY_HIGH);
+      for (int step = 0; step < 5; step++) begin
+        traffic(3, 40);
+        @(posedge clk_hi);
+        #(hi_period * (0.9 - 0.2 * step));
+        assert_core_reset();
+        idle(8);
+        release_core_reset();
+        wait_clear();
+        send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      end
+      traffic(10, 12);
       final_sweep();
     endtask
 
@@ -1968,6 +2196,8 @@ module flow_counter_tb;
 
     static task automatic test_reset_dma();
       int owed;
+      real dma_offsets [5] = '{0.15, 0.6, 1.05, 1.5, 1.9};
+      int busy_falls;
       start_run();
       traffic(20, 20);
 
@@ -1996,6 +2226,25 @@ module flow_counter_tb;
       idle(40);
       release_dma_reset();
       traffic(20, 20);
+
+      // FALL TIME ACROSS A DMA CYCLE
+      // Words are moving when rst_dma_n falls at five points of the cycle, 0.6 ns before the
+      // edge among them.
+      busy_falls = 0;
+      foreach (dma_offsets[step]) begin
+        traffic(3, 30);
+        @(posedge clk_dma);
+        #(DMA_PERIOD - dma_offsets[step]);
+        busy_falls += int'(sampled_valid && sampled_ready);
+        assert_dma_reset();
+        traffic(2, 20);
+        release_dma_reset();
+      end
+      note($sformatf("%0d of %0d DMA resets fell during a transfer", busy_falls, $size(dma_offsets)));
+      if (busy_falls == 0) begin
+        fail("no DMA reset fell while a word was being taken");
+      end
+      traffic(10, 20);
       final_sweep();
     endtask
 
@@ -2031,6 +2280,7 @@ module flow_counter_tb;
             old_words_allowed = 1'b0;
             old_expected.delete();
             last_sequence = 255;
+            transfers_at_clear = transfers;
             release_dma_reset();
             release_core_reset();
           end
@@ -2040,7 +2290,125 @@ module flow_counter_tb;
         send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
       end
       traffic(10, 25);
+      reset_race_cases();
       final_sweep();
+    endtask
+
+    // The FIFO is filled with read-and-clear records and the output stopped, with neither
+    // pointer at zero. The pointers count words modulo twice the depth.
+    static task automatic fill_fifo();
+      wait_drain(20000);
+      settle_reads();
+      resync_credits();
+      if ((transfers - transfers_at_clear) % FIFO_DEPTH == 0) begin
+        wait_credit(1);
+        send_config(ADDR_STATUS_REQUEST, 0);
+        wait_drain(20000);
+      end
+      set_ready(READY_LOW);
+      idle(4);
+      for (int index = 0; index < FIFO_DEPTH / 2 + 2; index++) begin
+        wait_credit(2);
+        send_read_clear($urandom_range(FLOWS - 1, 0));
+      end
+      idle(40);
+      old_words_mark = old_words_taken;
+      transfers_at_reset = transfers;
+    endtask
+
+    static task automatic reopen_port();
+      wait_clear();
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+    endtask
+
+    // After both resets the sink gets every word that was in the FIFO or none of them.
+    static task automatic check_race_case(string name);
+      int count;
+      set_ready(READY_HIGH);
+      traffic(3, 20);
+      wait_drain(20000);
+      count = old_words_taken - old_words_mark;
+      note($sformatf("%s: %0d of %0d words from before the resets came out", name, count, FIFO_DEPTH));
+      if (count != 0 && count != FIFO_DEPTH) begin
+        fail($sformatf("%s: %0d of the %0d words in the FIFO came out", name, count, FIFO_DEPTH));
+      end
+      if (count == 0) begin
+        transfers_at_clear = transfers_at_reset;
+      end
+    endtask
+
+    static task automatic reset_race_cases();
+      // DMA RESET JUST AFTER A CORE RESET
+      // The DMA side still sees the core reset for a few cycles and may clear the FIFO. The
+      // longer reset runs past the table clear, so records made right after it wait in the
+      // FIFO meanwhile.
+      for (int step = 0; step < 4; step++) begin
+        fill_fifo();
+        assert_core_reset();
+        idle(8);
+        release_core_reset();
+        #(2.0 + 0.7 * step);
+        assert_dma_reset();
+        if (step % 2 == 1) begin
+          reopen_port();
+          repeat (4) begin
+            send_read_clear($urandom_range(FLOWS - 1, 0));
+          end
+          idle(4);
+          release_dma_reset();
+        end else begin
+          #(5 * DMA_PERIOD);
+          release_dma_reset();
+          reopen_port();
+        end
+        check_race_case($sformatf("DMA reset %0.1f ns after a core reset", 2.0 + 0.7 * step));
+      end
+
+      // TWO RESET PAIRS BACK TO BACK
+      for (int step = 0; step < 4; step++) begin
+        fill_fifo();
+        repeat (2) begin
+          assert_core_reset();
+          #3;
+          assert_dma_reset();
+          #16;
+          release_core_reset();
+          #1;
+          release_dma_reset();
+          #(6.0 + 8.0 * step);
+        end
+        reopen_port();
+        check_race_case($sformatf("two reset pairs %0.1f ns apart", 6.0 + 8.0 * step));
+      end
+
+      // DMA RESET AS THE CORE LEAVES RESET
+      // The core's own reset ends at its second or third edge after rst_core_n rises, 1.7 or
+      // 2.6 ns here. rst_dma_n falls from 1 ns before to 1 ns after rst_core_n rises, which
+      // spans the last fall that still clears the FIFO.
+      for (int step = 0; step < 9; step++) begin
+        real offset;
+        offset = -1.0 + 0.25 * step;
+        fill_fifo();
+        assert_core_reset();
+        idle(8);
+        @(posedge clk_hi);
+        #0.1;
+        if (offset < 0.0) begin
+          #(2.0 + offset);
+          assert_dma_reset();
+          #(-offset);
+          release_core_reset();
+        end else begin
+          #2.0;
+          release_core_reset();
+          #(offset);
+          assert_dma_reset();
+        end
+        #(5 * DMA_PERIOD);
+        release_dma_reset();
+        reopen_port();
+        check_race_case($sformatf("rst_dma_n fell %0.2f ns after rst_core_n rose", offset));
+      end
     endtask
 
     // Consecutive timeouts of a re-armed flow are one pass apart.
@@ -2184,6 +2552,7 @@ module flow_counter_tb;
       rate_select = to_low;
       #40;
       core_on_lo = to_low;
+      note_pass_length();
       idle(8);
     endtask
 
@@ -2276,6 +2645,7 @@ module flow_counter_tb;
     operation_t operation;
     forever begin
       Bench::wait_core_edge();
+      core_edges++;
       #(0.4 * Bench::core_period());
       if (operations.size() == 0) begin
         match_valid = 1'b0;
@@ -2310,6 +2680,7 @@ module flow_counter_tb;
       end else begin
         dma_reset_edges = 0;
       end
+      dma_low_edges = {dma_low_edges[0], !rst_dma_n};
       if (judge_outputs && have_sample && sampled_valid && sampled_ready) begin
         transfers++;
         last_transfer_ns = $realtime;
@@ -2337,7 +2708,8 @@ module flow_counter_tb;
         if (!valid && data != 0) begin
           Bench::fail($sformatf("record_tdata %016h while record_tvalid is low", data));
         end
-        if (have_sample && sampled_valid && !sampled_ready && $realtime > dma_exempt_until_ns) begin
+        // Only a DMA reset seen by the edge just passed, or the one before, may withdraw a word.
+        if (have_sample && sampled_valid && !sampled_ready && dma_low_edges == 2'b00 && rst_dma_n) begin
           if (!valid) begin
             Bench::fail("record_tvalid withdrawn before the transfer");
           end else if (data != sampled_data) begin
@@ -2353,6 +2725,15 @@ module flow_counter_tb;
       sampled_ready = record_tready;
       have_sample = 1'b1;
     end
+  end
+
+  // ASSERTION CONTROL
+  // The design's assertions wait until the outputs are judged, because from a random start
+  // the reset synchronizers may hold 0 for their first edges.
+  initial begin : assertion_control
+    $assertoff;
+    wait (judge_outputs);
+    $asserton;
   end
 
   // MAIN

@@ -1,11 +1,11 @@
 #!/bin/bash
-# Builds the testbench with Verilator and runs every run. Logs go to build/bench/.
-# Usage: tb/run_bench.sh [RUN...]   where RUN is a plusargs string such as "test=random +seed=2"
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BENCH_BUILD:-build/bench}
 PERIOD_NS=0.8889
+
+# SIGN-OFF RUNS
 RUNS=(
   "test=workload"
   "test=sweep_bound"
@@ -20,6 +20,18 @@ RUNS=(
   "test=random +seed=1"
   "test=random +seed=2"
 )
+
+# RANDOM START
+# Power-up from random flop and memory contents, with both resets held for the 32 DMA cycles
+# that *Integration notes*, section *Reset sequencing*, asks for, and once for 12, near the
+# least the FIFO clear needs.
+RUNS+=(
+  "test=random +seed=3 +hold_ns=64 +verilator+rand+reset+2 +verilator+seed+3"
+  "test=random +seed=4 +hold_ns=64 +verilator+rand+reset+2 +verilator+seed+4"
+  "test=reset_overlap +hold_ns=24 +verilator+rand+reset+2 +verilator+seed+5"
+)
+
+# Runs named on the command line, such as "test=random +seed=2", replace the list.
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi

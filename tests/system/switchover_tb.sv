@@ -68,6 +68,8 @@ module switchover_tb;
   int reads_sent = 0;
   longint last_out_ps = 0;
   real lo_offset = 0.11;
+  int next_sequence = 0;
+  bit [1:0] reset_sources = 2'b00;    // a core reset seen under clk_hi (bit 0) or clk_lo (bit 1)
 
   // SWITCH STATE
   bit measuring = 1'b0;
@@ -322,6 +324,10 @@ module switchover_tb;
       @(posedge clk_dma);
       if (sampled_valid && sampled_ready) begin
         $display("TRACE OUT %0d %016h", now_ps(), sampled_data);
+        if (int'(sampled_data[55:48]) != next_sequence) begin
+          fail($sformatf("stream word with sequence %0d, expected %0d", sampled_data[55:48], next_sequence));
+        end
+        next_sequence = (int'(sampled_data[55:48]) + 1) % 256;
         words_out++;
         last_out_ps = now_ps();
         if (sampled_data[57:56] == SOURCE_EVICTION) begin
@@ -411,6 +417,27 @@ module switchover_tb;
     end
   endtask
 
+  // CORE RESET
+  // The switch has no reset, so a core reset must leave clk_core as it is. The stream is
+  // drained first, so the next word starts the sequence again at 0.
+  task automatic core_reset_cycle();
+    wait_drain(20000);
+    rst_core_n = 1'b0;
+    $display("TRACE RESET %0d core 1", now_ps());
+    next_sequence = 0;
+    idle(8);
+    rst_core_n = 1'b1;
+    $display("TRACE RESET %0d core 0", now_ps());
+    reset_sources[rate_select] = 1'b1;
+    idle(200);
+    send_config(8'd0, 32'($urandom_range(63, 1)));
+    evict_created += 1;
+    send_config(8'd2, 32'd1);
+    repeat (20) begin
+      traffic_frame(3);
+    end
+  endtask
+
   // DRAIN
   task automatic wait_drain(int limit_cycles);
     int waited;
@@ -434,17 +461,19 @@ module switchover_tb;
     rate_select = seed[0];
     target_lo = rate_select;
 
-    // Power-up with both resets held for 32 clk_dma cycles. Assertions wait for the reset,
-    // because from a random two-state start the synchronizers pass it only after two edges.
+    // Power-up with both resets held for 32 clk_dma cycles, rst_dma_n released first. The
+    // FIFO clear must have run, so the first word has sequence 0. Assertions wait for the
+    // reset, because from a random two-state start the synchronizers pass it only after two
+    // edges.
     $assertoff;
     $display("TRACE RESET 0 core 1");
     $display("TRACE RESET 0 dma 1");
     #(32 * DMA_PERIOD + 4.0);
-    rst_core_n = 1'b1;
-    $display("TRACE RESET %0d core 0", now_ps());
-    #2.3;
     rst_dma_n = 1'b1;
     $display("TRACE RESET %0d dma 0", now_ps());
+    #(1.0 + real'((seed * 7) % 20));
+    rst_core_n = 1'b1;
+    $display("TRACE RESET %0d core 0", now_ps());
     measuring = 1'b1;
     $asserton;
     idle(200);
@@ -462,6 +491,14 @@ module switchover_tb;
         traffic_frame(3);
       end
     end
+
+    // A core reset under each source clock
+    core_reset_cycle();
+    switch_rate(switches);
+    repeat (20) begin
+      traffic_frame(3);
+    end
+    core_reset_cycle();
 
     // Read every flow back for the totals.
     idle(16);
@@ -489,6 +526,8 @@ module switchover_tb;
              min_high_ps, min_low_ps, MIN_PHASE_PS);
     $display("CHECK sources %s %0d edges from no source, %0d old edges after a new one",
              (foreign_edges == 0 && late_old_edges == 0) ? "PASS" : "FAIL", foreign_edges, late_old_edges);
+    $display("CHECK resets %s core reset under clk_hi %0d, under clk_lo %0d", reset_sources == 2'b11 ? "PASS" : "FAIL",
+             reset_sources[0], reset_sources[1]);
     $display("CHECK bench %s %0d errors", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end
