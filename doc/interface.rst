@@ -634,8 +634,9 @@ Both resets
 When the DMA side is in reset and sees the core in reset, it clears both FIFO
 pointers through a handshake with the core side, and the words in the FIFO are
 lost. The DMA side sees the core reset through a synchronizer, so a DMA reset
-that begins up to about 10 ns after ``rst_core_n`` rises can still start a
-clear. Held together for 32 ``clk_dma`` cycles or more, the resets always
+that begins shortly after ``rst_core_n`` rises can still start a clear. The
+bound is about 10 ns. In the RTL simulation of the ``reset_overlap`` run the
+clear started only when ``rst_dma_n`` fell within about 0.5 ns of the rise. Held together for 32 ``clk_dma`` cycles or more, the resets always
 clear the FIFO. After a shorter overlap the clear happens to both pointers or
 to neither. In the second case the sink sees the unaccepted words again, as
 after a DMA reset alone. The sink therefore gets either all of the unaccepted
