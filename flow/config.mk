@@ -56,6 +56,19 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
+# CLOCK TREE
+# The tree's own repair is skipped. The port budgets need the built tree, so the hook
+# reads the constraints again and then repairs setup and hold at both corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_TIMING_SDC := $(SDC_FILE)
+
+# Hold is repaired to 20 ps, because it loses about 5 ps from global routing to
+# extraction and most scan-in connections sit right at the margin.
+export HOLD_SLACK_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

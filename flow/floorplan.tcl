@@ -53,6 +53,67 @@ set banks [lsort -integer -index 0 $banks]
 if {[llength $banks] != [llength $::floor_slots]} {
   error "floorplan: [llength $banks] macros for [llength $::floor_slots] slots"
 }
+
+# PIN TRACKS
+# The router reaches the macro pins only along M4 tracks, so each macro moves to the
+# nearest row that puts its pins on track, down where it fits and up otherwise.
+# An M5 track through the pin column draws every pin's via onto that one track, so the
+# macro also moves a few sites until its pins lie between two M5 tracks.
+set macro_master [[lindex $banks 0 1] getMaster]
+foreach mterm [$macro_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [$mterm getBBox]
+    set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    break
+  }
+}
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+set first_row [lindex [$block getRows] 0]
+set row_y [lindex [$first_row getOrigin] 1]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+set core [$block getCoreArea]
+set macro_width [$macro_master getWidth]
+set macro_height [$macro_master getHeight]
+set halo [expr {round($::env(FLOOR_MACRO_HALO) * $dbu)}]
+
+proc on_m4_track {y} {
+  upvar 1 pin_offset pin_offset m4_origin m4_origin m4_step m4_step
+  return [expr {($y + $pin_offset - $m4_origin) % $m4_step == 0}]
+}
+
+proc clear_of_m5_tracks {x orientation} {
+  upvar 1 pin_box pin_box macro_width macro_width m5_origin m5_origin m5_step m5_step
+  if {$orientation eq "MY"} {
+    set left [expr {$x + $macro_width - [$pin_box xMax]}]
+  } else {
+    set left [expr {$x + [$pin_box xMin]}]
+  }
+  set right [expr {$left + [$pin_box dx]}]
+  set next_track [expr {$m5_origin + (($left - $m5_origin) / $m5_step) * $m5_step}]
+  if {$next_track < $left} {
+    incr next_track $m5_step
+  }
+  return [expr {$next_track > $right}]
+}
+
+proc clear_of {x y placed} {
+  upvar 1 core core macro_width macro_width macro_height macro_height halo halo
+  if {$x < [$core xMin] || $x + $macro_width > [$core xMax] \
+      || $y < [$core yMin] || $y + $macro_height > [$core yMax]} {
+    return 0
+  }
+  foreach box $placed {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 + $halo && $x + $macro_width + $halo > $x0 && $y < $y1 && $y + $macro_height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set placed {}
 set expected 0
 foreach entry $banks slot $::floor_slots {
   lassign $entry bank inst
@@ -61,6 +122,37 @@ foreach entry $banks slot $::floor_slots {
     error "floorplan: bank indices are not 0 to [expr {[llength $banks] - 1}]"
   }
   incr expected
+  set below [expr {$row_y + (round($y * $dbu) - $row_y) / $row_height * $row_height}]
+  while {![on_m4_track $below]} {
+    incr below -$row_height
+  }
+  set above [expr {$below + $row_height}]
+  while {![on_m4_track $above] || $above < round($y * $dbu)} {
+    incr above $row_height
+  }
+  set slot_x [expr {round($x * $dbu)}]
+  set found 0
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+    set x_dbu [expr {$slot_x + $shift * $site_width}]
+    if {![clear_of_m5_tracks $x_dbu $orientation]} {
+      continue
+    }
+    foreach y_dbu [list $below $above] {
+      if {[clear_of $x_dbu $y_dbu $placed]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      break
+    }
+  }
+  if {!$found} {
+    error "floorplan: no place near ($x, $y) um puts bank $bank's pins on M4 tracks and clear of M5 tracks"
+  }
+  lappend placed [list $x_dbu $y_dbu [expr {$x_dbu + $macro_width}] [expr {$y_dbu + $macro_height}]]
+  set x [expr {double($x_dbu) / $dbu}]
+  set y [expr {double($y_dbu) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x $y $orientation]
@@ -95,9 +187,16 @@ proc ports_like {pattern} {
 set match_ports [ports_like match_*]
 set record_ports [ports_like record_*]
 
-# The match bus enters on the notch edge, just above the inner corner.
-set pin_depth 0.2
-pin_column $match_ports [expr {$notch_x - $pin_depth / 2}] [expr {$notch_y + 1.0}] 0.192
+# The match bus enters on the notch edge, just above the inner corner. The notch edge is
+# no die edge, so the pins are not snapped there and are put on M4 tracks here. The notch
+# obstruction counts as wide metal, which needs 72 nm to a pin, so each pin stops that far
+# short of the edge.
+set pin_length 0.084
+set notch_clearance 0.072
+set match_y [expr {round(($notch_y + 1.0) * $dbu)}]
+set match_y [expr {$m4_origin + (($match_y - $m4_origin + $m4_step - 1) / $m4_step) * $m4_step}]
+pin_column $match_ports [expr {$notch_x - $notch_clearance - $pin_length / 2}] \
+  [expr {double($match_y) / $dbu}] 0.192 -pin_size [list $pin_length 0.024]
 
 set record_span [expr {0.192 * ([llength $record_ports] - 1)}]
 pin_column $record_ports 0 [expr {($notch_y - $record_span) / 2}] 0.192 -force_to_die_boundary

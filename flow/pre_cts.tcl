@@ -1,0 +1,32 @@
+# CLOCK WIRES
+# Clock nets are routed on M5 and M6 only, so the tree is built for their resistance and
+# not for the platform's average of all layers.
+set_wire_rc -clock -layer M5
+
+# TREE CELLS
+# Root, trunk and tree buffers are SLVT, because the port buffer, the switch and the test
+# mux leave about 285 ps of the 380 ps insertion budget for the tree.
+set_cts_config -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# MACRO CLOCK PINS
+# The tree builder would put the register files on a tree of their own, clocked well
+# before the flops. Their clock pins are taken off here and given drivers on the register
+# tree once it stands.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "pre_cts: [$inst getName]/$pin_name has no clock"
+    }
+    lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
