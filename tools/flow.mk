@@ -3,7 +3,8 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/flow.sdc
 FLOW_THREADS ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/flow_counter/base
-FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_PROJECT)/flow/*.tcl)) $(FLOW_PROJECT)/flow/config.mk
+FLOW_LATE_HOOKS = $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl pre_global_route.tcl clock_check.tcl)
+FLOW_SCRIPTS = $(filter-out $(FLOW_LATE_HOOKS),$(sort $(wildcard $(FLOW_PROJECT)/flow/*.tcl))) $(FLOW_PROJECT)/flow/config.mk
 FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
 LAYPNR ?= $(shell command -v laypnr)
 
@@ -74,3 +75,52 @@ picture: $(FLOW_RESULTS)/3_place.def
 	  || { tail -5 $(FLOW_WORK)/picture.log; exit 1; }
 	convert $(FLOW_PICTURE) -resize 480x -colors 64 -strip PNG8:$(FLOW_PICTURE)
 	test -s $(FLOW_PICTURE)
+
+# LAYOUT AFTER PLACEMENT
+# Placement keeps the thread count that CI runs it with, and the later stages take 8.
+# The tree builder spends skew on setup unless its own limit bounds it, and the slew
+# limit keeps clock pins under 60 ps at the typical corner. Its clock layer range misses
+# the leaf nets, which the router's own hook puts on M5 and M6.
+FLOW_ROUTE_THREADS ?= 8
+FLOW_LATE_MAKE = $(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) CTS_ARGS='-max_skew 50 -max_slew 60' \
+	PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/tools/pre_global_route.tcl
+
+# Each stage restarts when the stage before it or the content of its own hooks changes.
+define flow_stage_hash
+$(FLOW_WORK)/$(1).sha: flow-inputs
+	mkdir -p $(FLOW_WORK)
+	sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |' > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl)))
+$(eval $(call flow_stage_hash,global_route,$(FLOW_PROJECT)/flow/pre_global_route.tcl $(FLOW_PROJECT)/tools/pre_global_route.tcl))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.sha
+	$(FLOW_LATE_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/global_route.sha
+	$(FLOW_LATE_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_LATE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_LATE_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_LATE_MAKE) do-gds
+
+.PHONY: cts global-route route
+cts: $(FLOW_RESULTS)/4_cts.def
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+
+# Skew and insertion of both trees in both functional modes, at the slow corner.
+FLOW_CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: clock-check
+clock-check: $(FLOW_RESULTS)/6_final.def
+	for mode in func_high func_low; do \
+	  $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_check.tcl RUN_LOG_NAME_STEM=clock_check_$$mode \
+	    CLOCK_CHECK_ODB=$(FLOW_CLOCK_ODB) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc || exit 1; \
+	done
