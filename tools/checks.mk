@@ -34,7 +34,7 @@ switchover:
 	done
 
 	python3 scripts/simulation_checks.py --title "Switchover record" --trace \
-	  --record $(SWITCHOVER_DIR)/switchover.txt --expect phases --expect sources --expect bench \
+	  --record $(SWITCHOVER_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \
 	    $(SWITCHOVER_DIR)/runs/simulator_$(seed).log $(SWITCHOVER_DIR)/runs/simulator_$(seed).status) \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Verilator, two-state from a random start, seed $(seed)" \
