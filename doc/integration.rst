@@ -138,9 +138,12 @@ match port requires meanwhile is given in *Interface*, section *Clock switch*.
 Power and IR drop
 -----------------
 
-The block's supply pins are its M7 straps. The top's M8 straps cross them, and
-the vias at those crossings are the feed points. Their pitch is set by the
-block's M7 strap pitch, which is given in the run record of the power grid.
+The block's supply pins are its M7 straps. They run vertically, 0.544 µm wide,
+with one VDD and one VSS strap every 10.8 µm. The top's M8 straps cross them,
+and the vias at those crossings are the feed points. The block was signed off
+with M8 straps of each net every 20 µm, VDD from y = 5 µm and VSS from y =
+15 µm, which gives 65 VDD and 54 VSS feed points. A top with a coarser M8
+pitch must check the block's drop again.
 
 The IR limit of 2% per rail is split evenly between the levels.
 

@@ -40,6 +40,11 @@ names = [
 ]
 reason = "no match type has a field in bits 63:40, and bits 31:24 lie above the packet length (bits 23:10) and above the widest configuration register (16 bits)"
 
+[[allow]]
+what = "constant_output"
+names = ["record_tdata[32]", "record_tdata[33]", "record_tdata[47]", "record_tdata[57]"]
+reason = "the stream word format fixes these bits at 0: no record kind uses payload bits 33:32, kinds stay below 8 so kind bit 3 is 0, and the source field takes only the values 0 and 1"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
