@@ -557,6 +557,40 @@ between facing macros take 10 to 20 µm, and where even the narrowest does not
 fit, the box grows and the utilization falls below 54%. The outline figures
 are recorded in the placement run record.
 
+RTL freeze and the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5892a6f. From there on an RTL change needs a reason
+from a report, a review or a failing test. The outline is fixed with it.
+
+At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
+µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs
+6,838 / 0.54 = 12,663 µm² of core. The foot sets H and the L's area sets W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Box (die), W × H
+     - 119.556 × 130.140 µm
+   * - Die area (the bounding box)
+     - 15,559 µm²
+   * - Core box (die less the core margin)
+     - 117.396 × 127.98 µm, 15,024 µm²
+   * - Notch
+     - from (77.760, 71.820) µm to the upper right corner, 41.796 × 58.320 µm
+   * - L core area
+     - 12,694 µm²
+   * - Starting utilization
+     - 54.1% (cells, taps and macros over the L core)
+
+The banks 8 and 9 stand under the far head pair, because a third pair in the
+head widens the box to 145.5 µm and drops the utilization to 44%. Macros sit on
+rows where their pins lie on the M4 tracks and between two M5 tracks. The
+runs that decided this are recorded in the placement run record and in the
+record of the first pass through routing.
+
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 

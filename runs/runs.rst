@@ -5,7 +5,8 @@ Each row is one run that decided something, with the commit it ran on. Slack
 is the worst setup slack at SS in ``func_high`` unless noted, in ps. Hold is
 the worst hold slack before any hold repair. Area is standard-cell area
 without the register-file macros. A dash means the stage did not produce the
-figure.
+figure. The route runs A to F used the netlist synthesized from the RTL of
+288ebec. The sign-off run rebuilt everything from the RTL of 5892a6f.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +51,73 @@ figure.
      - ``-``
      - 4,029
      - Outline and placement at ten banks
+   * - Route A, first tree
+     - scripts before 34af5f7
+     - global route, stopped at pin access
+     - +9.5 (tree)
+     - 0
+     - +12.2
+     - ``-``
+     - ``-``
+     - 4,296
+     - First pass through clock tree and routing
+   * - Route B, macros on M4 tracks
+     - scripts before 34af5f7
+     - detailed route, not closed
+     - +30.4 (global route)
+     - 0
+     - +20.0
+     - 0
+     - 1,146
+     - 4,911
+     - First pass through clock tree and routing
+   * - Route C, macros clear of M5 tracks
+     - scripts before 34af5f7
+     - GDS
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - 67
+     - 4,922
+     - First pass through clock tree and routing
+   * - Route D, match pins clear of the notch
+     - scripts before 34af5f7
+     - GDS
+     - +33.4
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,927
+     - First pass through clock tree and routing
+   * - Route E, SLVT tree only
+     - scripts before 34af5f7
+     - GDS
+     - +35.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 4,942
+     - First pass through clock tree and routing
+   * - Route F, clock nets on M5 and M6
+     - 34af5f7
+     - GDS
+     - +22.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,943
+     - First pass through clock tree and routing
+   * - Sign-off, whole
+     - 358d1fa
+     - sign-off, all modes and corners
+     - +67 (SS)
+     - 0
+     - +11 (FF)
+     - 0
+     - 0
+     - 4,857
+     - First whole sign-off run
