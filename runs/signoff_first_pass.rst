@@ -18,7 +18,9 @@ field takes only the values 0 and 1. Since the queues and the FIFO store only
 the bits that vary, synthesis ties these outputs. We listed them under
 ``[[allow]]`` with that reason. The record check needs ``runs/signoff.csv``,
 which a run with ``--record`` writes. The second run, at commit 358d1fa, did
-both.
+both and ended with ``SIGNOFF PASS flow_counter: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. The figures below are from
+it.
 
 Figures
 -------

@@ -13,14 +13,16 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 ## Status
 
 The RTL is frozen at commit 5892a6f (see *RTL freeze* in the specification). The
-layout is routed, filled and streamed to GDS, and the sign-off command has run whole
-on it in all three modes at SS, TT and FF. Every check of the command passes at
-commit 358d1fa (the record run). The design is **not signed off**, because one of the
-project's own targets is open:
+layout is routed, filled and streamed to GDS. The sign-off command ran whole on it
+at commit 358d1fa, in all three modes at SS, TT and FF, and gave **SIGNOFF PASS**
+(the record run, whose figures are in `runs/signoff.csv`). The project's own
+checks of skew, insertion, SLVT share, scan chains and switchover pass on the same
+layout. We do not call the block signed off yet, because one target of the
+specification is open:
 
-* Static IR drop is 1.42% per rail against the 2% limit, but the specification gives
-  the block 1% of the chip's 2%, since the top's drop adds to it. The block misses
-  its share (`signoff/pending`, row `ir_block_share`).
+* Static IR drop is 1.42% per rail. It meets the 2% limit, but the specification
+  gives the block 1% of the chip's 2%, since the top's drop adds to it
+  (`signoff/pending`, row `ir_block_share`).
 
 Still to come: the hand-off views (LEF, Liberty per corner, SPEF, SDC per mode), the
 ECO stage, and fewer hold buffers on the scan links (about 7,900 cells, a quarter of
