@@ -6,7 +6,7 @@ NUM_BANKS ?= 10
 SIGNOFF_CONFIG := signoff/flow_counter.toml
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/flow.mk
 include model/murphi/model.mk
 include tools/checks.mk
