@@ -98,3 +98,13 @@ Not checked
 * The six-, seven- and nine-bank outlines were only floorplanned. At six and
   seven banks the 10 µm channel sets the width, so the starting utilization
   stays at 49.4% and 51.5%.
+
+Floorplan check on bad inputs
+-----------------------------
+
+The floorplan and scan check was run on copies of the placed DEF made bad on
+purpose, outside the repository. It exited 1 on a cell moved into the notch
+(``lies in the notch``), on bank 8 moved 10 µm right (the channel to bank 9
+fell to 7.14 µm), and on a configuration asking a reach of 100 µm and 52%
+utilization. It exited 2 on a DEF cut short (``cannot read``). The unchanged
+DEF passes.
