@@ -58,13 +58,16 @@ four-state:
 	  --run "Simulator, four-state from unknown" $(FOUR_STATE_DIR)/simulator.log $(FOUR_STATE_DIR)/simulator.status
 
 # SCAN SHIFT
-SCAN_RESULTS ?= build/flow/results/asap7/flow_counter/base
-SCAN_NETLIST ?= $(SCAN_RESULTS)/3_place.v
+SCAN_RESULTS ?= $(FLOW_RESULTS)
+SCAN_NETLIST ?= $(SCAN_RESULTS)/6_final.v
 SCAN_CHAIN_FILE ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_*.lib*))) \
   $(SCAN_LIB_DIR)/fakeregfile_128x64.lib
 
-scan-shift:
+# The final netlist is written with the routed DEF, and carries the hold buffers on the chains.
+$(SCAN_RESULTS)/6_final.v: $(SCAN_RESULTS)/6_final.def
+
+scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-file $(SCAN_CHAIN_FILE) \
 	  $(addprefix --lib ,$(SCAN_LIBS)) --work $(CHECKS_DIR)/scan_shift --threads 4
