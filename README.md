@@ -17,7 +17,8 @@ layout is routed, filled and streamed to GDS. The sign-off command ran whole on 
 at commit 358d1fa, in all three modes at SS, TT and FF, and gave **SIGNOFF PASS**
 (the record run, whose figures are in `runs/signoff.csv`). The project's own
 checks of skew, insertion, SLVT share, scan chains and switchover pass on the same
-layout. We do not call the block signed off yet, because one target of the
+layout. `make signoff` from a clean checkout of 0a77ab7 rebuilt everything and
+gave the same result. We do not call the block signed off yet, because one target of the
 specification is open:
 
 * Static IR drop is 1.42% per rail. It meets the 2% limit, but the specification
@@ -41,7 +42,7 @@ has their records.
 | clk_dma skew / insertion | <= 80 / 350 ps | 2.7 / 125.1 ps | `make clock-check`, 358d1fa |
 | SLVT share of cells | <= 25% | 3.4% | `make slvt-share`, 358d1fa |
 | Static IR drop per rail (block share) | <= 2% (1%) | 1.42% (open) | sign-off, 358d1fa |
-| Scan chains | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, 358d1fa |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, 358d1fa |
 | Switchover: shortest clk_core phase | >= 444 ps | 444 ps | `make switchover`, 358d1fa |
 | Switchover: time to the new clock | <= 16 clk_lo cycles | 3.99 cycles | `make switchover`, 358d1fa |
 | Starting utilization of the L | 54% | 54.1% | `make floorplan-check`, 358d1fa |
