@@ -22,6 +22,15 @@ both and ended with ``SIGNOFF PASS flow_counter: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record``. The figures below are from
 it.
 
+We then ran ``make signoff`` in a clean checkout of 0a77ab7. It rebuilt
+synthesis, placement, the trees and routing, and the sign-off command gave
+``SIGNOFF PASS flow_counter: 29 passed``, with the record check holding the
+figures to ``runs/signoff.csv``. The skew and insertion check, the SLVT share,
+the switchover and the four-state run passed. The scan flush failed with
+``FAIL missing input .../3_place.v``, because the target read the placed netlist
+and nothing in that target builds it. It now reads the final netlist, which the
+routing stage writes, and passed there (39 passed, 0 failed).
+
 Figures
 -------
 

@@ -17,8 +17,10 @@ layout is routed, filled and streamed to GDS. The sign-off command ran whole on 
 at commit 358d1fa, in all three modes at SS, TT and FF, and gave **SIGNOFF PASS**
 (the record run, whose figures are in `runs/signoff.csv`). The project's own
 checks of skew, insertion, SLVT share, scan chains and switchover pass on the same
-layout. `make signoff` from a clean checkout of 0a77ab7 rebuilt everything and
-gave the same result. We do not call the block signed off yet, because one target of the
+layout. `make signoff` from a clean checkout of 0a77ab7 rebuilt everything and gave
+SIGNOFF PASS with the record check passing. Its scan flush then stopped on a placed
+netlist that nothing had built. It now flushes the final netlist, and it passed in
+that checkout. We do not call the block signed off yet, because one target of the
 specification is open:
 
 * Static IR drop is 1.42% per rail. It meets the 2% limit, but the specification
