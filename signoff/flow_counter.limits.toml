@@ -112,3 +112,10 @@ min = 93.75                    # one update per core cycle with one free slot in
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2200
+
+# OUTLINE
+# Fixed at RTL freeze: the L's bounding box of 119.556 x 130.140 um at 54% starting
+# utilization. The figure counts the bounding box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 15559
