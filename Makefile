@@ -21,7 +21,7 @@ $(MACRO_VIEW): scripts/zero_macro_power.py
 # FUNCTION
 .PHONY: check-function unit model-test
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 unit:
 	python3 tests/unit/run_unit.py --build build/unit --seeds 4

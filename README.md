@@ -80,7 +80,7 @@ The test command, which CI runs (`.ci/run` installs the packages first):
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the unit benches, the
+It runs the sign-off command's lock, design, bench, mutants and coverage checks, the unit benches, the
 reference-model tests, synthesis, the layout flow through placement (which stops on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist against the RTL, the
