@@ -145,21 +145,11 @@ with M8 straps of each net every 20 µm, VDD from y = 5 µm and VSS from y =
 15 µm, which gives 65 VDD and 54 VSS feed points. A top with a coarser M8
 pitch must check the block's drop again.
 
-The IR limit of 2% per rail is split evenly between the levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Level
-     - Drop
-     - At 0.7 V
-   * - block, from the feed points to any cell
-     - 1%
-     - 7 mV
-   * - top, from the bumps to the feed points
-     - 1%
-     - 7 mV
+The block's limit is 2% per rail (14 mV at 0.7 V), measured from these feed
+points to every cell. The drop in the top's M8 and M9, from the bumps to the
+feed points, is not part of it and must be budgeted by the top. The sign-off
+command reads the feed points from ``[power]`` in the sign-off configuration,
+where ``scripts/ir_sources.py`` lists them from the routed layout.
 
 We estimate the block at 55 to 65 mW at 1.125 GHz, about 93 mA per rail at 65
 mW, with each of the ten register files taken as 3 mW. The sign-off power

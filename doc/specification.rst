@@ -740,9 +740,13 @@ these are estimates, since the macro has only a typical model.
 IR drop
 ~~~~~~~
 
-The limit is 2% per rail, and the drops of the block and the top add. We give
-each level half. The block may drop 1% (7 mV at the typical 0.7 V) from its M7
-feed points to any cell, and the top 1% from the bumps to the feed points. At
+The limit is 2% per rail (14 mV at the typical 0.7 V), and it is the block's
+own. The requirements share the IR limit out between the levels of a hierarchy
+that the project builds. ``flow_counter`` is flat, a single level, so the whole
+2% is its budget. Its drop is measured from its own M7 feed points, where the
+top's M8 straps cross the block's M7 straps, to every cell. The drop in the
+top's M8 and M9, from the bumps to those feed points, is the top's budget, and
+the integration notes give the feed-point pattern that our figure assumes. At
 65 mW the block draws about 93 mA per rail.
 
 Size
