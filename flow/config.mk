@@ -15,8 +15,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # The platform assigns DONT_USE_CELLS outright, so the whole list is set here with override.
-# DFFHQx4 and DFFLQx4 have no scan twin and stay out of every step.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# DFFHQx4 and DFFLQx4 have no scan twin and stay out of every step. The platform's bar on
+# the small xp cells is kept, except for the hold cells HB1xp67 to HB4xp67, so that one
+# hold cell can stand where a chain of BUFx2 stood.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 export DONT_USE_CELLS
 
 # MACROS AND CORNERS
@@ -64,9 +67,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_TIMING_SDC := $(SDC_FILE)
 
-# Hold is repaired to 20 ps, because it loses about 5 ps from global routing to
-# extraction and most scan-in connections sit right at the margin.
-export HOLD_SLACK_MARGIN = 20
+# The register file's view asks 50 ps of hold on every input at every corner, and a write
+# register gives about 46 ps of clock-to-output and inverter at the fast corner. Macro
+# clock pins are fed, among the nets within reach, to arrive as near as they can to this
+# many ps ahead of their leaf's flops there.
+export MACRO_CLOCK_LEAD = 25
+export MACRO_CLOCK_REACH = 25
+
+# Hold is repaired to 8 ps, since it loses about 5 ps from global routing to extraction.
+# The ECO stage mends what is left after routing.
+export HOLD_SLACK_MARGIN = 8
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -32,36 +32,20 @@ proc tree_leaves {net} {
 }
 
 # MACRO CLOCK DRIVERS
-# Each macro gets a buffer of its own beside its clock pins, fed from the net one stage
-# above the nearest leaf buffer, so that both pins see about the flops' arrival and no
-# leaf carries the 50 fF of the pair.
-set leaves_of [dict create]
+# Each macro clock pin gets a buffer of its own in the channel beside it. The register
+# file asks 50 ps of hold on every input, so its clock should reach it ahead of the write
+# registers' clock, and the feed is chosen by timing once the constraints are read.
+set macro_drivers {}
 set count 0
-foreach macro_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
+foreach entry $::macro_clock_pins {
+  lassign $entry macro_name pin_name root_name
   set inst [$block findInst $macro_name]
-  set pins {}
-  foreach entry $::macro_clock_pins {
-    lassign $entry name pin_name net_name
-    if {$name eq $macro_name} {
-      lappend pins $pin_name
-      set root_name $net_name
-    }
-  }
-  if {![dict exists $leaves_of $root_name]} {
-    dict set leaves_of $root_name [tree_leaves [$block findNet $root_name]]
-  }
-  set leaves [dict get $leaves_of $root_name]
+  set leaves [tree_leaves [$block findNet $root_name]]
   if {[llength $leaves] == 0} {
     error "post_cts: no leaf buffer under $root_name"
   }
 
-  set pin_x 0
-  set pin_y 0
-  foreach pin_name $pins {
-    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-    set pin_x [expr {$pin_x + $x / [llength $pins]}]
-    set pin_y [expr {$pin_y + $y / [llength $pins]}]
-  }
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
   set nearest ""
   foreach leaf $leaves {
     lassign $leaf leaf_inst x y
@@ -71,17 +55,15 @@ foreach macro_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry
       set best $distance
     }
   }
-  set feed [[$nearest findITerm A] getNet]
 
-  set master [$db findMaster [regsub {_[A-Z]+$} [[$nearest getMaster] getName] _SL]]
+  set master [$db findMaster BUFx12f_ASAP7_75t_SL]
   set driver [odb::dbInst_create $block $master "macro_clock_driver_$count"]
   set clock_net [odb::dbNet_create $block "macro_clock_$count"]
   $clock_net setSigType CLOCK
-  [$driver findITerm A] connect $feed
+  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
   [$driver findITerm Y] connect $clock_net
-  foreach pin_name $pins {
-    [$inst findITerm $pin_name] connect $clock_net
-  }
+  [$inst findITerm $pin_name] connect $clock_net
+  lappend macro_drivers [list $driver $nearest "$macro_name/$pin_name" $pin_x $pin_y]
 
   # The pins lie on one vertical edge, and the driver stands in the channel beside it.
   set box [$inst getBBox]
@@ -93,12 +75,94 @@ foreach macro_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry
   }
   $driver setLocation $driver_x $pin_y
   $driver setPlacementStatus PLACED
-  puts [format "post_cts: %s %s on %s from %s, %.1f um away" $macro_name $pins \
-    [$driver getName] [$feed getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
   incr count
 }
+
+# SWITCH SYNCHRONIZERS
+foreach entry $::switch_clock_pins {
+  lassign $entry name side
+  regsub {u_sync_cell_(hi|lo)\..*$} $name "u_gate_${side}.u_icg" gate
+  set gate_inst [$block findInst $gate]
+  if {$gate_inst eq "NULL"} {
+    error "post_cts: no clock gate $gate"
+  }
+  set gate_clock [$gate_inst findITerm CLK]
+  if {[$gate_clock getNet] eq "NULL"} {
+    error "post_cts: no clock gate on the $side side of the switch"
+  }
+  [[$block findInst $name] findITerm CLK] connect [$gate_clock getNet]
+  puts "post_cts: $name on [[$gate_clock getNet] getName]"
+}
+
 global_connect
 detailed_placement
+
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# CONSTRAINTS AGAIN
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(FLOW_TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCK FEEDS
+# Each driver is tried on the input net of its nearest leaf and on those of the buffers
+# above it that stand within MACRO_CLOCK_REACH of the macro pin, and keeps the feed whose
+# arrival at the pin, at the fast corner, comes closest to MACRO_CLOCK_LEAD ahead of the
+# leaf's flops. A feed from farther up the tree would hang a long wire on its trunk and
+# slow every branch below. With the buffers above the leaves spread out as they are, the
+# nearby feeds give a lead of a few ps at most, and the rest is left to hold repair.
+proc feed_candidates {leaf pin_x pin_y} {
+  set reach [expr {$::env(MACRO_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set net [[$leaf findITerm A] getNet]
+  set nets [list $net]
+  while {[llength $nets] < 4} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc leaf_arrival {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
+    }
+  }
+  error "post_cts: leaf [$leaf getName] drives nothing"
+}
+
+set lead $::env(MACRO_CLOCK_LEAD)
+foreach entry $macro_drivers {
+  lassign $entry driver leaf macro_pin pin_x pin_y
+  set reference [leaf_arrival $leaf]
+  set choice ""
+  foreach net [feed_candidates $leaf $pin_x $pin_y] {
+    [$driver findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $macro_pin] arrival_min_rise]
+    set miss [expr {abs($reference - $arrival - $lead)}]
+    if {$choice eq "" || $miss < $choice_miss} {
+      set choice $net
+      set choice_miss $miss
+      set choice_lead [expr {$reference - $arrival}]
+    }
+  }
+  [$driver findITerm A] connect $choice
+  puts [format "post_cts: %s on %s from %s, %.1f ps ahead of its leaf's flops" $macro_pin \
+    [$driver getName] [$choice getName] $choice_lead]
+}
+estimate_parasitics -placement
 
 # TREE KEPT
 # Timing repair may size the tree's buffers or swap them to other threshold voltages,
@@ -114,15 +178,9 @@ foreach net [$block getNets] {
 set_dont_touch [get_cells $tree_cells]
 puts "post_cts: [llength $tree_cells] tree cells kept as built"
 
-# CONSTRAINTS AGAIN
-# The port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-source $::env(FLOW_TIMING_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # REPAIR
-repair_timing_helper
+# Ends that already meet the hold margin get no further padding.
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -30,3 +30,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# SWITCH SYNCHRONIZERS
+# The clock switch's own synchronizers feed only each other and the switch's gates, which
+# sit at the root. On the tree they were balanced against the core registers behind the
+# switch, with ten buffers on the clk_lo side. They are taken off here and put back on
+# their gate's clock net once the tree stands.
+set ::switch_clock_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {u_clock_switch\.u_sync_cell_(hi|lo)\.} $name -> side]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "pre_cts: $name has no clock"
+  }
+  lappend ::switch_clock_pins [list $name $side]
+  $iterm disconnect
+}
+if {[llength $::switch_clock_pins] == 0} {
+  error "pre_cts: no synchronizer of the clock switch found"
+}
+puts "pre_cts: [llength $::switch_clock_pins] switch synchronizers taken off the tree"

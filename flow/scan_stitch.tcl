@@ -119,7 +119,7 @@ foreach mterm [$buffer_master getMTerms] {
     OUTPUT {set buffer_output [$mterm getName]}
   }
 }
-set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chain_list [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $ordered $chain]
   if {[llength $members] == 0} {
