@@ -3,7 +3,8 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/flow.sdc
 FLOW_THREADS ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/flow_counter/base
-FLOW_LATE_HOOKS = $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl pre_global_route.tcl clock_check.tcl)
+FLOW_LATE_HOOKS = $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl pre_global_route.tcl \
+	clock_check.tcl eco.tcl)
 FLOW_SCRIPTS = $(filter-out $(FLOW_LATE_HOOKS),$(sort $(wildcard $(FLOW_PROJECT)/flow/*.tcl))) $(FLOW_PROJECT)/flow/config.mk
 FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
 LAYPNR ?= $(shell command -v laypnr)
@@ -92,7 +93,7 @@ $(FLOW_WORK)/$(1).sha: flow-inputs
 	sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |' > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl)))
+$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)))
 $(eval $(call flow_stage_hash,global_route,$(FLOW_PROJECT)/flow/pre_global_route.tcl $(FLOW_PROJECT)/tools/pre_global_route.tcl))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.sha
