@@ -10,6 +10,7 @@ include tools/equivalence.mk
 include tools/flow.mk
 include model/murphi/model.mk
 include tools/checks.mk
+include tools/views.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib

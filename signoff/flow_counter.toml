@@ -45,6 +45,24 @@ what = "constant_output"
 names = ["record_tdata[32]", "record_tdata[33]", "record_tdata[47]", "record_tdata[57]"]
 reason = "the stream word format fixes these bits at 0: no record kind uses payload bits 33:32, kinds stay below 8 so kind bit 3 is 0, and the source field takes only the values 0 and 1"
 
+# VIEWS
+# make views writes the hand-off views, and the committed copies must equal the last build.
+[[rebuilt]]
+committed = "views/flow_counter_*.lib"
+built = "build/views/flow_counter_*.lib"
+
+[[rebuilt]]
+committed = "views/flow_counter_*.sdc"
+built = "build/views/flow_counter_*.sdc"
+
+[[rebuilt]]
+committed = "views/flow_counter_pins.csv"
+built = "build/views/flow_counter_pins.csv"
+
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/views/manifest.txt"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
