@@ -51,9 +51,20 @@ module switchover_tb;
     .record_tready(record_tready)
   );
 
+`ifdef NETLIST
+  // TAPS IN THE FINAL NETLIST
+  // clk_core is taken at the output pin of the switch's merged cell. Flops drive the
+  // complement of the register that they hold.
+  wire clk_core = dut.\u_clock_reset.u_core_mux.g_merged.u_cell .Y;
+  wire pass_start = ~dut.\u_sweep_timer.pass_start$_DFF_P_ .QN;
+  wire sweeper_active = ~dut.\g_bank[0].u_bank.u_sweeper.active$_DFFE_PP_ .QN;
+  wire gated_hi = dut.\u_clock_reset.u_clock_switch.u_gate_hi.u_icg .GCLK;
+  wire gated_lo = dut.\u_clock_reset.u_clock_switch.u_gate_lo.u_icg .GCLK;
+`else
   wire clk_core = dut.u_clock_reset.clk_core;
   wire pass_start = dut.pass_start;
   wire sweeper_active = dut.g_bank[0].u_bank.u_sweeper.active;
+`endif
 
   // RUN STATE
   int unsigned seed = 1;
@@ -95,6 +106,7 @@ module switchover_tb;
   int unknown_edges = 0;
   int foreign_edges = 0;
   int late_old_edges = 0;
+  longint state_min_ps [3][2] = '{default: '{default: 1000000}};  // steady clk_hi, steady clk_lo, switch; low, high
 
   function automatic longint now_ps();
     real now;
@@ -148,10 +160,36 @@ module switchover_tb;
     end
   end
 
+`ifdef NETLIST
+  // In the netlist clk_core follows its source by the tree and cell delays, so each rising
+  // edge is matched to the switch gate that rose at most SOURCE_WINDOW_PS before it. Each
+  // gate passes only its own source clock.
+  localparam longint SOURCE_WINDOW_PS = 150;
+  always @(posedge gated_hi) hi_rise_ps = now_ps();
+  always @(posedge gated_lo) lo_rise_ps = now_ps();
+
+  function automatic bit from_source(longint rise_ps, longint edge_ps);
+    return rise_ps >= 0 && edge_ps >= rise_ps && edge_ps - rise_ps <= SOURCE_WINDOW_PS;
+  endfunction
+`else
   always @(posedge clk_hi) hi_rise_ps = now_ps();
   always @(posedge clk_lo) lo_rise_ps = now_ps();
 
+  function automatic bit from_source(longint rise_ps, longint edge_ps);
+    return rise_ps == edge_ps;
+  endfunction
+`endif
+
   // CORE CLOCK PHASES
+  // A phase that ends between the toggle and two clk_lo cycles after the first new edge
+  // counts to the switch, every other one to the source selected at the time.
+  function automatic int phase_state(longint now);
+    if (switching || (watching && new_seen && now - first_new_ps <= longint'(2.0 * LO_PERIOD * 1000.0))) begin
+      return 2;
+    end
+    return target_lo ? 1 : 0;
+  endfunction
+
   always @(clk_core) begin
     longint now;
     longint phase;
@@ -169,6 +207,9 @@ module switchover_tb;
         end
         if (!clk_core && phase < min_high_ps) begin
           min_high_ps = phase;
+        end
+        if (phase < state_min_ps[phase_state(now)][!clk_core]) begin
+          state_min_ps[phase_state(now)][!clk_core] = phase;
         end
         if (phase < MIN_PHASE_PS) begin
           fail($sformatf("clk_core %s phase of %0d ps", clk_core ? "low" : "high", phase));
@@ -192,8 +233,8 @@ module switchover_tb;
     bit from_old;
     now = now_ps();
     #0.001;
-    from_hi = hi_rise_ps == now;
-    from_lo = lo_rise_ps == now;
+    from_hi = from_source(hi_rise_ps, now);
+    from_lo = from_source(lo_rise_ps, now);
     from_new = target_lo ? from_lo : from_hi;
     from_old = target_lo ? from_hi : from_lo;
     if (measuring) begin
@@ -515,6 +556,12 @@ module switchover_tb;
     // FIGURES
     $display("FIGURE min_high_ps %0d", min_high_ps);
     $display("FIGURE min_low_ps %0d", min_low_ps);
+    $display("FIGURE steady_hi_min_high_ps %0d", state_min_ps[0][1]);
+    $display("FIGURE steady_hi_min_low_ps %0d", state_min_ps[0][0]);
+    $display("FIGURE steady_lo_min_high_ps %0d", state_min_ps[1][1]);
+    $display("FIGURE steady_lo_min_low_ps %0d", state_min_ps[1][0]);
+    $display("FIGURE switch_min_high_ps %0d", state_min_ps[2][1]);
+    $display("FIGURE switch_min_low_ps %0d", state_min_ps[2][0]);
     $display("FIGURE updates %0d", updates_sent);
     $display("FIGURE read_clears %0d", reads_sent);
     $display("FIGURE stream_words %0d", words_out);
