@@ -326,10 +326,11 @@ status record after a reset can report them:
 * It restarts from 0 at the first core edge that sees the reset, and then
   counts valid words through the reset and the table clear (see Resets for the
   edges).
-* It is held at 0 while both domains are in reset, and for up to 12 ns after
-  the overlap ends. A power-up therefore starts it at 0, and after both resets
-  overlap in mid-traffic the words dropped up to the end of the overlap are
-  not counted.
+* It is held at 0 while the FIFO clear runs (see Resets for the edges). A
+  power-up therefore starts it at 0, and after both resets overlap in
+  mid-traffic the words dropped up to the end of the hold are not counted.
+  The hold ends up to about 9 ns after the overlap, or up to about 17 ns
+  after it for a DMA reset shorter than the clear handshake.
 
 Entry rules
 -----------
@@ -337,8 +338,11 @@ Entry rules
 The eviction queue is guarded by credits, which are its free slots less the
 records already on their way to it. There are 32 after a core reset. A sink
 that holds ``record_tready`` low uses them up after about 40 records, 8 in the
-FIFO and 32 in the queue. Unless a record says otherwise, an update leaves age
-0 and valid 1, and leaves saturate as it was.
+FIFO and 32 in the queue. A word accepted while the FIFO is full and records
+wait in the queue returns one credit, which an operation whose match word is
+taken at the last core edge before that ``clk_dma`` edge, or later, can use.
+Unless a record says otherwise, an update leaves age 0 and valid 1, and leaves
+saturate as it was.
 
 .. list-table:: Update of a good or forwarded entry
    :header-rows: 1
@@ -580,7 +584,10 @@ enters and leaves reset two or three edges after the port changes. No port
 takes or completes a transfer while the logic behind it is in reset. Edges in
 the table are rising edges of ``clk_core`` or ``clk_dma``, counted from the
 change of the reset port. The later figure applies when the synchronizer
-needs an extra cycle.
+needs an extra cycle. Without metastability, as in simulation, the earlier
+figure holds exactly. A word at the 1st or 2nd core edge after ``rst_core_n``
+falls is then taken and lost, and the count of dropped words starts with the
+word at the 3rd.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +650,33 @@ after a DMA reset alone. The sink therefore gets either all of the unaccepted
 words or none of them, and never a word twice. Reads and writes of the FIFO
 wait until the handshake is complete.
 
+Without metastability the clear follows the edges below. The core's reset
+register is set from the 2nd core edge after ``rst_core_n`` falls to the 2nd
+core edge after it rises. The request is the DMA side's and the acknowledge
+the core side's (see *Specification*, section *FIFO clear*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edge
+   * - Clear request rises
+     - 3rd ``clk_dma`` edge, counted from the first at which ``rst_dma_n`` is
+       low while the core's reset register is set
+   * - Acknowledge rises
+     - 3rd core edge after the request rises
+   * - Clear request falls
+     - 3rd ``clk_dma`` edge after ``rst_dma_n`` rises (or after the core's
+       reset register clears, if that comes first), but not before the 3rd
+       ``clk_dma`` edge after the acknowledge rises
+   * - Dropped words counted again
+     - from the 2nd core edge after the request falls
+
+A DMA reset that begins around the rise of ``rst_core_n`` therefore starts a
+clear only when a ``clk_dma`` edge comes after ``rst_dma_n`` falls and before
+the 2nd core edge after ``rst_core_n`` rises.
+
 Clock switch
 ------------
 
@@ -651,6 +685,9 @@ must be low at every ``clk_core`` edge from the change until the switch is
 complete, and ``rate_select`` must not change back within that time.
 
 * The switch is complete within 16 ``clk_lo`` cycles (21.3 ns) of the change.
+  Without metastability the 1st and 2nd edges of the old clock after the
+  change still reach ``clk_core``, and the first edge of the new clock on
+  ``clk_core`` is its 3rd edge after the old clock's 2nd.
 * ``clk_core`` stays low between the last edge of the old clock and the first
   of the new one, and no high or low phase is shorter than 444 ps.
 * Operations in flight, sweep passes and the stream go on without loss. Timing
@@ -669,3 +706,6 @@ word is accepted at a rising ``clk_dma`` edge with both ``record_tvalid`` and
 * Only a DMA reset withdraws a word. The same word is presented first after
   it, unless both resets cleared the FIFO.
 * ``record_tready`` may stay low for any time.
+* With the eviction queue and the FIFO empty, the record made by a word taken
+  at core edge 0 enters the FIFO at core edge 8, and ``record_tvalid`` rises
+  after the 3rd ``clk_dma`` edge that follows it (without metastability).

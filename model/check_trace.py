@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from flow_counter_model import (
     ADDR_STATUS_REQUEST,
+    BYTE_ONES,
     BYTE_OVERFLOW,
     CLEAR_BYTES,
     CLEAR_PACKETS,
@@ -78,8 +79,13 @@ RESET_EDGE_PS = 4 * 1333.3
 CLEAR_END_PS = (CLEAR_CYCLES - 1) * CORE_PERIOD_PS
 # While both domains are in reset the blocked-word count is held at zero. The
 # hold ends when the core side sees the clear request fall, up to three
-# clk_dma and three slow core cycles after the overlap, plus margin.
+# clk_dma and three slow core cycles after the overlap, plus margin. A DMA
+# reset shorter than the clear handshake holds it longer: the request rises
+# up to two core and three clk_dma edges after the overlap began, the
+# acknowledge three core edges later, and the request falls three clk_dma
+# edges after that, and the core side sees it two core edges on.
 OVERLAP_SLACK_PS = 5 * DMA_PERIOD_PS + 4 * 1333.3
+HANDSHAKE_PS = 7 * DMA_PERIOD_PS + 7 * 1333.3
 # A sweeper record can wait about ten passes behind a full timeout queue.
 REPORT_PASSES = 12
 SLOW_PERIOD_PS = 1333.3
@@ -133,6 +139,19 @@ class InjectLine(NamedTuple):
     line: int
 
 
+# A preload sets counts through the macro with a codeword, in every bank's entry of
+# the row, so it is no error. Its delta covers entry bits 51:0, the two counts.
+class PreloadLine(NamedTuple):
+    time: int
+    row: int
+    bytes: int
+    packets: int
+    line: int
+
+
+COUNT_BITS = (1 << 52) - 1
+
+
 def parse_hex16(text):
     if not HEX16.fullmatch(text):
         raise ValueError(f"'{text}' is not 16 hex digits")
@@ -170,6 +189,14 @@ def parse_line(fields, number):
         if row not in range(128):
             raise ValueError(f"row {row}")
         return tag, InjectLine(parse_time(fields[2]), row, parse_hex16(fields[4]), number)
+    if tag == "PRELOAD" and len(fields) == 5:
+        row = parse_number(fields[3])
+        if row not in range(128):
+            raise ValueError(f"row {row}")
+        delta = parse_hex16(fields[4])
+        if delta & ~COUNT_BITS:
+            raise ValueError(f"preload {delta:016x} sets bits beyond the counts")
+        return tag, PreloadLine(parse_time(fields[2]), row, delta & BYTE_ONES, delta >> 32, number)
     if tag == "END" and len(fields) == 3:
         return tag, parse_time(fields[2])
     raise ValueError("unknown TRACE line")
@@ -269,7 +296,7 @@ class Trace:
                     dma_low = None
             elif tag == "IN":
                 self._add_match(epoch, item)
-            elif tag in ("DROP", "INJECT"):
+            elif tag in ("DROP", "INJECT", "PRELOAD"):
                 epoch.events.append((tag, item))
                 if tag == "INJECT":
                     epoch.injections[item.row].append(item.time)
@@ -290,7 +317,7 @@ class Trace:
                 end = min(ends) if ends else math.inf
                 if start >= end:
                     continue
-                hold = end + OVERLAP_SLACK_PS
+                hold = max(end + OVERLAP_SLACK_PS, start + HANDSHAKE_PS)
                 epoch.hold_until = hold if epoch.hold_until is None else max(epoch.hold_until, hold)
 
     def _add_match(self, epoch, item):
@@ -518,6 +545,14 @@ class Trace:
         last = self.epochs[-1]
         for epoch in self.epochs:
             for tag, item in epoch.events:
+                if tag == "PRELOAD":
+                    for flow in flows_in_row(item.row, self.banks):
+                        sent_bytes[flow] += item.bytes
+                        sent_packets[flow] += item.packets
+                        if epoch is last:
+                            last_bytes[flow] += item.bytes
+                            last_packets[flow] += item.packets
+                    continue
                 if tag != "IN" or item.match_type != TYPE_UPDATE:
                     continue
                 flow = item.data & 0x3FF
@@ -718,6 +753,9 @@ class Replay:
             if tag == "INJECT":
                 self.inject(states, item)
                 continue
+            if tag == "PRELOAD":
+                self.preload(states, item)
+                continue
             following = self.step(states, item)
             if not following:
                 self.report_dead(max(states, key=lambda state: state.position), item)
@@ -750,6 +788,14 @@ class Replay:
             operation = f"{OPERATION_NAMES[item.match_type]} of flow {flow} "
             operation += f"(model holds {entry.bytes} bytes, {entry.packets} packets, saturate {entry.saturate})"
         self.fail(f"{item.time} ps: {operation} has no allowed outcome, {found}")
+
+    def preload(self, states, item):
+        for flow in flows_in_row(item.row, self.banks):
+            for state in states:
+                slot = state.slot(flow)
+                if slot.bytes & item.bytes or slot.packets & item.packets:
+                    self.fail(f"{item.time} ps: preload of row {item.row} over the counts of flow {flow}")
+                state.set(flow, slot._replace(bytes=slot.bytes | item.bytes, packets=slot.packets | item.packets))
 
     def inject(self, states, item):
         bits = bin(item.mask).count("1")

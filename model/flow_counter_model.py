@@ -368,6 +368,15 @@ class FlowCounterModel:
     def drop_word(self):
         self.dropped = saturating_add(self.dropped)
 
+    def preload(self, row, byte_count, packet_count):
+        # Counts set through the macro land in every bank's entry of the row, on
+        # zero counts, so the host is owed them as if they had been sent.
+        for flow in flows_in_row(row, self.banks):
+            entry = self.entry(flow)
+            if entry.bytes or entry.packets:
+                raise ValueError(f"preload of flow {flow}, whose counts are not zero")
+            self.table[flow] = entry._replace(bytes=byte_count, packets=packet_count)
+
     def _take(self, records):
         self.credits -= len(records)
         return records

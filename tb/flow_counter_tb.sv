@@ -16,6 +16,19 @@ module flow_counter_tb;
   localparam int CLEAR_WAIT = 150;     // table clear and reset synchronizers, core cycles
   localparam real GRACE_NS = 2000.0;   // records already queued when a setting changes
 
+  // PORT LATENCIES (see *Interface*, sections *Resets* and *Record stream*)
+  localparam int PORT_OPEN_EDGE = 131;       // core edges from rst_core_n rising
+  localparam int RESET_COUNT_EDGE = 3;       // first core edge after rst_core_n falls that counts a word
+  localparam int RECORD_FIFO_EDGE = 8;       // core edges from the input register to the FIFO write
+  localparam int RECORD_VALID_EDGE = 3;      // clk_dma edges from the FIFO write to record_tvalid
+
+  // CLOCKS
+  localparam int CLOCK_HI = 0;
+  localparam int CLOCK_LO = 1;
+  localparam int CLOCK_DMA = 2;
+  localparam int CLOCK_SCAN = 3;
+  localparam int EDGE_HISTORY = 8192;
+
   // READY MODES
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -82,6 +95,11 @@ module flow_counter_tb;
   bit port_open = 1'b0;
   bit judge_outputs = 1'b0;
   bit core_on_lo = 1'b0;
+  bit on_scan = 1'b0;                  // both trees on scan_clk
+
+  // EDGE HISTORY
+  real edge_ns [4][EDGE_HISTORY];
+  longint edge_count [4] = '{0, 0, 0, 0};
 
   // FLOW STATE
   longint unsigned sent_bytes [1024];
@@ -151,6 +169,14 @@ module flow_counter_tb;
   real stall_free_since_ns = 0.0;
   int dma_reset_edges = 0;
   bit [1:0] dma_low_edges = 2'b00;     // rst_dma_n low at the last two clk_dma edges
+  bit [1:0] dma_unsure_edges = 2'b00;  // rst_dma_n changed at that edge
+  real dma_reset_changed_ns = -1.0;
+  real core_reset_changed_ns = -1.0e9;
+  real dma_reset_fell_ns = -1.0e9;
+  bit held_word = 1'b0;                // word withdrawn by a DMA reset, owed again
+  logic [63:0] held_data = '0;
+  bit probe_armed = 1'b0;              // waiting for the first word after start_run
+  real probe_apply_ns = 0.0;
 
   // READ-AND-CLEAR SNAPSHOTS
   typedef struct packed {
@@ -173,6 +199,7 @@ module flow_counter_tb;
     logic [1:0] kind;
     logic [63:0] data;
     logic [15:0] stream_index;         // held trace line of a stream word, or all ones
+    logic gap;                         // driven in a clock gap, where no clk_core edge may take it
   } operation_t;
 
   operation_t operations [$];
@@ -180,6 +207,29 @@ module flow_counter_tb;
   longint operations_queued = 0;
   longint core_edges = 0;
   longint release_edge = 0;            // core edges before rst_core_n last rose
+  real release_ns = 0.0;
+  real last_apply_ns = 0.0;
+  real stream_start_ns = 0.0;
+
+  // UPDATE WRITES
+  typedef struct {
+    real apply_ns;
+    longint input_edge;
+    int flow;
+    int bank;
+    int row;
+    bit exact;
+    logic [56:0] entry;
+  } pending_write_t;
+
+  pending_write_t pending_writes [$];
+  longint unsigned writes_read = 0;
+  int write_bound = 8;
+  int write_latency_min = 1000;
+  int write_latency_max = 0;
+  longint writes_checked = 0;
+  bit write_bank_unknown = 1'b0;
+  bit credits_hidden = 1'b0;           // outcomes of the next operations come from the stream
 
   // OUTPUT SAMPLES
   bit sampled_valid = 1'b0;
@@ -204,6 +254,11 @@ module flow_counter_tb;
   // nanoseconds, so the methods take the time from here.
   function automatic real now_ns();
     return $realtime;
+  endfunction
+
+  function automatic void record_edge(int clock, real at_ns);
+    edge_ns[clock][edge_count[clock] % EDGE_HISTORY] = at_ns;
+    edge_count[clock]++;
   endfunction
 
   class Bench;
@@ -254,7 +309,222 @@ module flow_counter_tb;
     endfunction
 
     static function automatic real core_period();
-      return core_on_lo ? LO_PERIOD : hi_period;
+      return on_scan ? SCAN_PERIOD : core_on_lo ? LO_PERIOD : hi_period;
+    endfunction
+
+    static function automatic real dma_period();
+      return on_scan ? SCAN_PERIOD : DMA_PERIOD;
+    endfunction
+
+    // EDGES
+    static function automatic int core_clock();
+      return on_scan ? CLOCK_SCAN : core_on_lo ? CLOCK_LO : CLOCK_HI;
+    endfunction
+
+    static function automatic int dma_clock();
+      return on_scan ? CLOCK_SCAN : CLOCK_DMA;
+    endfunction
+
+    static function automatic real edge_time(int clock, longint index);
+      if (index < edge_count[clock] - EDGE_HISTORY || index >= edge_count[clock]) begin
+        fail($sformatf("bench: edge %0d of %s is not in the history", index, clock_name(clock)));
+        return 0.0;
+      end
+      return edge_ns[clock][index % EDGE_HISTORY];
+    endfunction
+
+    // Index of the first rising edge after `at`, or of an edge at the same time when `tie`
+    // is set. The index is that of the next edge when none has come yet. An edge at the
+    // same time as a change may or may not see it, so checks work out both.
+    static function automatic longint edge_after(int clock, real at, bit tie);
+      longint index;
+      real seen;
+      index = edge_count[clock];
+      while (index > 0 && index > edge_count[clock] - EDGE_HISTORY) begin
+        seen = edge_ns[clock][(index - 1) % EDGE_HISTORY];
+        if (seen < at || (seen == at && !tie)) begin
+          break;
+        end
+        index--;
+      end
+      if (index <= edge_count[clock] - EDGE_HISTORY) begin
+        fail($sformatf("bench: no edge history of %s back to %0.3f ns", clock_name(clock), at));
+      end
+      return index;
+    endfunction
+
+    static function automatic string clock_name(int clock);
+      case (clock)
+        CLOCK_HI: return "clk_hi";
+        CLOCK_LO: return "clk_lo";
+        CLOCK_DMA: return "clk_dma";
+        default: return "scan_clk";
+      endcase
+    endfunction
+
+    // UPDATE WRITE BOUND
+    // An update sits in the input register (u_input.in_valid) at core edge 0. The issue
+    // register takes it at edge 1, the read and data registers of the select stage at 2 and
+    // 3, the select register at 4, the accumulate loop register (accum_write, accum_entry)
+    // at 5, the bank's write register (write_valid, write_entry) at 6, and the macro writes
+    // at edge 7. The requirement allows 8, or +write_bound=N.
+    static function automatic void expect_update_write(int flow);
+      pending_write_t item;
+      item.apply_ns = now_ns();
+      item.input_edge = edge_count[core_clock()];
+      item.flow = flow;
+      item.bank = bank_of(flow);
+      item.row = row_of(flow);
+      item.exact = !loose[flow];
+      item.entry = '0;
+      item.entry[31:0] = entry_bytes[flow][31:0];
+      item.entry[51:32] = entry_packets[flow][19:0];
+      item.entry[VALID_BIT] = 1'b1;
+      item.entry[SATURATE_BIT] = entry_saturate[flow];
+      pending_writes.push_back(item);
+    endfunction
+
+    static function automatic bit write_matches(pending_write_t item, int bank, int row, logic [63:0] word);
+      return row == item.row && (bank < 0 || bank == item.bank)
+             && (!item.exact || secded_extract(word) == item.entry);
+    endfunction
+
+    static function automatic void check_writes();
+      int clock;
+      longint newest;
+      clock = core_clock();
+      newest = edge_count[clock] - 1;
+      while (writes_read < fakeregfile_log_pkg::write_count) begin
+        int slot;
+        int bank;
+        int row;
+        real at;
+        longint index;
+        logic [63:0] word;
+        if (fakeregfile_log_pkg::write_count - writes_read > fakeregfile_log_pkg::WRITE_LOG) begin
+          fail("bench: macro write log overrun");
+          writes_read = fakeregfile_log_pkg::write_count;
+          break;
+        end
+        slot = int'(writes_read % fakeregfile_log_pkg::WRITE_LOG);
+        writes_read++;
+        at = fakeregfile_log_pkg::write_ns[slot];
+        bank = fakeregfile_log_pkg::write_bank[slot];
+        row = int'(fakeregfile_log_pkg::write_row[slot]);
+        word = fakeregfile_log_pkg::write_word[slot];
+        write_bank_unknown |= bank < 0;
+        index = edge_after(clock, at, 1'b1);
+        if (index > newest || edge_ns[clock][index % EDGE_HISTORY] != at) begin
+          continue;
+        end
+        for (int position = 0; position < pending_writes.size(); position++) begin
+          if (index > pending_writes[position].input_edge && write_matches(pending_writes[position], bank, row, word)) begin
+            int latency;
+            latency = int'(index - pending_writes[position].input_edge);
+            write_latency_min = (latency < write_latency_min) ? latency : write_latency_min;
+            write_latency_max = (latency > write_latency_max) ? latency : write_latency_max;
+            writes_checked++;
+            pending_writes.delete(position);
+            break;
+          end
+        end
+      end
+      for (int position = 0; position < pending_writes.size(); position++) begin
+        if (pending_writes[position].input_edge + write_bound <= newest) begin
+          fail($sformatf("update of flow %0d (bank %0d row %0d), driven at %0d ps, reached no bank write within %0d core cycles of the input register%s",
+                         pending_writes[position].flow, pending_writes[position].bank, pending_writes[position].row,
+                         longint'(pending_writes[position].apply_ns * 1000.0), write_bound,
+                         pending_writes[position].exact ? " with the expected entry" : ""));
+          pending_writes.delete(position);
+          position--;
+        end
+      end
+    endfunction
+
+    // RECORD LATENCY
+    // The status record of the first configuration write after power-up goes through an
+    // empty queue and FIFO. It enters the FIFO at core edge 8 and record_tvalid rises at the
+    // 3rd clk_dma edge after that.
+    static function automatic void check_record_latency(real apply_ns, real sample_ns);
+      int core;
+      int dma;
+      longint fifo_edge;
+      longint seen;
+      real write_ns;
+      longint after [2];
+      core = core_clock();
+      dma = dma_clock();
+      fifo_edge = edge_after(core, apply_ns, 1'b0) + RECORD_FIFO_EDGE;
+      if (fifo_edge >= edge_count[core] || edge_time(core, fifo_edge) > sample_ns) begin
+        fail($sformatf("record_tvalid rose at %0d ps, before core edge %0d after the first configuration write, which writes its status record into the FIFO",
+                       longint'(sample_ns * 1000.0), RECORD_FIFO_EDGE));
+        return;
+      end
+      write_ns = edge_time(core, fifo_edge);
+      seen = edge_after(dma, sample_ns, 1'b0) - 1;
+      for (int tie = 0; tie < 2; tie++) begin
+        after[tie] = seen - edge_after(dma, write_ns, tie[0]) + 1;
+      end
+      note($sformatf("first record: FIFO write at %s edge %0d ps, record_tvalid after the %0d%s %s edge that follows",
+                     clock_name(core), longint'(write_ns * 1000.0), after[0], ordinal(after[0]), clock_name(dma)));
+      if (after[0] >= 1) begin
+        note($sformatf("first record: the 1st %s edge came %0d ps after the FIFO write", clock_name(dma),
+                       longint'((edge_time(dma, seen - after[0] + 1) - write_ns) * 1000.0)));
+      end
+      if (after[0] != RECORD_VALID_EDGE && (core == dma || after[1] != RECORD_VALID_EDGE)) begin
+        fail($sformatf("status record of the first configuration write presented after the %0d%s %s edge following its FIFO write at core edge %0d, expected the %0d%s",
+                       after[0], ordinal(after[0]), clock_name(dma), RECORD_FIFO_EDGE, RECORD_VALID_EDGE,
+                       ordinal(RECORD_VALID_EDGE)));
+      end
+    endfunction
+
+    static function automatic string ordinal(longint number);
+      if (number % 100 >= 11 && number % 100 <= 13) begin
+        return "th";
+      end
+      case (number % 10)
+        1: return "st";
+        2: return "nd";
+        3: return "rd";
+        default: return "th";
+      endcase
+    endfunction
+
+    // PRELOAD
+    // Counts near a wrap are set through the macro with a codeword, because a packet wrap
+    // takes 2^20 updates. Every bank's entry in the row gets them, so the row's counts must
+    // be zero and no operation on the row may be in flight.
+    static function automatic logic [63:0] codeword(logic [56:0] data);
+      logic [63:0] word;
+      word = secded_place(data);
+      for (int check = 0; check < CHECK_BITS; check++) begin
+        word[1 << check] = ^(word & secded_check_mask(check));
+      end
+      word[0] = ^word;
+      return word;
+    endfunction
+
+    static function automatic void preload(int row, longint unsigned bytes, longint unsigned packets);
+      logic [56:0] delta;
+      delta = '0;
+      delta[31:0] = bytes[31:0];
+      delta[51:32] = packets[19:0];
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        int flow;
+        flow = flow_at(bank, row);
+        if (flow >= FLOWS) begin
+          continue;
+        end
+        if (entry_bytes[flow] != 0 || entry_packets[flow] != 0 || loose[flow] || corrupt[flow]) begin
+          fail($sformatf("bench: preload of row %0d, where flow %0d does not hold zero counts", row, flow));
+        end
+        entry_bytes[flow] = bytes;
+        entry_packets[flow] = packets;
+        sent_bytes[flow] += bytes;
+        sent_packets[flow] += packets;
+      end
+      trace($sformatf("TRACE PRELOAD %0d %0d %016h", ps_now(), row, 64'(delta)));
+      fakeregfile_inject_pkg::request(row[6:0], codeword(delta), 1'b1);
     endfunction
 
     // FLAGS READ BY OTHER PROCESSES
@@ -283,6 +553,10 @@ module flow_counter_tb;
 
     static function automatic void set_exact_credits(int count);
       credit_exact = count;
+    endfunction
+
+    static function automatic void set_scan(bit on);
+      on_scan = on;
     endfunction
 
     // HASH
@@ -403,6 +677,9 @@ module flow_counter_tb;
     endfunction
 
     static function automatic int credits_for(int need);
+      if (credits_hidden) begin
+        return -1;
+      end
       if (credit_exact >= 0) begin
         return (credit_exact < need) ? credit_exact : need;
       end
@@ -709,10 +986,20 @@ module flow_counter_tb;
 
     // MATCH PORT
     static task automatic wait_core_edge();
-      if (core_on_lo) begin
+      if (on_scan) begin
+        @(posedge scan_clk);
+      end else if (core_on_lo) begin
         @(posedge clk_lo);
       end else begin
         @(posedge clk_hi);
+      end
+    endtask
+
+    static task automatic wait_dma_edge();
+      if (on_scan) begin
+        @(posedge scan_clk);
+      end else begin
+        @(posedge clk_dma);
       end
     endtask
 
@@ -723,31 +1010,51 @@ module flow_counter_tb;
     static function automatic void apply(operation_t operation);
       int flow;
       flow = int'(operation.data[9:0]);
+      last_apply_ns = now_ns();
+      if (operation.gap) begin
+        note($sformatf("word %016h of type %0d driven in the clock gap", operation.data, operation.kind));
+        return;
+      end
       if (operation.stream_index != 16'hFFFF) begin
+        if (operation.stream_index == 0) begin
+          stream_start_ns = now_ns();
+        end
         trace(input_line(operation.kind, operation.data), int'(operation.stream_index));
         return;
       end
-      if (trace_on) begin
+      // The direct display keeps the 524,000 lines of the overflow run's bulk phase cheap.
+      if (trace_on && !trace_hold && port_open) begin
+        $display("TRACE IN %0d %0d %016h", ps_now(), operation.kind, operation.data);
+      end else if (trace_on && !trace_hold) begin
+        $display("TRACE DROP %0d %0d %016h", ps_now(), operation.kind, operation.data);
+      end else if (trace_on) begin
         trace({port_open ? "TRACE IN" : "TRACE DROP", input_line(operation.kind, operation.data)});
       end
       if (!port_open) begin
         return;
       end
       case (operation.kind)
-        TYPE_UPDATE: model_update(flow, int'(operation.data[23:10]));
+        TYPE_UPDATE: begin
+          model_update(flow, int'(operation.data[23:10]));
+          if (flow < FLOWS) begin
+            expect_update_write(flow);
+          end
+        end
         TYPE_READ_CLEAR: model_read_clear(flow);
         TYPE_CONFIG: model_config(operation.data[39:32], operation.data[31:0]);
         default: count_reserved = saturating(count_reserved, 1);
       endcase
     endfunction
 
-    static task automatic submit(logic valid, logic [1:0] kind, logic [63:0] data, int stream_index = -1);
+    static task automatic submit(logic valid, logic [1:0] kind, logic [63:0] data, int stream_index = -1,
+                                 bit gap = 1'b0);
       operation_t operation;
       longint ticket;
       operation.valid = valid;
       operation.kind = kind;
       operation.data = data;
       operation.stream_index = 16'(stream_index);
+      operation.gap = gap;
       operations.push_back(operation);
       operations_queued++;
       ticket = operations_queued;
@@ -846,8 +1153,10 @@ module flow_counter_tb;
     // RESETS
     static task automatic assert_core_reset();
       rst_core_n = 1'b0;
+      core_reset_changed_ns = now_ns();
       trace($sformatf("TRACE RESET %0d core 1", ps_now()));
       port_open = 1'b0;
+      pending_writes.delete();
       // No word has come since the last core reset, so the earlier words may still be queued.
       if (old_words_allowed) begin
         foreach (evict_expected[index]) begin
@@ -862,17 +1171,22 @@ module flow_counter_tb;
 
     static task automatic release_core_reset();
       rst_core_n = 1'b1;
+      core_reset_changed_ns = now_ns();
+      release_ns = now_ns();
       release_edge = core_edges;
       trace($sformatf("TRACE RESET %0d core 0", ps_now()));
     endtask
 
     static task automatic assert_dma_reset();
       rst_dma_n = 1'b0;
+      dma_reset_changed_ns = now_ns();
+      dma_reset_fell_ns = now_ns();
       trace($sformatf("TRACE RESET %0d dma 1", ps_now()));
     endtask
 
     static task automatic release_dma_reset();
       rst_dma_n = 1'b1;
+      dma_reset_changed_ns = now_ns();
       trace($sformatf("TRACE RESET %0d dma 0", ps_now()));
     endtask
 
@@ -1257,7 +1571,7 @@ module flow_counter_tb;
         idle(1);
         waited++;
         if (evict_expected.size() == 0 && !old_words_allowed && !sampled_valid
-            && now_ns() - last_transfer_ns > 100 * DMA_PERIOD) begin
+            && now_ns() - last_transfer_ns > 100 * dma_period()) begin
           break;
         end
         if (waited >= limit_cycles) begin
@@ -1288,8 +1602,15 @@ module flow_counter_tb;
       release_dma_reset();
       wait_clear();
       if (set_stage) begin
-        send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+        send_first_config();
       end
+    endtask
+
+    // The first configuration write queues a status record, whose latency is checked.
+    static task automatic send_first_config();
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      probe_apply_ns = last_apply_ns;
+      probe_armed = 1'b1;
     endtask
 
     static task automatic final_sweep();
@@ -1359,6 +1680,14 @@ module flow_counter_tb;
 
     static task automatic conclude();
       idle(4);
+      if (writes_checked == 0) begin
+        fail("no update write was checked against its bound");
+      end
+      note($sformatf("%0d updates reached their bank write %0d to %0d core edges after the input register, bound %0d",
+                     writes_checked, write_latency_min, write_latency_max, write_bound));
+      if (write_bank_unknown) begin
+        note("some macro paths name no bank, and their writes were matched by row and entry");
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -1644,86 +1973,95 @@ module flow_counter_tb;
       return cycles;
     endfunction
 
-    // Counter wraps need real traffic: 262,160 updates of the longest packet bring the byte
-    // counter 16 short of 2^32. Two flows get there, then one wraps with the last credit and
-    // the other with none. With +full, three more flows go to the packet wrap, for double
-    // wraps with 2, 1 and 0 credits, which takes about 3.4 million core cycles.
+    // Byte wraps come from real traffic: 262,160 updates of the longest packet bring the
+    // byte counter 16 short of 2^32. Two flows get there, then one wraps with a credit and
+    // the other with none. A packet wrap would take 2^20 updates, so four more flows start
+    // from counts set through the macro: one wraps its packets alone, and three wrap both
+    // counters in one update with 2, 1 and 0 credits. With +full, three of them reach the
+    // packet wrap through traffic instead, which takes about 3.4 million core cycles.
     static task automatic test_overflow();
       bit full;
-      int count;
       int flow [$];
       int length [$];
       longint unsigned goal [$];
       longint unsigned done [$];
+      int rows [$];
       int turn;
       longint unsigned remaining;
       int refused_before;
       int error_row;
       full = $test$plusargs("full");
-      count = full ? 6 : 3;
-      while (flow.size() < count) begin
+      while (flow.size() < 7) begin
         int candidate;
         candidate = $urandom_range(FLOWS - 1, 0);
-        if (!(candidate inside {flow})) begin
+        if (!(row_of(candidate) inside {rows})) begin
           flow.push_back(candidate);
+          rows.push_back(row_of(candidate));
         end
       end
-      length = '{16383, 16383, 1500};
-      goal = '{262160, 262160, 3};
+      length = '{16383, 16383, 1500, 12288, 8192, 4096, 100};
+      goal = '{262160, 262160, 3, 0, 0, 0, 0};
       if (full) begin
-        length = '{16383, 16383, 1500, 12288, 8192, 4096};
-        goal = '{262160, 262160, 3, PACKET_WRAP - 1, PACKET_WRAP - 1, PACKET_WRAP - 1};
+        goal = '{262160, 262160, 3, PACKET_WRAP - 1, PACKET_WRAP - 1, PACKET_WRAP - 1, 0};
       end
       start_run();
 
+      // PRELOAD
+      // The rows are untouched and the first sweep pass is over, so no operation or visit
+      // can write them back. The entries stay invalid until their update.
+      idle(200);
+      for (int index = full ? 6 : 3; index < 7; index++) begin
+        preload(rows[index], (index == 6) ? 0 : BYTE_WRAP - 64, PACKET_WRAP - 1);
+      end
+      idle(8);
+
       // BULK
-      note($sformatf("bulk phase of %0d flows, trace lines left out until it ends", count));
-      set_trace(1'b0);
       remaining = 0;
       foreach (goal[index]) begin
         done.push_back(0);
         remaining += goal[index];
       end
+      note($sformatf("bulk phase of %0d updates", remaining));
       turn = 0;
       while (remaining > 0) begin
         for (int slot = 0; slot < 15 && remaining > 0; slot++) begin
           while (done[turn] >= goal[turn]) begin
-            turn = (turn + 1) % count;
+            turn = (turn + 1) % flow.size();
           end
           send_update(flow[turn], length[turn]);
           done[turn]++;
           remaining--;
-          turn = (turn + 1) % count;
+          turn = (turn + 1) % flow.size();
         end
         idle(1);
       end
-      set_trace(1'b1);
       note("bulk phase over");
 
       // EXACT CREDITS
-      set_credits(full ? 4 : 1);
+      set_credits(5);
 
       // SWEEPER ERRORS WITH THE EVICTION QUEUE FULL
       // Their records take the timeout queue and no eviction credit, so the wraps below still
       // see the credits set above.
       do begin
         error_row = $urandom_range(common_rows() - 1, 0);
-      end while (error_row inside {row_of(flow[0]), row_of(flow[1]), row_of(flow[2])}
-                 || (full && error_row inside {row_of(flow[3]), row_of(flow[4]), row_of(flow[5])}));
+      end while (error_row inside {rows});
       inject(error_row, (64'd1 << 12) | (64'd1 << 45));
       mark_corrupt(error_row);
       idle((NUM_BANKS + 1) * MIN_SWEEP_PERIOD);
+
+      // WRAPS IN THE CREDIT WINDOW
       refused_before = count_refused;
+      send_update(flow[6], length[6]);
       send_update(flow[0], 16383);
-      if (full) begin
-        send_update(flow[3], length[3] + 100);
-        send_update(flow[4], length[4] + 100);
-        send_update(flow[5], length[5] + 100);
-      end
+      send_update(flow[3], length[3] + 100);
+      send_update(flow[4], length[4] + 100);
+      send_update(flow[5], length[5] + 100);
       send_update(flow[1], 16383);
       send_read_clear(flow[2]);
       if (!entry_saturate[flow[1]] || count_refused != refused_before + 1
-          || (full && !(entry_saturate[flow[4]] && entry_saturate[flow[5]] && !entry_saturate[flow[3]]))) begin
+          || !(entry_saturate[flow[4]] && entry_saturate[flow[5]])
+          || entry_saturate[flow[0]] || entry_saturate[flow[3]] || entry_saturate[flow[6]]) begin
         fail("bench: the wraps in the credit window were not modelled as planned");
       end
       idle(20);
@@ -1775,6 +2113,8 @@ module flow_counter_tb;
       end
       wait_drain(20000);
 
+      credit_return();
+
       // POLLED FLOW
       polled = burst[0];
       quiet = burst[1];
@@ -1799,6 +2139,75 @@ module flow_counter_tb;
         fail($sformatf("idle flow %0d sent no timeout within AGE_LIMIT + 1 passes", quiet));
       end
       final_sweep();
+    endtask
+
+    // With the FIFO full and one credit left, one word leaves the FIFO. The arbiter moves a
+    // record from the eviction queue into the freed slot and its credit reaches the
+    // accumulate stage four core edges later, in time for an operation taken at the last core
+    // edge before the transfer. Read-and-clears one a cycle around the transfer show which
+    // took the two credits.
+    static task automatic credit_return();
+      int burst [$];
+      real applied [$];
+      int granted [$];
+      int transfers_before;
+      real transfer_ns;
+      int core;
+      int expected [2];
+      while (burst.size() < 14) begin
+        int flow;
+        flow = $urandom_range(FLOWS - 1, 0);
+        if (!touched[flow] && !(flow inside {burst})) begin
+          burst.push_back(flow);
+        end
+      end
+      set_credits(1);
+      transfers_before = transfers;
+      credits_hidden = 1'b1;
+      foreach (burst[index]) begin
+        if (index == 4) begin
+          ready_allowance = 1;
+          set_ready(READY_COUNT);
+        end
+        send_read_clear(burst[index]);
+        applied.push_back(last_apply_ns);
+      end
+      credits_hidden = 1'b0;
+      idle(20);
+      set_ready(READY_LOW);
+      transfer_ns = last_transfer_ns;
+      if (transfers != transfers_before + 1) begin
+        fail($sformatf("bench: %0d transfers in the credit return window, expected 1", transfers - transfers_before));
+      end
+      open_output();
+      wait_drain(20000);
+      foreach (burst[index]) begin
+        if (read_records[burst[index]] == 2) begin
+          granted.push_back(index);
+        end
+      end
+      settle_reads();
+      resync_credits();
+
+      core = core_clock();
+      for (int tie = 0; tie < 2; tie++) begin
+        longint last_before;
+        last_before = edge_after(core, transfer_ns, tie[0]) - 1;
+        expected[tie] = -1;
+        foreach (applied[index]) begin
+          if (expected[tie] < 0 && edge_after(core, applied[index], 1'b0) >= last_before) begin
+            expected[tie] = index;
+          end
+        end
+      end
+      note($sformatf("credit return: word taken at clk_dma edge %0d ps, %0d ps after the last core edge, read-and-clear %0s of %0d granted",
+                     longint'(transfer_ns * 1000.0),
+                     longint'((transfer_ns - edge_time(core, edge_after(core, transfer_ns, 1'b0) - 1)) * 1000.0),
+                     granted.size() == 1 ? $sformatf("%0d", granted[0]) : "none or several", burst.size()));
+      if (granted.size() != 1 || (granted[0] != expected[0] && granted[0] != expected[1])) begin
+        fail($sformatf("credit return: %0d read-and-clears granted%s, expected number %0d, the first taken at or after the last core edge before the transfer",
+                       granted.size(), granted.size() > 0 ? $sformatf(", first number %0d", granted[0]) : "", expected[0]));
+      end
     endtask
 
     // Two sweepers want the one free timeout slot on consecutive cycles. The first (bank 1,
@@ -2120,16 +2529,76 @@ module flow_counter_tb;
         fail("no status record after the core reset");
         status_seen_dropped = 0;
       end
-      note($sformatf("%0d words dropped during the table clear", status_seen_dropped));
-      if (status_seen_dropped < 100 || status_seen_dropped > 140) begin
-        fail($sformatf("table clear dropped %0d words, expected about 120", status_seen_dropped));
-      end
+      check_port_open(status_seen_dropped);
       release_trace(status_seen_dropped);
       for (int index = status_seen_dropped; index < stream_length; index++) begin
         model_update((stream_base + index) % 1024, index + 1);
       end
       for (int index = 0; index < status_seen_dropped && index < stream_length; index++) begin
         touched[(stream_base + index) % 1024] = 1'b1;
+      end
+    endtask
+
+    // The stream's words come one a core cycle, so the count dropped shows the edge of the
+    // first word taken, which must be the 131st after rst_core_n rose.
+    static function automatic void check_port_open(int dropped);
+      int core;
+      longint first_word;
+      longint expected [2];
+      core = core_clock();
+      first_word = edge_after(core, stream_start_ns, 1'b0);
+      for (int tie = 0; tie < 2; tie++) begin
+        expected[tie] = edge_after(core, release_ns, tie[0]) + PORT_OPEN_EDGE - 1 - first_word;
+      end
+      note($sformatf("table clear: %0d words dropped, so the first word was taken at core edge %0d after rst_core_n rose %0d ps before the 1st",
+                     dropped, first_word + dropped - edge_after(core, release_ns, 1'b0) + 1,
+                     longint'((edge_time(core, edge_after(core, release_ns, 1'b0)) - release_ns) * 1000.0)));
+      if (dropped != expected[0] && dropped != expected[1]) begin
+        fail($sformatf("table clear dropped %0d words, expected %0d: the port opens at core edge %0d after rst_core_n rises",
+                       dropped, expected[0], PORT_OPEN_EDGE));
+      end
+    endfunction
+
+    // Words come every core cycle while rst_core_n falls. The words at the 1st and 2nd core
+    // edges after the fall are taken and lost, and the count of dropped words starts at the
+    // 3rd. The status record after the reset shows it.
+    static task automatic reset_fall_count();
+      real fall_ns;
+      real last_ns;
+      int core;
+      longint expected [2];
+      wait_drain(20000);
+      fork
+        begin
+          repeat (40) begin
+            send_reserved();
+          end
+          last_ns = last_apply_ns;
+        end
+        begin
+          #(12.3 * core_period());
+          assert_core_reset();
+          fall_ns = now_ns();
+        end
+      join
+      idle(20);
+      release_core_reset();
+      wait_clear();
+      drop_field_unknown = 1'b1;
+      status_seen_dropped = -1;
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      idle(40);
+      wait_drain(20000);
+      drop_field_unknown = 1'b0;
+      core = core_clock();
+      for (int tie = 0; tie < 2; tie++) begin
+        expected[tie] = edge_after(core, last_ns, 1'b0) - (edge_after(core, fall_ns, tie[0]) + RESET_COUNT_EDGE - 1) + 1;
+      end
+      note($sformatf("core reset fall: %0d words counted, rst_core_n fell %0d ps before the next core edge",
+                     status_seen_dropped, longint'((edge_time(core, edge_after(core, fall_ns, 1'b0)) - fall_ns) * 1000.0)));
+      if (status_seen_dropped != expected[0] && status_seen_dropped != expected[1]) begin
+        fail($sformatf("core reset fall: %0d words counted as dropped, expected %0d from core edge %0d after rst_core_n fell",
+                       status_seen_dropped, expected[0], RESET_COUNT_EDGE));
       end
     endtask
 
@@ -2166,6 +2635,10 @@ module flow_counter_tb;
       release_core_reset();
       wait_clear();
       send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      traffic(10, 12);
+
+      // WORDS ACROSS THE FALL
+      reset_fall_count();
       traffic(10, 12);
 
       // FALL TIME ACROSS A CORE CYCLE
@@ -2291,7 +2764,128 @@ module flow_counter_tb;
       end
       traffic(10, 25);
       reset_race_cases();
+      clear_count(1'b0);
+      clear_count(1'b1);
+      scan_mode_phase();
       final_sweep();
+    endtask
+
+    // While the FIFO clear runs, the count of dropped words is held at 0. It counts again
+    // from the 2nd core edge after the clear request falls, and words sent every cycle show
+    // that edge in the status record. The request falls at the 3rd clk_dma edge after
+    // rst_dma_n rises (both resets held long), or, for a short DMA reset inside a core
+    // reset, at the 3rd clk_dma edge after the acknowledge, which rises at the 3rd core edge
+    // after the request rose at the 3rd clk_dma edge after rst_dma_n fell.
+    static task automatic clear_count(bit pulse);
+      real dma_fall;
+      real dma_rise;
+      real last_ns;
+      int core;
+      int dma;
+      longint expected [2];
+      string name;
+      name = pulse ? "short DMA reset in a core reset" : "DMA reset released first";
+      wait_drain(20000);
+      settle_reads();
+      resync_credits();
+      fork
+        begin
+          repeat (pulse ? 100 : 130) begin
+            send_reserved();
+          end
+          last_ns = last_apply_ns;
+        end
+        begin
+          #(3.1 * core_period());
+          assert_core_reset();
+          if (pulse) begin
+            #30;
+            @(posedge clk_dma);
+            #0.3;
+            assert_dma_reset();
+            dma_fall = now_ns();
+            @(posedge clk_dma);
+            #0.3;
+            release_dma_reset();
+            dma_rise = now_ns();
+            #40;
+          end else begin
+            #0.7;
+            assert_dma_reset();
+            dma_fall = now_ns();
+            #60;
+            release_dma_reset();
+            dma_rise = now_ns();
+            #30;
+          end
+          release_core_reset();
+        end
+      join
+      wait_clear();
+      drop_field_unknown = 1'b1;
+      status_seen_dropped = -1;
+      send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
+      idle(40);
+      wait_drain(20000);
+      drop_field_unknown = 1'b0;
+
+      core = core_clock();
+      dma = dma_clock();
+      for (int tie = 0; tie < 2; tie++) begin
+        longint falls;
+        if (pulse) begin
+          longint rises;
+          longint acknowledged;
+          rises = edge_after(dma, dma_fall, tie[0]) + 2;
+          acknowledged = edge_after(core, edge_time(dma, rises), tie[0]) + 2;
+          falls = edge_after(dma, edge_time(core, acknowledged), tie[0]) + 2;
+          if (edge_time(dma, falls - 2) <= dma_rise) begin
+            fail("bench: the short DMA reset lasts into the clear handshake");
+          end
+        end else begin
+          falls = edge_after(dma, dma_rise, tie[0]) + 2;
+        end
+        expected[tie] = edge_after(core, last_ns, 1'b0) - (edge_after(core, edge_time(dma, falls), tie[0]) + 1) + 1;
+      end
+      note($sformatf("FIFO clear, %s: %0d words counted as dropped, from %0d ps after rst_dma_n rose",
+                     name, status_seen_dropped,
+                     longint'((edge_time(core, edge_after(core, last_ns, 1'b0) - expected[0] + 1) - dma_rise) * 1000.0)));
+      if (status_seen_dropped != expected[0] && status_seen_dropped != expected[1]) begin
+        fail($sformatf("FIFO clear, %s: %0d words counted as dropped, expected %0d from the 2nd core edge after the clear request falls",
+                       name, status_seen_dropped, expected[0]));
+      end
+    endtask
+
+    // Both trees run on scan_clk with scan_en low, and the record stream is checked as in
+    // functional mode. scan_mode changes only while both resets are held and every clock is
+    // low, so that neither tree sees a short pulse.
+    static task automatic scan_mode_phase();
+      wait_drain(20000);
+      settle_reads();
+      resync_credits();
+      assert_core_reset();
+      assert_dma_reset();
+      #20;
+      while (clk_hi || clk_lo || clk_dma || scan_clk) begin
+        #0.01;
+      end
+      scan_mode = 1'b1;
+      set_scan(1'b1);
+      #(40 * SCAN_PERIOD);
+      old_words_allowed = 1'b0;
+      old_expected.delete();
+      last_sequence = 255;
+      transfers_at_clear = transfers;
+      release_core_reset();
+      #2.3;
+      release_dma_reset();
+      wait_clear();
+      send_first_config();
+      set_ready(READY_RANDOM);
+      ready_percent = 70;
+      traffic(20, 25);
+      set_ready(READY_HIGH);
+      note("scan_mode phase: both trees on scan_clk");
     endtask
 
     // The FIFO is filled with read-and-clear records and the output stopped, with neither
@@ -2321,9 +2915,13 @@ module flow_counter_tb;
       send_config(ADDR_STAGE_ID, $urandom_range(63, 1));
     endtask
 
-    // After both resets the sink gets every word that was in the FIFO or none of them.
-    static task automatic check_race_case(string name);
+    // After both resets the sink gets every word that was in the FIFO or none of them. When
+    // rst_dma_n fell last, the clear happens exactly when a clk_dma edge lies after the fall
+    // and before the 2nd core edge after rst_core_n rose: at that edge the DMA side samples
+    // both reset registers, and each follows its port at the 2nd edge of its own clock.
+    static task automatic check_race_case(string name, bit predicted = 1'b0);
       int count;
+      bit clears [2];
       set_ready(READY_HIGH);
       traffic(3, 20);
       wait_drain(20000);
@@ -2331,6 +2929,23 @@ module flow_counter_tb;
       note($sformatf("%s: %0d of %0d words from before the resets came out", name, count, FIFO_DEPTH));
       if (count != 0 && count != FIFO_DEPTH) begin
         fail($sformatf("%s: %0d of the %0d words in the FIFO came out", name, count, FIFO_DEPTH));
+      end
+      if (predicted) begin
+        for (int tie = 0; tie < 2; tie++) begin
+          real first_dma;
+          real core_out;
+          first_dma = edge_time(dma_clock(), edge_after(dma_clock(), dma_reset_fell_ns, tie[0]));
+          core_out = edge_time(core_clock(), edge_after(core_clock(), release_ns, tie[0]) + 1);
+          clears[tie] = tie ? first_dma <= core_out : first_dma < core_out;
+        end
+        if ((count == 0) != clears[0] && (count == 0) != clears[1]) begin
+          longint apart;
+          apart = longint'((edge_time(dma_clock(), edge_after(dma_clock(), dma_reset_fell_ns, 1'b0))
+                            - edge_time(core_clock(), edge_after(core_clock(), release_ns, 1'b0) + 1)) * 1000.0);
+          fail($sformatf("%s: the FIFO was %0scleared, expected %0s: the 1st clk_dma edge after rst_dma_n fell is %0d ps %0s the 2nd core edge after rst_core_n rose",
+                         name, count == 0 ? "" : "not ", clears[0] ? "a clear" : "none", (apart < 0) ? -apart : apart,
+                         (apart < 0) ? "before" : "after"));
+        end
       end
       if (count == 0) begin
         transfers_at_clear = transfers_at_reset;
@@ -2361,7 +2976,7 @@ module flow_counter_tb;
           release_dma_reset();
           reopen_port();
         end
-        check_race_case($sformatf("DMA reset %0.1f ns after a core reset", 2.0 + 0.7 * step));
+        check_race_case($sformatf("DMA reset %0.1f ns after a core reset", 2.0 + 0.7 * step), 1'b1);
       end
 
       // TWO RESET PAIRS BACK TO BACK
@@ -2407,7 +3022,7 @@ module flow_counter_tb;
         #(5 * DMA_PERIOD);
         release_dma_reset();
         reopen_port();
-        check_race_case($sformatf("rst_dma_n fell %0.2f ns after rst_core_n rose", offset));
+        check_race_case($sformatf("rst_dma_n fell %0.2f ns after rst_core_n rose", offset), 1'b1);
       end
     endtask
 
@@ -2547,13 +3162,71 @@ module flow_counter_tb;
       final_sweep();
     endtask
 
+    // After rate_select changes, the old clock's 1st and 2nd edges still reach clk_core,
+    // and the new clock's 3rd edge after the old clock's 2nd is the first of the new clock.
+    // A word present only at the new clock's 2nd edge must not be taken, and one at its 3rd
+    // edge must be. No clk_core edge sees the first word, so the port rule of the switch
+    // holds.
     static task automatic switch_rate(bit to_low);
+      int old_clock;
+      int new_clock;
+      int gap_flow;
+      int probe_flow;
+      real change_ns;
+      real gap_ns;
+      real probe_ns;
+      longint last_old;
+      longint first_new;
+      bit tied;
       idle(16);
+      old_clock = core_clock();
+      new_clock = to_low ? CLOCK_LO : CLOCK_HI;
+      gap_flow = to_low ? FLOWS - 4 : FLOWS - 3;
+      probe_flow = to_low ? FLOWS - 2 : FLOWS - 1;
       rate_select = to_low;
-      #40;
+      change_ns = now_ns();
       core_on_lo = to_low;
-      note_pass_length();
+      // The driver takes a word from the queue 0.4 cycles after its edge, so the first word
+      // is queued at the new clock's 1st edge after the old clock's 2nd.
+      repeat (2) begin
+        if (to_low) begin
+          @(posedge clk_hi);
+        end else begin
+          @(posedge clk_lo);
+        end
+      end
+      if (to_low) begin
+        @(posedge clk_lo);
+      end else begin
+        @(posedge clk_hi);
+      end
+      submit(1'b1, TYPE_UPDATE, {40'd0, 14'd77, 10'(gap_flow)}, -1, 1'b1);
+      gap_ns = last_apply_ns;
+      touched[gap_flow] = 1'b1;
+      send_update(probe_flow, 78);
+      probe_ns = last_apply_ns;
       idle(8);
+      note_pass_length();
+
+      last_old = edge_after(old_clock, change_ns, 1'b0) + 1;
+      first_new = edge_after(new_clock, edge_time(old_clock, last_old), 1'b0) + 2;
+      tied = edge_time(new_clock, first_new - 2) == edge_time(old_clock, last_old);
+      if (!tied && (edge_after(new_clock, gap_ns, 1'b0) != first_new - 1 || edge_after(new_clock, probe_ns, 1'b0) != first_new)) begin
+        fail("bench: the words of the rate switch were not driven at the 2nd and 3rd edge of the new clock");
+      end
+      note($sformatf("rate switch to %s: last %s edge at %0d ps, 1st %s edge %0d ps later; flow %0d at the 2nd %s edge must not be taken, flow %0d at the 3rd must",
+                     clock_name(new_clock), clock_name(old_clock), longint'(edge_time(old_clock, last_old) * 1000.0),
+                     clock_name(new_clock), longint'((edge_time(new_clock, first_new - 2) - edge_time(old_clock, last_old)) * 1000.0),
+                     gap_flow, clock_name(new_clock), probe_flow));
+      if (tied) begin
+        note("the two edges coincide, so either outcome is allowed");
+        loose[gap_flow] = 1'b1;
+        loose[probe_flow] = 1'b1;
+      end
+      wait_credit(2);
+      send_read_clear(gap_flow);
+      wait_credit(2);
+      send_read_clear(probe_flow);
     endtask
 
     static task automatic test_random();
@@ -2607,6 +3280,9 @@ module flow_counter_tb;
       edge_ns = edge_ns + hi_period / 2.0;
       #(edge_ns - $realtime);
       clk_hi = ~clk_hi;
+      if (clk_hi) begin
+        record_edge(CLOCK_HI, $realtime);
+      end
     end
   end
 
@@ -2617,6 +3293,9 @@ module flow_counter_tb;
       edge_ns = edge_ns + LO_PERIOD / 2.0;
       #(edge_ns - $realtime);
       clk_lo = ~clk_lo;
+      if (clk_lo) begin
+        record_edge(CLOCK_LO, $realtime);
+      end
     end
   end
 
@@ -2627,6 +3306,9 @@ module flow_counter_tb;
       edge_ns = edge_ns + DMA_PERIOD / 2.0;
       #(edge_ns - $realtime);
       clk_dma = ~clk_dma;
+      if (clk_dma) begin
+        record_edge(CLOCK_DMA, $realtime);
+      end
     end
   end
 
@@ -2634,6 +3316,9 @@ module flow_counter_tb;
     forever begin
       #(SCAN_PERIOD / 2.0);
       scan_clk = ~scan_clk;
+      if (scan_clk) begin
+        record_edge(CLOCK_SCAN, $realtime);
+      end
     end
   end
 
@@ -2647,6 +3332,7 @@ module flow_counter_tb;
       Bench::wait_core_edge();
       core_edges++;
       #(0.4 * Bench::core_period());
+      Bench::check_writes();
       if (operations.size() == 0) begin
         match_valid = 1'b0;
         match_type = 2'($urandom);
@@ -2674,13 +3360,14 @@ module flow_counter_tb;
     bit valid;
     logic [63:0] data;
     forever begin
-      @(posedge clk_dma);
+      Bench::wait_dma_edge();
       if (!rst_dma_n) begin
         dma_reset_edges++;
       end else begin
         dma_reset_edges = 0;
       end
       dma_low_edges = {dma_low_edges[0], !rst_dma_n};
+      dma_unsure_edges = {dma_unsure_edges[0], dma_reset_changed_ns == $realtime};
       if (judge_outputs && have_sample && sampled_valid && sampled_ready) begin
         transfers++;
         last_transfer_ns = $realtime;
@@ -2697,7 +3384,7 @@ module flow_counter_tb;
         end
         last_ready_ns = $realtime;
       end
-      #(DMA_PERIOD / 2.0 - 0.3 + 0.5);
+      #(Bench::dma_period() / 2.0 - 0.3 + 0.5);
       valid = record_tvalid;
       data = record_tdata;
       if (judge_outputs) begin
@@ -2708,16 +3395,42 @@ module flow_counter_tb;
         if (!valid && data != 0) begin
           Bench::fail($sformatf("record_tdata %016h while record_tvalid is low", data));
         end
-        // Only a DMA reset seen by the edge just passed, or the one before, may withdraw a word.
-        if (have_sample && sampled_valid && !sampled_ready && dma_low_edges == 2'b00 && rst_dma_n) begin
-          if (!valid) begin
-            Bench::fail("record_tvalid withdrawn before the transfer");
-          end else if (data != sampled_data) begin
-            Bench::fail($sformatf("record_tdata changed from %016h to %016h before the transfer", sampled_data, data));
+        // The DMA reset register follows rst_dma_n at the 2nd clk_dma edge, so record_tvalid
+        // after an edge shows rst_dma_n at the edge before. A change at an edge may be seen
+        // there or one edge later, and that sample is not judged.
+        if (!dma_unsure_edges[1]) begin
+          if (valid && dma_low_edges[1]) begin
+            Bench::fail("record_tvalid high although rst_dma_n was low at the clk_dma edge before last");
+          end
+          if (have_sample && sampled_valid && !sampled_ready && !dma_low_edges[1]) begin
+            if (!valid) begin
+              Bench::fail("record_tvalid withdrawn before the transfer");
+            end else if (data != sampled_data) begin
+              Bench::fail($sformatf("record_tdata changed from %016h to %016h before the transfer", sampled_data, data));
+            end
           end
         end
         if (valid && dma_reset_edges >= 4) begin
           Bench::fail("record_tvalid high during DMA reset");
+        end
+
+        // WORD HELD THROUGH A DMA RESET
+        // It comes back at the first sample after the reset register clears, unless a core
+        // reset near the DMA reset may have cleared the FIFO.
+        if (have_sample && sampled_valid && !sampled_ready && !valid && dma_low_edges[1]) begin
+          held_word = 1'b1;
+          held_data = sampled_data;
+        end else if (held_word && !dma_low_edges[1] && !dma_unsure_edges[1]) begin
+          held_word = 1'b0;
+          if (rst_core_n && core_reset_changed_ns < dma_reset_fell_ns - 40.0 && (!valid || data != held_data)) begin
+            Bench::fail($sformatf("word %016h withdrawn by the DMA reset not presented at the 3rd clk_dma edge after rst_dma_n rose (record_tvalid %0b record_tdata %016h)",
+                                  held_data, valid, data));
+          end
+        end
+
+        if (probe_armed && valid) begin
+          probe_armed = 1'b0;
+          Bench::check_record_latency(probe_apply_ns, $realtime);
         end
       end
       sampled_valid = valid;
@@ -2745,6 +3458,7 @@ module flow_counter_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    void'($value$plusargs("write_bound=%d", write_bound));
     case (test_name)
       "workload": Bench::test_workload();
       "sweep_bound": Bench::test_sweep_bound();

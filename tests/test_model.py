@@ -128,6 +128,10 @@ class Bench:
         for record in self.model.sweep_error(flow):
             self.waiting.append(self.model.stamp(record, SOURCE_TIMEOUT))
 
+    def preload(self, row, byte_count, packet_count):
+        self.lines.append(f"TRACE PRELOAD {self.time} {row} {(packet_count << 32) | byte_count:016x}")
+        self.model.preload(row, byte_count, packet_count)
+
     def inject(self, row, mask):
         self.lines.append(f"TRACE INJECT {self.time} {row} {mask:016x}")
         if bin(mask).count("1") >= 2:
@@ -645,6 +649,84 @@ def test_stale_words_after_core_reset_are_bounded():
     bench.tick(140 * CORE_PS)
     assert len(bench.waiting) == 20
     assert set(check(bench.end())) == {"sequence"}
+
+
+# PRELOADED COUNTS
+def preload_bench():
+    bench = Bench()
+    bench.power_up()
+    bench.preload(locate(40)[1], 0, PACKET_ONES)
+    bench.preload(locate(55)[1], BYTE_LIMIT - 64, PACKET_ONES)
+    bench.tick(20 * CORE_PS)
+    bench.update(40, 100)
+    bench.update(55, 16383)
+    bench.drain()
+    for flow in flows_in_row(locate(40)[1]) + flows_in_row(locate(55)[1]):
+        bench.read_clear(flow)
+        bench.drain()
+    return bench
+
+
+def test_preload_gives_a_packet_wrap_and_a_double_wrap():
+    bench = preload_bench()
+    text = bench.end()
+    records = [word.record for word in bench.sent]
+    assert packet_overflow(40) in records and byte_overflow(40) not in records
+    assert records.index(byte_overflow(55)) + 1 == records.index(packet_overflow(55))
+    assert check(text) == {}
+
+
+def test_wraps_without_their_preload_fail():
+    text = preload_bench().end()
+    text = "\n".join(line for line in text.splitlines() if "PRELOAD" not in line) + "\n"
+    assert {"eviction", "conservation"} <= set(check(text))
+
+
+def test_preload_onto_counts_fails():
+    bench = Bench()
+    bench.power_up()
+    bench.update(40, 10)
+    bench.lines.append(f"TRACE PRELOAD {bench.time} {locate(40)[1]} {PACKET_ONES << 32:016x}")
+    bench.read_clear(40)
+    assert "eviction" in check(bench.end())
+
+
+def test_preload_beyond_the_counts_is_not_parsed():
+    bench = Bench()
+    bench.power_up()
+    bench.lines.append(f"TRACE PRELOAD {bench.time} 4 {1 << 55:016x}")
+    bench.update(40, 10)
+    assert "parse" in check(bench.end())
+
+
+# DROP COUNT HOLD
+def test_short_dma_reset_holds_the_drop_count_through_the_clear_handshake():
+    # At clk_lo the count restarts about 16.7 ns after a one-cycle DMA reset in
+    # a core reset ends. The word 16 ns after it is not counted.
+    bench = Bench()
+    bench.power_up()
+    bench.config(0, 5)
+    bench.drain()
+    bench.tick(CORE_PS)
+    bench.reset("core", 1)
+    bench.model.core_reset()
+    bench.tick(30000)
+    bench.reset("dma", 1)
+    bench.tick(DMA_PS)
+    bench.reset("dma", 0)
+    rise = bench.time
+    for _ in range(24):
+        bench.tick(1333)
+        bench.lines.append(f"TRACE DROP {bench.time} 3 {0:016x}")
+        if bench.time >= rise + 16700:
+            bench.model.drop_word()
+    bench.tick(20000)
+    bench.reset("core", 0)
+    bench.tick(140 * CORE_PS)
+    bench.config(0, 6)
+    text = bench.end()
+    assert bench.sent[-1].record == status(24 - 12, 0, 0, 0)
+    assert check(text) == {}
 
 
 def test_single_bit_injection_is_silent():
