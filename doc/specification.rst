@@ -418,6 +418,92 @@ synchronizer, the handshake takes about 20 ns with the core at ``clk_lo``, or
 ten ``clk_dma`` cycles. The power-up sequence that lets it finish is given in
 *Integration notes*, section *Reset sequencing*.
 
+Edge counts without metastability
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every synchronizer in the block (``sync_cell``) has two stages. Without
+metastability, which is the case in simulation, each crossing therefore takes
+a fixed number of edges, and the testbench checks the counts below to the
+exact edge. It checks the FIFO clear handshake through the edge at which the
+drop count runs again, and the rate switch through the first edge of the new
+clock. In silicon a synchronizer can need one more cycle, and the later
+figures of *Interface*, section *Resets*, apply. Edges are rising edges of the
+clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Event
+     - Count
+     - Derivation
+   * - Status record of a configuration write taken at core edge 0, queue and
+       FIFO empty
+     - written into the FIFO at core edge 8
+     - ``u_input.in_valid`` at 0, ``issue_status`` 1, ``read_status`` 2,
+       ``data_status`` 3, ``select_status`` 4, ``accum_push`` 5,
+       ``u_return.evict_push`` 6, the eviction queue's ``count`` 7, arbiter
+       write into ``u_fifo`` 8
+   * - The same record on the stream
+     - ``record_tvalid`` rises after the 3rd ``clk_dma`` edge that follows
+       the FIFO write
+     - ``u_sync_cell_write_pointer`` stages at the 1st and 2nd edges, which
+       raises ``read_valid``, and ``u_stream.output_valid`` at the 3rd
+   * - Credit returned by a word taken from a full FIFO at ``clk_dma`` edge D
+     - usable by an operation taken at the last core edge before D or later
+     - ``read_pointer_gray`` at D, ``u_sync_cell_read_pointer`` at core edges
+       1 and 2 after D, the queue head written into the FIFO and ``evict_pop``
+       registered at 3, ``credits`` at 4. An operation taken at the last core
+       edge before D is in the accumulate stage between edges 4 and 5.
+   * - Words after ``rst_core_n`` falls
+     - the words at core edges 1 and 2 are taken and lost, and the dropped
+       count starts with the word at edge 3
+     - ``u_core_reset_sync`` sets ``core_reset`` at edge 2, so ``u_input``
+       still takes the words at edges 1 and 2 and the pipeline reset drops
+       them. At edge 3 ``blocked_word`` registers the word and
+       ``blocked_restart`` zeroes ``blocked_count``, which adds it at edge 4.
+   * - FIFO clear request rises
+     - 3rd ``clk_dma`` edge, counted from the first at which ``rst_dma_n`` is
+       low and ``core_reset`` is set
+     - ``u_dma_reset_sync`` and ``u_sync_cell_core_reset`` take two edges
+       each, so ``dma_reset`` and ``core_reset_seen`` are both high from edge
+       2, and ``clear_request`` rises at 3
+   * - Acknowledge rises
+     - 3rd core edge after the request rises
+     - ``u_sync_cell_clear_request`` at edges 1 and 2, ``clear_accept`` at 3
+   * - Request falls
+     - 3rd ``clk_dma`` edge after ``rst_dma_n`` rises (or after
+       ``core_reset`` clears, if that comes first), and not before the 3rd
+       ``clk_dma`` edge after the acknowledge rises
+     - ``dma_reset`` or ``core_reset_seen`` is low from the 2nd edge of its
+       synchronizer, ``u_sync_cell_clear_accept`` raises
+       ``clear_accept_seen`` at the 2nd edge after the acknowledge, and
+       ``clear_request`` falls at the next edge that sees both
+   * - Dropped words counted again
+     - from the word at the 2nd core edge after the request falls
+     - ``u_sync_cell_clear_request`` drops ``clear_request_seen`` (the
+       ``fifo_clearing`` input of the drop counters) at edge 2. That edge is
+       the last at which ``blocked_restart`` zeroes ``blocked_count``, and the
+       word that ``blocked_word`` registers there is added at edge 3.
+   * - Rate switch
+     - the old clock's 1st and 2nd edges after the change reach
+       ``clk_core``, and the first edge of the new clock on ``clk_core`` is
+       its 3rd after the old clock's 2nd
+     - the old side's ``sync_cell`` (``u_sync_cell_hi`` or
+       ``u_sync_cell_lo``) drops its enable at its 2nd edge, and its
+       ``clock_gate`` latch closes in the low phase that follows. The new
+       side's ``sync_cell`` raises its enable at its 2nd edge after that, and
+       its latch opens before the 3rd.
+
+The Verilator runs of the sign-off bench at commit 92c12cf passed every one of
+these checks. With ``scan_mode`` set both trees run on ``scan_clk``, and in
+the ``scan_mode`` phase of the ``reset_overlap`` run the first status record
+reached the stream after the 3rd ``scan_clk`` edge. The bench's clocks are not exactly commensurate, because nine
+``clk_hi`` periods are 8,000.1 ps against 8,000 ps for four ``clk_dma``
+periods. Each check therefore works out the expected edge from the edge times
+of its own run, and accepts either outcome only where two edges fall at the
+same picosecond.
+
 Modes and constraints
 ---------------------
 
@@ -797,6 +883,12 @@ Verification
 * **Testbench runs.** The self-checking testbench is written from this
   specification, not from the RTL. Each run below is chosen with
   ``+test=NAME``, and all runs together take less than 40 s.
+* **Update write bound.** Every testbench run asserts that each update
+  reaches its bank write within 8 core cycles of the input register. The
+  testbench matches each update to the macro write of its bank and row and,
+  where it knows the counts exactly, to the entry it expects. Every run
+  measured 7 cycles in the Verilator runs of the sign-off bench at commit
+  92c12cf. The option ``+write_bound=N`` changes the bound.
 * **Switchover simulation.** Both directions with sweeps and record output
   running. It passes when no ``clk_core`` phase is shorter than 444 ps, no
   update is lost against the reference model and the switch completes within
@@ -826,6 +918,13 @@ queued) only when records not yet seen on the stream could fill the queue. At
 the end it checks each flow's host totals against what the testbench sent,
 exactly unless a saturate flag or an uncorrectable record was reported.
 
+Counts that the testbench sets through the macro appear in the trace as a line
+``TRACE PRELOAD <ps> <row> <delta>``. The delta holds bytes in bits 31:0 and
+packets in bits 51:32, and it applies to every bank's entry of the row. The
+checker adds it to the model's entries of that row, fails when a preloaded bit
+is already set in one of them, and counts the preload as sent for the host
+totals.
+
 The model leaves out:
 
 * cycle timing and queue occupancy
@@ -853,11 +952,16 @@ Testbench runs
        timeout records with ``AGE_LIMIT`` 1, prints ``FIGURE sweep_cycles``
        (at most 2,200)
    * - ``overflow``
-     - byte and packet wraps, both wrapping with 2, 1 and 0 credits (credits
-       used up by holding ``record_tready`` low), saturate, host totals
+     - byte wraps from traffic with 1 and 0 credits, then a packet wrap with
+       a credit and double wraps with 2, 1 and 0 credits from counts
+       preloaded through the macro (credits used up by holding
+       ``record_tready`` low), saturate, a refused read-and-clear, sweeper
+       errors with the eviction queue full, host totals. The whole run is
+       traced, bulk phase included, so the trace checker replays it.
    * - ``read_clear``
      - back-to-back read-and-clears until refused, the refused count, a polled
-       flow that still times out (R1, R20)
+       flow that still times out (R1, R20), and the credit returned by a word
+       taken from a full FIFO, checked to the exact core edge
    * - ``cancel``
      - updates and read-and-clears around sweep visits at every offset from
        −5 to +5
@@ -866,14 +970,27 @@ Testbench runs
        read-and-clear and the sweeper, one error record for a burst, no credit
    * - ``reset_core``
      - core reset alone in mid-traffic with ``record_tready`` low and high, an
-       access in the first cycle after, status record contents
+       access in the first cycle after, status record contents. The first word
+       taken after ``rst_core_n`` rises and the first word counted after it
+       falls are checked to the exact core edge.
    * - ``reset_dma``
      - DMA reset alone in mid-traffic, the word presented again, no loss or
        repeat
    * - ``reset_overlap``
-     - short overlaps of both resets in both orders, and both held long
+     - short overlaps of both resets in both orders, and both held long. In
+       the race cases the bench predicts from the edges whether the FIFO is
+       cleared. The drop count is checked to restart at its exact edge after
+       a long overlap and after a DMA reset shorter than the clear handshake.
+       A last phase raises ``scan_mode`` while both resets are held, runs
+       traffic with both trees on ``scan_clk`` and checks every record.
    * - ``config``
      - stage identifier, period clamp, ``AGE_LIMIT`` lowered in traffic and 0,
        reserved type, out-of-range index (6 and 7 banks only), status request
    * - ``random``
-     - random mix with ``+seed=N``
+     - random mix with ``+seed=N``. An odd seed adds a DMA reset in traffic.
+       An even seed switches to ``clk_lo`` and back, and checks that a word
+       at the 2nd edge of the new clock after the old clock's 2nd edge is not
+       taken and one at the 3rd is.
+   * - every run
+     - the first status record checked to the exact edge on both clocks, and
+       every update write checked against the write bound
