@@ -125,3 +125,6 @@ clock-check: $(FLOW_RESULTS)/6_final.def
 	  $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_check.tcl RUN_LOG_NAME_STEM=clock_check_$$mode \
 	    CLOCK_CHECK_ODB=$(FLOW_CLOCK_ODB) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc || exit 1; \
 	done
+
+# POST-ROUTE ECO
+include $(FLOW_PROJECT)/tools/eco.mk
