@@ -40,15 +40,17 @@ early: place $(MACRO_VIEW)
 ci: check-function unit model-test synth place equivalence early floorplan-check
 
 # SIGN-OFF
-# The sign-off command and the project's own checks all run, and the target fails if any failed.
+# The views are built first, since the sign-off command holds the committed ones equal to
+# them. The sign-off command and the project's own checks all run, and the target fails if
+# any failed.
 .PHONY: slvt-share signoff
 slvt-share: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $<
 
-signoff: synth route $(MACRO_VIEW)
+signoff: synth route views $(MACRO_VIEW)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/flow_counter -j 8 || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
-	$(MAKE) --no-print-directory switchover four-state scan-shift || status=1; \
+	$(MAKE) --no-print-directory switchover-layout four-state scan-shift || status=1; \
 	exit $$status

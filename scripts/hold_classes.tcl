@@ -31,8 +31,19 @@ foreach class $classes {
   dict set bins $class {0 0 1 0 2 0 3 0}
 }
 
-set detail [open $::env(HOLD_CLASS_REPORT).paths w]
+# An endpoint is reached in the group of each clock that can clock it, and only its worst
+# path is kept.
+set worst_end [dict create]
 foreach path_end $ends {
+  set end_name [get_full_name [get_property $path_end endpoint]]
+  if {![dict exists $worst_end $end_name]
+      || [$path_end slack] < [[dict get $worst_end $end_name] slack]} {
+    dict set worst_end $end_name $path_end
+  }
+}
+
+set detail [open $::env(HOLD_CLASS_REPORT).paths w]
+foreach path_end [dict values $worst_end] {
   set slack [expr {[$path_end slack] * 1e12}]
   set end_pin [get_property $path_end endpoint]
   set start_pin [get_property $path_end startpoint]
