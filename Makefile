@@ -11,6 +11,7 @@ include tools/flow.mk
 include model/murphi/model.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/risks.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib

@@ -20,6 +20,9 @@ if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+
+# Options of hold repair that the flow's tool set may add.
+set hold_options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(ECO_INPUT)
@@ -112,7 +115,7 @@ if {$setup_short} {
 }
 # Setup repair can take hold below its margin, so hold is judged again after it.
 if {[worst_hold [worst_slacks]] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_options
 }
 
 # LEGALIZATION

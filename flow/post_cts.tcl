@@ -179,8 +179,7 @@ set_dont_touch [get_cells $tree_cells]
 puts "post_cts: [llength $tree_cells] tree cells kept as built"
 
 # REPAIR
-# Ends that already meet the hold margin get no further padding.
-repair_timing_helper -hold_missed_only
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -13,6 +13,17 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 
+# A routed picture shows the given layers, and on them only the nets of the given kinds
+# (Clock, Power, Ground), so that the tree or the grid stands out over the cells.
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  foreach kind $::env(PICTURE_NETS) {
+    gui::set_display_controls "Nets/$kind" visible true
+  }
+}
+
 # IMAGE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
