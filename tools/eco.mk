@@ -9,7 +9,8 @@ FLOW_ECO_RESULT = $(FLOW_RESULTS)/5_4_eco.odb
 # The ECO restarts on a change of its script or of the margins given.
 $(FLOW_WORK)/eco.sha: flow-inputs
 	mkdir -p $(FLOW_WORK)
-	{ sha256sum $(FLOW_ECO_SCRIPT) | sed 's| $(FLOW_PROJECT)/| |'; \
+	{ sha256sum $(FLOW_ECO_SCRIPT) $(addprefix $(FLOW_PROJECT)/tools/,eco_session.tcl repair.tcl) \
+	    | sed 's| $(FLOW_PROJECT)/| |'; \
 	  echo "margins $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN)"; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -20,7 +21,7 @@ $(FLOW_WORK)/eco.sha: flow-inputs
 $(FLOW_WORK)/eco.stamp: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/eco.sha
 	cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_RESULT) || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_ROUTED)
 	rm -f $(FLOW_RESULTS)/5_4_eco_trial.odb
-	$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
+	$(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/tools/eco_session.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$(FLOW_ECO_ROUTED) ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco_trial.odb \
 	  ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN)
 	mv $(FLOW_RESULTS)/5_4_eco_trial.odb $(FLOW_ECO_RESULT)

@@ -77,6 +77,19 @@ picture: $(FLOW_RESULTS)/3_place.def
 	convert $(FLOW_PICTURE) -resize 480x -colors 64 -strip PNG8:$(FLOW_PICTURE)
 	test -s $(FLOW_PICTURE)
 
+# The routed layout with the clock tree, which is routed on M5 and M6.
+FLOW_ROUTED_PICTURE ?= runs/flow_counter_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(dir $(FLOW_ROUTED_PICTURE))
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(FLOW_ROUTED_PICTURE)) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LAYERS="M5 M6" PICTURE_NETS="Clock" \
+	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(FLOW_WORK)/picture_routed.log 2>&1 \
+	  || { tail -5 $(FLOW_WORK)/picture_routed.log; exit 1; }
+	convert $(FLOW_ROUTED_PICTURE) -resize 480x -colors 64 -strip PNG8:$(FLOW_ROUTED_PICTURE)
+	test -s $(FLOW_ROUTED_PICTURE)
+
 # LAYOUT AFTER PLACEMENT
 # Placement keeps the thread count that CI runs it with, and the later stages take 8.
 # The tree builder spends skew on setup unless its own limit bounds it, and the slew
@@ -84,6 +97,7 @@ picture: $(FLOW_RESULTS)/3_place.def
 # the leaf nets, which the router's own hook puts on M5 and M6.
 FLOW_ROUTE_THREADS ?= 8
 FLOW_LATE_MAKE = $(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) CTS_ARGS='-max_skew 50 -max_slew 60' \
+	FLOW_PROJECT_TOOLS=$(FLOW_PROJECT)/tools PRE_CTS_TCL=$(FLOW_PROJECT)/tools/pre_cts.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/tools/pre_global_route.tcl
 
 # Each stage restarts when the stage before it or the content of its own hooks changes.
@@ -93,8 +107,10 @@ $(FLOW_WORK)/$(1).sha: flow-inputs
 	sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |' > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)))
-$(eval $(call flow_stage_hash,global_route,$(FLOW_PROJECT)/flow/pre_global_route.tcl $(FLOW_PROJECT)/tools/pre_global_route.tcl))
+$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
+  $(addprefix $(FLOW_PROJECT)/tools/,pre_cts.tcl repair.tcl)))
+$(eval $(call flow_stage_hash,global_route,$(FLOW_PROJECT)/flow/pre_global_route.tcl \
+  $(addprefix $(FLOW_PROJECT)/tools/,pre_global_route.tcl repair.tcl)))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.sha
 	$(FLOW_LATE_MAKE) do-cts

@@ -1,3 +1,4 @@
+source $::env(FLOW_PROJECT_TOOLS)/repair.tcl
 source $::env(FLOW_DIR)/pre_global_route.tcl
 
 # CLOCK LEAVES
