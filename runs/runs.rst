@@ -121,3 +121,63 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
      - 0
      - 4,857
      - First whole sign-off run
+   * - Hold trial 1, margin, hold cells, leaf order
+     - scripts before f79d050
+     - global route
+     - +38.6 (tree)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Hold-fix recovery
+   * - Hold trial 2, macro feed by timing
+     - scripts before f79d050
+     - global route
+     - +28.8 (tree)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Hold-fix recovery
+   * - Hold trial 3, feeds within 25 µm
+     - scripts before f79d050
+     - global route
+     - +75.4 (tree)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Hold-fix recovery
+   * - Hold trial 4, repair of missing ends only
+     - scripts before f79d050
+     - sign-off slack and electrical
+     - +79.5 (SS)
+     - 0
+     - −41.8
+     - 0
+     - 0
+     - ``-``
+     - Hold-fix recovery
+   * - Hold trial 5, feeds within 40 µm
+     - scripts before f79d050
+     - global route
+     - +41.8 (tree)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Hold-fix recovery
+   * - Sign-off, recovered layout
+     - 26f3046
+     - sign-off, all modes and corners
+     - +79.5 (SS)
+     - 0
+     - −41.8
+     - 0
+     - 0
+     - 4,283
+     - Sign-off of the recovered layout
