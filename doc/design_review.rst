@@ -259,3 +259,30 @@ and the record path model are described in *Model checking*.
      - minor
      - No change. The specification states the measured delay.
      - ``workload``, which ends with every flow idle
+   * - R31
+     - The switch's synchronizers hung on the tree and were balanced against
+       the core registers behind the switch, with ten buffers on the
+       ``clk_lo`` side. Their loads are each other and the switch's gates at
+       the root, so the balance served no check and delayed the switch.
+     - minor
+     - The synchronizers hang on their gate's clock net, taken off the tree
+       before it is built.
+     - sign-off slack and clocks, ``make switchover-layout``
+   * - R32
+     - The register file's view asks 50 ps of hold on every input. Fed a
+       stage above the leaves through one buffer for both pins, the macro
+       clock came 36 ps after the write registers', and every write and
+       read-address input missed hold.
+     - minor
+     - Each macro clock pin has its own driver, fed by timing from a tree net
+       near the pin. About one hold cell stays on each input.
+     - sign-off slack, *Hold-fix recovery*
+   * - R33
+     - With the clock path's delays the low phase of ``clk_core`` under
+       ``clk_hi`` is 428 ps at SS, because the path falls more slowly than it
+       rises. The requirement's 444 ps is the half period of ``clk_hi`` and
+       leaves no room for that.
+     - serious
+     - Open. The frozen RTL is not changed, the item stands in the pending
+       list, and the switch itself adds no shorter phase.
+     - ``make switchover-layout``

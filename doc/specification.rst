@@ -498,7 +498,8 @@ clock named.
 The Verilator runs of the sign-off bench at commit 92c12cf passed every one of
 these checks. With ``scan_mode`` set both trees run on ``scan_clk``, and in
 the ``scan_mode`` phase of the ``reset_overlap`` run the first status record
-reached the stream after the 3rd ``scan_clk`` edge. The bench's clocks are not exactly commensurate, because nine
+reached the stream after the 3rd ``scan_clk`` edge. The bench's clocks are
+not exactly commensurate, because nine
 ``clk_hi`` periods are 8,000.1 ps against 8,000 ps for four ``clk_dma``
 periods. Each check therefore works out the expected edge from the edge times
 of its own run, and accepts either outcome only where two edges fall at the
@@ -730,10 +731,16 @@ Macro clock and hold
 
 A macro's ``rclk`` and ``wclk`` load 25 fF each. On a leaf buffer they would
 break the 60 ps clock slew limit and shift the leaf's flops by about 14 ps
-(R13). Each macro gets its own driver, tapped from the register tree a stage
-above the leaves after the tree is built. The earlier clock that this gives,
-with delay cells on the 73 macro inputs that come straight from a register,
-covers the macro's hold of 55 ps at FF (63 ps with uncertainty).
+(R13). Each clock pin therefore gets a driver of its own in the channel beside
+it, added after the tree is built. The driver's feed is chosen by timing among
+the input net of the nearest leaf and the nets above it that pass within 25 µm
+of the pin, aiming at 25 ps ahead of the leaf's flops at FF. The register file
+asks 50 ps of hold on every input at every corner, against 46 ps of
+clock-to-output and inverter from a write register. A feed from higher up the
+tree would hang long wires on the trunk, so the lead reached is a few ps at
+most, and hold repair puts about one small hold cell on each register-file
+input (503 cells on the record layout, *Hold-fix recovery* in ``runs/``).
+These figures rest on the register file's typical-only view.
 
 Budgets
 -------
@@ -871,7 +878,10 @@ count* explains the gap and describes the registers that were removed.
 Core chains hold at most 900 flops (the limit is 1,000) and the DMA domain has
 a chain of its own. At 10 banks about 6,560 core flops and 81 DMA flops go on
 chains, so eight core chains and one DMA chain are needed, and ``SCAN_CHAINS``
-is 9.
+is 9. The chains are stitched by location after global placement and ordered
+again after the clock tree. Each chain keeps its flops, and the flops of one
+leaf buffer become neighbours on it, so that a scan link sees the skew of one
+leaf net only.
 
 Verification
 ------------

@@ -8,50 +8,63 @@ per bank, and sends overflow, read-and-clear, timeout, error and status records 
 host over one AXI4-Stream on the DMA clock. It is built flat in ASAP7 on an L-shaped
 outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
-![placed layout: banks along both legs of the L, the notch at the upper right](runs/flow_counter_placed.png)
+![routed layout: ten register files along both legs of the L, the notch at the upper right, the clock tree on M5 and M6](runs/flow_counter_routed.png)
 
 ## Status
 
-The RTL is frozen at commit 5892a6f (see *RTL freeze* in the specification). The
-layout is routed, filled and streamed to GDS. The sign-off command ran whole on it
-at commit 358d1fa, in all three modes at SS, TT and FF, and gave **SIGNOFF PASS**
-(the record run, whose figures are in `runs/signoff.csv`). The project's own
-checks of skew, insertion, SLVT share, scan chains and switchover pass on the same
-layout. `make signoff` from a clean checkout of 0a77ab7 rebuilt everything and gave
-SIGNOFF PASS with the record check passing. Its scan flush then stopped on a placed
-netlist that nothing had built. It now flushes the final netlist, and it passed in
-that checkout. We do not call the block signed off yet, because one target of the
-specification is open:
+Release 1.0 is declared at the commit that the release notes (`doc/release_notes.rst`)
+name, tagged `v1.0`. The RTL is frozen at commit 5892a6f (see *RTL freeze* in the
+specification).
 
-* Static IR drop is 1.42% per rail. It meets the 2% limit, but the specification
-  gives the block 1% of the chip's 2%, since the top's drop adds to it
-  (`signoff/pending`, row `ir_block_share`).
+The layout of the flow at commit 26f3046 was signed off whole in all three modes at SS,
+TT and FF (the record run, *Sign-off of the recovered layout* in `runs/`, committed with
+its figures at ec99f07). Every check of the sign-off command passed except one goal, so
+the verdict with `signoff/pending` in place is **SIGNOFF OPEN**, not PASS. Two items are
+open, each a row of `signoff/pending`:
 
-Still to come: the hand-off views (LEF, Liberty per corner, SPEF, SDC per mode), the
-ECO stage, and fewer hold buffers on the scan links (about 7,900 cells, a quarter of
-the layout). Figures below come from the runs named in the last column; `runs/`
-has their records.
+* **Die area.** The die is the box frozen at RTL freeze, 119.556 × 130.140 µm, whose
+  area is 15,559.018 µm². The specification's goal allows at most 15,559 µm², that area
+  rounded down, so the limit misstates the frozen outline by 0.018 µm². The outline is
+  not changed to meet it.
+* **Switchover on the final netlist.** With the layout's delays the shortest `clk_core`
+  low phase is 428 ps at SS and 437 ps at FF, against 444 ps. It is as short in steady
+  `clk_hi` running as around a switch. The clock path falls more slowly than it rises
+  (the merge cell of the switch, 38 ps against 51 ps at SS), and the half period of
+  `clk_hi`, 444.4 ps, leaves no room for it. The RTL runs and the netlist runs without
+  delays give 444 ps, and the switch time and the reference-model check pass at every
+  corner.
+
+The block is therefore not signed off. The hand-off views are built from the same layout
+by `make views`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | bench `workload`, 358d1fa |
-| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, 358d1fa |
-| Cells (estimate 50,000, NUM_BANKS 6 to 10) | <= 100,000 | 21,661 synthesized, 10 banks | sign-off, 358d1fa |
-| Setup at SS, func_high / func_low / scan_shift | >= 0 | +67 / +247 / +544 ps | sign-off, 358d1fa |
-| Hold at SS / FF, every mode | >= 0 | +37 / +11 ps | sign-off, 358d1fa |
-| clk_core skew, func_high and func_low | <= 80 ps | 24.9 ps | `make clock-check`, 358d1fa |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 251.1 / 250.1 ps | `make clock-check`, 358d1fa |
-| clk_dma skew / insertion | <= 80 / 350 ps | 2.7 / 125.1 ps | `make clock-check`, 358d1fa |
-| SLVT share of cells | <= 25% | 3.4% | `make slvt-share`, 358d1fa |
-| Static IR drop per rail (block share) | <= 2% (1%) | 1.42% (open) | sign-off, 358d1fa |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, 358d1fa |
-| Switchover: shortest clk_core phase | >= 444 ps | 444 ps | `make switchover`, 358d1fa |
-| Switchover: time to the new clock | <= 16 clk_lo cycles | 3.99 cycles | `make switchover`, 358d1fa |
+| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | bench `workload`, record run |
+| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, record run |
+| Cells (estimate 50,000, NUM_BANKS 6 to 10) | <= 100,000 | 21,661 synthesized, 10 banks | record run |
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +79.5 / +321.0 / +751.3 ps | record run |
+| Hold at SS / FF, every mode | >= 0 | +27.8 / +5.0 ps | record run |
+| Hold-fix cells | project aim < 1,500 | 776 | `scripts/hold_cells.tcl`, record layout |
+| clk_core skew, func_high and func_low | <= 80 ps | 41.2 ps | `make clock-check`, record layout |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 269.2 / 266.8 ps | `make clock-check`, record layout |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.5 / 127.6 ps | `make clock-check`, record layout |
+| SLVT share of cells | <= 25% | 2.1% | `make slvt-share`, record layout |
+| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.75% | record run |
+| Power, func_high workload | none | 39.7 mW (macros 30.0, estimate) | record run |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, record layout |
+| Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 444 ps | 444 / 428 / 437 ps (open) | `make switchover-layout`, record layout |
+| Switchover: time to the new clock | <= 16 clk_lo cycles | 4.09 cycles at most | `make switchover-layout`, record layout |
+| Die area (outline frozen at RTL freeze) | <= 15,559 µm² | 15,559.018 µm² (open) | record run |
 | Starting utilization of the L | 54% | 54.1% | `make floorplan-check`, 358d1fa |
-| Routing layers | M1 to M7 | M2 to M7, 0 violations | sign-off, 358d1fa |
-| DRC / LVS | no class beyond a stock block's | pass / pass | sign-off, 358d1fa |
-| Coverage, lines / branches | >= 90% | 100% / 99.4% | sign-off, 358d1fa |
-| Mutants caught, all / control | >= 85% / 70% | 90% / 90% | sign-off, 358d1fa |
+| Routing layers | M1 to M7 | M2 to M7, 0 violations | record run |
+| DRC / LVS | no class beyond a stock block's | pass / pass | record run |
+| Coverage, lines / branches | >= 90% | 100% / 100% | record run |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | record run |
+
+Macro paths, power and IR drop rest on the register file's typical-only view and are
+estimates. The surviving mutants (2 and 99) and the reasons no bench test reaches them
+are in the specification's *Verification* section. The records of every run that decided
+something are in `runs/`, with the table in `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -59,15 +72,16 @@ has their records.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and the macro's behavioural model |
-| `tests/` | unit benches, reference-model tests, test inputs (`tests/cases/`) |
+| `tests/` | unit benches, system benches, reference-model tests, test inputs (`tests/cases/`) |
 | `model/` | Python reference model, trace checker and the Murphi models |
 | `constraints/` | SDC for `func_high`, `func_low`, `scan_shift` and the layout flow |
-| `flow/` | floorplan, power grid, scan and placement scripts for OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks and view generators |
+| `flow/` | floorplan, power grid, scan, clock tree, routing and ECO scripts for OpenROAD-flow-scripts |
+| `scripts/` | the project's own checks and the view generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `views/` | committed hand-off views: Liberty, SDC per mode, pin order, manifest |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `doc/` | specification, interface, design review, model checking and integration notes |
-| `runs/` | runs table, run records and the layout picture |
+| `doc/` | specification, interface, design review, model checking, integration notes, release notes |
+| `runs/` | runs table, run records, layout pictures and the switchover record |
 
 ## Building and testing
 
@@ -80,12 +94,18 @@ The test command, which CI runs (`.ci/run` installs the packages first):
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage checks, the unit benches, the
-reference-model tests, synthesis, the layout flow through placement (which stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early constraint run on the placed layout, and the floorplan and
-scan check.
+It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
+unit benches, the reference-model tests, synthesis, the layout flow through placement
+(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), the equivalence proof of the placed netlist against the
+RTL, the sign-off command's early constraint run on the placed layout, and the floorplan
+and scan check.
 
-Other targets: `make model` (the Murphi models, outside CI, needs the `rumur`
-package), `make synth`, `make place`, `make equivalence`, `make early`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the layout through
+routing and the ECO stage, the hand-off views, the whole sign-off run, and the project's
+own checks (`clock-check`, `slvt-share`, `switchover-layout`, `four-state`,
+`scan-shift`). It fails if any of them fails.
+
+Other targets: `make views` (the hand-off views into `build/views/`), `make route`,
+`make known-risks`, `make picture-routed`, `make model` (the Murphi models, outside CI,
+needs the `rumur` package), `make synth`, `make place`, `make equivalence`, `make early`.
