@@ -733,8 +733,9 @@ A macro's ``rclk`` and ``wclk`` load 25 fF each. On a leaf buffer they would
 break the 60 ps clock slew limit and shift the leaf's flops by about 14 ps
 (R13). Each clock pin therefore gets a driver of its own in the channel beside
 it, added after the tree is built. The driver's feed is chosen by timing among
-the input net of the nearest leaf and the nets above it that pass within 25 µm
-of the pin, aiming at 25 ps ahead of the leaf's flops at FF. The register file
+the input net of the nearest leaf and the input nets of the buffers above it
+that stand within 25 µm of the pin, aiming at 25 ps ahead of the leaf's flops
+at FF. The register file
 asks 50 ps of hold on every input at every corner, against 46 ps of
 clock-to-output and inverter from a write register. A feed from higher up the
 tree would hang long wires on the trunk, so the lead reached is a few ps at
