@@ -13,3 +13,4 @@ ASAP7 on a 1.125 GHz core clock.
    design_review
    integration
    model_checking
+   release_notes

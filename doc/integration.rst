@@ -1,66 +1,40 @@
 Integration notes
 =================
 
-The block is hardened flat and placed 48 times, once per match-action stage.
-Its outline is an L, a box less a notch of 35% of its width and 45% of its
-height at the upper right, which holds the neighbouring stage's TCAM. The match
-bus comes in on the notch edge from that stage, and the record stream leaves
-on the far edge toward the DMA spine. The outline figures are recorded in the
-placement run record, and the LEF gives them exactly.
+The block is hardened flat and placed 48 times, in four pipelines of 12, once
+per match-action stage. Its outline is an L, a box less a notch of 35% of its
+width and 45% of its height at the upper right, and each copy's notch holds
+the neighbouring stage's TCAM. The match bus comes in on the notch edge from
+that stage, and the record stream leaves on the far edge toward the DMA spine.
+The outline figures are recorded in *Outline and placement at ten banks*,
+and the LEF gives them exactly.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
-
-   * - View
-     - Contents
-     - Variants
-   * - GDS
-     - the routed block merged with the kit's cells. The register-file macro
-       has no layout in the kit, and its ten instances are empty.
-     - one
-   * - LEF
-     - outline, signal pins, supply pins on M7, obstructions on M1 to M7
-     - one
-   * - Liberty
-     - timing of the routed block with its built clock trees, each corner
-       written in a session of its own from an SDC without driving cells
-     - SS, TT, FF
-   * - Netlist
-     - Verilog of the routed block with scan chains and clock trees
-     - one
-   * - SPEF
-     - parasitics of the routed block
-     - one, since ASAP7 has one set of extraction rules
-   * - SDC
-     - constraints of the block
-     - ``func_high``, ``func_low``, ``scan_shift``
-   * - Scan description
-     - each chain's flops in order, with the polarity of each stage
-     - one
-   * - Switchover record
-     - the switchover simulation in both directions and its result
-     - one
+Unless a figure names another run, it comes from the record layout, which the
+flow of commit 26f3046 built from the RTL of 5892a6f and whose sign-off record
+run was committed at ec99f07 (*Sign-off of the recovered layout*). That run
+leaves two items open, the die-area goal and the switchover phase on the
+final netlist, and the block is not signed off until they are closed.
 
 Outline and notch
 -----------------
 
-The notch holds no cell, pin or wire of the block, and is kept for the
-neighbour's TCAM. The LEF must describe the outline as the L, so that the
-top can place the TCAM there. The block's own placement blockage and routing
-obstructions over the notch serve only its own flow.
+The notch holds no cell, pin or wire of the block and is kept for the
+neighbour's TCAM, which may use any layer there. The LEF describes the
+outline as the L (see *Abstract*), so that the top can place the TCAM in the
+notch. The placement blockage and routing obstructions that the block's own
+database has over the notch serve only its own flow and are not in the LEF.
 
-The block routes signals on M1 to M7. M8 and M9 belong to the top, over the
-whole box.
+Over the L the block uses M1 to M7. Its signals are routed on M2 to M7 in the
+record layout, and its supply straps are on M7. M8 and M9 belong to the top
+over the whole box, and the top's M8 straps feed the block (see *Power and IR
+drop*). The row under the notch reaches 22 nm into it, so the TCAM needs the
+halo given under *Abstract*.
 
 Pins
 ----
 
-The exact coordinates and layers of every pin are in the LEF. The edges and
-the order along them follow the data flow.
+The edges and the order along them follow the data flow. ``views/flow_counter_pins.csv``
+gives every pin's layer and position, as the routed DEF has them.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +42,17 @@ the order along them follow the data flow.
 
    * - Edge
      - Pins, in order
-   * - notch, vertical edge
-     - from the inner corner upward: ``match_valid``,
-       ``match_type[1:0]``, ``match_data[63:0]`` from bit 0
-   * - left, far outer edge
-     - from the bottom upward: ``record_tready``, ``record_tvalid``,
-       ``record_tdata[63:0]`` from bit 0
-   * - bottom, long outer edge
-     - from the left: ``clk_dma`` and ``rst_dma_n`` at the DMA end, then
-       ``clk_hi``, ``clk_lo``, ``rate_select``, ``scan_clk``, ``scan_mode``
-       and ``rst_core_n`` beside the clock switch below the L's centroid, then
-       ``scan_en``, ``scan_in`` and ``scan_out``
+   * - notch side, vertical, M4
+     - from the inner corner upward, y = 72.8 to 85.5 µm: ``match_data[0]`` to
+       ``match_data[63]``, ``match_type[0]``, ``match_type[1]``, ``match_valid``
+   * - left, far outer edge, M4
+     - from the bottom upward, y = 29.7 to 42.2 µm: ``record_tdata[0]`` to
+       ``record_tdata[63]``, ``record_tready``, ``record_tvalid``
+   * - bottom, long outer edge, M5
+     - from the left, x = 38.7 to 63.6 µm: ``scan_in[0]`` to ``scan_in[8]``,
+       ``scan_en``, ``scan_mode``, ``scan_clk``, ``rst_core_n``,
+       ``rate_select``, ``clk_hi``, ``clk_lo``, ``clk_dma``, ``rst_dma_n``,
+       ``scan_out[0]`` to ``scan_out[8]``
 
 The port budgets are those of *Specification*, section *Port budgets*. Each
 input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and each output with 5
@@ -88,27 +62,93 @@ close to the pins.
 Clocks
 ------
 
-.. list-table::
+``clk_core`` is ``clk_hi`` in ``func_high`` or ``clk_lo`` in ``func_low``,
+taken through the clock switch and the test mux at the bottom edge, and
+``clk_dma_tree`` is ``clk_dma`` through its own test mux. In test ``scan_clk``
+clocks both trees and has no insertion target. The limits are 380 ps of
+insertion on the core tree, 350 ps on the DMA tree and 80 ps of skew on
+each (*Specification*, section *Clock insertion*).
+
+The arrivals below count from the clock pin, with the ``BUFx2_ASAP7_75t_R``
+of the SDC driving it, the trees as built, the sign-off extraction and the
+SDC's derates. The register column gives the earliest and latest late
+arrival over the 6,563 core flops (85 on ``clk_dma_tree``), and the macro
+column the same over the 20 register-file clock pins. The last column is the
+earliest early arrival at any of these sinks. The switch's own flops are left
+out (see *Timing models*). They come from ``make known-risks`` on the record
+layout (*Known-risk timing on the record layout*, section *Clock trees*).
+
+.. list-table:: Clock arrival at the sinks, ps
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 14 16 10 20 20 20
 
-   * - Tree
-     - From
-     - Insertion delay
-     - Skew
-   * - ``clk_core``
-     - ``clk_hi`` or ``clk_lo`` pin
-     - 380 ps or less
-     - 80 ps or less
-   * - ``clk_dma_tree``
-     - ``clk_dma`` pin
-     - 350 ps or less
-     - 80 ps or less
+   * - Clock
+     - Mode
+     - Corner
+     - Registers, late
+     - Macro clock pins, late
+     - Earliest, early
+   * - ``clk_hi``
+     - ``func_high``
+     - SS
+     - 224.9 to 265.1
+     - 195.9 to 257.0
+     - 164.2
+   * - ``clk_hi``
+     - ``func_high``
+     - TT
+     - 167.8 to 209.3
+     - 152.2 to 204.6
+     - 128.1
+   * - ``clk_hi``
+     - ``func_high``
+     - FF
+     - 137.5 to 182.1
+     - 130.1 to 179.4
+     - 110.0
+   * - ``clk_lo``
+     - ``func_low``
+     - SS
+     - 222.6 to 262.8
+     - 193.6 to 254.7
+     - 162.6
+   * - ``clk_lo``
+     - ``func_low``
+     - TT
+     - 166.0 to 207.5
+     - 150.4 to 202.8
+     - 126.9
+   * - ``clk_lo``
+     - ``func_low``
+     - FF
+     - 135.8 to 180.4
+     - 128.4 to 177.7
+     - 109.0
+   * - ``clk_dma``
+     - both
+     - SS
+     - 125.5 to 126.8
+     - none
+     - 105.8
+   * - ``clk_dma``
+     - both
+     - TT
+     - 94.1 to 95.6
+     - none
+     - 79.6
+   * - ``clk_dma``
+     - both
+     - FF
+     - 77.0 to 78.6
+     - none
+     - 65.6
 
-The core figure holds in ``func_high`` and ``func_low`` and includes the
-switch and test mux. The top balances the neighbouring stages on the same
-trunk to the latency that the Liberty views give. ``scan_clk`` has no
-insertion target.
+The skew, the spread of the register column, is 40.2 to 44.6 ps on the core
+tree and 1.3 to 1.6 ps on the DMA tree. ``make clock-check`` on the same
+layout reads the flow's own parasitics at SS and gave a core skew of 41.2 ps
+with an insertion of 269.2 ps in ``func_high`` and 266.8 ps in ``func_low``,
+and 1.5 ps and 127.6 ps on the DMA tree. The top balances the neighbouring
+stages on the same trunk to the latency that the Liberty views give.
 
 Both ``clk_hi`` and ``clk_lo`` must run at power-up until the clock switch has
 settled, and from any change of ``rate_select`` until the switch is complete.
@@ -123,17 +163,30 @@ Reset sequencing
   clear handshake run. They may be released in any order.
 * Later, either reset may be asserted alone. It must be held for at least four
   cycles of its domain's clock so that the synchronizer sees it.
-* After ``rst_core_n`` rises, upstream should send nothing until the match
-  port is open (see *Interface*, section *Resets*). Earlier words are dropped
-  and counted.
+* After ``rst_core_n`` rises, the block clears its table for 128 core cycles
+  and the match port stays closed. Upstream should send nothing before the
+  131st core edge after the rise, or the 132nd when the synchronizer takes an
+  extra cycle (*Interface*, section *Resets*). Earlier words are dropped and
+  counted.
 
 Rate select
 -----------
 
 ``rate_select`` comes from the chip clock controller and is synchronized
-inside the block. It must change only while upstream is drained, and must not
-change back before the switch is complete (16 ``clk_lo`` cycles). What the
-match port requires meanwhile is given in *Interface*, section *Clock switch*.
+inside the block. It must change only while upstream is drained, so that
+``match_valid`` is low at every ``clk_core`` edge until the switch is
+complete, and it must not change back before then. The switch completes
+within 16 ``clk_lo`` cycles (21.3 ns) of the change, and the top must hold
+both conditions for that long. *Interface*, section *Clock switch*, gives the
+edges. The longest switch in the switchover record is 4.09 ``clk_lo`` cycles,
+in a run of the final netlist with SS delays (``make switchover-layout``).
+
+In those runs with the layout's delays the shortest ``clk_core`` low phase is
+428 ps at SS and 437 ps at FF, against the 444 ps that *Interface* promises,
+in steady ``clk_hi`` running as well as around a switch. The testbench also
+reports errors in each of these runs, while the reference-model check passes.
+The item is open (``signoff/pending``, row ``switchover_layout_phase``). Until
+it is closed the top should not rely on the 444 ps phase of ``clk_core``.
 
 Power and IR drop
 -----------------
@@ -142,8 +195,9 @@ The block's supply pins are its M7 straps. They run vertically, 0.544 µm wide,
 with one VDD and one VSS strap every 10.8 µm. The top's M8 straps cross them,
 and the vias at those crossings are the feed points. The block was signed off
 with M8 straps of each net every 20 µm, VDD from y = 5 µm and VSS from y =
-15 µm, which gives 65 VDD and 54 VSS feed points. A top with a coarser M8
-pitch must check the block's drop again.
+15 µm above the block's origin, which gives 65 VDD and 54 VSS feed points. A
+top with a coarser M8 pitch or another offset must check the block's drop
+again.
 
 The block's limit is 2% per rail (14 mV at 0.7 V), measured from these feed
 points to every cell. The drop in the top's M8 and M9, from the bumps to the
@@ -151,20 +205,90 @@ feed points, is not part of it and must be budgeted by the top. The sign-off
 command reads the feed points from ``[power]`` in the sign-off configuration,
 where ``scripts/ir_sources.py`` lists them from the routed layout.
 
-We estimate the block at 55 to 65 mW at 1.125 GHz, about 93 mA per rail at 65
-mW, with each of the ten register files taken as 3 mW. The sign-off power
-report gives the figure from the workload run.
+The static drop of the record run, with the power of the ``func_high``
+workload:
+
+.. list-table:: Static IR drop, sign-off record run
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Rail
+     - Drop
+     - Worst cell
+   * - VDD
+     - 1.02% (7.13 mV)
+     - bank 6's register file, (5.5, 112.0) µm
+   * - VSS
+     - 1.75% (12.3 mV)
+     - ``macro_clock_driver_10``, (62.3, 126.9) µm, in the strip above the
+       last row of VSS feed points at y = 115 µm
+
+VSS has 1.7 mV in hand, and its worst cells sit above the last VSS row. A top
+that drops that row or moves it down takes the margin away.
+
+.. list-table:: Power per mode, mW
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Mode
+     - Total
+     - Logic
+     - Register files
+     - Source
+   * - ``func_high``
+     - 39.7
+     - 9.7
+     - 30.0
+     - sign-off power check, record run, workload at TT
+   * - ``func_low``
+     - about 26.5
+     - about 6.5
+     - about 20.0
+     - estimate, ``func_high`` scaled by 750/1125
+   * - ``scan_shift``
+     - not measured
+     -
+     -
+     -
+
+In ``func_high`` the logic splits into 7.19 mW internal, 2.49 mW switching and
+0.04 mW leakage power. The register files are the specification's 3 mW each
+(*Specification*, section *Power*), so the total rests on that figure. The
+sign-off power check takes its activity from the workload run of the testbench, which clocks
+the core with ``clk_hi`` at 0.889 ns. A run of the same check with ``func_low``
+set as its mode on the record layout therefore gave the same 39.72 mW, and
+``func_low`` is not simulated. Its figure assumes the same activity per core
+cycle. It also scales the DMA domain, whose clock stays at 500 MHz, so it is
+slightly low. The workload has no shift activity, so ``scan_shift`` power was not measured. At
+39.7 mW and 0.7 V the block draws about 57 mA per rail.
 
 Scan
 ----
 
 ``scan_mode`` is static and is 1 only in test, where ``scan_clk`` clocks both
-trees. There are ``SCAN_CHAINS`` chains, each core chain with at most 900
-flops and the DMA domain on a chain of its own. The chains are stitched by
-location in layout, and their order is known only from the scan description.
-The polarity changes along a chain, because the kit's scan flop has only an
-inverted output. The reset synchronizers and the clock switch are not on any
-chain.
+trees. There are nine chains (``SCAN_CHAINS``). The eight core chains hold
+819 flops each but one of 818, and the DMA domain is on a chain of its own
+(``scan_in[8]`` to ``scan_out[8]``) with 71 flops. Core chains may hold 900
+flops and any chain 1,000 (*Specification*, section *Size*).
+
+The chains are stitched by location after global placement and ordered again
+after the clock tree, which makes the flops of each leaf buffer neighbours.
+6,234 of the 6,613 links lie within one leaf net (*Hold-fix recovery*). Their
+order is therefore known only from the scan description,
+``flow_counter_scan_chains.txt`` of ``make views``. It is the flow's
+``scan_chains.txt``, written after the tree and copied unchanged, with one
+line per flop giving the chain, the position from ``scan_in`` and the
+instance.
+
+Each stage inverts, because the kit's scan flop has only an inverted output.
+A chain of odd length therefore delivers the complement of what entered, and
+the check below found ``scan_out`` inverted on the seven chains of 819 and the
+DMA chain, and true on the chain of 818. The reset synchronizers and the clock
+switch are not on any chain.
+
+``make scan-shift`` traced every chain of the record layout's final netlist
+against the scan description and shifted a pattern through each, and all 39
+of its checks passed.
 
 Hand-off views
 --------------
@@ -173,8 +297,11 @@ Hand-off views
 reads ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` from the flow's
 results folder, or from the folder given as ``VIEWS_RESULTS``, and writes to
 ``build/views/`` (``VIEWS_DIR``). Each step runs in a session of its own on two
-threads. On the routed database of commit 358d1fa the target took about four
-minutes, and two builds into different folders gave byte-identical files.
+threads. The committed views were rebuilt by ``make views`` from the record
+layout, whose database checksum the manifest holds. The pin order did not
+change. On the routed database of commit 358d1fa two builds into different
+folders gave byte-identical files, and that was not repeated on the record
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +336,10 @@ minutes, and two builds into different folders gave byte-identical files.
      - name, size and SHA-256 of each view, and the checksum of the database
        they come from
 
+The switchover record holds the RTL runs and the runs of the final netlist,
+without delays and with the layout's delays at SS and FF. The runs with delays
+miss the 444 ps phase (see *Rate select*).
+
 The models, the three SDC files, the pin order and the manifest of the last
 build are committed in ``views/``. The target ends by comparing the committed
 pin order with the one just built and stops on a difference, and the sign-off
@@ -225,9 +356,12 @@ The target also checks what it writes:
 * OpenROAD reads the abstract with and without the ``OVERLAP`` layer and finds
   the macro's size, all 162 pins and the obstructions
 * no shape of the GDS reaches more than half a row (0.135 µm) into the notch
-* a test top routes three ports of each side to its own edges, the match
-  ports across the notch, with no violation
+* a test top routes three ports of each side that has pins to its own edges,
+  the match ports across the notch, with no violation
 * no text view holds a path of the build machine
+
+On the record layout every one of these checks passed, and the test top
+routed its nine nets with no violation.
 
 Abstract
 --------
@@ -264,15 +398,19 @@ OpenROAD's router found no access point on ``clk_hi``. The block's origin
 should therefore lie on a multiple of 0.192 µm, the common multiple of the M4
 to M7 pitches.
 
-Two things in the GDS are not in the abstract. The rails and the cells of the
-row under the notch reach up to 22 nm into it (the gate cut layer, and 9 nm
-on M1, M2, V0 and V1), because the kit's cells draw their rails across the
-row edge. The TCAM needs a halo on its lower edge that covers these shapes
-with the kit's spacing. The GDS
-also marks the whole box on the die area layer (235/0) and the notch on the
-layer that the stream-out gives the placement blockage (31/0). Both mark
-areas only, and a merge at the top should drop them. These figures come from
-``make views`` on the routed database of commit 358d1fa.
+Two things in the GDS are not in the abstract. The cells and rails of the
+row under the notch reach into it, because the kit's cells draw their rails
+across the row edge: the gate cut layer by 22 nm, V0, M1, V1 and M2 by 9 nm,
+and the gate and local interconnect layers by 8 nm or less. The TCAM must
+therefore keep a halo of 0.135 µm (half a row) on its edges that face the
+block. ``make views`` holds every shape of the block within that depth, which
+leaves at least 113 nm between the two, against 18 nm of spacing on V0 to M2
+in the kit's technology LEF. The gate cut layer has no rule in that LEF, and
+the gap was not checked with the kit's DRC deck at a top. The GDS also marks
+the whole box on the die area layer (235/0) and the notch on the layer that
+the stream-out gives the placement blockage (31/0). Both mark areas only, and
+a merge at the top should drop them. These figures come from ``make views``
+on the record layout.
 
 Timing models
 -------------
@@ -285,35 +423,42 @@ the model. The library is named ``flow_counter_<mode>_<corner>``, the cell
 ``flow_counter``. Times are in ps and capacitances in fF.
 
 The clock pins carry the insertion delay of the built trees, so that the top
-can balance its trunk. The figures below are the models' minimum and maximum
-clock tree paths for a rising edge with an ideal slew at the pin. They include
-the 5% early and late derates, and they leave out the input driver that the
-clock check counts.
+can balance its trunk. The table gives the models' minimum and maximum clock
+tree paths for a rising edge with an ideal slew at the pin, read from the
+committed models. They include the 5% early and late derates, and they leave
+out the input driver that the arrivals under *Clocks* count.
 
-.. list-table:: Insertion delay in the committed models, ps
+.. list-table:: Clock tree paths in the committed models, ps
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Corner
      - ``clk_hi`` in ``func_high``
      - ``clk_lo`` in ``func_low``
-     - ``clk_dma``
+     - ``clk_dma``, either mode
    * - SS
-     - 180.0 to 221.7
-     - 179.2 to 220.4
-     - 97.7 to 104.8
+     - 14.32 to 241.73
+     - 14.37 to 239.66
+     - 100.36 to 106.93
    * - TT
-     - 135.8 to 171.4
-     - 135.1 to 170.4
-     - 73.8 to 79.5
+     - 11.46 to 192.16
+     - 11.50 to 190.48
+     - 76.74 to 81.89
    * - FF
-     - 112.0 to 145.6
-     - 111.4 to 144.5
-     - 60.9 to 65.7
+     - 9.96 to 168.24
+     - 9.99 to 166.63
+     - 63.74 to 68.25
 
-The idle source clock also has a clock tree path in each mode, to the
-registers of its own side of the clock switch. Note the following about the
-models:
+The minimum on ``clk_hi`` and ``clk_lo`` is not a tree sink. It is the
+switch's own synchronizer flops, which hang on their gate's clock net at the
+root of the tree, and the timer counts them as registers of the source clock.
+The top must balance to the maximum and must not take the minimum as the
+tree's early arrival. The earliest early arrival at a tree sink is given
+under *Clocks*. The idle source clock has a clock tree path in each mode to
+the synchronizers of its own side only (``clk_lo`` in ``func_high`` 14.37 to
+14.86 ps at SS).
+
+Note the following about the models:
 
 * The router leaves exceptions that have ``-to`` or ``-through`` out of a
   model. In this block these are the bounds of the crossings and of the clock
@@ -322,7 +467,7 @@ models:
   of their synchronizers, and without hold checks because of their hold false
   paths.
 * ``scan_shift`` has no model.
-* The cell's area (7,609 µm² in the ``func_high`` SS model) is not the
+* The cell's area (7,035 µm² in the ``func_high`` SS model) is not the
   footprint of the L (13,121 µm²).
 
 Constraints as handed over
@@ -340,7 +485,7 @@ Pin order
 
 ``flow_counter_pins.csv`` is read from the routed DEF and lists the ports
 counterclockwise from the lower left corner of the L, followed by the supply
-straps. Where the *Pins* section above differs, the file holds.
+straps.
 
 .. list-table::
    :header-rows: 1

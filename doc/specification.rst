@@ -827,9 +827,11 @@ Each macro is taken as 3 mW at 1.125 GHz with both ports active every cycle,
 30 mW for ten. The platform's Liberty gives each clock pin 1.345 pJ an edge,
 which is 2 pins × 2 edges × 1.345 pJ × 1.125 GHz = 6.1 mW a macro. The flow
 and sign-off therefore read a copy of that Liberty, made at build time with
-the internal power set to zero, and add the specified 3 mW (R14). We estimate
-the logic at 25 to 35 mW and the whole block at about 55 to 65 mW. All of
-these are estimates, since the macro has only a typical model.
+the internal power set to zero, and add the specified 3 mW (R14). Before the
+RTL we estimated the logic at 25 to 35 mW. The sign-off power check of the
+record layout gave 39.7 mW on the ``func_high`` workload, 9.7 mW of it logic
+(*Sign-off of the recovered layout*). All of these are estimates, since the
+macro has only a typical model.
 
 IR drop
 ~~~~~~~
@@ -841,7 +843,7 @@ that the project builds. ``flow_counter`` is flat, a single level, so the whole
 top's M8 straps cross the block's M7 straps, to every cell. The drop in the
 top's M8 and M9, from the bumps to those feed points, is the top's budget, and
 the integration notes give the feed-point pattern that our figure assumes. At
-65 mW the block draws about 93 mA per rail.
+39.7 mW the block draws about 57 mA per rail.
 
 Size
 ----
