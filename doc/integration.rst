@@ -310,7 +310,7 @@ layout.
    * - File
      - Contents
    * - ``flow_counter.gds``
-     - the flow's filled and merged GDS, copied unchanged
+     - the flow's filled and merged GDS, written again without timestamps so that two builds give the same file
    * - ``flow_counter.lef``
      - the abstract, described under *Abstract*
    * - ``flow_counter.v``
