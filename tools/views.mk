@@ -44,7 +44,7 @@ views: $(VIEWS_DEF) $(VIEWS_RESULTS)/6_final.gds $(FLOW_MACRO_LIB)
 	test -s $(VIEWS_ODB)
 
 	# GDS, SCAN DESCRIPTION, SWITCHOVER RECORD
-	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/flow_counter.gds
+	$(or $(PYTHON_EXE),python3) scripts/views/gds_copy.py $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/flow_counter.gds
 	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_DIR)/flow_counter_scan_chains.txt
 	cp runs/switchover_record.txt $(VIEWS_DIR)/switchover_record.txt
 
