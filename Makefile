@@ -42,8 +42,8 @@ ci: check-function unit model-test synth place equivalence early floorplan-check
 
 # SIGN-OFF
 # The views are built first, since the sign-off command holds the committed ones equal to
-# them. The sign-off command and the project's own checks all run, and the target fails if
-# any failed.
+# them. The sign-off command and the project's own checks all run, each whatever the others
+# gave, and the target fails if any failed.
 .PHONY: slvt-share signoff
 slvt-share: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $<
@@ -53,5 +53,5 @@ signoff: synth route views $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/flow_counter -j 8 || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
-	$(MAKE) --no-print-directory switchover-layout four-state scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k switchover-layout four-state scan-shift || status=1; \
 	exit $$status
