@@ -4,9 +4,9 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of ``flow_counter`` to chip integration. The release
-commit and the result of ``make signoff`` from a clean checkout of it are given under
-*Release run* below.
+Release 1.0 is the first hand-off of ``flow_counter`` to chip integration. Its release
+commit is 9997628, tagged ``v1.0``. The result of ``make signoff`` from a clean checkout
+of it is given under *Release run* below.
 
 Contents
 ~~~~~~~~
@@ -70,4 +70,34 @@ Known limitations:
 Release run
 ~~~~~~~~~~~
 
-To be filled in from the clean-checkout run of the release commit.
+``make signoff`` ran from a clean clone of 9997628 with an empty ``build/`` and an empty
+``HOME``, in 47 min. It rebuilt synthesis, the layout through routing and the ECO stage,
+and the views, and then ran the sign-off command whole and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF OPEN: 28 checks passed, ``goals`` open on the pending row for the
+       die area, ``rebuilt`` 11 of 11 (the committed views equal the built
+       ones), ``record`` 19 of 19 (every figure within the record's tolerance
+       of ``runs/signoff.csv``). ``lock`` was not applicable in the clone.
+   * - ``clock-check``
+     - both modes meet every target
+   * - ``slvt-share``
+     - 2.1% SLVT
+   * - ``switchover-layout``
+     - 150 passed, 12 failed: the RTL runs pass, and the netlist runs with SS
+       and FF delays fail the phase check only (428 and 437 ps), as the
+       pending row states
+   * - ``four-state``
+     - 26 passed
+   * - ``scan-shift``
+     - 39 passed
+
+Its figures equal those of the record run: setup +79.5 ps and hold +5.0 ps, power
+39.717 mW, cell area 4,283.2 µm². The target ends with a failure because of the
+switchover check, and the block is not signed off.

@@ -181,3 +181,13 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
      - 0
      - 4,283
      - Sign-off of the recovered layout
+   * - Release run, clean checkout
+     - 9997628
+     - sign-off, all modes and corners, and own checks
+     - +79.5 (SS)
+     - 0
+     - −41.8
+     - 0
+     - 0
+     - 4,283
+     - Release notes, *Release run*

@@ -12,12 +12,14 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
 ## Status
 
-Release 1.0 is declared at the commit that the release notes (`doc/release_notes.rst`)
-name, tagged `v1.0`. The RTL is frozen at commit 5892a6f (see *RTL freeze* in the
-specification).
+Release 1.0 is declared at commit 9997628, tagged `v1.0` (`doc/release_notes.rst`). The
+RTL is frozen at commit 5892a6f (see *RTL freeze* in the specification). `make signoff`
+from a clean checkout of 9997628 rebuilt everything in 47 min and gave SIGNOFF OPEN with
+every figure within the record's tolerance, and all of the project's own checks passed
+but the switchover on the final netlist (below).
 
-The layout of the flow at commit 26f3046 was signed off whole in all three modes at SS,
-TT and FF (the record run, *Sign-off of the recovered layout* in `runs/`, committed with
+The sign-off command ran whole on the layout of the flow at commit 26f3046, in all three
+modes at SS, TT and FF (the record run, *Sign-off of the recovered layout* in `runs/`, committed with
 its figures at ec99f07). Every check of the sign-off command passed except one goal, so
 the verdict with `signoff/pending` in place is **SIGNOFF OPEN**, not PASS. Two items are
 open, each a row of `signoff/pending`:
