@@ -41,27 +41,27 @@ by `make views`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | bench `workload`, record run |
-| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, record run |
-| Cells (estimate 50,000, NUM_BANKS 6 to 10) | <= 100,000 | 21,661 synthesized, 10 banks | record run |
-| Setup at SS, func_high / func_low / scan_shift | >= 0 | +79.5 / +321.0 / +751.3 ps | record run |
-| Hold at SS / FF, every mode | >= 0 | +27.8 / +5.0 ps | record run |
-| Hold-fix cells | project aim < 1,500 | 776 | `scripts/hold_cells.tcl`, record layout |
-| clk_core skew, func_high and func_low | <= 80 ps | 41.2 ps | `make clock-check`, record layout |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 269.2 / 266.8 ps | `make clock-check`, record layout |
-| clk_dma skew / insertion | <= 80 / 350 ps | 1.5 / 127.6 ps | `make clock-check`, record layout |
-| SLVT share of cells | <= 25% | 2.1% | `make slvt-share`, record layout |
-| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.75% | record run |
-| Power, func_high workload | none | 39.7 mW (macros 30.0, estimate) | record run |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, record layout |
-| Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 444 ps | 444 / 428 / 437 ps (open) | `make switchover-layout`, record layout |
-| Switchover: time to the new clock | <= 16 clk_lo cycles | 4.09 cycles at most | `make switchover-layout`, record layout |
-| Die area (outline frozen at RTL freeze) | <= 15,559 µm² | 15,559.018 µm² (open) | record run |
+| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | bench `workload`, record run, flow of 26f3046 |
+| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, record run, flow of 26f3046 |
+| Cells (estimate 50,000, NUM_BANKS 6 to 10) | <= 100,000 | 21,661 synthesized, 10 banks | record run, flow of 26f3046 |
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +79.5 / +321.0 / +751.3 ps | record run, flow of 26f3046 |
+| Hold at SS / FF, every mode | >= 0 | +27.8 / +5.0 ps | record run, flow of 26f3046 |
+| Hold-fix cells | project aim < 1,500 | 776 | `scripts/hold_cells.tcl`, record layout of 26f3046 |
+| clk_core skew, func_high and func_low | <= 80 ps | 41.2 ps | `make clock-check`, record layout of 26f3046 |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 269.2 / 266.8 ps | `make clock-check`, record layout of 26f3046 |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.5 / 127.6 ps | `make clock-check`, record layout of 26f3046 |
+| SLVT share of cells | <= 25% | 2.1% | `make slvt-share`, record layout of 26f3046 |
+| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.75% | record run, flow of 26f3046 |
+| Power, func_high workload | none | 39.7 mW (macros 30.0, estimate) | record run, flow of 26f3046 |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 819, DMA chain of 71 | `make scan-shift`, record layout of 26f3046 |
+| Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 444 ps | 444 / 428 / 437 ps (open) | `make switchover-layout`, record layout of 26f3046 |
+| Switchover: time to the new clock | <= 16 clk_lo cycles | 4.09 cycles at most | `make switchover-layout`, record layout of 26f3046 |
+| Die area (outline frozen at RTL freeze) | <= 15,559 µm² | 15,559.018 µm² (open) | record run, flow of 26f3046 |
 | Starting utilization of the L | 54% | 54.1% | `make floorplan-check`, 358d1fa |
-| Routing layers | M1 to M7 | M2 to M7, 0 violations | record run |
-| DRC / LVS | no class beyond a stock block's | pass / pass | record run |
-| Coverage, lines / branches | >= 90% | 100% / 100% | record run |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | record run |
+| Routing layers | M1 to M7 | M2 to M7, 0 violations | record run, flow of 26f3046 |
+| DRC / LVS | no class beyond a stock block's | pass / pass | record run, flow of 26f3046 |
+| Coverage, lines / branches | >= 90% | 100% / 100% | record run, flow of 26f3046 |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | record run, flow of 26f3046 |
 
 Macro paths, power and IR drop rest on the register file's typical-only view and are
 estimates. The surviving mutants (2 and 99) and the reasons no bench test reaches them
