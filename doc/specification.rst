@@ -661,8 +661,8 @@ At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
      - Value
    * - Box (die), W × H
      - 119.556 × 130.140 µm
-   * - Die area (the bounding box)
-     - 15,559 µm²
+   * - Die area (the bounding box), and the specification's goal
+     - 15,559.02 µm², at most 15,560 µm²
    * - Core box (die less the core margin)
      - 117.396 × 127.98 µm, 15,024 µm²
    * - Notch

@@ -114,8 +114,8 @@ figure = "bench_sweep_cycles"
 max = 2200
 
 # OUTLINE
-# Fixed at RTL freeze: the L's bounding box of 119.556 x 130.140 um at 54% starting
-# utilization. The figure counts the bounding box, notch included.
+# Fixed at RTL freeze: the L's bounding box of 119.556 x 130.140 um (15,559.02 um2) at
+# 54% starting utilization. The figure counts the bounding box, notch included.
 [[goal]]
 figure = "die_area_um2"
-max = 15559
+max = 15560
