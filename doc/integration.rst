@@ -398,6 +398,25 @@ OpenROAD's router found no access point on ``clk_hi``. The block's origin
 should therefore lie on a multiple of 0.192 µm, the common multiple of the M4
 to M7 pitches.
 
+The block is also placed mirrored, so ``make views`` builds the test top four
+times, with the block in R0, MX, MY and R180. Each top wires the first, middle
+and last port of the bottom, left and notch sides to the edge of the top that
+the side then faces, the match ports across the notch, and places a
+``BUFx2_ASAP7_75t_R`` in the notch that drives one more match port from a pin
+of the top. The routing step fails on a routing violation or a net without
+wire, and on a notch cell that overlaps the ``OVERLAP`` shape or any
+obstruction of the placed abstract or comes within 0.135 µm of the L. A check
+of its own then follows the routed shapes of each net and fails on an open.
+The grid rule above holds only in an axis that is not mirrored. Mirroring
+turns the 12 nm offset of the platform's M4 and M5 tracks into −12 nm, so in a
+mirrored axis the block's origin must lie 0.024 µm off the 0.192 µm grid (in y
+for MX, in x for MY, in both for R180). With the origin of the MX top on the
+grid, the router found no access point on any of its seven M4 pins. On the
+layout of flow commit f988d8b all four tops routed their 11 nets with no
+violation and no open (``make views``, see *Abstract in four orientations* in
+``runs/``). The tops have no power grid, and no DRC deck or LVS was run on
+them.
+
 Two things in the GDS are not in the abstract. The cells and rails of the
 row under the notch reach into it, because the kit's cells draw their rails
 across the row edge: the gate cut layer by 22 nm, V0, M1, V1 and M2 by 9 nm,
