@@ -139,13 +139,48 @@ views: $(VIEWS_DEF) $(VIEWS_RESULTS)/6_final.gds $(FLOW_MACRO_LIB)
 	  --generator "$(call views_note,scripts/views/pin_order.py)" --out $(VIEWS_DIR)/flow_counter_pins.csv
 
 	# ROUTING AT A TEST TOP
-	# A few ports of each side are wired to the edges of a top, the notch ones across the notch.
+	# One top for each orientation. Three ports of each side that has pins are wired to the
+	# edge of the top that the side faces, the notch ones across the notch, and a buffer in
+	# the notch drives one more notch port. The buffer keeps the half row (0.135 um) off the
+	# L that the block's rails may reach into the notch.
+	for orientation in R0 MX MY R180; do \
+	  python3 scripts/views/top_probe.py --def $(VIEWS_DEF) --pins $(VIEWS_DIR)/flow_counter_pins.csv \
+	    --tracks $(VIEWS_PLATFORM)/openRoad/make_tracks.tcl --cell-lef $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --orientation $$orientation --out $(VIEWS_WORK)/probe_top_$$orientation.def > $(VIEWS_WORK)/probe_top_$$orientation.txt \
+	    || { cat $(VIEWS_WORK)/probe_top_$$orientation.txt; exit 1; }; \
+	  VIEWS_TECH_LEF=$(VIEWS_WORK)/tech_overlap.lef VIEWS_LEF=$(VIEWS_DIR)/flow_counter.lef \
+	    VIEWS_CELL_LEF=$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef VIEWS_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl \
+	    VIEWS_TOP_DEF=$(VIEWS_WORK)/probe_top_$$orientation.def VIEWS_ORIENTATION=$$orientation VIEWS_TOP_HALO=0.135 \
+	    VIEWS_TOP_DRC=$(VIEWS_WORK)/probe_top_$${orientation}_drc.rpt VIEWS_ROUTED_DEF=$(VIEWS_WORK)/probe_top_$${orientation}_routed.def \
+	    $(call views_step,top_route,probe_top_$$orientation); \
+	  python3 scripts/views/top_wiring.py --def $(VIEWS_WORK)/probe_top_$${orientation}_routed.def \
+	    --tech-lef $(VIEWS_WORK)/tech_overlap.lef --lef $(VIEWS_DIR)/flow_counter.lef \
+	    --lef $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef --label $$orientation \
+	    > $(VIEWS_WORK)/probe_top_$${orientation}_wiring.log || { cat $(VIEWS_WORK)/probe_top_$${orientation}_wiring.log; exit 1; }; \
+	done
+	grep -h -E '^top_(route|wiring):' $(foreach orientation,R0 MX MY R180, \
+	  $(VIEWS_WORK)/probe_top_$(orientation).log $(VIEWS_WORK)/probe_top_$(orientation)_wiring.log)
+
+	# The session must refuse a notch cell moved onto the L, before it routes.
 	python3 scripts/views/top_probe.py --def $(VIEWS_DEF) --pins $(VIEWS_DIR)/flow_counter_pins.csv \
-	  --out $(VIEWS_WORK)/probe_top.def
-	VIEWS_TECH_LEF=$(VIEWS_WORK)/tech_overlap.lef VIEWS_LEF=$(VIEWS_DIR)/flow_counter.lef \
-	  VIEWS_TOP_DEF=$(VIEWS_WORK)/probe_top.def VIEWS_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl \
-	  VIEWS_TOP_DRC=$(VIEWS_WORK)/probe_top_drc.rpt $(call views_step,top_route,probe_top)
-	grep '^top_route:' $(VIEWS_WORK)/probe_top.log
+	  --tracks $(VIEWS_PLATFORM)/openRoad/make_tracks.tcl --cell-lef $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --orientation MX --cell-at -2 4 --out $(VIEWS_WORK)/cell_on_l.def > /dev/null
+	! ( VIEWS_TECH_LEF=$(VIEWS_WORK)/tech_overlap.lef VIEWS_LEF=$(VIEWS_DIR)/flow_counter.lef \
+	    VIEWS_CELL_LEF=$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef VIEWS_TRACKS=$(VIEWS_PLATFORM)/openRoad/make_tracks.tcl \
+	    VIEWS_TOP_DEF=$(VIEWS_WORK)/cell_on_l.def VIEWS_ORIENTATION=MX VIEWS_TOP_HALO=0.135 \
+	    VIEWS_TOP_DRC=$(VIEWS_WORK)/cell_on_l_drc.rpt VIEWS_ROUTED_DEF=$(VIEWS_WORK)/cell_on_l_routed.def \
+	    $(call views_step,top_route,cell_on_l) ) > /dev/null
+	grep -q "overlaps the block's OVERLAP shape" $(VIEWS_WORK)/cell_on_l.log
+	! test -e $(VIEWS_WORK)/cell_on_l_routed.def
+
+	# The wiring check must find the open that a block pin moved by one M4 track leaves.
+	awk '/^  PIN match_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; $$0 = "        " $$0; pin = 0 } \
+	  { print }' $(VIEWS_DIR)/flow_counter.lef > $(VIEWS_WORK)/pin_moved.lef
+	! cmp -s $(VIEWS_DIR)/flow_counter.lef $(VIEWS_WORK)/pin_moved.lef
+	! python3 scripts/views/top_wiring.py --def $(VIEWS_WORK)/probe_top_R0_routed.def \
+	  --tech-lef $(VIEWS_WORK)/tech_overlap.lef --lef $(VIEWS_WORK)/pin_moved.lef \
+	  --lef $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef --label pin_moved > $(VIEWS_WORK)/pin_moved.log
+	grep -q 'net_match_data\[0\] is open' $(VIEWS_WORK)/pin_moved.log
 
 	# MANIFEST
 	python3 scripts/views/manifest.py --source $(VIEWS_ODB) \
