@@ -3,25 +3,59 @@ import argparse
 import re
 import sys
 import textwrap
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from check_trace import check_text  # noqa: E402
+from check_trace import Trace  # noqa: E402
 
-LO_PERIOD_PS = 1333.3
-SWITCH_LIMIT_PS = 21333
+LO_PERIOD_FS = 1e6 / 0.75
+SWITCH_LIMIT_FS = 21_333_000
+MIN_PHASE_FS = 444_000
 CHECK_LINE = re.compile(r"CHECK (\S+) (PASS|FAIL)\b ?(.*)")
 FIGURE_LINE = re.compile(r"FIGURE (\S+) (-?[0-9.]+)")
 SWITCH_LINE = re.compile(
-    r"SWITCH (\d+) (hi_to_lo|lo_to_hi) toggle_ps (\d+) last_old_ps (-?\d+) first_new_ps (-?\d+) "
+    r"SWITCH (\d+) (hi_to_lo|lo_to_hi) toggle_fs (\d+) last_old_fs (-?\d+) first_new_fs (-?\d+) "
     r"lo_cycles (-?[0-9.]+) sweeping ([01]) words (\d+) inputs (\d+)")
+BENCH_COUNT = re.compile(r"(\d+) errors")
+
+# ERROR LINES
+# The bench writes "ERROR <fs> fs <kind>: <message>". Assertions and $error calls are
+# reported by the simulator itself, and any other line that starts like an error is
+# counted as unread.
+BENCH_ERROR = re.compile(r"ERROR (\d+) fs ([^:]+): (.*)")
+PHASE_VALUE = re.compile(r"(\d+\.\d) ps")
+SIMULATOR_ERROR = re.compile(r"ERROR|%Error")
+PHASE_KINDS = ("clk_core low phase", "clk_core high phase")
+BENCH_KINDS = PHASE_KINDS + (
+    "clk_core unknown", "edge from neither source", "edge from deselected source", "stream sequence",
+    "stream idle data", "switch time", "switch conditions", "eviction records", "watchdog")
+SIMULATOR_KIND = "simulator error or assertion"
+UNREAD_KIND = "unread error line"
+MODEL_KIND = "reference model"
+TIMING_KINDS = ("timing check before the core reset release", "timing check at a first synchronizer stage",
+                "timing check elsewhere")
+UNITS = {-15: "fs", -12: "ps", -9: "ns", -6: "us", -3: "ms", 0: "s"}
 DIRECTIONS = {"hi_to_lo": "clk_hi to clk_lo", "lo_to_hi": "clk_lo to clk_hi"}
 CORE_RELEASE_LINE = re.compile(r"TRACE RESET (\d+) core 0")
 FIRST_STAGE = re.compile(r"\.u_sync_cell\w*\.stage\[0\]")
 TIMING_COLUMNS = 8
 STATE_PHASES = [("clk_hi steady", "steady_hi"), ("clk_lo steady", "steady_lo"), ("around switches", "switch")]
+
+
+# Phases are rounded down, so that a phase shown at the limit is never short of it.
+def show_ps(value):
+    text = str(value)
+    if not text.isdigit():
+        return "?"
+    return f"{int(text) // 1000}.{int(text) % 1000 // 100}"
+
+
+def show_precision(exponent):
+    base = 3 * ((exponent + 15) // 3) - 15
+    return f"{10 ** (exponent - base)} {UNITS.get(base, f'x 1e{base} s')}"
 
 
 class Run:
@@ -36,6 +70,12 @@ class Run:
         self.timing_report = None
         self.timing_counts = None
         self.expected_here = []
+        self.precision_limit_fs = None
+        self.precision = None
+        self.breakdown = False
+        self.kinds = Counter()
+        self.phase_ranges = {}
+        self.model_failures = None
 
     def add(self, passed, text):
         self.results.append((passed, text))
@@ -52,6 +92,7 @@ class Run:
         self.add(status == 0, f"exit status {status if status is not None else 'missing'}")
 
         seen = set()
+        bench_count = None
         for line in text.splitlines():
             check = CHECK_LINE.match(line)
             figure = FIGURE_LINE.match(line)
@@ -60,10 +101,25 @@ class Run:
                 name, verdict, detail = check.groups()
                 seen.add(name)
                 self.add(verdict == "PASS", f"{name}: {detail}".rstrip(": "))
+                if name == "bench" and BENCH_COUNT.fullmatch(detail):
+                    bench_count = int(BENCH_COUNT.fullmatch(detail).group(1))
             elif figure:
                 self.figures[figure.group(1)] = figure.group(2)
             elif switch:
                 self.switches.append(switch.groups())
+            elif self.breakdown and SIMULATOR_ERROR.match(line):
+                error = BENCH_ERROR.match(line)
+                if error:
+                    self.kinds[error.group(2)] += 1
+                    value = PHASE_VALUE.match(error.group(3))
+                    if error.group(2) in PHASE_KINDS and value:
+                        low, high = self.phase_ranges.get(error.group(2), (value.group(1), value.group(1)))
+                        self.phase_ranges[error.group(2)] = (min(low, value.group(1), key=float),
+                                                             max(high, value.group(1), key=float))
+                elif line.startswith(("ERROR:", "%Error")):
+                    self.kinds[SIMULATOR_KIND] += 1
+                else:
+                    self.kinds[UNREAD_KIND] += 1
         for name in expected:
             if name not in seen:
                 self.add(False, f"{name}: no result printed")
@@ -71,17 +127,45 @@ class Run:
             if name not in seen:
                 self.add(False, f"{name}: no result printed")
 
+        if self.precision_limit_fs is not None:
+            self.check_precision()
+        if self.breakdown:
+            self.check_error_lines(bench_count)
         if self.switches:
             self.check_switches()
         if self.timing_report:
             self.check_timing(text)
         if trace:
-            report, passed = check_text(text, name=self.label)
+            model = Trace(text).run()
+            report, passed = model.summary(self.label)
+            self.model_failures = sum(len(messages) for messages in model.failures.values())
             lines = report.splitlines()
             self.trace_line = lines[-2] if len(lines) >= 2 else report
             for line in lines[:-2]:
                 print(f"  {line}")
             self.add(passed, f"reference model: {self.trace_line.split(': ', 2)[-1]}")
+
+    # A phase limit of 444 ps against a half period of 444.444 ps needs times far finer
+    # than 1 ps, so the precision that the run printed must not be coarser than the limit.
+    def check_precision(self):
+        exponent = self.figures.get("time_precision_exponent")
+        if exponent is None or not exponent.lstrip("-").isdigit():
+            self.add(False, "time precision: not printed by the run")
+            return
+        self.precision = int(exponent)
+        limit_exponent = len(str(self.precision_limit_fs)) - 16
+        self.add(10 ** (self.precision + 15) <= self.precision_limit_fs,
+                 f"time precision: {show_precision(self.precision)}, limit {show_precision(limit_exponent)}")
+
+    # Every error line must be of a kind that the record names, and as many as the bench
+    # counted.
+    def check_error_lines(self, bench_count):
+        bench_lines = sum(count for kind, count in self.kinds.items() if kind not in (SIMULATOR_KIND, UNREAD_KIND))
+        unknown = sorted(kind for kind in self.kinds if kind not in BENCH_KINDS + (SIMULATOR_KIND, UNREAD_KIND))
+        self.add(bench_count == bench_lines and not unknown and not self.kinds[UNREAD_KIND],
+                 f"error lines: {bench_lines} of the bench, which counted "
+                 f"{bench_count if bench_count is not None else 'none'}, {self.kinds[UNREAD_KIND]} unread"
+                 + (f", kinds not known here: {', '.join(unknown)}" if unknown else ""))
 
     # Every switch must finish inside the limit, with a sweep pass and the stream running
     # and no match word on the port.
@@ -90,10 +174,10 @@ class Run:
         self.add(directions == set(DIRECTIONS), f"directions: {len(self.switches)} switches, "
                  + ", ".join(DIRECTIONS[name] for name in sorted(directions)))
         times = [int(switch[4]) for switch in self.switches]
-        late = [time for time in times if time < 0 or time > SWITCH_LIMIT_PS]
+        late = [time for time in times if time < 0 or time > SWITCH_LIMIT_FS]
         longest = max(times)
-        self.add(not late, f"switch time: longest {longest / 1000:.3f} ns, "
-                 f"{longest / LO_PERIOD_PS:.2f} clk_lo cycles, limit {SWITCH_LIMIT_PS / 1000:.3f} ns")
+        self.add(not late, f"switch time: longest {longest / 1e6:.4f} ns, "
+                 f"{longest / LO_PERIOD_FS:.2f} clk_lo cycles, limit {SWITCH_LIMIT_FS / 1e6:.3f} ns")
         idle = [switch[0] for switch in self.switches if switch[6] != "1" or switch[7] == "0"]
         self.add(not idle, "sweeps and stream running at every switch"
                  + (f", not at switch {', '.join(idle)}" if idle else ""))
@@ -102,11 +186,16 @@ class Run:
                  + (f", words at switch {', '.join(busy)}" if busy else ""))
 
     # Once the core reset is released, only the first stage of a synchronizer may see a
-    # setup or hold violation, because it samples another clock's data by design.
+    # setup or hold violation, because it samples another clock's data by design. The report
+    # gives times in units of the simulator's precision.
     def check_timing(self, text):
         release = CORE_RELEASE_LINE.search(text)
+        exponent = self.figures.get("time_precision_exponent", "")
         if not release:
             self.add(False, "timing checks: no core reset release in the log")
+            return
+        if not exponent.lstrip("-").isdigit() or int(exponent) < -15:
+            self.add(False, "timing checks: no time precision of 1 fs or coarser in the log, to read the report by")
             return
         if not self.timing_report.is_file():
             self.add(False, f"timing checks: no report {self.timing_report}")
@@ -115,7 +204,8 @@ class Run:
         if not lines:
             self.add(False, f"timing checks: empty report {self.timing_report}")
             return
-        release_ps = int(release.group(1))
+        unit_fs = 10 ** (int(exponent) + 15)
+        release_fs = int(release.group(1)) * 1000
         before = first_stage = 0
         others = []
         for number, line in enumerate(lines[1:], start=2):
@@ -123,14 +213,15 @@ class Run:
             if len(fields) != TIMING_COLUMNS or not fields[0].isdigit():
                 self.add(False, f"timing checks: line {number} of {self.timing_report} not read: {line[:80]}")
                 return
-            if int(fields[0]) < release_ps:
+            if int(fields[0]) * unit_fs < release_fs:
                 before += 1
             elif FIRST_STAGE.search(fields[1]):
                 first_stage += 1
             else:
                 others.append(fields)
         self.timing_counts = (len(lines) - 1, before, first_stage, len(others))
-        detail = "".join(f", {fields[3]} at {fields[1]} at {fields[0]} ps" for fields in others[:3])
+        detail = "".join(f", {fields[3]} at {fields[1]} at {show_ps(int(fields[0]) * unit_fs)} ps"
+                         for fields in others[:3])
         self.add(not others, f"timing checks: {len(others)} violations after the core reset release outside "
                  f"first synchronizer stages{detail}")
 
@@ -140,19 +231,23 @@ class Run:
             lines.append(f"  {'switch':<8}{'direction':<20}{'last old edge':>15}{'first new edge':>16}"
                          f"{'clk_lo cycles':>15}{'sweeping':>10}{'stream words':>14}")
             for number, direction, _, last_old, first_new, cycles, sweeping, words, _ in self.switches:
-                lines.append(f"  {number:<8}{DIRECTIONS[direction]:<20}{int(last_old) / 1000:>12.3f} ns"
-                             f"{int(first_new) / 1000:>13.3f} ns{float(cycles):>15.2f}"
+                lines.append(f"  {number:<8}{DIRECTIONS[direction]:<20}{int(last_old) / 1e6:>12.4f} ns"
+                             f"{int(first_new) / 1e6:>13.4f} ns{float(cycles):>15.2f}"
                              f"{'yes' if sweeping == '1' else 'no':>10}{words:>14}")
             lines.append("")
         figures = self.figures
-        if "min_high_ps" in figures:
-            lines.append(f"  Shortest clk_core phase: high {figures['min_high_ps']} ps, "
-                         f"low {figures.get('min_low_ps', '?')} ps (limit 444 ps)")
-        if all(f"{key}_min_low_ps" in figures for _, key in STATE_PHASES):
+        if self.precision is not None:
+            lines.append(f"  Simulator time precision: {show_precision(self.precision)}")
+        if "min_high_fs" in figures:
+            lines.append(f"  Shortest clk_core phase: high {show_ps(figures['min_high_fs'])} ps, "
+                         f"low {show_ps(figures.get('min_low_fs', '?'))} ps (limit {show_ps(MIN_PHASE_FS)} ps)")
+        if all(f"{key}_min_low_fs" in figures for _, key in STATE_PHASES):
             lines.append("  Shortest clk_core phase, high / low: " + ", ".join(
-                f"{name} {figures[key + '_min_high_ps']} / {figures[key + '_min_low_ps']} ps"
+                f"{name} {show_ps(figures[key + '_min_high_fs'])} / {show_ps(figures[key + '_min_low_fs'])} ps"
                 for name, key in STATE_PHASES))
-        if self.timing_counts:
+        if self.breakdown:
+            lines += self.record_breakdown()
+        elif self.timing_counts:
             total, before, first_stage, others = self.timing_counts
             lines.append(f"  Timing check violations: {total}, of which {before} before the core reset release, "
                          f"{first_stage} at first synchronizer stages and {others} elsewhere")
@@ -171,6 +266,41 @@ class Run:
             lines.append(f"  {'PASS' if passed else 'FAIL'} {text}")
         return lines
 
+    # ERROR BREAKDOWN
+    # Timing check violations before the core reset release and at first synchronizer
+    # stages are expected, and the check of the timing report passes them.
+    def record_breakdown(self):
+        rows = [(kind, self.kinds[kind], True) for kind in BENCH_KINDS]
+        rows += [(kind, count, True) for kind, count in sorted(self.kinds.items()) if kind not in BENCH_KINDS]
+        if SIMULATOR_KIND not in self.kinds:
+            rows.append((SIMULATOR_KIND, 0, True))
+        if self.model_failures is not None:
+            rows.append((MODEL_KIND, self.model_failures, True))
+        if self.timing_counts:
+            _, before, first_stage, others = self.timing_counts
+            rows += zip(TIMING_KINDS, (before, first_stage, others), (False, False, True))
+        failing = sum(count for _, count, fails in rows if fails)
+        if not any(count for _, count, _ in rows):
+            return ["  Errors by kind: none of any kind (bench, simulator"
+                    + (", reference model" if self.model_failures is not None else "")
+                    + (", timing checks" if self.timing_counts else "") + ")"]
+
+        lines = ["", f"  {'Errors by kind':<48}{'count':>8}  {'effect':<10}phases"]
+        for kind, count, fails in rows:
+            span = " to ".join(self.phase_ranges[kind]) + " ps" if kind in self.phase_ranges else ""
+            lines.append(f"    {kind:<46}{count:>8}  {'fails' if fails else 'accepted':<10}{span}".rstrip())
+        phases = sum(self.kinds[kind] for kind in PHASE_KINDS)
+        others = [f"{kind} {count}" for kind, count, fails in rows if fails and count and kind not in PHASE_KINDS]
+        if not failing:
+            lines.append("  No failing error, only accepted timing check violations")
+        elif others:
+            lines.append(f"  Failing errors: {failing}, of which {failing - phases} are not short clk_core phases "
+                         f"({', '.join(others)})")
+        else:
+            lines.append(f"  Failing errors: {failing}, every one a short clk_core phase")
+        lines.append("")
+        return lines
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -185,7 +315,12 @@ def main():
     parser.add_argument("--note", action="append", default=[], help="paragraph after the introduction")
     parser.add_argument("--expect-for", nargs=2, action="append", default=[], metavar=("LABEL", "NAME"),
                         help="a result that only the run with this label must print")
+    parser.add_argument("--precision-limit-fs", type=int,
+                        help="every run must print its time precision, at most this coarse")
+    parser.add_argument("--error-breakdown", action="store_true", help="count the error lines of each run by kind")
     options = parser.parse_args()
+    if options.precision_limit_fs is not None and not re.fullmatch(r"10*", str(options.precision_limit_fs)):
+        parser.error("--precision-limit-fs must be a power of ten")
 
     labels = [label for label, _, _ in options.run]
     for label, _ in options.timing + options.expect_for:
@@ -199,6 +334,8 @@ def main():
         if label in timing:
             run.timing_report = Path(timing[label])
         run.expected_here = [name for run_label, name in options.expect_for if run_label == label]
+        run.precision_limit_fs = options.precision_limit_fs
+        run.breakdown = options.error_breakdown
         run.read(options.expect, options.trace)
         runs.append(run)
 
@@ -209,7 +346,9 @@ def main():
     if switches:
         lines += [f"Each run toggles rate_select {max(switches)} times, a few cycles into a sweep pass, with",
                   "the stream running and upstream drained for 16 cycles before the toggle. Edge times",
-                  "are measured on the clk_core net of the design, from the toggle.", ""]
+                  "are measured on the clk_core net of the design, from the toggle. Phases are measured",
+                  "to the simulator's time precision and shown rounded down to 0.1 ps, so a phase shown",
+                  "as 444.0 ps meets the limit.", ""]
     for note in options.note:
         lines += textwrap.wrap(note, 88) + [""]
     for run in runs:

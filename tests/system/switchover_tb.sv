@@ -1,16 +1,16 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module switchover_tb;
 
   import flow_counter_pkg::*;
 
   // LIMITS
-  localparam real HI_PERIOD = 0.8889;
-  localparam real LO_PERIOD = 1.3333;
+  localparam real HI_PERIOD = 1.0 / 1.125;
+  localparam real LO_PERIOD = 1.0 / 0.75;
   localparam real DMA_PERIOD = 2.0;
   localparam real SCAN_PERIOD = 10.0;
-  localparam longint MIN_PHASE_PS = 444;
-  localparam longint SWITCH_LIMIT_PS = 21333;  // 16 clk_lo cycles
+  localparam longint MIN_PHASE_FS = 444_000;
+  localparam longint SWITCH_LIMIT_FS = 21_333_000;  // 16 clk_lo cycles
   localparam int DRAIN_CYCLES = 16;
   localparam int QUEUE_ROOM = 26;             // eviction records in flight before a read-and-clear waits
   localparam int FLOWS = 1024;
@@ -77,7 +77,7 @@ module switchover_tb;
   int words_out = 0;
   int updates_sent = 0;
   int reads_sent = 0;
-  longint last_out_ps = 0;
+  longint last_out_fs = 0;
   real lo_offset = 0.11;
   int next_sequence = 0;
   bit [1:0] reset_sources = 2'b00;    // a core reset seen under clk_hi (bit 0) or clk_lo (bit 1)
@@ -87,9 +87,9 @@ module switchover_tb;
   bit switching = 1'b0;
   bit watching = 1'b0;                // from the toggle to the switch limit
   bit target_lo = 1'b0;
-  longint toggle_ps = 0;
-  longint first_new_ps = -1;
-  longint last_old_fall_ps = -1;
+  longint toggle_fs = 0;
+  longint first_new_fs = -1;
+  longint last_old_fall_fs = -1;
   bit last_rise_old = 1'b0;
   bit new_seen = 1'b0;
   int window_words = 0;
@@ -97,48 +97,60 @@ module switchover_tb;
   int passes_started = 0;
 
   // EDGE STATE
-  longint hi_rise_ps = -1;
-  longint lo_rise_ps = -1;
-  longint core_edge_ps = -1;
-  longint min_high_ps = 1000000;
-  longint min_low_ps = 1000000;
+  longint hi_rise_fs = -1;
+  longint lo_rise_fs = -1;
+  longint core_edge_fs = -1;
+  longint min_high_fs = 1_000_000_000;
+  longint min_low_fs = 1_000_000_000;
   int core_rises = 0;
   int unknown_edges = 0;
   int foreign_edges = 0;
   int late_old_edges = 0;
-  longint state_min_ps [3][2] = '{default: '{default: 1000000}};  // steady clk_hi, steady clk_lo, switch; low, high
+  longint state_min_fs [3][2] = '{default: '{default: 1_000_000_000}};  // steady clk_hi, steady clk_lo, switch; low, high
 
-  function automatic longint now_ps();
+  // TIME
+  function automatic longint now_fs();
     real now;
     now = $realtime;
-    return longint'(now * 1000.0);
+    return longint'(now * 1_000_000.0);
   endfunction
 
-  function automatic void fail(string message);
-    $display("ERROR %0d ps %s", now_ps(), message);
+  // The reference model reads TRACE times in whole picoseconds.
+  function automatic longint now_ps();
+    return (now_fs() + 500) / 1000;
+  endfunction
+
+  // Phases are shown rounded down to 0.1 ps, so that a shown 444.0 ps is never short.
+  function automatic string show_ps(longint time_fs);
+    return $sformatf("%0d.%0d", time_fs / 1000, (time_fs % 1000) / 100);
+  endfunction
+
+  function automatic void fail(string kind, string message);
+    $display("ERROR %0d fs %s: %s", now_fs(), kind, message);
     failures++;
   endfunction
 
   // CLOCKS
+  // Each edge time is taken from its count, so the rounding to 1 fs does not add up.
   initial begin : hi_clock
-    real edge_ns;
-    edge_ns = 0.0;
+    longint edges;
+    edges = 0;
     forever begin
-      edge_ns = edge_ns + HI_PERIOD / 2.0;
-      #(edge_ns - $realtime);
+      edges++;
+      #(real'(edges) * HI_PERIOD / 2.0 - $realtime);
       clk_hi = ~clk_hi;
     end
   end
 
   initial begin : lo_clock
-    real edge_ns;
+    longint edges;
     if ($value$plusargs("seed=%d", seed)) begin
       lo_offset = real'((seed * 389) % 1333) / 1000.0;
     end
-    edge_ns = lo_offset;
+    edges = 0;
     forever begin
-      edge_ns = edge_ns + LO_PERIOD / 2.0;
-      #(edge_ns - $realtime);
+      edges++;
+      #(lo_offset + real'(edges) * LO_PERIOD / 2.0 - $realtime);
       clk_lo = ~clk_lo;
     end
   end
@@ -162,21 +174,21 @@ module switchover_tb;
 
 `ifdef NETLIST
   // In the netlist clk_core follows its source by the tree and cell delays, so each rising
-  // edge is matched to the switch gate that rose at most SOURCE_WINDOW_PS before it. Each
+  // edge is matched to the switch gate that rose at most SOURCE_WINDOW_FS before it. Each
   // gate passes only its own source clock.
-  localparam longint SOURCE_WINDOW_PS = 150;
-  always @(posedge gated_hi) hi_rise_ps = now_ps();
-  always @(posedge gated_lo) lo_rise_ps = now_ps();
+  localparam longint SOURCE_WINDOW_FS = 150_000;
+  always @(posedge gated_hi) hi_rise_fs = now_fs();
+  always @(posedge gated_lo) lo_rise_fs = now_fs();
 
-  function automatic bit from_source(longint rise_ps, longint edge_ps);
-    return rise_ps >= 0 && edge_ps >= rise_ps && edge_ps - rise_ps <= SOURCE_WINDOW_PS;
+  function automatic bit from_source(longint rise_fs, longint edge_fs);
+    return rise_fs >= 0 && edge_fs >= rise_fs && edge_fs - rise_fs <= SOURCE_WINDOW_FS;
   endfunction
 `else
-  always @(posedge clk_hi) hi_rise_ps = now_ps();
-  always @(posedge clk_lo) lo_rise_ps = now_ps();
+  always @(posedge clk_hi) hi_rise_fs = now_fs();
+  always @(posedge clk_lo) lo_rise_fs = now_fs();
 
-  function automatic bit from_source(longint rise_ps, longint edge_ps);
-    return rise_ps == edge_ps;
+  function automatic bit from_source(longint rise_fs, longint edge_fs);
+    return rise_fs == edge_fs;
   endfunction
 `endif
 
@@ -184,7 +196,7 @@ module switchover_tb;
   // A phase that ends between the toggle and two clk_lo cycles after the first new edge
   // counts to the switch, every other one to the source selected at the time.
   function automatic int phase_state(longint now);
-    if (switching || (watching && new_seen && now - first_new_ps <= longint'(2.0 * LO_PERIOD * 1000.0))) begin
+    if (switching || (watching && new_seen && now - first_new_fs <= longint'(2.0 * LO_PERIOD * 1_000_000.0))) begin
       return 2;
     end
     return target_lo ? 1 : 0;
@@ -193,31 +205,32 @@ module switchover_tb;
   always @(clk_core) begin
     longint now;
     longint phase;
-    now = now_ps();
+    now = now_fs();
     if (clk_core !== 1'b0 && clk_core !== 1'b1) begin
       if (measuring) begin
         unknown_edges++;
-        fail("clk_core is unknown");
+        fail("clk_core unknown", $sformatf("clk_core is %b", clk_core));
       end
     end else begin
-      if (measuring && core_edge_ps >= 0) begin
-        phase = now - core_edge_ps;
-        if (clk_core && phase < min_low_ps) begin
-          min_low_ps = phase;
+      if (measuring && core_edge_fs >= 0) begin
+        phase = now - core_edge_fs;
+        if (clk_core && phase < min_low_fs) begin
+          min_low_fs = phase;
         end
-        if (!clk_core && phase < min_high_ps) begin
-          min_high_ps = phase;
+        if (!clk_core && phase < min_high_fs) begin
+          min_high_fs = phase;
         end
-        if (phase < state_min_ps[phase_state(now)][!clk_core]) begin
-          state_min_ps[phase_state(now)][!clk_core] = phase;
+        if (phase < state_min_fs[phase_state(now)][!clk_core]) begin
+          state_min_fs[phase_state(now)][!clk_core] = phase;
         end
-        if (phase < MIN_PHASE_PS) begin
-          fail($sformatf("clk_core %s phase of %0d ps", clk_core ? "low" : "high", phase));
+        if (phase < MIN_PHASE_FS) begin
+          fail(clk_core ? "clk_core low phase" : "clk_core high phase",
+               $sformatf("%s ps, limit %s ps", show_ps(phase), show_ps(MIN_PHASE_FS)));
         end
       end
-      core_edge_ps = now;
+      core_edge_fs = now;
       if (!clk_core && switching && last_rise_old) begin
-        last_old_fall_ps = now;
+        last_old_fall_fs = now;
       end
     end
   end
@@ -231,20 +244,20 @@ module switchover_tb;
     bit from_lo;
     bit from_new;
     bit from_old;
-    now = now_ps();
+    now = now_fs();
     #0.001;
-    from_hi = from_source(hi_rise_ps, now);
-    from_lo = from_source(lo_rise_ps, now);
+    from_hi = from_source(hi_rise_fs, now);
+    from_lo = from_source(lo_rise_fs, now);
     from_new = target_lo ? from_lo : from_hi;
     from_old = target_lo ? from_hi : from_lo;
     if (measuring) begin
       core_rises++;
       if (!from_hi && !from_lo) begin
         foreign_edges++;
-        fail("clk_core rising edge matches neither source");
+        fail("edge from neither source", "clk_core rising edge matches neither source");
       end else if (switching) begin
         if (from_new && !from_old) begin
-          first_new_ps = now;
+          first_new_fs = now;
           new_seen = 1'b1;
           switching = 1'b0;
           last_rise_old = 1'b0;
@@ -255,8 +268,8 @@ module switchover_tb;
         if (new_seen && from_old) begin
           late_old_edges++;
         end
-        fail($sformatf("clk_core rising edge from %s while %s is selected",
-                       from_hi ? "clk_hi" : "clk_lo", target_lo ? "clk_lo" : "clk_hi"));
+        fail("edge from deselected source", $sformatf("clk_core rising edge from %s while %s is selected",
+             from_hi ? "clk_hi" : "clk_lo", target_lo ? "clk_lo" : "clk_hi"));
       end
     end
   end
@@ -366,11 +379,12 @@ module switchover_tb;
       if (sampled_valid && sampled_ready) begin
         $display("TRACE OUT %0d %016h", now_ps(), sampled_data);
         if (int'(sampled_data[55:48]) != next_sequence) begin
-          fail($sformatf("stream word with sequence %0d, expected %0d", sampled_data[55:48], next_sequence));
+          fail("stream sequence", $sformatf("stream word with sequence %0d, expected %0d",
+               sampled_data[55:48], next_sequence));
         end
         next_sequence = (int'(sampled_data[55:48]) + 1) % 256;
         words_out++;
-        last_out_ps = now_ps();
+        last_out_fs = now_fs();
         if (sampled_data[57:56] == SOURCE_EVICTION) begin
           evict_seen++;
         end else begin
@@ -387,7 +401,7 @@ module switchover_tb;
       sampled_ready = record_tready;
       sampled_data = record_tdata;
       if (record_tvalid !== 1'b1 && record_tdata !== 64'd0 && rst_dma_n) begin
-        fail("record_tdata is not zero while record_tvalid is low");
+        fail("stream idle data", "record_tdata is not zero while record_tvalid is low");
       end
     end
   end
@@ -395,8 +409,8 @@ module switchover_tb;
   // SWITCH
   task automatic switch_rate(int index);
     bit active_at_toggle;
-    longint switch_ps;
-    longint fall_ps;
+    longint switch_fs;
+    longint fall_fs;
 
     // Wait for a sweep pass and start the switch a little into it.
     begin
@@ -415,46 +429,46 @@ module switchover_tb;
     #(real'($urandom_range(1333)) / 1000.0);
 
     target_lo = ~rate_select;
-    first_new_ps = -1;
-    last_old_fall_ps = -1;
+    first_new_fs = -1;
+    last_old_fall_fs = -1;
     last_rise_old = 1'b0;
     new_seen = 1'b0;
     window_words = 0;
     window_inputs = 0;
-    toggle_ps = now_ps();
+    toggle_fs = now_fs();
     switching = 1'b1;
     watching = 1'b1;
     rate_select = target_lo;
     active_at_toggle = sweeper_active === 1'b1;
 
     if (flowing) begin
-      while (now_ps() - toggle_ps < SWITCH_LIMIT_PS + 1000) begin
+      while (now_fs() - toggle_fs < SWITCH_LIMIT_FS + 1_000_000) begin
         traffic_frame(3);
       end
     end else begin
-      #(SWITCH_LIMIT_PS / 1000.0 + 1.0);
+      #(SWITCH_LIMIT_FS / 1_000_000.0 + 1.0);
     end
     watching = 1'b0;
 
-    switch_ps = first_new_ps < 0 ? -1 : first_new_ps - toggle_ps;
-    fall_ps = last_old_fall_ps < 0 ? -1 : last_old_fall_ps - toggle_ps;
-    $display("SWITCH %0d %s toggle_ps %0d last_old_ps %0d first_new_ps %0d lo_cycles %0.2f sweeping %0d words %0d inputs %0d",
-             index, target_lo ? "hi_to_lo" : "lo_to_hi", toggle_ps, fall_ps, switch_ps,
-             real'(switch_ps) / (LO_PERIOD * 1000.0), active_at_toggle, window_words, window_inputs);
-    if (switching || switch_ps < 0) begin
-      fail($sformatf("switch %0d: no edge of the new clock within %0d ps", index, SWITCH_LIMIT_PS));
+    switch_fs = first_new_fs < 0 ? -1 : first_new_fs - toggle_fs;
+    fall_fs = last_old_fall_fs < 0 ? -1 : last_old_fall_fs - toggle_fs;
+    $display("SWITCH %0d %s toggle_fs %0d last_old_fs %0d first_new_fs %0d lo_cycles %0.2f sweeping %0d words %0d inputs %0d",
+             index, target_lo ? "hi_to_lo" : "lo_to_hi", toggle_fs, fall_fs, switch_fs,
+             real'(switch_fs) / (LO_PERIOD * 1_000_000.0), active_at_toggle, window_words, window_inputs);
+    if (switching || switch_fs < 0) begin
+      fail("switch time", $sformatf("switch %0d: no edge of the new clock within %s ps", index, show_ps(SWITCH_LIMIT_FS)));
       switching = 1'b0;
-    end else if (switch_ps > SWITCH_LIMIT_PS) begin
-      fail($sformatf("switch %0d took %0d ps", index, switch_ps));
+    end else if (switch_fs > SWITCH_LIMIT_FS) begin
+      fail("switch time", $sformatf("switch %0d took %s ps", index, show_ps(switch_fs)));
     end
     if (!active_at_toggle) begin
-      fail($sformatf("switch %0d: no sweep pass running at the toggle", index));
+      fail("switch conditions", $sformatf("switch %0d: no sweep pass running at the toggle", index));
     end
     if (window_words == 0) begin
-      fail($sformatf("switch %0d: no stream word accepted during the switch", index));
+      fail("switch conditions", $sformatf("switch %0d: no stream word accepted during the switch", index));
     end
     if (window_inputs != 0) begin
-      fail($sformatf("switch %0d: %0d match words driven during the switch", index, window_inputs));
+      fail("switch conditions", $sformatf("switch %0d: %0d match words driven during the switch", index, window_inputs));
     end
   endtask
 
@@ -483,12 +497,12 @@ module switchover_tb;
   task automatic wait_drain(int limit_cycles);
     int waited;
     waited = 0;
-    while ((evict_created != evict_seen || now_ps() - last_out_ps < 200000) && waited < limit_cycles) begin
+    while ((evict_created != evict_seen || now_fs() - last_out_fs < 200_000_000) && waited < limit_cycles) begin
       idle(1);
       waited++;
     end
     if (evict_created != evict_seen) begin
-      fail($sformatf("%0d eviction records expected, %0d seen", evict_created, evict_seen));
+      fail("eviction records", $sformatf("%0d eviction records expected, %0d seen", evict_created, evict_seen));
     end
   endtask
 
@@ -501,6 +515,10 @@ module switchover_tb;
     void'($value$plusargs("switches=%d", switches));
     rate_select = seed[0];
     target_lo = rate_select;
+
+    // The phase limit leaves less than 1 ps against clk_hi, so the record states the precision.
+    $printtimescale;
+    $display("FIGURE time_precision_exponent %0d", $timeprecision);
 
     // Power-up with both resets held for 32 clk_dma cycles, rst_dma_n released first. The
     // FIFO clear must have run, so the first word has sequence 0. Assertions wait for the
@@ -554,23 +572,23 @@ module switchover_tb;
     $display("TRACE END %0d", now_ps());
 
     // FIGURES
-    $display("FIGURE min_high_ps %0d", min_high_ps);
-    $display("FIGURE min_low_ps %0d", min_low_ps);
-    $display("FIGURE steady_hi_min_high_ps %0d", state_min_ps[0][1]);
-    $display("FIGURE steady_hi_min_low_ps %0d", state_min_ps[0][0]);
-    $display("FIGURE steady_lo_min_high_ps %0d", state_min_ps[1][1]);
-    $display("FIGURE steady_lo_min_low_ps %0d", state_min_ps[1][0]);
-    $display("FIGURE switch_min_high_ps %0d", state_min_ps[2][1]);
-    $display("FIGURE switch_min_low_ps %0d", state_min_ps[2][0]);
+    $display("FIGURE min_high_fs %0d", min_high_fs);
+    $display("FIGURE min_low_fs %0d", min_low_fs);
+    $display("FIGURE steady_hi_min_high_fs %0d", state_min_fs[0][1]);
+    $display("FIGURE steady_hi_min_low_fs %0d", state_min_fs[0][0]);
+    $display("FIGURE steady_lo_min_high_fs %0d", state_min_fs[1][1]);
+    $display("FIGURE steady_lo_min_low_fs %0d", state_min_fs[1][0]);
+    $display("FIGURE switch_min_high_fs %0d", state_min_fs[2][1]);
+    $display("FIGURE switch_min_low_fs %0d", state_min_fs[2][0]);
     $display("FIGURE updates %0d", updates_sent);
     $display("FIGURE read_clears %0d", reads_sent);
     $display("FIGURE stream_words %0d", words_out);
     $display("FIGURE timeout_words %0d", timeout_seen);
     $display("FIGURE core_rising_edges %0d", core_rises);
     $display("FIGURE sweep_passes %0d", passes_started);
-    $display("CHECK phases %s shortest high %0d ps, low %0d ps, limit %0d ps",
-             (min_high_ps >= MIN_PHASE_PS && min_low_ps >= MIN_PHASE_PS && unknown_edges == 0) ? "PASS" : "FAIL",
-             min_high_ps, min_low_ps, MIN_PHASE_PS);
+    $display("CHECK phases %s shortest high %s ps, low %s ps, limit %s ps",
+             (min_high_fs >= MIN_PHASE_FS && min_low_fs >= MIN_PHASE_FS && unknown_edges == 0) ? "PASS" : "FAIL",
+             show_ps(min_high_fs), show_ps(min_low_fs), show_ps(MIN_PHASE_FS));
     $display("CHECK sources %s %0d edges from no source, %0d old edges after a new one",
              (foreign_edges == 0 && late_old_edges == 0) ? "PASS" : "FAIL", foreign_edges, late_old_edges);
     $display("CHECK resets %s core reset under clk_hi %0d, under clk_lo %0d", reset_sources == 2'b11 ? "PASS" : "FAIL",
@@ -582,7 +600,7 @@ module switchover_tb;
   // WATCHDOG
   initial begin : watchdog
     #200000.0;
-    fail("watchdog at 200 us");
+    fail("watchdog", "no end at 200 us");
     $display("CHECK bench FAIL watchdog");
     $finish;
   end
