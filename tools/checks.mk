@@ -33,7 +33,7 @@ switchover:
 	  echo $$status > $(SWITCHOVER_DIR)/runs/verilator_$$seed.status; \
 	done
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace \
+	python3 scripts/simulation_checks.py --title "Switchover record" --trace --error-breakdown --precision-limit-fs 10 \
 	  --record $(SWITCHOVER_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \
 	    $(SWITCHOVER_DIR)/runs/simulator_$(seed).log $(SWITCHOVER_DIR)/runs/simulator_$(seed).status) \
@@ -85,7 +85,7 @@ LAYOUT_SWITCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 LAYOUT_SWITCH_DELAYS_SS := max
 LAYOUT_SWITCH_DELAYS_FF := min
-LAYOUT_SWITCH_OPTIONS := --timescale-override 1ns/1ps --threads 4 +define+NETLIST \
+LAYOUT_SWITCH_OPTIONS := --timescale-override 1ns/1fs --threads 4 +define+NETLIST \
   -sdf_macro fakeregfile_128x64 -sdf_port_wires
 
 layout_switch_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LAYOUT_SWITCH_LIB_DIR)/asap7sc7p5t_, \
@@ -151,7 +151,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	    echo $$status > $$run.status; \
 	  done;)
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace \
+	python3 scripts/simulation_checks.py --title "Switchover record" --trace --error-breakdown --precision-limit-fs 10 \
 	  --record $(LAYOUT_SWITCH_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  --note "The final netlist runs simulate the routed netlist with the platform's cell models, their path delays and timing checks annotated with SDF that OpenSTA writes from the netlist, its extracted parasitics and the Liberty of the named corner. The register file has a typical view only, so it keeps its typical delays at both corners. clk_core is taken at the output pin of the cell that merges the two gated clocks, and each of its rising edges is matched to the switch gate that rose at most 150 ps before it. Timing violations are reported and leave the flops as they are. The runs without delays leave out the path delays and timing checks." \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \
