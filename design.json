@@ -7,6 +7,7 @@
     "rtl/bank_ram.sv",
     "rtl/bank_slice.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_merge.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
     "rtl/clock_switch.sv",
@@ -26,6 +27,7 @@
     "rtl/stream_output.sv",
     "rtl/sweep_timer.sv",
     "rtl/sweeper.sv",
+    "rtl/switch_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/timeout_queue.sv"
   ],

@@ -46,13 +46,12 @@ foreach clock {clk_hi clk_lo clk_dma scan_clk} {
 }
 
 # CLOCK SWITCH
-set idle_gate_enable [get_pins "*u_clock_switch*u_gate_${idle_side}*/ENA"]
+set idle_gate_enable [get_pins "*u_clock_switch*u_gate_${idle_side}*u_nand/B"]
 if {[llength $idle_gate_enable] != 1} {
   error "found [llength $idle_gate_enable] enable pins for the $idle_side side of the clock switch"
 }
-# The idle side's gate is held shut, so only the active source reaches clk_core. Holding the
-# active gate's enable at 1 instead would pass no rising edge in the timer and leave the
-# core untimed.
+# The idle side's gate is held shut at its held enable, so only the active source reaches
+# clk_core.
 set_case_analysis 0 $idle_gate_enable
 
 # TEST CONTROLS

@@ -225,6 +225,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $placed ports placed"
 
+# CLOCK SWITCH CELLS
+# The gates and the merge are chosen in the RTL so that the rise and fall delays from the
+# clk_hi pin to the merge output add up to the same time. Timing repair would resize them
+# or swap their threshold voltage.
+set switch_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_clock_switch\.(u_gate_(hi|lo)\.u_(latch|nand)|u_invert)$|u_core_mux\.u_(test_gate|cell)$} \
+    [$inst getName]]} {
+    lappend switch_cells [$inst getName]
+  }
+}
+if {[llength $switch_cells] != 7} {
+  error "floorplan: found [llength $switch_cells] of the clock switch's 7 fixed cells"
+}
+set_dont_touch [get_cells $switch_cells]
+puts "floorplan: [llength $switch_cells] clock switch cells kept as written"
+
 # CHECKS
 source $::env(FLOW_DIR)/checks.tcl
 check_constraint_names $::env(CHECKED_SDC)

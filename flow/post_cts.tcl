@@ -78,15 +78,45 @@ foreach entry $::macro_clock_pins {
   incr count
 }
 
-# SWITCH SYNCHRONIZERS
+# SOURCE CLOCK NETS
+# The tree builder gives each source clock net a root buffer of its own. The switch's gates
+# must see the port's own slew, for which their pair is matched, so those buffers are taken
+# out again.
+foreach port {clk_hi clk_lo} {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  foreach buffer $buffers {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    puts "post_cts: [$buffer getName] taken off $port, [llength $loads] loads moved to the port"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+}
+
+# SWITCH SYNCHRONIZERS AND LATCHES
 foreach entry $::switch_clock_pins {
   lassign $entry name side
-  regsub {u_sync_cell_(hi|lo)\..*$} $name "u_gate_${side}.u_icg" gate
+  regsub {u_(sync_cell|gate)_(hi|lo)\..*$} $name "u_gate_${side}.u_nand" gate
   set gate_inst [$block findInst $gate]
   if {$gate_inst eq "NULL"} {
     error "post_cts: no clock gate $gate"
   }
-  set gate_clock [$gate_inst findITerm CLK]
+  set gate_clock [$gate_inst findITerm A]
   if {[$gate_clock getNet] eq "NULL"} {
     error "post_cts: no clock gate on the $side side of the switch"
   }
@@ -94,8 +124,60 @@ foreach entry $::switch_clock_pins {
   puts "post_cts: $name on [[$gate_clock getNet] getName]"
 }
 
+# The clock path from each source pin to the root driver must hold only the switch's cells.
+foreach {side port} {hi clk_hi lo clk_lo} {
+  set gate_net [[[$block findInst "u_clock_reset.u_clock_switch.u_gate_${side}.u_nand"] findITerm A] getNet]
+  if {[$gate_net getName] ne $port} {
+    error "post_cts: the $side gate is clocked from [$gate_net getName], not from the port $port"
+  }
+}
+foreach entry $::switch_kept {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "post_cts: $name back from [[$inst getMaster] getName] to $master"
+    $inst swapMaster [$db findMaster $master]
+  }
+  $inst setDoNotTouch 1
+}
+
+# ROOT DRIVER
+# The merge drives one buffer beside it, and that buffer drives the tree's root buffer. The
+# merge's load and slew are then those that its cells were chosen for, wherever the root
+# buffer stands.
+set merge [$block findInst u_clock_reset.u_core_mux.u_cell]
+set merged_net [[$merge findITerm Y] getNet]
+set tree_roots {}
+foreach iterm [$merged_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_roots $iterm
+  }
+}
+if {[llength $tree_roots] != 1 || ![regexp {^BUF} [[[[lindex $tree_roots 0] getInst] getMaster] getName]]} {
+  error "post_cts: the merge drives [llength $tree_roots] loads, not the tree's root buffer alone"
+}
+set root_driver [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clock_root_driver]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+[lindex $tree_roots 0] disconnect
+[lindex $tree_roots 0] connect $root_net
+[$root_driver findITerm A] connect $merged_net
+[$root_driver findITerm Y] connect $root_net
+set merge_box [$merge getBBox]
+$root_driver setOrient [$merge getOrient]
+$root_driver setLocation [$merge_box xMax] [$merge_box yMin]
+$root_driver setPlacementStatus PLACED
+
 global_connect
 detailed_placement
+
+set driver_box [$root_driver getBBox]
+set driver_gap [expr {max(abs([$driver_box xMin] - [$merge_box xMax]), abs([$driver_box yMin] - [$merge_box yMin])) \
+  / double([$block getDbUnitsPerMicron])}]
+if {$driver_gap > 1.0} {
+  error "post_cts: the root driver stands $driver_gap um from the merge after legalization"
+}
+puts [format "post_cts: root driver %.3f um from the merge" $driver_gap]
 
 # SCAN ORDER
 source $::env(FLOW_DIR)/scan_reorder.tcl

@@ -31,17 +31,34 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
-# SWITCH SYNCHRONIZERS
+# SWITCH CELLS RELEASED
+# The switch's gates and merge are kept from repair since the floorplan, which would also
+# stop the tree builder where it reaches them. The tree builder sizes them by load, so
+# they get their written cells back and are kept again once the tree stands.
+set ::switch_kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {^u_clock_reset\.u_(clock_switch|core_mux)\.} [$inst getName]]} {
+    lappend ::switch_kept [list [$inst getName] [[$inst getMaster] getName]]
+    $inst setDoNotTouch 0
+  }
+}
+if {[llength $::switch_kept] != 7} {
+  error "pre_cts: found [llength $::switch_kept] of the clock switch's 7 kept cells"
+}
+
+# SWITCH SYNCHRONIZERS AND LATCHES
 # The clock switch's own synchronizers feed only each other and the switch's gates, which
 # sit at the root. On the tree they were balanced against the core registers behind the
-# switch, with ten buffers on the clk_lo side. They are taken off here and put back on
-# their gate's clock net once the tree stands.
+# switch, with ten buffers on the clk_lo side. They and the gates' enable latches are taken
+# off here and put back on their gate's clock net once the tree stands, so that the tree
+# builder finds no register on the source clock nets and leaves them unbuffered.
 set ::switch_clock_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {u_clock_switch\.u_sync_cell_(hi|lo)\.} $name -> side]} {
+  if {![regexp {u_clock_switch\.u_(?:sync_cell_(hi|lo)\.|gate_(hi|lo)\.u_latch$)} $name -> sync_side latch_side]} {
     continue
   }
+  set side "$sync_side$latch_side"
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "pre_cts: $name has no clock"
@@ -49,7 +66,7 @@ foreach inst [$block getInsts] {
   lappend ::switch_clock_pins [list $name $side]
   $iterm disconnect
 }
-if {[llength $::switch_clock_pins] == 0} {
-  error "pre_cts: no synchronizer of the clock switch found"
+if {[llength $::switch_clock_pins] != 6} {
+  error "pre_cts: found [llength $::switch_clock_pins] of the clock switch's 4 synchronizers and 2 latches"
 }
-puts "pre_cts: [llength $::switch_clock_pins] switch synchronizers taken off the tree"
+puts "pre_cts: [llength $::switch_clock_pins] switch synchronizers and latches taken off the tree"

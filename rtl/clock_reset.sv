@@ -14,32 +14,29 @@ module clock_reset (
   output logic dma_reset
 );
 
-  logic gated_hi;
-  logic gated_lo;
+  logic gated_hi_n;
+  logic gated_lo_n;
 
   // CORE CLOCK
   clock_switch u_clock_switch (
     .clk_hi(clk_hi),
     .clk_lo(clk_lo),
     .rate_select(rate_select),
-    .gated_hi(gated_hi),
-    .gated_lo(gated_lo)
+    .test_mode(scan_mode),
+    .gated_hi_n(gated_hi_n),
+    .gated_lo_n(gated_lo_n)
   );
 
-  // The switch's OR and the test mux are one AO222 to save a stage of insertion delay.
-  clock_mux #(
-    .FUNCTIONAL_CLOCKS(2)
-  ) u_core_mux (
-    .clk_functional({gated_lo, gated_hi}),
+  clock_merge u_core_mux (
+    .gated_hi_n(gated_hi_n),
+    .gated_lo_n(gated_lo_n),
     .clk_test(scan_clk),
     .test_mode(scan_mode),
     .clk_out(clk_core)
   );
 
   // DMA CLOCK
-  clock_mux #(
-    .FUNCTIONAL_CLOCKS(1)
-  ) u_dma_mux (
+  clock_mux u_dma_mux (
     .clk_functional(clk_dma),
     .clk_test(scan_clk),
     .test_mode(scan_mode),

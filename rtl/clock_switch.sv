@@ -3,12 +3,14 @@ module clock_switch (
   input  logic clk_hi,
   input  logic clk_lo,
   input  logic rate_select,  // asynchronous, 1 selects clk_lo
-  output logic gated_hi,
-  output logic gated_lo
+  input  logic test_mode,    // static, 1 shuts both gates
+  output logic gated_hi_n,
+  output logic gated_lo_n
 );
 
   logic enable_hi;
   logic enable_lo;
+  logic functional_mode;
 
   // ENABLE SYNCHRONIZERS
   // Each side asks only while the other side's enable is low. There is no reset, because
@@ -36,18 +38,23 @@ module clock_switch (
   // GATES
   // The gate latches hold the enable through the high phase, so every pulse that leaves
   // is a whole source pulse.
-  clock_gate u_gate_hi (
-    .clk(clk_hi),
-    .enable(enable_hi),
-    .test_enable(1'b0),
-    .gated_clk(gated_hi)
+  INVx1_ASAP7_75t_SL u_invert (
+    .A(test_mode),
+    .Y(functional_mode)
   );
 
-  clock_gate u_gate_lo (
+  switch_gate u_gate_hi (
+    .clk(clk_hi),
+    .enable(enable_hi),
+    .allow(functional_mode),
+    .gated_clk_n(gated_hi_n)
+  );
+
+  switch_gate u_gate_lo (
     .clk(clk_lo),
     .enable(enable_lo),
-    .test_enable(1'b0),
-    .gated_clk(gated_lo)
+    .allow(functional_mode),
+    .gated_clk_n(gated_lo_n)
   );
 
 endmodule

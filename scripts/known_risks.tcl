@@ -268,8 +268,8 @@ foreach {tree clock} [list clk_core $core_clock clk_dma_tree $dma_clock] {
 # The core tree starts at the switch's merged OR and test mux, with the switch's gates
 # and enable synchronizers beside it.
 foreach {tree clock mux_cell neighbours} [list \
-    clk_core $core_clock u_clock_reset.u_core_mux.g_merged.u_cell u_clock_reset.u_clock_switch.* \
-    clk_dma_tree $dma_clock u_clock_reset.u_dma_mux.g_single.u_cell {}] {
+    clk_core $core_clock u_clock_reset.u_core_mux.u_cell u_clock_reset.u_clock_switch.* \
+    clk_dma_tree $dma_clock u_clock_reset.u_dma_mux.u_cell {}] {
   set mux [get_cells $mux_cell]
   if {[llength $mux] != 1} {
     error "known_risks: no clock mux $mux_cell"

@@ -45,6 +45,11 @@ what = "constant_output"
 names = ["record_tdata[32]", "record_tdata[33]", "record_tdata[47]", "record_tdata[57]"]
 reason = "the stream word format fixes these bits at 0: no record kind uses payload bits 33:32, kinds stay below 8 so kind bit 3 is 0, and the source field takes only the values 0 and 1"
 
+[[allow]]
+what = "latch"
+names = ["u_clock_reset.u_clock_switch.u_gate_hi.u_latch", "u_clock_reset.u_clock_switch.u_gate_lo.u_latch"]
+reason = "each gate of the clock switch holds its enable in a latch that is open while its source clock is low, as an integrated clock gate does, so that only whole source pulses pass its NAND"
+
 # VIEWS
 # make views writes the hand-off views, and the committed copies must equal the last build.
 [[rebuilt]]

@@ -4,6 +4,7 @@ rtl/async_fifo.sv
 rtl/bank_ram.sv
 rtl/bank_slice.sv
 rtl/clock_gate.sv
+rtl/clock_merge.sv
 rtl/clock_mux.sv
 rtl/clock_reset.sv
 rtl/clock_switch.sv
@@ -23,6 +24,7 @@ rtl/select_stage.sv
 rtl/stream_output.sv
 rtl/sweep_timer.sv
 rtl/sweeper.sv
+rtl/switch_gate.sv
 rtl/sync_cell.sv
 rtl/timeout_queue.sv
 tb/models/kit_cells.sv

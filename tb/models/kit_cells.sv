@@ -43,17 +43,51 @@ module AO22x2_ASAP7_75t_SL (
 
 endmodule
 
-// AND-OR 2-2-2
-module AO222x2_ASAP7_75t_SL (
-  input  logic A1,
-  input  logic A2,
-  input  logic B1,
-  input  logic B2,
-  input  logic C1,
-  input  logic C2,
+// LATCH, OPEN WHILE THE CLOCK IS LOW
+module DLLx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic D,
+  output logic Q
+);
+
+  always_latch begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+// NAND2
+module NAND2x1_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
   output logic Y
 );
 
-  assign Y = (A1 & A2) | (B1 & B2) | (C1 & C2);
+  assign Y = ~(A & B);
+
+endmodule
+
+// NAND3
+module NAND3x1_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  output logic Y
+);
+
+  assign Y = ~(A & B & C);
+
+endmodule
+
+module NAND3x1_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  output logic Y
+);
+
+  assign Y = ~(A & B & C);
 
 endmodule

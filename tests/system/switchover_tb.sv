@@ -53,13 +53,13 @@ module switchover_tb;
 
 `ifdef NETLIST
   // TAPS IN THE FINAL NETLIST
-  // clk_core is taken at the output pin of the switch's merged cell. Flops drive the
-  // complement of the register that they hold.
-  wire clk_core = dut.\u_clock_reset.u_core_mux.g_merged.u_cell .Y;
+  // clk_core is taken at the output pin of the cell that merges the gated clocks, and the
+  // gates pulse low. Flops drive the complement of the register that they hold.
+  wire clk_core = dut.\u_clock_reset.u_core_mux.u_cell .Y;
   wire pass_start = ~dut.\u_sweep_timer.pass_start$_DFF_P_ .QN;
   wire sweeper_active = ~dut.\g_bank[0].u_bank.u_sweeper.active$_DFFE_PP_ .QN;
-  wire gated_hi = dut.\u_clock_reset.u_clock_switch.u_gate_hi.u_icg .GCLK;
-  wire gated_lo = dut.\u_clock_reset.u_clock_switch.u_gate_lo.u_icg .GCLK;
+  wire gated_hi = ~dut.\u_clock_reset.u_clock_switch.u_gate_hi.u_nand .Y;
+  wire gated_lo = ~dut.\u_clock_reset.u_clock_switch.u_gate_lo.u_nand .Y;
 `else
   wire clk_core = dut.u_clock_reset.clk_core;
   wire pass_start = dut.pass_start;

@@ -31,7 +31,7 @@ BENCHES = {
         "modes": [[], ["+core_low"]],
     },
     "switch_tb": {
-        "files": ["rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/sync_cell.sv",
+        "files": ["rtl/clock_merge.sv", "rtl/clock_mux.sv", "rtl/sync_cell.sv", "rtl/switch_gate.sv",
                   "rtl/reset_sync.sv", "rtl/clock_switch.sv", "rtl/clock_reset.sv"] + KIT_CELLS,
     },
     "queue_tb": {
