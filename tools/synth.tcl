@@ -51,7 +51,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis times a clock through a clock gate whatever its enable holds, so the idle
 # clk_lo side of the switch would clock the core too. Its gate is cut here instead.
-set_disable_timing -from CLK -to GCLK [get_cells *u_clock_switch*u_gate_lo*]
+set_disable_timing -from A -to Y [get_cells *u_clock_switch*u_gate_lo*u_nand]
 
 # BUILD
 file mkdir $out_dir
