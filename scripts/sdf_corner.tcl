@@ -11,8 +11,8 @@ read_spef $::env(SDF_SPEF)
 # PORTS
 # The same drivers and loads as the constraints give the ports, so that the first stages see
 # the slews that sign-off times them with.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+source [file join [file dirname [info script]] port_drivers.tcl]
+drive_ports $::env(SDF_NETLIST) $::env(SDF_SPEF)
 
 # DELAYS
 report_parasitic_annotation
