@@ -29,7 +29,7 @@ class Cell:
         self.outputs = {}       # pin name to function, or None
         self.buses = {}         # bus name to (direction, msb, lsb)
         self.flops = []         # (state, clocked_on, next_state, has_set_or_clear)
-        self.latches = 0
+        self.latches = []       # (state, enable, data_in, has_set_or_clear)
         self.clock_gate = None
 
 
@@ -89,7 +89,9 @@ def finish_group(cell, group, types):
         special = "clear" in attributes or "preset" in attributes
         cell.flops.append((state, attributes.get("clocked_on"), attributes.get("next_state"), special))
     elif kind == "latch":
-        cell.latches += 1
+        state = arguments.split(",")[0].strip()
+        special = "clear" in attributes or "preset" in attributes
+        cell.latches.append((state, attributes.get("enable"), attributes.get("data_in"), special))
 
 
 def read_liberty(paths, wanted):
@@ -137,9 +139,12 @@ def cell_model(cell):
         lines += ["  reg enable_latch;",
                   "  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;",
                   f"  assign {output} = CLK & enable_latch;"]
-    elif cell.latches:
-        raise CheckFailed(f"{cell.name}: latches have no model")
     else:
+        for state, enable, data_in, special in cell.latches:
+            if special or not enable or not data_in:
+                raise CheckFailed(f"{cell.name}: latch with set, clear or no enable has no model")
+            lines += [f"  reg {state};",
+                      f"  always @* if ({verilog_expression(enable)}) {state} = {verilog_expression(data_in)};"]
         for state, clock, next_state, special in cell.flops:
             if special or not clock or not next_state or not re.fullmatch(r"\w+", clock):
                 raise CheckFailed(f"{cell.name}: flop with set, clear or a clock expression has no model")
