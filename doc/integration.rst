@@ -226,41 +226,59 @@ workload:
 VSS has 1.7 mV in hand, and its worst cells sit above the last VSS row. A top
 that drops that row or moves it down takes the margin away.
 
-.. list-table:: Power per mode, mW
+.. list-table:: Power per mode at TT, mW
    :header-rows: 1
-   :widths: 16 14 14 14 42
+   :widths: 14 9 22 13 42
 
    * - Mode
      - Total
-     - Logic
-     - Register files
-     - Source
+     - Logic (internal, switching, leakage)
+     - Register files (estimate)
+     - Run
    * - ``func_high``
-     - 39.7
-     - 9.7
+     - 39.8
+     - 9.75 (7.16, 2.55, 0.04)
      - 30.0
-     - sign-off power check, record run, workload at TT
+     - testbench run ``workload``, ``clk_hi`` at 0.889 ns
    * - ``func_low``
-     - about 26.5
-     - about 6.5
-     - about 20.0
-     - estimate, ``func_high`` scaled by 750/1125
+     - 26.6
+     - 6.59 (4.82, 1.73, 0.04)
+     - 20.0
+     - testbench run ``workload`` with ``+rate_select=1``, ``clk_lo`` at
+       1.333 ns
    * - ``scan_shift``
-     - not measured
-     -
-     -
-     -
+     - 5.3
+     - 2.64 (1.61, 0.99, 0.03)
+     - 2.7
+     - random data shifted through all nine chains, 2,000 ``scan_clk``
+       cycles at 10 ns
 
-In ``func_high`` the logic splits into 7.19 mW internal, 2.49 mW switching and
-0.04 mW leakage power. The register files are the specification's 3 mW each
-(*Specification*, section *Power*), so the total rests on that figure. The
-sign-off power check takes its activity from the workload run of the testbench, which clocks
-the core with ``clk_hi`` at 0.889 ns. A run of the same check with ``func_low``
-set as its mode on the record layout therefore gave the same 39.72 mW, and
-``func_low`` is not simulated. Its figure assumes the same activity per core
-cycle. It also scales the DMA domain, whose clock stays at 500 MHz, so it is
-slightly low. The workload has no shift activity, so ``scan_shift`` power was not measured. At
-39.7 mW and 0.7 V the block draws about 57 mA per rail.
+Every figure is from ``make power-modes`` on the layout of flow commit
+f398ad8. The target simulates the final netlist with each run's stimulus, and
+OpenSTA takes the activity of every pin from that simulation, with the
+layout's extracted parasitics, the mode's constraints and the TT libraries.
+The record of these runs is *Power per mode*, in ``runs/``.
+
+The register files are not simulated for power. Each is taken as the
+specification's 3 mW at 1.125 GHz with both ports active every cycle
+(*Specification*, section *Power*), scaled by the frequency of its clock: 2.0
+mW at 750 MHz and 0.27 mW at the 100 MHz of ``scan_clk``. These figures are
+estimates, since the register file has only a typical view, and the totals
+rest on them. In ``scan_shift`` the register files are clocked by ``scan_clk``
+through the core tree, and their read and write enables come from flops on
+the chains. In the shift run the read enables were high for half of the time
+and the write enables for 38% of it, so the register files are read and
+written at random rows while the chains shift. Their 2.7 mW assumes both ports
+in every cycle and is the upper end.
+
+In ``func_high`` the logic agrees within 0.3% with the 9.72 mW that the
+sign-off power check gave for the same workload on the record layout of
+26f3046. ``clk_dma`` stays at 500 MHz in ``func_low``, whose logic power is
+68% of that of ``func_high`` where the clock ratio alone gives 67%. The shift
+run keeps the functional clocks running at their pins, as in a test with the
+chip's clocks left on. Scan capture, glitches and the other corners are not
+measured. At 39.8 mW and 0.7 V the block draws about 57 mA per rail in
+``func_high``, the worst mode.
 
 Scan
 ----

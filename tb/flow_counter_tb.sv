@@ -3451,6 +3451,10 @@ module flow_counter_tb;
 
   // MAIN
   initial begin : main
+    // +rate_select=1 runs the core on clk_lo from power-up, for activity at the low rate
+    if ($value$plusargs("rate_select=%b", rate_select)) begin
+      core_on_lo = rate_select;
+    end
     Bench::clear_epoch();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
