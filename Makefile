@@ -10,6 +10,7 @@ include tools/equivalence.mk
 include tools/flow.mk
 include model/murphi/model.mk
 include tools/checks.mk
+include tools/power.mk
 include tools/views.mk
 include tools/risks.mk
 
@@ -42,10 +43,12 @@ ci: check-function unit model-test synth place equivalence early floorplan-check
 
 # CLOCK SWITCH DUTY CYCLE
 # Times the path from the clk_hi pin to the merge output of the final netlist with its
-# parasitics at SS and FF, and the candidate gate and merge cells in its place. The
-# switchover runs judge the phases; this tells where a distortion comes from.
+# parasitics at SS and FF, and the candidate port buffer, gate and merge cells in place. Each
+# corner takes the delays that its switchover runs take from the SDF. The switchover runs
+# judge the phases; this tells where a distortion comes from.
 DUTY_DIR = $(CHECKS_DIR)/switch_duty
-DUTY_GATES ?= $(foreach vt,L R SL,NAND3x1_ASAP7_75t_$(vt) NAND3x2_ASAP7_75t_$(vt))
+DUTY_BUFFERS ?= $(foreach vt,L R SL,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))
+DUTY_GATES ?= $(foreach vt,L R SL,NAND3x1_ASAP7_75t_$(vt))
 DUTY_MERGES ?= $(DUTY_GATES)
 
 .PHONY: switch-duty
@@ -54,7 +57,9 @@ switch-duty: $(LAYOUT_SWITCH_NETLIST) $(LAYOUT_SWITCH_SPEF_SS) $(LAYOUT_SWITCH_S
 	mkdir -p $(DUTY_DIR)
 	$(foreach corner,SS FF, \
 	  DUTY_NETLIST=$(LAYOUT_SWITCH_NETLIST) DUTY_SPEF=$(LAYOUT_SWITCH_SPEF_$(corner)) DUTY_CORNER=$(corner) \
-	  DUTY_LIBS="$(call layout_switch_libs,$(corner))" DUTY_GATES="$(DUTY_GATES)" DUTY_MERGES="$(DUTY_MERGES)" \
+	  DUTY_DELAYS=$(LAYOUT_SWITCH_DELAYS_$(corner)) \
+	  DUTY_LIBS="$(call layout_switch_libs,$(corner))" DUTY_BUFFERS="$(DUTY_BUFFERS)" DUTY_GATES="$(DUTY_GATES)" \
+	  DUTY_MERGES="$(DUTY_MERGES)" \
 	  DUTY_OUT=$(DUTY_DIR)/$(corner).txt sta -no_init -no_splash -exit scripts/switch_duty.tcl \
 	  > $(DUTY_DIR)/$(corner).log 2>&1 || { tail -5 $(DUTY_DIR)/$(corner).log; exit 1; };)
 	grep -h '^DISTORTION' $(DUTY_DIR)/SS.txt $(DUTY_DIR)/FF.txt
