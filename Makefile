@@ -43,13 +43,14 @@ ci: check-function unit model-test synth place equivalence early floorplan-check
 
 # CLOCK SWITCH DUTY CYCLE
 # Times the path from the clk_hi pin to the merge output of the final netlist with its
-# parasitics at SS and FF, and the candidate port buffer, gate and merge cells in place. Each
-# corner takes the delays that its switchover runs take from the SDF. The switchover runs
-# judge the phases; this tells where a distortion comes from.
+# parasitics at SS and FF, and the candidate port buffer, gate, merge and root driver cells
+# in place. Each corner takes the delays that its switchover runs take from the SDF. The
+# switchover runs judge the phases; this tells where a distortion comes from.
 DUTY_DIR = $(CHECKS_DIR)/switch_duty
 DUTY_BUFFERS ?= $(foreach vt,L R SL,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt))
 DUTY_GATES ?= $(foreach vt,L R SL,NAND3x1_ASAP7_75t_$(vt))
 DUTY_MERGES ?= $(DUTY_GATES)
+DUTY_ROOTS ?= $(foreach size,4f 6f 10 12f 16f,BUFx$(size)_ASAP7_75t_SL)
 
 .PHONY: switch-duty
 switch-duty: $(LAYOUT_SWITCH_NETLIST) $(LAYOUT_SWITCH_SPEF_SS) $(LAYOUT_SWITCH_SPEF_FF) $(FLOW_MACRO_LIB)
@@ -59,7 +60,7 @@ switch-duty: $(LAYOUT_SWITCH_NETLIST) $(LAYOUT_SWITCH_SPEF_SS) $(LAYOUT_SWITCH_S
 	  DUTY_NETLIST=$(LAYOUT_SWITCH_NETLIST) DUTY_SPEF=$(LAYOUT_SWITCH_SPEF_$(corner)) DUTY_CORNER=$(corner) \
 	  DUTY_DELAYS=$(LAYOUT_SWITCH_DELAYS_$(corner)) \
 	  DUTY_LIBS="$(call layout_switch_libs,$(corner))" DUTY_BUFFERS="$(DUTY_BUFFERS)" DUTY_GATES="$(DUTY_GATES)" \
-	  DUTY_MERGES="$(DUTY_MERGES)" \
+	  DUTY_MERGES="$(DUTY_MERGES)" DUTY_ROOTS="$(DUTY_ROOTS)" \
 	  DUTY_OUT=$(DUTY_DIR)/$(corner).txt sta -no_init -no_splash -exit scripts/switch_duty.tcl \
 	  > $(DUTY_DIR)/$(corner).log 2>&1 || { tail -5 $(DUTY_DIR)/$(corner).log; exit 1; };)
 	grep -h '^DISTORTION' $(DUTY_DIR)/SS.txt $(DUTY_DIR)/FF.txt

@@ -326,16 +326,20 @@ Clocks and resets
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk_core`` is the test mux output of ``scan_mode ? scan_clk : switch(clk_hi,
-clk_lo, rate_select)``, and ``clk_dma_tree`` is the test mux output of
-``scan_mode ? scan_clk : clk_dma``. Both test muxes are kit cells behind the
-wrapper ``clock_mux``, which keeps synthesis from restructuring them. The
-switch's OR and the core test mux are one ``AO222`` cell, which saves a stage
-of insertion delay.
+``clk_core`` is ``scan_mode ? scan_clk : switch(clk_hi, clk_lo,
+rate_select)``, and ``clk_dma_tree`` is the test mux output of ``scan_mode ?
+scan_clk : clk_dma``. The DMA test mux is a kit cell behind the wrapper
+``clock_mux``, which keeps synthesis from restructuring it.
 
 The clock switch (``clock_switch``) has one side per source. Each side
 synchronizes its own request with two flops on its own source clock and drives
-the enable of a ``clock_gate`` wrapper. The two gated clocks are ORed.
+the enable of a ``switch_gate`` wrapper. The gate holds the enable in a latch
+that is open while its source clock is low, and passes the clock through a
+``NAND3`` whose third input is the inverse of ``scan_mode``. Its output idles
+high and pulses low. Each source clock enters through a port buffer. The merge (``clock_merge``) is a ``NAND3`` of the two
+gate outputs and of ``scan_clk`` gated by ``scan_mode`` in a ``NAND2``, so it
+is the switch's OR and the test mux in one stage. The merge drives only a
+buffer placed beside it, and the tree starts at that buffer.
 
 * The high side requests when ``rate_select`` is 0 and the low side's enable
   is off.
@@ -357,9 +361,40 @@ clock. From ``clk_hi`` to ``clk_lo`` that is 3 × 0.889 + 3 × 1.333 = 6.7 ns,
 about five ``clk_lo`` cycles, and the other direction takes the same. The
 requirement is 16 ``clk_lo`` cycles (21.3 ns).
 
-Because a clock gate passes only whole high phases of its source, ``clk_core``
-has no high or low phase shorter than 444 ps. It stays low between the last
-edge of the old clock and the first of the new one. Upstream is drained while
+Because a gate passes only whole high phases of its source, ``clk_core`` has
+no high or low phase shorter than 444 ps. It stays low between the last edge of
+the old clock and the first of the new one.
+
+The 444 ps hold at the merge output with the layout's delays too. Half of
+``clk_hi``'s period is 444.44 ps, so the path from the ``clk_hi`` pin to the
+merge output may lengthen or shorten a phase by 0.44 ps at most. Each edge of
+``clk_hi`` passes the gate and the merge with one rising and one falling
+output, so the rise and fall times of the two ``NAND3`` stages largely cancel.
+The rest is balanced by the choice of cells, which were timed in place with
+the layout's loads and wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Placed by
+   * - Port buffer of ``clk_hi`` and of ``clk_lo``
+     - ``BUFx2_ASAP7_75t_SL``
+     - the layout, beside the gate, after the tree is built
+   * - Gate
+     - ``NAND3x2_ASAP7_75t_L``
+     - the RTL
+   * - Merge
+     - ``NAND3x2_ASAP7_75t_SL``
+     - the RTL
+   * - Root driver, the merge's only load
+     - ``BUFx16f_ASAP7_75t_SL``
+     - the layout, beside the merge, after the tree is built
+
+The balance holds for the slews that the constraints' driver
+(``BUFx2_ASAP7_75t_R``) gives the pin. A driver with other rise and fall
+slews changes it (see *Integration notes*, section *Clocks*). Upstream is drained while
 ``rate_select`` changes (see *Interface*, section *Clock switch*).
 
 Resets
@@ -532,8 +567,9 @@ chooses what reaches the two trees.
      - ``scan_clk``
      - ``scan_mode`` 1, ``scan_en`` 1, low side's gate enable 0
 
-The switch is held with a 0 on the idle side's gate enable. A 1 on the active
-side's enable would pass no rising edge in the timer and leave the whole core
+The switch is held with a 0 on the idle side's held enable, at its gate's
+``NAND3``. In release 1.0 the gate was an integrated clock gate, whose enable
+held at 1 would have passed no rising edge in the timer and left the whole core
 untimed (R9). The flow's own SDC leaves ``scan_en`` free, so that shift paths
 get hold repair, and only the sign-off modes set it.
 
@@ -649,6 +685,15 @@ RTL freeze and the frozen outline
 
 The RTL is frozen at commit 5892a6f. From there on an RTL change needs a reason
 from a report, a review or a failing test. The outline is fixed with it.
+
+One change was made after the freeze. The switchover runs on the final
+netlist with SS delays gave a shortest ``clk_core`` low phase of 431.4 ps,
+against 444 ps, because the clock gate and the ``AO222`` merge fell more slowly
+than they rose (R33). The switch's gates and merge were rebuilt from ``NAND3``
+stages whose rise and fall delays cancel (see *Clock structure*). The change
+is in ``clock_switch``, ``switch_gate``, ``clock_merge`` and ``clock_mux``, and
+is recorded with each attempt's figures in *Clock switch duty cycle* in
+``runs/``.
 
 At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
 µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs

@@ -65,6 +65,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# The clock switch's source clocks enter through these port buffers, and its merge drives
+# the tree's root buffer through this driver. Both are placed beside the switch after the
+# tree is built, and the gate and merge cells in the RTL are matched to them, so that the
+# path from the clk_hi pin to the merge output rises and falls in the same time.
+export SWITCH_PORT_BUFFER = BUFx2_ASAP7_75t_SL
+export SWITCH_ROOT_DRIVER = BUFx16f_ASAP7_75t_SL
 export FLOW_TIMING_SDC := $(SDC_FILE)
 
 # The register file's view asks 50 ps of hold on every input at every corner, and a write

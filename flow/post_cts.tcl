@@ -79,10 +79,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # SOURCE CLOCK NETS
-# The tree builder gives each source clock net a root buffer of its own. The switch's gates
-# must see the port's own slew, for which their pair is matched, so those buffers are taken
-# out again.
-foreach port {clk_hi clk_lo} {
+# The tree builder gives each source clock net a root buffer of its own, sized and placed
+# for the tree. Each is replaced by the port buffer that the switch's gate and merge are
+# matched with, placed beside the gate.
+foreach {side port} {hi clk_hi lo clk_lo} {
   set port_net [[$block findBTerm $port] getNet]
   set buffers {}
   foreach iterm [$port_net getITerms] {
@@ -106,6 +106,28 @@ foreach port {clk_hi clk_lo} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $buffer_net
   }
+
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set gate [$block findInst "u_clock_reset.u_clock_switch.u_gate_${side}.u_nand"]
+  set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SWITCH_PORT_BUFFER)] clock_port_buffer_$side]
+  set buffered_net [odb::dbNet_create $block ${port}_buffered]
+  $buffered_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $buffered_net
+  set gate_box [$gate getBBox]
+  $port_buffer setOrient [$gate getOrient]
+  $port_buffer setLocation [expr {[$gate_box xMin] - [[$port_buffer getMaster] getWidth]}] [$gate_box yMin]
+  $port_buffer setPlacementStatus PLACED
+  puts "post_cts: [$port_buffer getName] ($::env(SWITCH_PORT_BUFFER)) drives [llength $loads] loads of $port"
 }
 
 # SWITCH SYNCHRONIZERS AND LATCHES
@@ -127,8 +149,10 @@ foreach entry $::switch_clock_pins {
 # The clock path from each source pin to the root driver must hold only the switch's cells.
 foreach {side port} {hi clk_hi lo clk_lo} {
   set gate_net [[[$block findInst "u_clock_reset.u_clock_switch.u_gate_${side}.u_nand"] findITerm A] getNet]
-  if {[$gate_net getName] ne $port} {
-    error "post_cts: the $side gate is clocked from [$gate_net getName], not from the port $port"
+  set driver [$gate_net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne "clock_port_buffer_$side"
+      || [[[[$driver getInst] findITerm A] getNet] getName] ne $port} {
+    error "post_cts: the $side gate is clocked from [$gate_net getName], not through its port buffer from $port"
   }
 }
 foreach entry $::switch_kept {
@@ -156,7 +180,7 @@ foreach iterm [$merged_net getITerms] {
 if {[llength $tree_roots] != 1 || ![regexp {^BUF} [[[[lindex $tree_roots 0] getInst] getMaster] getName]]} {
   error "post_cts: the merge drives [llength $tree_roots] loads, not the tree's root buffer alone"
 }
-set root_driver [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clock_root_driver]
+set root_driver [odb::dbInst_create $block [$db findMaster $::env(SWITCH_ROOT_DRIVER)] clock_root_driver]
 set root_net [odb::dbNet_create $block clock_root]
 $root_net setSigType CLOCK
 [lindex $tree_roots 0] disconnect

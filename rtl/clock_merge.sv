@@ -19,7 +19,7 @@ module clock_merge (
   // MERGE
   // Every input idles high, so each one passes its low pulses as high pulses. The merge
   // drives the clock tree's root through one buffer that the layout puts beside it.
-  NAND3x1_ASAP7_75t_SL u_cell (
+  NAND3x2_ASAP7_75t_SL u_cell (
     .A(gated_hi_n),
     .B(gated_lo_n),
     .C(test_gated_n),

@@ -20,7 +20,7 @@ module switch_gate (
   // The clock takes the A input of a NAND3, as it does in the merge behind it. Each edge
   // then passes one rising and one falling output through the pair, whose cells and loads
   // are chosen so that the rise and fall times add up to the same delay.
-  NAND3x1_ASAP7_75t_L u_nand (
+  NAND3x2_ASAP7_75t_L u_nand (
     .A(clk),
     .B(enable_held),
     .C(allow),

@@ -1,11 +1,13 @@
 # INPUTS
-foreach name {DUTY_NETLIST DUTY_SPEF DUTY_LIBS DUTY_CORNER DUTY_OUT} {
+foreach name {DUTY_NETLIST DUTY_SPEF DUTY_LIBS DUTY_CORNER DUTY_DELAYS DUTY_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "switch_duty: $name is not set"
   }
 }
+set port_buffer clock_port_buffer_hi
 set gate u_clock_reset.u_clock_switch.u_gate_hi.u_nand
 set merge u_clock_reset.u_core_mux.u_cell
+set root_driver clock_root_driver
 
 # DESIGN
 foreach library $::env(DUTY_LIBS) {
@@ -30,7 +32,7 @@ proc path_times {edge} {
   global merge
   sta::redirect_string_begin
   report_checks -unconstrained -${edge}_from [get_ports clk_hi] -through [get_pins $merge/Y] \
-    -digits 4 -format full -fields {slew}
+    -path_delay $::env(DUTY_DELAYS) -digits 4 -format full -fields {slew}
   set text [sta::redirect_string_end]
   set times {}
   foreach line [split $text "\n"] {
@@ -69,22 +71,40 @@ dict for {name entry} $rise {
   puts $out [format "%-48s %10.3f %10.3f %10.3f %10.3f" $name $rise_time $rise_slew $fall_time $fall_slew]
 }
 puts $out [format "delay from the pin: rising edge %.3f ps, falling edge %.3f ps" $rise_delay $fall_delay]
-puts $out [format "DISTORTION %s %s %s %.3f" $::env(DUTY_CORNER) \
+set buffer_cells [get_cells -quiet $port_buffer]
+set buffer_name [expr {[llength $buffer_cells] ? [get_property $buffer_cells ref_name] : "none"}]
+puts $out [format "DISTORTION %s %s %s %s %.3f" $::env(DUTY_CORNER) $buffer_name \
   [get_property [get_cells $gate] ref_name] [get_property [get_cells $merge] ref_name] $shift]
 
 # CANDIDATES
-# Each pair of gate and merge cells is timed in place, with the wires of the layout.
-if {[info exists ::env(DUTY_GATES)] && [info exists ::env(DUTY_MERGES)]} {
-  set written_gate [get_property [get_cells $gate] ref_name]
-  set written_merge [get_property [get_cells $merge] ref_name]
+# Each set of port buffer, gate and merge cells is timed in place, with the wires of the
+# layout.
+foreach name {DUTY_BUFFERS DUTY_GATES DUTY_MERGES DUTY_ROOTS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    close $out
+    exit
+  }
+}
+set written_buffer [get_property [get_cells $port_buffer] ref_name]
+set written_gate [get_property [get_cells $gate] ref_name]
+set written_merge [get_property [get_cells $merge] ref_name]
+set written_root [get_property [get_cells $root_driver] ref_name]
+foreach buffer_cell $::env(DUTY_BUFFERS) {
+  replace_cell $port_buffer $buffer_cell
   foreach gate_cell $::env(DUTY_GATES) {
     replace_cell $gate $gate_cell
     foreach merge_cell $::env(DUTY_MERGES) {
       replace_cell $merge $merge_cell
-      puts $out [format "CANDIDATE %s %s %s %.3f" $::env(DUTY_CORNER) $gate_cell $merge_cell [lindex [distortion] 0]]
+      foreach root_cell $::env(DUTY_ROOTS) {
+        replace_cell $root_driver $root_cell
+        puts $out [format "CANDIDATE %s %s %s %s %s %.3f" $::env(DUTY_CORNER) $buffer_cell $gate_cell $merge_cell \
+          $root_cell [lindex [distortion] 0]]
+      }
     }
   }
-  replace_cell $gate $written_gate
-  replace_cell $merge $written_merge
 }
+replace_cell $port_buffer $written_buffer
+replace_cell $gate $written_gate
+replace_cell $merge $written_merge
+replace_cell $root_driver $written_root
 close $out

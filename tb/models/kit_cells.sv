@@ -70,7 +70,7 @@ module NAND2x1_ASAP7_75t_SL (
 endmodule
 
 // NAND3
-module NAND3x1_ASAP7_75t_SL (
+module NAND3x2_ASAP7_75t_SL (
   input  logic A,
   input  logic B,
   input  logic C,
@@ -81,7 +81,7 @@ module NAND3x1_ASAP7_75t_SL (
 
 endmodule
 
-module NAND3x1_ASAP7_75t_L (
+module NAND3x2_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   input  logic C,
