@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+# The switch's enable latches open on the falling source edge, and their output reaches
+# the tree through each gate's enable as data, half a period after the clock. Their arcs
+# are cut here only, so that a register's latest arrival is its clock's.
+set_disable_timing [get_cells *u_clock_switch*u_gate_*u_latch]
+
 # TARGETS
 # Skew and insertion of each tree at the slow corner, counted from the block's clock pin
 # through the switch and the test mux.
