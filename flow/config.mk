@@ -39,6 +39,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOOR_UTILIZATION = 54
+
+# The outline was frozen with the RTL. An RTL change after the freeze keeps it, although
+# its cells would size the box a little differently.
+export FLOOR_WIDTH = 119.556
+export FLOOR_HEIGHT = 130.140
 export FLOOR_NOTCH = 0.35 0.45
 export FLOOR_CORE_MARGIN = 1.08
 export FLOOR_CHANNEL = 10 20
