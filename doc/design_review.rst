@@ -279,10 +279,24 @@ and the record path model are described in *Model checking*.
      - sign-off slack, *Hold-fix recovery*
    * - R33
      - With the clock path's delays the low phase of ``clk_core`` under
-       ``clk_hi`` is 428 ps at SS, because the path falls more slowly than it
-       rises. The requirement's 444 ps is the half period of ``clk_hi`` and
-       leaves no room for that.
+       ``clk_hi`` is 431.4 ps at SS and 438.6 ps at FF, because the clock gate
+       and the ``AO222`` merge fall more slowly than they rise. The
+       requirement's 444 ps is the half period of ``clk_hi`` and leaves 0.44 ps
+       for the whole path from the pin.
      - serious
-     - Open. The frozen RTL is not changed, the item stands in the pending
-       list, and the switch itself adds no shorter phase.
+     - The gate and the merge are ``NAND3`` stages, so each edge passes one
+       rising and one falling output, behind a port buffer of the switch's own.
+       The four cells were timed in place with the layout's wires, and the
+       layout keeps them and their places. The RTL change after the freeze is
+       recorded in *Clock switch duty cycle*, with three attempts. The shortest
+       phase is now 444.2 ps at SS and at FF.
+     - ``make switchover-layout``, ``make switch-duty``
+   * - R34
+     - The switchover bench drove ``clk_hi`` through the delay of the
+       constraints' driving cell, which the SDF puts on the port's wires. That
+       driver rises 1.5 ps later than it falls at SS, so the bench judged the
+       top's driver together with the block.
+     - minor
+     - The clock ports take the driver's slews without its delay, and the
+       bench runs at 1 fs with the exact clock periods.
      - ``make switchover-layout``

@@ -155,6 +155,17 @@ settled, and from any change of ``rate_select`` until the switch is complete.
 The switch has no reset and settles by itself within a few cycles of each
 clock.
 
+The path from the ``clk_hi`` pin through the port buffer, the switch's gate
+and its merge passes every phase of ``clk_hi`` on within 0.44 ps, so that no
+``clk_core`` phase is shorter than 444 ps (*Specification*, section
+*Switchover*). That balance holds for the slews that the constraints' driver,
+a ``BUFx2_ASAP7_75t_R``, gives the pin: 14.9 ps rising and 13.6 ps falling at
+SS, 6.7 and 6.2 ps at FF. A falling slew 1 ps longer than the rising one
+lengthens the high phase by about 0.25 ps, and equal slews of 16 ps lengthen it
+by 0.58 ps at SS (*Clock switch duty cycle*, in ``runs/``). The top should
+drive ``clk_hi`` through a ``BUFx2_ASAP7_75t_R`` or a driver of the same rise
+and fall slews, or run ``make switchover-layout`` again with its own driver.
+
 Reset sequencing
 ----------------
 
@@ -374,12 +385,13 @@ The target also checks what it writes:
 * OpenROAD reads the abstract with and without the ``OVERLAP`` layer and finds
   the macro's size, all 162 pins and the obstructions
 * no shape of the GDS reaches more than half a row (0.135 µm) into the notch
-* a test top routes three ports of each side that has pins to its own edges,
-  the match ports across the notch, with no violation
+* four test tops, with the block in R0, MX, MY and R180, route three ports of
+  each side that has pins to their own edges, the match ports across the
+  notch and a cell in the notch, with no violation and no open
 * no text view holds a path of the build machine
 
-On the record layout every one of these checks passed, and the test top
-routed its nine nets with no violation.
+On the layout of release 1.0.1 every one of these checks passed, and each test
+top routed its 11 nets with no violation and no open.
 
 Abstract
 --------
