@@ -216,8 +216,8 @@ feed points, is not part of it and must be budgeted by the top. The sign-off
 command reads the feed points from ``[power]`` in the sign-off configuration,
 where ``scripts/ir_sources.py`` lists them from the routed layout.
 
-The static drop of the record run, with the power of the ``func_high``
-workload:
+The static drop of the release 1.0.1 record run (*Sign-off of release 1.0.1*,
+in ``runs/``), with the power of the ``func_high`` workload:
 
 .. list-table:: Static IR drop, sign-off record run
    :header-rows: 1
@@ -227,14 +227,14 @@ workload:
      - Drop
      - Worst cell
    * - VDD
-     - 1.02% (7.13 mV)
+     - 1.02% (7.12 mV)
      - bank 6's register file, (5.5, 112.0) µm
    * - VSS
-     - 1.75% (12.3 mV)
+     - 1.70% (11.9 mV)
      - ``macro_clock_driver_10``, (62.3, 126.9) µm, in the strip above the
        last row of VSS feed points at y = 115 µm
 
-VSS has 1.7 mV in hand, and its worst cells sit above the last VSS row. A top
+VSS has 2.1 mV in hand, and its worst cells sit above the last VSS row. A top
 that drops that row or moves it down takes the margin away.
 
 .. list-table:: Power per mode at TT, mW
@@ -248,24 +248,24 @@ that drops that row or moves it down takes the margin away.
      - Run
    * - ``func_high``
      - 39.8
-     - 9.75 (7.16, 2.55, 0.04)
+     - 9.79 (7.17, 2.58, 0.04)
      - 30.0
      - testbench run ``workload``, ``clk_hi`` at 0.889 ns
    * - ``func_low``
      - 26.6
-     - 6.59 (4.82, 1.73, 0.04)
+     - 6.61 (4.83, 1.75, 0.04)
      - 20.0
      - testbench run ``workload`` with ``+rate_select=1``, ``clk_lo`` at
        1.333 ns
    * - ``scan_shift``
      - 5.3
-     - 2.64 (1.61, 0.99, 0.03)
+     - 2.63 (1.61, 0.99, 0.03)
      - 2.7
      - random data shifted through all nine chains, 2,000 ``scan_clk``
        cycles at 10 ns
 
-Every figure is from ``make power-modes`` on the layout of flow commit
-f398ad8. The target simulates the final netlist with each run's stimulus, and
+Every figure is from ``make power-modes`` on the release 1.0.1 layout, the
+flow of commit c112058. The target simulates the final netlist with each run's stimulus, and
 OpenSTA takes the activity of every pin from that simulation, with the
 layout's extracted parasitics, the mode's constraints and the TT libraries.
 The record of these runs is *Power per mode*, in ``runs/``.
@@ -282,9 +282,8 @@ and the write enables for 38% of it, so the register files are read and
 written at random rows while the chains shift. Their 2.7 mW assumes both ports
 in every cycle and is the upper end.
 
-In ``func_high`` the logic agrees within 0.3% with the 9.72 mW that the
-sign-off power check gave for the same workload on the record layout of
-26f3046. ``clk_dma`` stays at 500 MHz in ``func_low``, whose logic power is
+In ``func_high`` the logic agrees within 0.5% with the 9.74 mW that the
+sign-off power check gave for the same workload on the same layout. ``clk_dma`` stays at 500 MHz in ``func_low``, whose logic power is
 68% of that of ``func_high`` where the clock ratio alone gives 67%. The shift
 run keeps the functional clocks running at their pins, as in a test with the
 chip's clocks left on. Scan capture, glitches and the other corners are not
@@ -442,7 +441,7 @@ turns the 12 nm offset of the platform's M4 and M5 tracks into −12 nm, so in a
 mirrored axis the block's origin must lie 0.024 µm off the 0.192 µm grid (in y
 for MX, in x for MY, in both for R180). With the origin of the MX top on the
 grid, the router found no access point on any of its seven M4 pins. On the
-layout of flow commit f988d8b all four tops routed their 11 nets with no
+release 1.0.1 layout (flow of c112058) all four tops routed their 11 nets with no
 violation and no open (``make views``, see *Abstract in four orientations* in
 ``runs/``). The tops have no power grid, and no DRC deck or LVS was run on
 them.

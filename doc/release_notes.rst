@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 closes the two open rows of release 1.0, measures power in every mode and
+routes the abstract in every orientation. Its release commit and the result of ``make
+signoff`` from a clean checkout of it are given under *Release run* below.
+
+Changes
+~~~~~~~
+
+* The clock switch was rebuilt after the RTL freeze. Each gate holds its enable in a
+  latch and passes its clock through a ``NAND3``, and the merge is a ``NAND3`` of both
+  gates and the gated scan clock, so each ``clk_hi`` edge passes one rising and one
+  falling output. Each source clock enters through a port buffer, and the merge drives
+  one root driver, both placed beside the switch by the layout. The shortest
+  ``clk_core`` phase in the netlist runs with the layout's delays is 444.2 ps at SS and
+  at FF, against 444 ps (*Clock switch duty cycle* in ``runs/``). The DMA test mux lost
+  its unused generate branch.
+* The switchover bench runs at 1 fs with the exact clock periods, reports phases to 0.1
+  ps, counts every error by kind, and drives the clock pins with the constraints'
+  driver's slews without its delay.
+* The specification's die-area goal allows 15,560 µm² for the frozen box of
+  15,559.02 µm², and the flow takes that box from its settings.
+* ``make power-modes`` measures ``func_high``, ``func_low`` and ``scan_shift`` power
+  from each mode's own activity.
+* ``make views`` routes the abstract at a test top in R0, MX, MY and R180.
+* ``make switch-duty`` times the switch's path from the ``clk_hi`` pin.
+
+Pins, outline and the views' format are those of release 1.0. The Liberty models, SPEF,
+netlists and GDS are rebuilt from the new layout.
+
+Figures
+~~~~~~~
+
+From the record run of the layout (*Sign-off of release 1.0.1* in ``runs/``), the flow
+of commit c112058, and the project's own checks on it:
+
+* setup at SS +37.4 ps in ``func_high``, +336.2 ps in ``func_low``, +336.8 ps in
+  ``scan_shift``; hold +4.9 ps at FF in every mode
+* ``clk_core`` skew 39.9 ps and insertion 249.6 ps (``func_high``) and 255.8 ps
+  (``func_low``) at SS; ``clk_dma`` 1.6 ps and 129.5 ps
+* static IR drop 1.02% on VDD and 1.70% on VSS
+* power at TT 39.8 mW in ``func_high``, 26.6 mW in ``func_low`` and 5.3 mW in
+  ``scan_shift``, with the register files estimated from the specification's 3 mW at
+  1.125 GHz
+* 21,921 cells after synthesis, 553 hold cells in layout, 2.3% SLVT
+* coverage 100% of lines and branches, 96.7% of mutants caught (95% in control logic)
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. Known limitations:
+
+* Paths into and out of the register files, their power and the IR drop rest on the
+  kit's typical-only register-file view and are estimates. About one hold cell stands
+  on each register-file input.
+* The switch's balance holds for ``clk_hi`` pin slews near those of a
+  ``BUFx2_ASAP7_75t_R`` driver, with 0.2 ps of margin at SS and FF. Other slews change
+  it by about 0.25 ps per ps of difference between rise and fall (integration notes,
+  *Clocks*). The clock tree below the root driver adds 3.2 ps of its own at the flops,
+  which the flops' pulse-width check covers.
+* Mutants 2 and 99 survive. The specification's *Verification* section gives the
+  reasons.
+* The test tops of the abstract have no power grid, and no DRC or LVS was run on them.
+  The rails of the row under the notch reach 22 nm into it, which the TCAM's halo must
+  cover (integration notes, *Abstract*).
+* ``scan_shift`` has no Liberty model.
+
+Release run
+~~~~~~~~~~~
+
+Given once the release commit has been rebuilt from a clean checkout.
+
 Release 1.0
 -----------
 

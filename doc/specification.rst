@@ -693,7 +693,9 @@ than they rose (R33). The switch's gates and merge were rebuilt from ``NAND3``
 stages whose rise and fall delays cancel (see *Clock structure*). The change
 is in ``clock_switch``, ``switch_gate``, ``clock_merge`` and ``clock_mux``, and
 is recorded with each attempt's figures in *Clock switch duty cycle* in
-``runs/``.
+``runs/``. The changed cells would size the box 0.378 µm wider, so the flow
+takes the frozen box from its settings and the outline and pins stay those of
+release 1.0.
 
 At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
 µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs

@@ -25,13 +25,10 @@ joined to no terminal.
 Run
 ---
 
-``make views VIEWS_THREADS=2`` into a folder of its own, on the routed layout
-of flow commit f988d8b, whose database checksum (``d7c3ebaf``) is that of the
-record layout. The views came out byte-identical to those of the committed
-manifest, and the pin order matched. The run was made from an export of
-f988d8b with the new test-top scripts in place, because the constraints in the
-working tree had moved on from that layout. The whole target took 2 min 13 s,
-and each routing session under a second.
+The test tops were first routed by ``make views`` on the release 1.0 layout (flow of
+f988d8b), and again on the release 1.0.1 layout (flow of c112058), whose block pins are
+the same. Both runs gave the figures below, to the nanometre of wire. Each routing
+session took under a second.
 
 .. list-table::
    :header-rows: 1

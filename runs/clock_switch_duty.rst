@@ -119,8 +119,14 @@ its own layout. Attempt 3 passed all 192 checks of ``make switchover-layout`` (s
 to 3 at SS and FF, and the runs without delays), and the sign-off command's
 ``electrical`` and ``slack`` groups on its layout.
 
-Figures of attempt 3 are from the layout of flow commit fe328ec, and the record of
-its runs is ``runs/switchover_record.txt``.
+Attempt 3 was judged on the layout of flow commit fe328ec. Its changed cells had
+grown the derived outline by 0.378 µm, so the flow now takes the outline frozen with
+the RTL from its settings, and the release layout (flow commit c112058) has the
+frozen box and the pins of release 1.0. On it the distortion is +0.15 ps at SS and
+−0.24 ps at FF, and ``make switchover-layout`` passed all 192 checks with shortest
+phases of 444.5 / 444.2 ps at SS and 444.2 / 444.6 ps at FF (high / low). Its record
+is ``runs/switchover_record.txt``. Every netlist run there has no bench error of any
+kind.
 
 Pin slew
 --------

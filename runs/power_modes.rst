@@ -4,8 +4,7 @@ Power per mode
 The sign-off power check measures ``func_high`` alone, on the workload run of
 the testbench. We measured all three modes on the routed layout, each with
 activity of its own, using ``make power-modes`` (``tools/power.mk``). The
-figures below are from the layout of flow commit f398ad8, with the rebuilt
-clock switch.
+figures below are from the release 1.0.1 layout, the flow of commit c112058.
 
 Method
 ------
@@ -36,7 +35,7 @@ scaled by the frequency at their clock pins.
 Results
 -------
 
-.. list-table:: Power at TT, mW, layout of flow commit f398ad8
+.. list-table:: Power at TT, mW, layout of flow commit c112058
    :header-rows: 1
 
    * - Mode
@@ -47,56 +46,58 @@ Results
      - Register files (estimate)
      - Total
    * - ``func_high``
-     - 7.16
-     - 2.55
-     - 0.037
-     - 9.75
+     - 7.17
+     - 2.58
+     - 0.036
+     - 9.79
      - 30.00
-     - 39.75
+     - 39.78
    * - ``func_low``
-     - 4.82
-     - 1.73
-     - 0.037
-     - 6.59
+     - 4.83
+     - 1.75
+     - 0.036
+     - 6.61
      - 20.00
-     - 26.59
+     - 26.61
    * - ``scan_shift``
      - 1.61
      - 0.99
-     - 0.031
-     - 2.64
+     - 0.030
+     - 2.63
      - 2.67
-     - 5.30
+     - 5.29
 
 From the target's output::
 
-  func_high   total  39.75 mW  logic  9.75 (internal 7.16, switching 2.55, leakage 0.037)  register files 30.00 (estimate)  pins annotated 100.0%  core clock 1.1249 GHz
-  func_low    total  26.59 mW  logic  6.59 (internal 4.82, switching 1.73, leakage 0.037)  register files 20.00 (estimate)  pins annotated 100.0%  core clock 0.7500 GHz
-  scan_shift  total   5.30 mW  logic  2.64 (internal 1.61, switching 0.99, leakage 0.031)  register files  2.67 (estimate)  pins annotated 100.0%  core clock 0.1000 GHz
-  calibration func_high logic 9.75 mW against 9.72 mW of the sign-off record (runs/signoff.csv), +0.3%, tolerance 5%
+  func_high   total  39.78 mW  logic  9.79 (internal 7.17, switching 2.58, leakage 0.036)  register files 30.00 (estimate)  pins annotated 100.0%  core clock 1.1249 GHz
+  func_low    total  26.61 mW  logic  6.61 (internal 4.83, switching 1.75, leakage 0.036)  register files 20.00 (estimate)  pins annotated 100.0%  core clock 0.7500 GHz
+  scan_shift  total   5.29 mW  logic  2.63 (internal 1.61, switching 0.99, leakage 0.030)  register files  2.67 (estimate)  pins annotated 100.0%  core clock 0.1000 GHz
+  calibration func_high logic 9.79 mW against 9.72 mW of the sign-off record (runs/signoff.csv), +0.7%, tolerance 5%
 
-All 108,925 pins took their activity from the runs. The parasitics cover every
-driver but 791 full-adder ``CON`` outputs, which drive no load.
+All 109,646 pins took their activity from the runs. The parasitics cover every
+driver but 781 full-adder ``CON`` outputs, which drive no load. The sign-off
+command's own power check gave 39.74 mW on the same layout, so the ``func_high``
+logic of this target (9.79 mW) lies 0.5% above its 9.74 mW.
 
 .. list-table:: Before and after, mW
    :header-rows: 1
 
    * - Mode
-     - Integration notes before
-     - Layout of f988d8b
-     - Layout of f398ad8
+     - Integration notes of release 1.0
+     - Layout of f988d8b (release 1.0 switch)
+     - Layout of c112058 (release 1.0.1)
    * - ``func_high``
      - 39.7 (sign-off record run)
      - 39.76
-     - 39.75
+     - 39.78
    * - ``func_low``
      - about 26.5 (scaled estimate)
      - 26.60
-     - 26.59
+     - 26.61
    * - ``scan_shift``
      - not measured
      - 5.32
-     - 5.30
+     - 5.29
 
 The rebuilt clock switch changed nothing visible in power. In ``func_low`` the
 scaled estimate was close: the core logic follows the clock ratio, and the
@@ -159,7 +160,8 @@ Not measured
   typical-only view.
 * Glitches, since the runs have no delays, and the SS and FF corners.
 * Scan capture cycles and a switch between the two core clocks.
-* The calibration compares layouts: the sign-off record's 9.72 mW is from
-  the layout of 26f3046. The sign-off power check was not run on f398ad8.
+* The target's calibration compares with ``runs/signoff.csv`` as committed
+  when it ran. On the release layout the sign-off power check and this target
+  agree to 0.5%.
 * IR drop in ``func_low`` and ``scan_shift``, which draw less than
   ``func_high``.

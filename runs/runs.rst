@@ -191,3 +191,43 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
      - 0
      - 4,283
      - Release notes, *Release run*
+   * - Clock switch, attempt 1
+     - 27ba367 with the gate of attempt 1
+     - route, switchover on the final netlist
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Clock switch duty cycle
+   * - Clock switch, attempt 2
+     - 27ba367
+     - sign-off slack, electrical and clocks
+     - +55.8 (SS)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Clock switch duty cycle
+   * - Clock switch, attempt 3
+     - fe328ec
+     - sign-off slack and electrical
+     - +50.8 (SS)
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - Clock switch duty cycle
+   * - Sign-off, release 1.0.1 layout
+     - c112058
+     - sign-off, all modes and corners
+     - +37.4 (SS)
+     - 0
+     - ``-``
+     - 0
+     - 0
+     - 4,285
+     - Sign-off of release 1.0.1
