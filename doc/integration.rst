@@ -9,11 +9,10 @@ that stage, and the record stream leaves on the far edge toward the DMA spine.
 The outline figures are recorded in *Outline and placement at ten banks*,
 and the LEF gives them exactly.
 
-Unless a figure names another run, it comes from the record layout, which the
-flow of commit 26f3046 built from the RTL of 5892a6f and whose sign-off record
-run was committed at ec99f07 (*Sign-off of the recovered layout*). That run
-leaves two items open, the die-area goal and the switchover phase on the
-final netlist, and the block is not signed off until they are closed.
+Unless a figure names another run, it comes from the record layout of release
+1.0.1, which the flow of commit c112058 built from the RTL of fe328ec
+(*Sign-off of release 1.0.1*). The sign-off command passed every check on it,
+and no item is pending.
 
 Outline and notch
 -----------------
@@ -75,8 +74,11 @@ SDC's derates. The register column gives the earliest and latest late
 arrival over the 6,563 core flops (85 on ``clk_dma_tree``), and the macro
 column the same over the 20 register-file clock pins. The last column is the
 earliest early arrival at any of these sinks. The switch's own flops are left
-out (see *Timing models*). They come from ``make known-risks`` on the record
-layout (*Known-risk timing on the record layout*, section *Clock trees*).
+out (see *Timing models*), and its enable latches are cut, because their
+output reaches the gates as data half a period after the clock. The figures
+come from ``make known-risks`` on the release 1.0.1 layout, the flow of commit
+c112058 (*Known-risk timing on the release 1.0.1 layout*, section *Clock
+trees*).
 
 .. list-table:: Clock arrival at the sinks, ps
    :header-rows: 1
@@ -91,63 +93,63 @@ layout (*Known-risk timing on the record layout*, section *Clock trees*).
    * - ``clk_hi``
      - ``func_high``
      - SS
-     - 224.9 to 265.1
-     - 195.9 to 257.0
-     - 164.2
+     - 211.4 to 250.3
+     - 182.5 to 247.7
+     - 146.3
    * - ``clk_hi``
      - ``func_high``
      - TT
-     - 167.8 to 209.3
-     - 152.2 to 204.6
-     - 128.1
+     - 159.2 to 196.3
+     - 140.0 to 195.5
+     - 112.9
    * - ``clk_hi``
      - ``func_high``
      - FF
-     - 137.5 to 182.1
-     - 130.1 to 179.4
-     - 110.0
+     - 130.7 to 169.2
+     - 117.7 to 169.6
+     - 95.4
    * - ``clk_lo``
      - ``func_low``
      - SS
-     - 222.6 to 262.8
-     - 193.6 to 254.7
-     - 162.6
+     - 216.2 to 255.0
+     - 187.2 to 252.5
+     - 152.5
    * - ``clk_lo``
      - ``func_low``
      - TT
-     - 166.0 to 207.5
-     - 150.4 to 202.8
-     - 126.9
+     - 162.7 to 199.8
+     - 143.6 to 199.0
+     - 117.5
    * - ``clk_lo``
      - ``func_low``
      - FF
-     - 135.8 to 180.4
-     - 128.4 to 177.7
-     - 109.0
+     - 133.4 to 172.0
+     - 120.4 to 172.3
+     - 99.4
    * - ``clk_dma``
      - both
      - SS
-     - 125.5 to 126.8
+     - 128.1 to 129.9
      - none
-     - 105.8
+     - 108.3
    * - ``clk_dma``
      - both
      - TT
-     - 94.1 to 95.6
+     - 95.5 to 97.2
      - none
-     - 79.6
+     - 81.0
    * - ``clk_dma``
      - both
      - FF
-     - 77.0 to 78.6
+     - 77.4 to 79.3
      - none
-     - 65.6
+     - 66.1
 
-The skew, the spread of the register column, is 40.2 to 44.6 ps on the core
-tree and 1.3 to 1.6 ps on the DMA tree. ``make clock-check`` on the same
-layout reads the flow's own parasitics at SS and gave a core skew of 41.2 ps
-with an insertion of 269.2 ps in ``func_high`` and 266.8 ps in ``func_low``,
-and 1.5 ps and 127.6 ps on the DMA tree. The top balances the neighbouring
+The skew, the spread of the register column, is 37.1 to 38.8 ps on the core
+tree and 1.7 to 2.0 ps on the DMA tree. ``make clock-check`` on the same
+layout reads the flow's own parasitics at SS and gave a core skew of 39.9 ps
+with an insertion of 249.6 ps in ``func_high`` and 255.8 ps in ``func_low``,
+and 1.6 ps and 129.5 ps on the DMA tree. The top balances the neighbouring
 stages on the same trunk to the latency that the Liberty views give.
 
 Both ``clk_hi`` and ``clk_lo`` must run at power-up until the clock switch has
@@ -189,15 +191,12 @@ inside the block. It must change only while upstream is drained, so that
 complete, and it must not change back before then. The switch completes
 within 16 ``clk_lo`` cycles (21.3 ns) of the change, and the top must hold
 both conditions for that long. *Interface*, section *Clock switch*, gives the
-edges. The longest switch in the switchover record is 4.09 ``clk_lo`` cycles,
-in a run of the final netlist with SS delays (``make switchover-layout``).
+edges. The longest switch in the switchover record is 3.96 ``clk_lo`` cycles, in a
+run of the final netlist with the layout's delays (``make switchover-layout``).
 
-In those runs with the layout's delays the shortest ``clk_core`` low phase is
-428 ps at SS and 437 ps at FF, against the 444 ps that *Interface* promises,
-in steady ``clk_hi`` running as well as around a switch. The testbench also
-reports errors in each of these runs, while the reference-model check passes.
-The item is open (``signoff/pending``, row ``switchover_layout_phase``). Until
-it is closed the top should not rely on the 444 ps phase of ``clk_core``.
+In those runs the shortest ``clk_core`` phase is 444.2 ps at SS and at FF,
+against the 444 ps that *Interface* promises, in steady running as well as
+around a switch. That holds for the ``clk_hi`` driver that *Clocks* describes.
 
 Power and IR drop
 -----------------
@@ -366,7 +365,7 @@ layout.
 
 The switchover record holds the RTL runs and the runs of the final netlist,
 without delays and with the layout's delays at SS and FF. The runs with delays
-miss the 444 ps phase (see *Rate select*).
+meet the 444 ps phase (see *Rate select*).
 
 The models, the three SDC files, the pin order and the manifest of the last
 build are committed in ``views/``. The target ends by comparing the committed

@@ -526,9 +526,9 @@ clock named.
        its 3rd after the old clock's 2nd
      - the old side's ``sync_cell`` (``u_sync_cell_hi`` or
        ``u_sync_cell_lo``) drops its enable at its 2nd edge, and its
-       ``clock_gate`` latch closes in the low phase that follows. The new
-       side's ``sync_cell`` raises its enable at its 2nd edge after that, and
-       its latch opens before the 3rd.
+       ``switch_gate`` latch takes the low enable in the low phase that
+       follows. The new side's ``sync_cell`` raises its enable at its 2nd edge
+       after that, and its latch takes it before the 3rd.
 
 The Verilator runs of the sign-off bench at commit 92c12cf passed every one of
 these checks. With ``scan_mode`` set both trees run on ``scan_clk``, and in

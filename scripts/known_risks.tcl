@@ -225,6 +225,15 @@ foreach check {max min} {
 }
 
 # CLOCK TREES
+# Cut the switch's enable latches, whose output reaches the tree through each gate as data
+# half a period after the clock and would set every sink's latest arrival. The path rows
+# above are timed without the cut, as sign-off times them.
+set latches [get_cells *u_clock_switch*u_gate_*u_latch]
+if {[llength $latches] != 2} {
+  error "known_risks: found [llength $latches] enable latches in the clock switch, not 2"
+}
+set_disable_timing $latches
+
 # Arrivals count from the clock port. Skew is the spread of the late arrivals at the
 # flops, as the clock check takes it, and insertion the latest arrival at any sink.
 foreach {tree clock} [list clk_core $core_clock clk_dma_tree $dma_clock] {
@@ -265,8 +274,8 @@ foreach {tree clock} [list clk_core $core_clock clk_dma_tree $dma_clock] {
 }
 
 # CLOCK ROOTS
-# The core tree starts at the switch's merged OR and test mux, with the switch's gates
-# and enable synchronizers beside it.
+# The core tree starts at the switch's NAND3 merge, which is also its test mux, with the
+# gates, enable latches and synchronizers beside it.
 foreach {tree clock mux_cell neighbours} [list \
     clk_core $core_clock u_clock_reset.u_core_mux.u_cell u_clock_reset.u_clock_switch.* \
     clk_dma_tree $dma_clock u_clock_reset.u_dma_mux.u_cell {}] {
