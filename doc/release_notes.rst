@@ -72,7 +72,38 @@ Open items
 Release run
 ~~~~~~~~~~~
 
-Given once the release commit has been rebuilt from a clean checkout.
+The release commit is 7edd8bb, tagged ``v1.0.1``. ``make signoff`` ran from a clean
+clone of it with an empty ``build/`` and an empty ``HOME``, in 17 min 39 s. It rebuilt
+synthesis, the layout through routing and the ECO stage, and the views, and then ran the
+sign-off command whole and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - Sign-off command
+     - SIGNOFF PASS: 29 checks passed, ``rebuilt`` 11 of 11 (the committed views
+       equal the built ones), ``record`` 19 of 19 (every figure within the
+       record's tolerance of ``runs/signoff.csv``). ``lock`` was not applicable
+       in the clone.
+   * - ``clock-check``
+     - both modes meet every target
+   * - ``slvt-share``
+     - 2.3% SLVT
+   * - ``switchover-layout``
+     - 192 passed, 0 failed: the RTL runs and the netlist runs without delays
+       and with SS and FF delays
+   * - ``four-state``
+     - 26 passed
+   * - ``scan-shift``
+     - 39 passed
+
+Its figures equal those of the record run: setup +37.4 ps and hold +4.9 ps, power
+39.745 mW, cell area 4,285 µm², 21,921 cells after synthesis. A first clean run, of
+ac584ac, gave the same verdict and figures; the release commit adds the known-risk
+records and the cut of the switch's enable latches in ``scripts/known_risks.tcl``.
 
 Release 1.0
 -----------

@@ -231,3 +231,13 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
      - 0
      - 4,285
      - Sign-off of release 1.0.1
+   * - Release run 1.0.1, clean checkout
+     - 7edd8bb
+     - sign-off, all modes and corners, and own checks
+     - +37.4 (SS)
+     - 0
+     - ``-``
+     - 0
+     - 0
+     - 4,285
+     - Release notes, *Release run*

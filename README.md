@@ -12,10 +12,12 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
 ## Status
 
-Release 1.0.1 is in preparation; the release commit and the result of `make signoff`
-from a clean checkout of it are given in `doc/release_notes.rst`. The RTL was frozen at
-commit 5892a6f and changed once after the freeze, in the clock switch (see *RTL freeze*
-in the specification).
+Release 1.0.1 is declared at commit 7edd8bb, tagged `v1.0.1` (`doc/release_notes.rst`).
+The block is signed off: `make signoff` from a clean checkout of 7edd8bb, with an empty
+`build/` and HOME, rebuilt everything in 17 min 39 s and gave SIGNOFF PASS with every
+figure within the record's tolerance, and all of the project's own checks passed. The RTL
+was frozen at commit 5892a6f and changed once after the freeze, in the clock switch (see
+*RTL freeze* in the specification).
 
 The sign-off command ran whole on the layout of the flow at commit c112058, in all three
 modes at SS, TT and FF (the record run, *Sign-off of release 1.0.1* in `runs/`), and gave
