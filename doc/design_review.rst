@@ -5,7 +5,10 @@ The plan was reviewed before design work, against the requirements and the
 plan alone. The review worked concrete cases through it, recomputed its
 budgets and kept only faults that it could show. Every finding was accepted
 and the specification carries the fix. R21 to R25 came from a second reading
-of the plan, and their fixes replace parts of R4, R5, R6 and R8.
+of the plan, and their fixes replace parts of R4, R5, R6 and R8. R35 to R40 came
+from the review of the release 1.1 change (the counts-left bit of the timeout
+record), which was given the requirements, the plan and the change before its
+RTL was written.
 
 Testbench runs are named by their ``+test`` value. The update pipeline model
 and the record path model are described in *Model checking*.
@@ -300,3 +303,54 @@ and the record path model are described in *Model checking*.
      - The clock ports take the driver's slews without its delay, and the
        bench runs at 1 fs with the exact clock periods.
      - ``make switchover-layout``
+   * - R35
+     - The stored timeout word was to grow to 15 bits with its layout left
+       open. With the new bit on top and the kind still decoded from the top
+       bit, a timeout of flow 517 with counts left came out as an
+       uncorrectable record with finder 13. Packed as kind, flow and four
+       payload bits instead, bits 3 to 13 of the granted copy and of all 32
+       entries moved, 396 flops whose new cones the ECO would not copy.
+     - serious
+     - The new bit is stored on top (bit 14), the older bits keep their
+       places, and the kind is decoded from bit 13 by a named constant.
+     - ``queue_tb``, assertion ``stored_form``, equivalence of the ECO
+       layout
+   * - R36
+     - The bench and the reference model reject any timeout payload above
+       bit 2, so every run that sees a timeout after traffic would fail.
+     - serious
+     - The bench, the model and the unit benches predict the bit exactly,
+       as part of the ECO patch.
+     - every bench run with timeouts, ``make eco-check``
+   * - R37
+     - Without directed cases, a packet count left alone, a byte count left
+       with the packet count at zero (which needs a packet wrap), and
+       saturate with zero counts are each reached only after 2\ :sup:`20`
+       updates of one flow, so a mutant that drops one term of the OR passes.
+     - moderate
+     - Directed cases preload such entries through the register file
+       model, and flip one bit of a zero and of a nonzero count.
+     - directed counts-left cases of the bench
+   * - R38
+     - The interface derived that a read-and-clear between two visits gives
+       0 and an update gives 1. A refused read-and-clear leaves the counts, and
+       an update that wraps both counts to exactly zero leaves none.
+     - minor
+     - The interface states the rule once: the OR of the corrected counts and
+       saturate in the word that the granted, uncancelled visit reads.
+     - reference model tests
+   * - R39
+     - The 43 added flops change the core chains' lengths, and an odd change
+       flips a chain's output polarity, which the integration notes give.
+     - minor
+     - The ECO writes its own chain list, the scan-shift check runs on the
+       ECO netlist, and the notes give the new lengths and polarities.
+     - ``make eco-checks`` (scan shift)
+   * - R40
+     - The specification put the counts-left register beside the corrected
+       word, while the plan put it beside ``decide_age``, at the queue end of
+       the bank's channel, 30 µm away in bank 6.
+     - minor
+     - The OR gates stay at ``check_entry`` and ``decide_counts`` starts
+       beside ``decide_age``, so one wire a bank crosses the channel.
+     - ECO placement record

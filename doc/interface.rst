@@ -251,7 +251,9 @@ Payload bits not listed are 0. Kinds 0 and 8 to 15 never appear.
      - 0, the host adds 2\ :sup:`20` to the flow's packet total
    * - 3
      - idle timeout
-     - [2:0] the new age
+     - [2:0] the new age, [3] counts left (from release 1.1): 1 when the
+       entry's byte count or packet count is not zero or its saturate flag
+       is set, at the visit that queues the record
    * - 4
      - read-and-clear bytes
      - [31:0] byte count
@@ -454,7 +456,7 @@ a cycle by round robin among the banks.
      - none
      - age + 1, holding at 7
    * - valid, new age ``AGE_LIMIT`` or more, granted
-     - idle timeout with the new age
+     - idle timeout with the new age and the counts-left bit
      - age = new age, valid 0, counts kept
    * - not valid
      - none
@@ -467,6 +469,15 @@ a cycle by round robin among the banks.
      - unchanged, visited again next pass
 
 Every visit that writes corrects a single-bit error.
+
+From release 1.1 the counts-left bit of a timeout record is the OR of the byte
+count, the packet count and the saturate flag of the word that the queuing
+visit reads, after correction. The queuing visit is the one that is granted
+and not cancelled. A visit that is cancelled or not granted queues nothing,
+and the bit then comes from the entry as a later visit reads it. A host needs a
+read-and-clear after a timeout only when the bit is 1. When it is 0, the counts
+are zero and no record was lost for lack of credits, so the overflow and
+read-and-clear records have carried everything.
 
 The first pass starts at the core edge at which the match port opens after the
 table clear, and a pass starts every ``SWEEP_PERIOD`` core cycles after that.

@@ -241,6 +241,23 @@ is written as a zero entry. A visit that wants a record and is not granted,
 because the queue is full or another bank won, leaves the entry unchanged and
 is repeated on the next pass.
 
+From release 1.1 a timeout record also says whether the entry still holds
+something to collect (payload bit 3, *Interface*, section *Records*). At t+3
+the sweeper registers ``decide_counts``, which is 1 when the corrected entry's
+byte count or packet count is not zero or its saturate flag is set. The bit
+comes from the same corrected word as the age, so a visit that scrubs a
+single-bit error in a count gives the bit of the corrected count. A cancelled
+or refused visit queues nothing, and the record that a later visit queues
+carries the bit of the entry as that visit reads it. The sweeper's error record
+keeps bit 3 at 0. The OR of the 53 bits sits at the ``check_entry`` flops and
+``decide_counts`` beside ``decide_age``, so one wire a bank runs to the record
+mux in front of the timeout queue, whose inputs come from all ten sweepers
+across the corner of the L. The queue keeps the bit in its stored word and in
+its granted copy. The stored word grows from 14 to 15 bits, with the new bit on
+top (bit 14) so that the older bits keep their places, and the kind is decoded
+from bit 13. From there on the record path already carries payload bit 3 for
+the eviction queue's records.
+
 Cancellation
 ~~~~~~~~~~~~
 
