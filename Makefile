@@ -13,6 +13,7 @@ include tools/checks.mk
 include tools/power.mk
 include tools/views.mk
 include tools/risks.mk
+include tools/eco_release.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -39,7 +40,7 @@ early: place $(MACRO_VIEW)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-function unit model-test synth place equivalence early floorplan-check
+ci: check-function unit model-test eco-check synth place equivalence early floorplan-check
 
 # CLOCK SWITCH DUTY CYCLE
 # Times the path from the clk_hi pin to the merge output of the final netlist with its
