@@ -1,54 +1,10 @@
-include = "signoff/flow_counter.limits.toml"
+include = ["signoff/flow_counter.limits.toml", "signoff/flow_counter_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/flow_counter.v"
 def = "build/flow/results/asap7/flow_counter/base/6_final.def"
 gds = "build/flow/results/asap7/flow_counter/base/6_final.gds"
-
-# MODES
-[[mode]]
-name = "func_high"
-sdc = ["constraints/func_high.sdc"]
-
-[[mode]]
-name = "func_low"
-sdc = ["constraints/func_low.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-# MACROS
-# The register file is read from a copy of the platform view with internal and leakage
-# power set to zero, written at build time by scripts/zero_macro_power.py. The platform
-# view charges about 6 mW a macro on its clock pins, and macro_mw already adds the
-# specification's 3 mW, so the copy keeps the macro from being counted twice.
-[[macro]]
-name = "fakeregfile_128x64"
-lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = [
-  "match_data[24]", "match_data[25]", "match_data[26]", "match_data[27]", "match_data[28]", "match_data[29]", "match_data[30]", "match_data[31]",
-  "match_data[40]", "match_data[41]", "match_data[42]", "match_data[43]", "match_data[44]", "match_data[45]", "match_data[46]", "match_data[47]",
-  "match_data[48]", "match_data[49]", "match_data[50]", "match_data[51]", "match_data[52]", "match_data[53]", "match_data[54]", "match_data[55]",
-  "match_data[56]", "match_data[57]", "match_data[58]", "match_data[59]", "match_data[60]", "match_data[61]", "match_data[62]", "match_data[63]",
-]
-reason = "no match type has a field in bits 63:40, and bits 31:24 lie above the packet length (bits 23:10) and above the widest configuration register (16 bits)"
-
-[[allow]]
-what = "constant_output"
-names = ["record_tdata[32]", "record_tdata[33]", "record_tdata[47]", "record_tdata[57]"]
-reason = "the stream word format fixes these bits at 0: no record kind uses payload bits 33:32, kinds stay below 8 so kind bit 3 is 0, and the source field takes only the values 0 and 1"
-
-[[allow]]
-what = "latch"
-names = ["u_clock_reset.u_clock_switch.u_gate_hi.u_latch", "u_clock_reset.u_clock_switch.u_gate_lo.u_latch"]
-reason = "each gate of the clock switch holds its enable in a latch that is open while its source clock is low, as an integrated clock gate does, so that only whole source pulses pass its NAND"
 
 # VIEWS
 # make views writes the hand-off views, and the committed copies must equal the last build.
@@ -67,174 +23,3 @@ built = "build/views/flow_counter_pins.csv"
 [[rebuilt]]
 committed = "views/manifest.txt"
 built = "build/views/manifest.txt"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL only ties scan_out low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_dma_n"]
-reason = "each reset is taken on both edges by a two-stage synchronizer on its own tree clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rate_select"]
-to = ["u_clock_reset.u_clock_switch.u_sync_cell_hi.stage", "u_clock_reset.u_clock_switch.u_sync_cell_lo.stage"]
-gated_by = ["u_clock_reset.u_clock_switch.u_sync_cell_hi.stage", "u_clock_reset.u_clock_switch.u_sync_cell_lo.stage"]
-reason = "the rate select of the chip clock controller enters the switch's request synchronizer on each source clock, masked by the other side's enable"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_clock_switch.u_sync_cell_hi.stage", "u_clock_reset.u_clock_switch.u_sync_cell_lo.stage"]
-to = ["u_clock_reset.u_clock_switch.u_sync_cell_hi.stage", "u_clock_reset.u_clock_switch.u_sync_cell_lo.stage"]
-gated_by = ["rate_select"]
-reason = "each side of the clock switch asks for its gate only while the other side's synchronized enable is low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.write_pointer_gray", "u_fifo.read_pointer_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.clear_request", "u_fifo.clear_accept", "u_clock_reset.u_core_reset_sync.u_sync_cell.stage"]
-reason = "FIFO clear handshake: the DMA side's request, the core side's answer and the core reset seen on the DMA side, each a level held until the other side has seen it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_entry*.word"]
-reason = "FIFO words are read on the DMA clock only at entries that the synchronized write pointer shows as written"
-
-# POWER
-# Feed points where the top's M8 straps, every 20 um for each net (VDD from y = 5 um,
-# VSS from y = 15 um), cross the block's M7 straps. The list is printed by
-# scripts/ir_sources.py from the routed DEF.
-[power]
-sources.VDD = [
-  ["M7", 7.880, 5.000],
-  ["M7", 18.680, 5.000],
-  ["M7", 29.480, 5.000],
-  ["M7", 40.280, 5.000],
-  ["M7", 51.080, 5.000],
-  ["M7", 61.880, 5.000],
-  ["M7", 72.680, 5.000],
-  ["M7", 83.480, 5.000],
-  ["M7", 94.280, 5.000],
-  ["M7", 105.080, 5.000],
-  ["M7", 115.880, 5.000],
-  ["M7", 7.880, 25.000],
-  ["M7", 18.680, 25.000],
-  ["M7", 29.480, 25.000],
-  ["M7", 40.280, 25.000],
-  ["M7", 51.080, 25.000],
-  ["M7", 61.880, 25.000],
-  ["M7", 72.680, 25.000],
-  ["M7", 83.480, 25.000],
-  ["M7", 94.280, 25.000],
-  ["M7", 105.080, 25.000],
-  ["M7", 115.880, 25.000],
-  ["M7", 7.880, 45.000],
-  ["M7", 18.680, 45.000],
-  ["M7", 29.480, 45.000],
-  ["M7", 40.280, 45.000],
-  ["M7", 51.080, 45.000],
-  ["M7", 61.880, 45.000],
-  ["M7", 72.680, 45.000],
-  ["M7", 83.480, 45.000],
-  ["M7", 94.280, 45.000],
-  ["M7", 105.080, 45.000],
-  ["M7", 115.880, 45.000],
-  ["M7", 7.880, 65.000],
-  ["M7", 18.680, 65.000],
-  ["M7", 29.480, 65.000],
-  ["M7", 40.280, 65.000],
-  ["M7", 51.080, 65.000],
-  ["M7", 61.880, 65.000],
-  ["M7", 72.680, 65.000],
-  ["M7", 83.480, 65.000],
-  ["M7", 94.280, 65.000],
-  ["M7", 105.080, 65.000],
-  ["M7", 115.880, 65.000],
-  ["M7", 7.880, 85.000],
-  ["M7", 18.680, 85.000],
-  ["M7", 29.480, 85.000],
-  ["M7", 40.280, 85.000],
-  ["M7", 51.080, 85.000],
-  ["M7", 61.880, 85.000],
-  ["M7", 72.680, 85.000],
-  ["M7", 7.880, 105.000],
-  ["M7", 18.680, 105.000],
-  ["M7", 29.480, 105.000],
-  ["M7", 40.280, 105.000],
-  ["M7", 51.080, 105.000],
-  ["M7", 61.880, 105.000],
-  ["M7", 72.680, 105.000],
-  ["M7", 7.880, 125.000],
-  ["M7", 18.680, 125.000],
-  ["M7", 29.480, 125.000],
-  ["M7", 40.280, 125.000],
-  ["M7", 51.080, 125.000],
-  ["M7", 61.880, 125.000],
-  ["M7", 72.680, 125.000],
-]
-sources.VSS = [
-  ["M7", 6.696, 15.000],
-  ["M7", 17.496, 15.000],
-  ["M7", 28.296, 15.000],
-  ["M7", 39.096, 15.000],
-  ["M7", 49.896, 15.000],
-  ["M7", 60.696, 15.000],
-  ["M7", 71.496, 15.000],
-  ["M7", 82.296, 15.000],
-  ["M7", 93.096, 15.000],
-  ["M7", 103.896, 15.000],
-  ["M7", 114.696, 15.000],
-  ["M7", 6.696, 35.000],
-  ["M7", 17.496, 35.000],
-  ["M7", 28.296, 35.000],
-  ["M7", 39.096, 35.000],
-  ["M7", 49.896, 35.000],
-  ["M7", 60.696, 35.000],
-  ["M7", 71.496, 35.000],
-  ["M7", 82.296, 35.000],
-  ["M7", 93.096, 35.000],
-  ["M7", 103.896, 35.000],
-  ["M7", 114.696, 35.000],
-  ["M7", 6.696, 55.000],
-  ["M7", 17.496, 55.000],
-  ["M7", 28.296, 55.000],
-  ["M7", 39.096, 55.000],
-  ["M7", 49.896, 55.000],
-  ["M7", 60.696, 55.000],
-  ["M7", 71.496, 55.000],
-  ["M7", 82.296, 55.000],
-  ["M7", 93.096, 55.000],
-  ["M7", 103.896, 55.000],
-  ["M7", 114.696, 55.000],
-  ["M7", 6.696, 75.000],
-  ["M7", 17.496, 75.000],
-  ["M7", 28.296, 75.000],
-  ["M7", 39.096, 75.000],
-  ["M7", 49.896, 75.000],
-  ["M7", 60.696, 75.000],
-  ["M7", 71.496, 75.000],
-  ["M7", 6.696, 95.000],
-  ["M7", 17.496, 95.000],
-  ["M7", 28.296, 95.000],
-  ["M7", 39.096, 95.000],
-  ["M7", 49.896, 95.000],
-  ["M7", 60.696, 95.000],
-  ["M7", 71.496, 95.000],
-  ["M7", 6.696, 115.000],
-  ["M7", 17.496, 115.000],
-  ["M7", 28.296, 115.000],
-  ["M7", 39.096, 115.000],
-  ["M7", 49.896, 115.000],
-  ["M7", 60.696, 115.000],
-  ["M7", 71.496, 115.000],
-]
