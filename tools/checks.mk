@@ -1,5 +1,6 @@
 CHECKS_DIR ?= build/checks
 CHECKS_SEEDS ?= 1 2 3
+CHECKS_MODEL_DIR ?= model
 CHECKS_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   tb/models/fakeregfile_128x64.sv tb/models/kit_cells.sv
 POPPY_OPTIONS := --timescale 1ns/1ps --threads 4
@@ -33,7 +34,7 @@ switchover:
 	  echo $$status > $(SWITCHOVER_DIR)/runs/verilator_$$seed.status; \
 	done
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace --error-breakdown --precision-limit-fs 10 \
+	python3 scripts/simulation_checks.py --title "Switchover record" --trace --model-dir $(CHECKS_MODEL_DIR) --error-breakdown --precision-limit-fs 10 \
 	  --record $(SWITCHOVER_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \
 	    $(SWITCHOVER_DIR)/runs/simulator_$(seed).log $(SWITCHOVER_DIR)/runs/simulator_$(seed).status) \
@@ -78,6 +79,7 @@ scan-shift: $(SCAN_NETLIST)
 LAYOUT_SWITCH_DIR = $(CHECKS_DIR)/switchover_layout
 LAYOUT_SWITCH_CORNERS ?= SS FF
 LAYOUT_SWITCH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+LAYOUT_SWITCH_PACKAGE ?= rtl/flow_counter_pkg.sv
 LAYOUT_SWITCH_SPEF_SS ?= $(FLOW_RESULTS)/6_final.spef
 LAYOUT_SWITCH_SPEF_FF ?= $(FLOW_RESULTS)/6_final.spef
 LAYOUT_SWITCH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -107,7 +109,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	for vt in R L SL; do \
 	  cat $(LAYOUT_SWITCH_CELLS) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(LAYOUT_SWITCH_DIR)/models/cells_$$vt.v; \
 	done
-	printf '%s\n' rtl/flow_counter_pkg.sv $(foreach vt,R L SL,$(LAYOUT_SWITCH_DIR)/models/cells_$(vt).v) \
+	printf '%s\n' $(LAYOUT_SWITCH_PACKAGE) $(foreach vt,R L SL,$(LAYOUT_SWITCH_DIR)/models/cells_$(vt).v) \
 	  tb/models/fakeregfile_128x64.sv \
 	  $(LAYOUT_SWITCH_NETLIST) tests/system/switchover_tb.sv > $(LAYOUT_SWITCH_DIR)/files.f
 
@@ -151,7 +153,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	    echo $$status > $$run.status; \
 	  done;)
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace --error-breakdown --precision-limit-fs 10 \
+	python3 scripts/simulation_checks.py --title "Switchover record" --trace --model-dir $(CHECKS_MODEL_DIR) --error-breakdown --precision-limit-fs 10 \
 	  --record $(LAYOUT_SWITCH_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  --note "The final netlist runs simulate the routed netlist with the platform's cell models, their path delays and timing checks annotated with SDF that OpenSTA writes from the netlist, its extracted parasitics and the Liberty of the named corner. The clock ports take the slews of the constraints' driving cell without its delay, so that each clock edge stands at its pin. The register file has a typical view only, so it keeps its typical delays at both corners. clk_core is taken at the output pin of the cell that merges the two gated clocks, and each of its rising edges is matched to the switch gate that rose at most 150 ps before it. Timing violations are reported and leave the flops as they are. The runs without delays leave out the path delays and timing checks." \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \

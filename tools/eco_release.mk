@@ -115,3 +115,56 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 eco-layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 eco: eco-layout
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The project's checks of release 1.0.1, pointed at the ECO's layout and the patched
+# sources. Power is taken in func_high only, with the patched bench's workload.
+ECO_CHECKS_DIR := $(ECO_WORK)/checks
+ECO_SOURCES = $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/models/fakeregfile_128x64.sv $(ECO_SOURCE)/tb/models/kit_cells.sv
+
+.PHONY: eco-checks eco-clock-check eco-slvt-share eco-scan-shift eco-four-state eco-switchover-layout eco-power
+eco-clock-check: $(ECO_RESULTS)/6_final.def
+	for mode in func_high func_low; do \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_check.tcl RUN_LOG_NAME_STEM=clock_check_$$mode \
+	    CLOCK_CHECK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CHECK_MODE=$$mode \
+	    CLOCK_CHECK_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc || exit 1; \
+	done
+
+eco-slvt-share: $(ECO_RESULTS)/6_final.def
+	python3 scripts/slvt_share.py $<
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-four-state: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory four-state CHECKS_DIR=$(ECO_CHECKS_DIR) FOUR_STATE_SOURCES="$(ECO_SOURCES)"
+
+eco-switchover-layout: $(ECO_RESULTS)/6_final.def $(ECO_DESIGN)
+	$(MAKE) --no-print-directory switchover-layout CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_SOURCES="$(ECO_SOURCES)" \
+	  CHECKS_MODEL_DIR=$(ECO_SOURCE)/model \
+	  LAYOUT_SWITCH_NETLIST=$(ECO_RESULTS)/6_final.v LAYOUT_SWITCH_PACKAGE=$(ECO_SOURCE)/rtl/flow_counter_pkg.sv \
+	  LAYOUT_SWITCH_SPEF_SS=$(ECO_RESULTS)/6_final.spef LAYOUT_SWITCH_SPEF_FF=$(ECO_RESULTS)/6_final.spef
+
+eco-power: $(ECO_RESULTS)/6_final.def $(ECO_DESIGN)
+	$(MAKE) --no-print-directory power-modes POWER_DIR=$(ECO_WORK)/power POWER_RESULTS=$(ECO_RESULTS) \
+	  POWER_MODES=func_high POWER_RECORD_NAME=flow_counter_eco \
+	  POWER_FILES_workload="$(ECO_SOURCE)/rtl/flow_counter_pkg.sv $(ECO_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv"
+
+# Every check runs whatever the others gave, and the target fails if any failed.
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-clock-check || status=1; \
+	$(MAKE) --no-print-directory eco-slvt-share || status=1; \
+	$(MAKE) --no-print-directory -k eco-switchover-layout eco-four-state eco-scan-shift eco-power || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# Built from the ECO's layout as make views builds those of release 1.0.1, and committed
+# apart from them in views/release_1_1.
+ECO_VIEWS_DIR := $(ECO_WORK)/views
+ECO_VIEWS_COMMITTED := views/release_1_1
+
+.PHONY: eco-views
+eco-views: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RESULTS=$(ECO_RESULTS) \
+	  VIEWS_COMMITTED=$(ECO_VIEWS_COMMITTED) VIEWS_SWITCHOVER_RECORD=runs/eco_1_1_switchover_record.txt

@@ -9,6 +9,7 @@ POWER_MODES ?= func_high func_low scan_shift
 POWER_THREADS ?= 4
 POWER_SHIFT_CYCLES ?= 2000
 POWER_RECORD ?= runs/signoff.csv
+POWER_RECORD_NAME ?= flow_counter
 
 # TT, the corner of the sign-off power check
 POWER_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -69,6 +70,6 @@ power-modes: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_CHAIN_FILE) $(POWER_MACRO_LI
 	    POWER_SCOPE=power_$(POWER_BENCH_$(mode))_dump/bench/dut \
 	    sta -no_init -no_splash -exit scripts/power_modes.tcl > $$run/power.log 2>&1 || true;)
 
-	python3 scripts/power_modes.py --work $(POWER_DIR) --record $(POWER_RECORD) \
+	python3 scripts/power_modes.py --work $(POWER_DIR) --record $(POWER_RECORD) --record-name $(POWER_RECORD_NAME) \
 	  --chain-file $(POWER_DIR)/scan_chains.txt --report $(POWER_DIR)/power_modes.txt \
 	  $(foreach mode,$(POWER_MODES),--mode $(mode) $(POWER_PERIOD_$(mode)) "$(POWER_RUN_$(mode))")

@@ -2,6 +2,7 @@ VIEWS_DIR ?= build/views
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_THREADS ?= 2
 VIEWS_COMMITTED ?= views
+VIEWS_SWITCHOVER_RECORD ?= runs/switchover_record.txt
 VIEWS_WORK = $(VIEWS_DIR)/work
 
 VIEWS_CORNERS := SS TT FF
@@ -46,7 +47,7 @@ views: $(VIEWS_DEF) $(VIEWS_RESULTS)/6_final.gds $(FLOW_MACRO_LIB)
 	# GDS, SCAN DESCRIPTION, SWITCHOVER RECORD
 	$(or $(PYTHON_EXE),python3) scripts/views/gds_copy.py $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/flow_counter.gds
 	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_DIR)/flow_counter_scan_chains.txt
-	cp runs/switchover_record.txt $(VIEWS_DIR)/switchover_record.txt
+	cp $(VIEWS_SWITCHOVER_RECORD) $(VIEWS_DIR)/switchover_record.txt
 
 	# NETLISTS
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$(VIEWS_DIR)/flow_counter.v \
