@@ -68,16 +68,19 @@ switch-duty: $(LAYOUT_SWITCH_NETLIST) $(LAYOUT_SWITCH_SPEF_SS) $(LAYOUT_SWITCH_S
 
 # SIGN-OFF
 # The views are built first, since the sign-off command holds the committed ones equal to
-# them. The sign-off command and the project's own checks all run, each whatever the others
-# gave, and the target fails if any failed.
+# them. Release 1.0.1 is rebuilt and signed off, and then the release 1.1 ECO on its
+# database. The sign-off command and the project's own checks all run, each whatever the
+# others gave, and the target fails if any failed.
 .PHONY: slvt-share signoff
 slvt-share: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $<
 
-signoff: synth route views $(MACRO_VIEW)
+signoff: synth route views $(MACRO_VIEW) eco-layout eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/flow_counter -j 8 || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
 	$(MAKE) --no-print-directory -k switchover-layout four-state scan-shift || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/flow_counter_eco -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

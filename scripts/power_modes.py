@@ -121,12 +121,12 @@ def check_shift(run, chain_file):
 
 
 # RECORD
-def record_logic_mw(path, macros):
+def record_logic_mw(path, name, macros):
     with open(path, newline="") as handle:
         for row in csv.reader(handle):
-            if len(row) == 3 and row[1] == "power_mw":
+            if len(row) == 3 and row[0] == name and row[1] == "power_mw":
                 return float(row[2]) - macros * MACRO_MW
-    raise CheckFailed(f"no power_mw in {path}")
+    raise CheckFailed(f"no power_mw of {name} in {path}")
 
 
 def layout_revision():
@@ -145,6 +145,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--record-name", default="flow_counter")
     parser.add_argument("--chain-file", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "PERIOD_NS", "RUN"))
@@ -202,7 +203,7 @@ def main():
     high = next((row for row in rows if row["mode"] == "func_high"), None)
     if high is not None:
         try:
-            record = record_logic_mw(options.record, high["macros"])
+            record = record_logic_mw(options.record, options.record_name, high["macros"])
             difference = 100.0 * (high["logic"]["total"] / record - 1.0)
             line = (f"func_high logic {high['logic']['total']:.2f} mW against {record:.2f} mW of the sign-off "
                     f"record ({options.record}), {difference:+.1f}%, tolerance {RECORD_TOLERANCE_PCT:.0f}%")

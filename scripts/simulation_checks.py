@@ -7,9 +7,6 @@ from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-sys.path.insert(0, str(ROOT / "model"))
-
-from check_trace import Trace  # noqa: E402
 
 LO_PERIOD_FS = 1e6 / 0.75
 SWITCH_LIMIT_FS = 21_333_000
@@ -136,6 +133,7 @@ class Run:
         if self.timing_report:
             self.check_timing(text)
         if trace:
+            from check_trace import Trace
             model = Trace(text).run()
             report, passed = model.summary(self.label)
             self.model_failures = sum(len(messages) for messages in model.failures.values())
@@ -308,6 +306,7 @@ def main():
                         metavar=("LABEL", "LOG", "STATUS"))
     parser.add_argument("--expect", action="append", default=[])
     parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--model-dir", default=str(ROOT / "model"), help="folder of the reference model's trace checker")
     parser.add_argument("--record")
     parser.add_argument("--title", default="Simulation checks")
     parser.add_argument("--timing", nargs=2, action="append", default=[], metavar=("LABEL", "REPORT"),
@@ -319,6 +318,7 @@ def main():
                         help="every run must print its time precision, at most this coarse")
     parser.add_argument("--error-breakdown", action="store_true", help="count the error lines of each run by kind")
     options = parser.parse_args()
+    sys.path.insert(0, options.model_dir)
     if options.precision_limit_fs is not None and not re.fullmatch(r"10*", str(options.precision_limit_fs)):
         parser.error("--precision-limit-fs must be a power of ten")
 
