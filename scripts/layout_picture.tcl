@@ -24,6 +24,16 @@ if {[info exists ::env(PICTURE_LAYERS)]} {
   }
 }
 
+# Cells named in a list, one a line, are highlighted, such as the cells that an ECO added.
+if {[info exists ::env(PICTURE_MARK)]} {
+  set file [open $::env(PICTURE_MARK)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    gui::highlight_inst $name 0
+  }
+}
+
 # IMAGE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

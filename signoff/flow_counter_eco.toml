@@ -38,3 +38,22 @@ max = 765
 [[goal]]
 figure = "cells_removed"
 max = 22
+
+# VIEWS
+# make eco-views writes the hand-off views of release 1.1, and the committed copies in
+# views/release_1_1 must equal the last build.
+[[rebuilt]]
+committed = "views/release_1_1/flow_counter_*.lib"
+built = "build/eco/views/flow_counter_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/flow_counter_*.sdc"
+built = "build/eco/views/flow_counter_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_1/flow_counter_pins.csv"
+built = "build/eco/views/flow_counter_pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_1/manifest.txt"
+built = "build/eco/views/manifest.txt"
