@@ -168,3 +168,17 @@ ECO_VIEWS_COMMITTED := views/release_1_1
 eco-views: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RESULTS=$(ECO_RESULTS) \
 	  VIEWS_COMMITTED=$(ECO_VIEWS_COMMITTED) VIEWS_SWITCHOVER_RECORD=runs/eco_1_1_switchover_record.txt
+
+# LAYOUT PICTURE
+# The routed ECO layout, with every cell that the ECO added highlighted.
+ECO_PICTURE ?= runs/eco_1_1_routed.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_WORK)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(ECO_PICTURE)) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_MARK=$(ECO_RESULTS)/eco_4_repair.cells \
+	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(ECO_WORK)/picture.log 2>&1 \
+	  || { tail -5 $(ECO_WORK)/picture.log; exit 1; }
+	convert $(ECO_PICTURE) -resize 480x -colors 64 -strip PNG8:$(ECO_PICTURE)
+	test -s $(ECO_PICTURE)
