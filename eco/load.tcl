@@ -68,3 +68,45 @@ proc is_core_cell {inst} {
   set master [$inst getMaster]
   return [expr {[$master getType] eq "CORE"}]
 }
+
+# LEGALIZATION
+# Every other placed cell is locked, so only the named cells move onto legal sites.
+proc legalize {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# DETAILED ROUTING AND FILL
+# Returns the router's violations and antenna violations, and whether every net is routed.
+proc route_and_fill {} {
+  set route_args {}
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt \
+    -verbose 1 {*}$route_args
+  set result [list [detailed_route_num_drvs] [check_antennas] [design_is_routed]]
+  puts "eco: [lindex $result 0] violations, [lindex $result 1] antenna violations, routed [lindex $result 2]"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  return $result
+}
+
+proc check_routing {result} {
+  lassign $result violations antennas routed
+  if {$violations > 0 || $antennas > 0 || !$routed} {
+    error "eco: the router left $violations violations and $antennas antenna violations, routed $routed"
+  }
+}
+

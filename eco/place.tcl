@@ -108,21 +108,7 @@ if {[llength $unplaced] > 0} {
 }
 
 # LEGALIZATION
-# Every cell of the start is locked, so only the new cells move onto legal sites.
-proc legalize {new_cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# Only the new cells move, onto legal sites beside their start points.
 legalize $new_cells
 
 set total 0.0
@@ -182,6 +168,22 @@ proc driver_location {net} {
   error "eco: clock net [$net getName] has no driver"
 }
 
+# The candidate nearest to a cell, from a list of {candidate x y}, with its distance.
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate item other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set clock_report {}
 foreach register $eco_registers {
   lassign $register name cell kind clock_pin clock
@@ -190,17 +192,8 @@ foreach register $eco_registers {
   }
   set inst [find_inst $name]
   set source [[find_iterm [lindex $clock 1] [lindex $clock 2]] getNet]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [tree_leaves $source] {
-    lassign [driver_location $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  set leaves [lmap leaf [tree_leaves $source] {list $leaf {*}[driver_location $leaf]}]
+  lassign [nearest $inst $leaves] best best_distance
   if {$best eq ""} {
     error "eco: no leaf of the tree below [lindex $clock 1] for $name"
   }
@@ -223,6 +216,14 @@ foreach line [read_list $::env(ECO_CHAINS_INPUT)] {
   lappend chains [list $chain $name]
 }
 
+set core_flops {}
+foreach entry $chains {
+  set other_name [lindex $entry 1]
+  if {![dict exists $dma_flops $other_name]} {
+    lappend core_flops [list $other_name {*}[[find_inst $other_name] getLocation]]
+  }
+}
+
 set scan_report {}
 foreach register $eco_registers {
   lassign $register name cell kind clock_pin clock
@@ -230,21 +231,7 @@ foreach register $eco_registers {
     continue
   }
   set inst [find_inst $name]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach entry $chains {
-    set other_name [lindex $entry 1]
-    if {[dict exists $dma_flops $other_name] || [dict exists $new_cells $other_name]} {
-      continue
-    }
-    lassign [[find_inst $other_name] getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other_name
-      set best_distance $distance
-    }
-  }
+  set best [lindex [nearest $inst $core_flops] 0]
   set next [find_inst $best]
   set scan_input [[$next findITerm SI] getNet]
   set scan_enable [[$next findITerm SE] getNet]

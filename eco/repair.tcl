@@ -98,19 +98,14 @@ foreach inst $held_cells {
 
 # LEGALIZATION
 # Cells of the start stay locked, so that only new and repair cells move.
-set locked {}
+set movable [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && ![dict exists $new_cells $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $cells_before $name] || [dict exists $new_cells $name]} {
+    dict set movable $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize $movable
 global_connect
 global_route -end_incremental
 
@@ -143,27 +138,12 @@ foreach net [$block getNets] {
 }
 puts "eco: repair added [expr {[llength $added] - [llength [input_list cells]]}] cells, $rerouted nets to route"
 
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt \
-  -verbose 1 {*}$route_args
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas]
-set routed [design_is_routed]
-puts "eco: $violations violations, $antennas antenna violations, routed $routed"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+set result [route_and_fill]
 output_list cells $added
 output_list removed [input_list removed]
 output_list nets $touched
 write_db $::env(ECO_OUTPUT)
-if {$violations > 0 || $antennas > 0 || !$routed} {
-  error "eco: the router left $violations violations and $antennas antenna violations, routed $routed"
-}
+check_routing $result
 
 read_routed_parasitics $spef
 set after [report_slacks after]

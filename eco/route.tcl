@@ -18,26 +18,9 @@ foreach name $touched {
 }
 puts "eco: [llength $touched] nets to route, $destroyed of them lost their wires"
 
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt \
-  -verbose 1 {*}$route_args
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas]
-set routed [design_is_routed]
-puts "eco: $violations violations, $antennas antenna violations, routed $routed"
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
+set result [route_and_fill]
 output_list cells [input_list cells]
 output_list removed [input_list removed]
 output_list nets $touched
 write_db $::env(ECO_OUTPUT)
-if {$violations > 0 || $antennas > 0 || !$routed} {
-  error "eco: the router left $violations violations and $antennas antenna violations, routed $routed"
-}
+check_routing $result
