@@ -14,6 +14,34 @@ Unless a figure names another run, it comes from the record layout of release
 (*Sign-off of release 1.0.1*). The sign-off command passed every check on it,
 and no item is pending.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0.1 and changes one
+thing for the host. An idle-timeout record (kind 3) carries payload bit 3, which
+is 1 when the entry still holds counts or its saturate flag (*Interface*,
+section *Records*). The host then needs a read-and-clear after a timeout only
+when the bit is 1, which saves the read, two eviction credits and two stream
+words for a flow that was read and cleared before it went idle. Every other
+record, the stream word outside that bit, pacing and credits are unchanged.
+
+Nothing changed at the pins. The outline, the pins and their order are those of
+release 1.0.1 (``views/release_1_1/flow_counter_pins.csv`` equals
+``views/flow_counter_pins.csv``), and the ECO moved no cell of the start. The
+hand-off views of release 1.1 are in ``views/release_1_1`` and come from the ECO
+layout. Compared table by table with those of 1.0.1, the Liberty models differ
+by at most 0.83 ps (a transition of ``scan_out[5]`` at SS), apart from the
+minimum period of ``clk_hi`` at SS, which rises from 856.3 to 876.3 ps. That
+period follows the worst setup path, which is now the queue's copy of the new
+bit (*ECO of release 1.1* in ``runs/``). At TT and FF it changes by under
+0.1 ps.
+
+The ECO added 43 flops to the core scan chains, which now hold 841, 830, 820,
+821, 819, 822, 820 and 821 flops, and the DMA chain still 71. ``scan_out`` is
+inverted on the chains of odd length (0, 3, 4, 7 and the DMA chain) and true on
+the others. The scan description of release 1.1 is its own
+``flow_counter_scan_chains.txt``.
+
 Outline and notch
 -----------------
 

@@ -16,3 +16,20 @@ flow_counter,setup_slack_ns,0.037423
 flow_counter,synth_cells,21921
 flow_counter,timed_endpoints,42656
 flow_counter,wire_length_um,183068
+flow_counter_eco,bench_load_end_ns,14473
+flow_counter_eco,bench_load_start_ns,251
+flow_counter_eco,bench_sweep_cycles,2035
+flow_counter_eco,bench_update_rate_pct,93.75
+flow_counter_eco,cell_area_um2,4338.69
+flow_counter_eco,core_area_um2,15024.3
+flow_counter_eco,die_area_um2,15559
+flow_counter_eco,excepted_endpoints,320
+flow_counter_eco,exceptions,11
+flow_counter_eco,hold_slack_ns,0.004963
+flow_counter_eco,max_delays_ns,0.889
+flow_counter_eco,period_ns,0.8889
+flow_counter_eco,power_mw,39.7741
+flow_counter_eco,setup_slack_ns,0.028233
+flow_counter_eco,synth_cells,21860
+flow_counter_eco,timed_endpoints,42914
+flow_counter_eco,wire_length_um,188167
