@@ -330,7 +330,8 @@ and the record path model are described in *Model checking*.
      - moderate
      - Directed cases preload such entries through the register file
        model, and flip one bit of a zero and of a nonzero count.
-     - directed counts-left cases of the bench
+     - ``pipeline_tb`` preloads of bytes alone, packets alone, saturate
+       alone and flipped count bits, ``overflow``, ``ecc``
    * - R38
      - The interface derived that a read-and-clear between two visits gives
        0 and an update gives 1. A refused read-and-clear leaves the counts, and
@@ -345,7 +346,7 @@ and the record path model are described in *Model checking*.
      - minor
      - The ECO writes its own chain list, the scan-shift check runs on the
        ECO netlist, and the notes give the new lengths and polarities.
-     - ``make eco-checks`` (scan shift)
+     - ``make eco-scan-shift``, integration notes
    * - R40
      - The specification put the counts-left register beside the corrected
        word, while the plan put it beside ``decide_age``, at the queue end of
@@ -353,4 +354,4 @@ and the record path model are described in *Model checking*.
      - minor
      - The OR gates stay at ``check_entry`` and ``decide_counts`` starts
        beside ``decide_age``, so one wire a bank crosses the channel.
-     - ECO placement record
+     - *ECO of release 1.1* (placement)

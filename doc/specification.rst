@@ -1071,3 +1071,20 @@ Testbench runs
    * - every run
      - the first status record checked to the exact edge on both clocks, and
        every update write checked against the write bound
+
+The testbench of release 1.1 is part of the ECO patch and adds the counts-left
+bit of timeout records. Every run predicts the bit of each timeout from the
+flow's counts, and accepts either value only when the counts changed while the
+visit could have been taking place. Directed cases print their bit:
+
+* ``read_clear``: a timeout after traffic (1), and after a read-and-clear with
+  no traffic since (0)
+* ``overflow``: a timeout of a saturated entry, once with counts and once with
+  both counts wrapped to zero (1 each)
+* ``ecc``: a timeout at a visit that corrects a flipped bit of a zero packet
+  count (0), and one at which the flipped bit would have hidden the entry's
+  only packet (1)
+
+The unit bench of the pipeline preloads entries with bytes alone, packets
+alone, saturate alone and zero counts, and flips count bits in four more, so
+that each term of the bit decides it once.

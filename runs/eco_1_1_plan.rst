@@ -80,9 +80,9 @@ Cells and frozen figures
 ------------------------
 
 * Added: 409 gates and 43 flops, plus repair. The ``word[14]`` net fans out to
-  32 flops across the queue, as ``granted_record``'s other bits do through four
-  to six buffers each, and the new hold paths need some delay cells. We estimate
-  60 repair cells, so about 510 in all.
+  32 flops across the queue, as ``granted_record``'s other bits do through
+  buffers, and the new hold paths need some delay cells. We estimate 60 repair
+  cells, so about 510 in all.
 * Removed: 15 gates, which drive only the old input of the eight
   ``word[3]`` flops (ten OA332, one each of AND3, AND4, AND5, AOI21 and OA22).
 

@@ -6,7 +6,9 @@ is the worst setup slack at SS in ``func_high`` unless noted, in ps. Hold is
 the worst hold slack before any hold repair. Area is standard-cell area
 without the register-file macros. A dash means the stage did not produce the
 figure. The route runs A to F used the netlist synthesized from the RTL of
-288ebec. The sign-off run rebuilt everything from the RTL of 5892a6f.
+288ebec. The sign-off run rebuilt everything from the RTL of 5892a6f. The
+release 1.1 rows are ECO runs on the routed database of release 1.0.1, whose
+hold column is the worst hold before the ECO's own repair.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,33 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
      - 0
      - 4,285
      - Release notes, *Release run*
+   * - ECO 1.1, first edit stage
+     - 20e1c6a (scripts before commit)
+     - ECO edit
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ECO of release 1.1, *Attempts*
+   * - ECO 1.1, repair rerouting every net
+     - 20e1c6a (scripts before commit)
+     - ECO repair, routed
+     - +20.9 (SS, flow's extraction)
+     - 0
+     - +3.8 (FF, flow's extraction)
+     - 0
+     - 0
+     - ``-``
+     - ECO of release 1.1, *Attempts*
+   * - Sign-off, release 1.1 ECO layout
+     - 20e1c6a on the flow of 7edd8bb
+     - sign-off, all modes and corners
+     - +28.2 (SS)
+     - 0
+     - +3.8 (FF, flow's extraction)
+     - 0
+     - 0
+     - 4,339
+     - ECO of release 1.1
