@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the counts-left bit to the idle-timeout record, as a functional ECO on
+the routed and signed-off database of release 1.0.1. Its release commit and the result of
+``make signoff`` from a clean checkout of it are given under *Release run* below.
+
+Changes
+~~~~~~~
+
+* An idle-timeout record (kind 3) carries payload bit 3, which is 1 when the entry's byte
+  or packet count is not zero or its saturate flag is set at the visit that queues the
+  record (*Interface*, section *Records*). A host then reads and clears a flow after a
+  timeout only when the bit is 1. Nothing else changes for the host.
+* The RTL of release 1.0.1 stays as it is. The change is ``eco/release_1_1.patch``: a
+  register ``decide_counts`` in each sweeper, a 15-bit stored word in the timeout queue
+  with the new bit on top, and the reference model, testbench and unit benches that
+  predict the bit. make applies it to a copy under ``build/eco/source``.
+* The layout is the routed database of release 1.0.1 with 477 cells added and 15 removed,
+  and no cell of the start moved (*ECO of release 1.1*, planned in *Plan of the release
+  1.1 ECO*). The outline, the pins and their order are unchanged.
+* The change was reviewed before its RTL was written (design review R35 to R40). The
+  review found that the stored word's layout was left open, and that either obvious
+  reading broke the record or moved 396 flops.
+* ``make signoff`` rebuilds and signs off release 1.0.1 and then the ECO, with the
+  configurations ``flow_counter`` and ``flow_counter_eco``, and runs the project's own
+  checks on both layouts. CI adds the patched copy's design, bench, model and unit checks.
+
+The hand-off views of release 1.1 are in ``views/release_1_1``, and its switchover record
+is ``runs/eco_1_1_switchover_record.txt``. The GDS, LEF, netlist and SPEF are built by
+``make eco-views``.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_eco`` on the ECO layout and ``make eco-checks`` on
+it (*ECO of release 1.1* in ``runs/``):
+
+* setup at SS +28.2 ps in ``func_high`` (the queue's copy of the new bit), +336.1 ps in
+  ``func_low``, +336.8 ps in ``scan_shift``, hold at FF +5.0 ps in every mode
+* ``cells_moved`` 0, ``cells_added`` 477 (at most 765), ``cells_removed`` 15 (at most
+  22), 1,323 nets rerouted
+* ``clk_core`` skew 39.9 / 40.0 ps and insertion 249.8 / 256.0 ps in ``func_high`` /
+  ``func_low``, ``clk_dma`` 1.5 / 129.5 ps, SLVT 2.2%
+* IR drop 1.02% on VDD and 1.70% on VSS, power 39.77 mW in ``func_high`` at TT
+* shortest ``clk_core`` phase 444.2 ps at SS and FF, 192 of 192 switchover checks
+* nine scan chains flushed, the core chains of 819 to 841 flops
+* coverage 100% of lines and branches, 96.7% of mutants caught (95% in control logic)
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. The known limitations of release 1.0.1 hold, and:
+
+* The random runs accept either value of the counts-left bit when a flow's counts
+  changed while its visit could have been taking place, 14 of 63 timeouts in the run
+  of random seed 2 of the record run. The trace checker has no ``record_tready`` timing and accepts either value more
+  often.
+* The ECO's copy of the round-robin choice is the worst setup path, 9.2 ps shorter in
+  slack than the worst path of 1.0.1.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is 646b70f, tagged ``v1.1``. ``make signoff`` ran from a clean clone
+of it with an empty ``build/`` and an empty ``HOME``, in 49 min 28 s, and exited 0. It
+rebuilt release 1.0.1 (synthesis, the layout through routing and its ECO stage, the
+views), then the release 1.1 ECO on that database and its views, and ran both sign-off
+configurations whole and the project's own checks on both layouts. The layouts' DEF files
+are byte for byte those of the record runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - Release 1.0.1 (``flow_counter``)
+     - Release 1.1 (``flow_counter_eco``)
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks, ``rebuilt`` 11 of 11, ``record`` 19 of 19
+     - SIGNOFF PASS, 30 checks, ``frozen`` 7 of 7, ``goals`` 6 of 6, ``rebuilt``
+       11 of 11, ``record`` 19 of 19
+   * - Clock check
+     - both modes meet every target
+     - both modes meet every target
+   * - SLVT share
+     - 2.3%
+     - 2.2%
+   * - Switchover on the layout
+     - 192 passed
+     - 192 passed
+   * - Four-state run
+     - 26 passed
+     - 26 passed
+   * - Scan shift
+     - 39 passed
+     - 39 passed
+   * - Power, ``func_high`` at TT
+     - not part of the target
+     - 39.82 mW, within 0.4% of the record
+
+``lock`` was not applicable in the clone. Its figures equal those of the record runs:
+setup +37.4 and +28.2 ps, hold +4.9 and +5.0 ps, power 39.745 and 39.774 mW.
+
 Release 1.0.1
 -------------
 

@@ -979,6 +979,19 @@ Verification
 
 The results of these runs are kept in the run records.
 
+Two mutants of the sign-off draw survive every run, in release 1.0.1 and in the
+patched copy of release 1.1. By the reasoning below neither changes what reaches
+a port, so no test can catch them. No proof of that was run, because the sign-off
+command's proof cuts the register file out.
+
+* Mutant 2 loads bank 5's parity flag in every cycle instead of only after a
+  read. The register file holds its read data until the next read, so the flag
+  is loaded again with the same value, and no port shows the change.
+* Mutant 99 drops the reset of bank 5's read enable. During a core reset the
+  sweeper is clearing and no update reads, so the enable is loaded with 0
+  anyway. Only its value in the first cycle of a reset differs, and the data
+  register that it loads is not read until the clear has ended.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
