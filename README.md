@@ -44,7 +44,9 @@ Items that stay open are not sign-off failures:
 
 The figures of release 1.1 come from the record run of `flow_counter_eco` on the ECO
 layout (ECO scripts of 20e1c6a on the flow of 7edd8bb), and from `make eco-checks` on the
-same layout. Those of release 1.0.1 are in `doc/release_notes.rst`.
+same layout at commit 446ccdc. The clean-checkout `make signoff` of 646b70f rebuilt that
+layout byte for byte and repeated every figure. Those of release 1.0.1 come from its record
+run (flow of c112058) and are in `doc/release_notes.rst`.
 
 | target | limit | release 1.1 | release 1.0.1 | run of the 1.1 figure |
 |---|---|---|---|---|
