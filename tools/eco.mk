@@ -2,7 +2,7 @@
 # The margins are the script's own unless these are given, in ps.
 FLOW_ECO_SETUP_MARGIN ?=
 FLOW_ECO_HOLD_MARGIN ?=
-FLOW_ECO_SCRIPT = $(FLOW_PROJECT)/flow/eco.tcl
+FLOW_ECO_SCRIPT = $(FLOW_SCRIPT_DIR)/eco.tcl
 FLOW_ECO_ROUTED = $(FLOW_RESULTS)/5_route_pre_eco.odb
 FLOW_ECO_RESULT = $(FLOW_RESULTS)/5_4_eco.odb
 

@@ -1,12 +1,15 @@
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
-FLOW_SDC ?= $(FLOW_PROJECT)/constraints/flow.sdc
+FLOW_CONSTRAINT_DIR ?= $(FLOW_PROJECT)/constraints
+FLOW_SCRIPT_DIR ?= $(FLOW_PROJECT)/flow
+FLOW_CONFIG ?= $(FLOW_SCRIPT_DIR)/config.mk
+FLOW_SDC ?= $(FLOW_CONSTRAINT_DIR)/flow.sdc
 FLOW_THREADS ?= 4
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/flow_counter/base
-FLOW_LATE_HOOKS = $(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl pre_global_route.tcl \
+FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl pre_global_route.tcl \
 	clock_check.tcl eco.tcl)
-FLOW_SCRIPTS = $(filter-out $(FLOW_LATE_HOOKS),$(sort $(wildcard $(FLOW_PROJECT)/flow/*.tcl))) $(FLOW_PROJECT)/flow/config.mk
-FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
+FLOW_SCRIPTS = $(filter-out $(FLOW_LATE_HOOKS),$(sort $(wildcard $(FLOW_SCRIPT_DIR)/*.tcl))) $(FLOW_CONFIG)
+FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_CONSTRAINT_DIR)/*.sdc))
 LAYPNR ?= $(shell command -v laypnr)
 
 # The synthesis netlist and the zero-power macro view are named as their own rules name
@@ -17,7 +20,7 @@ FLOW_MACRO_LIB ?= build/views/fakeregfile_128x64.lib
 # The netlist and SDC are copied in as the synthesis results of the stock flow, and -o keeps
 # it from running Yosys on them.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_SDC) MACRO_LIB=$(abspath $(FLOW_MACRO_LIB)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -61,7 +64,7 @@ FLOW_LEFS = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(FLOW_LEF_DIR)/fakeregfile_128x64.lef
 
 floorplan-check: place
-	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py --config $(FLOW_PROJECT)/flow/config.mk \
+	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
 		$(addprefix --lef ,$(FLOW_LEFS))
 
@@ -107,9 +110,9 @@ $(FLOW_WORK)/$(1).sha: flow-inputs
 	sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |' > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_PROJECT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
+$(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
   $(addprefix $(FLOW_PROJECT)/tools/,pre_cts.tcl repair.tcl)))
-$(eval $(call flow_stage_hash,global_route,$(FLOW_PROJECT)/flow/pre_global_route.tcl \
+$(eval $(call flow_stage_hash,global_route,$(FLOW_SCRIPT_DIR)/pre_global_route.tcl \
   $(addprefix $(FLOW_PROJECT)/tools/,pre_global_route.tcl repair.tcl)))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.sha
@@ -138,8 +141,8 @@ FLOW_CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 .PHONY: clock-check
 clock-check: $(FLOW_RESULTS)/6_final.def
 	for mode in func_high func_low; do \
-	  $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_check.tcl RUN_LOG_NAME_STEM=clock_check_$$mode \
-	    CLOCK_CHECK_ODB=$(FLOW_CLOCK_ODB) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc || exit 1; \
+	  $(FLOW_LATE_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/clock_check.tcl RUN_LOG_NAME_STEM=clock_check_$$mode \
+	    CLOCK_CHECK_ODB=$(FLOW_CLOCK_ODB) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_SDC=$(FLOW_CONSTRAINT_DIR)/$$mode.sdc || exit 1; \
 	done
 
 # POST-ROUTE ECO

@@ -1,6 +1,7 @@
 NUM_BANKS ?= 10
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_CONSTRAINTS ?= $(sort $(wildcard constraints/*.sdc))
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -24,7 +25,7 @@ synth-inputs:
 $(SYNTH_DIR)/inputs.sha: synth-inputs
 	mkdir -p $(SYNTH_DIR)
 	{ echo "NUM_BANKS $(NUM_BANKS) $(SYNTH_SDC)"; \
-	  sha256sum tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)); } > $@.new
+	  sha256sum tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_CONSTRAINTS); } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/flow_counter.v: $(SYNTH_DIR)/inputs.sha

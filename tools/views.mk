@@ -3,6 +3,7 @@ VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_THREADS ?= 2
 VIEWS_COMMITTED ?= views
 VIEWS_SWITCHOVER_RECORD ?= runs/switchover_record.txt
+VIEWS_CONSTRAINT_DIR ?= constraints
 VIEWS_WORK = $(VIEWS_DIR)/work
 
 VIEWS_CORNERS := SS TT FF
@@ -66,7 +67,7 @@ views: $(VIEWS_DEF) $(VIEWS_RESULTS)/6_final.gds $(FLOW_MACRO_LIB)
 	# Only clock arrivals choose the reference registers, and the trees hold no such gate.
 	$(foreach corner,$(VIEWS_CORNERS),printf '%s\n' $(call views_libs,$(corner)) > $(VIEWS_WORK)/libraries_$(corner).txt;)
 	for mode in $(VIEWS_MODES); do \
-	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODE_SDC=constraints/$$mode.sdc \
+	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODE_SDC=$(VIEWS_CONSTRAINT_DIR)/$$mode.sdc \
 	    VIEWS_LIBS_PATTERN=$(VIEWS_WORK)/libraries_@CORNER@.txt VIEWS_SPEF_PATTERN=$(VIEWS_DIR)/flow_counter_@CORNER@.spef \
 	    VIEWS_SDC=$(VIEWS_DIR)/flow_counter_$$mode.sdc $(call views_step,constraints,constraints_$$mode); \
 	  ! grep -E '^\[(WARNING|ERROR)' $(VIEWS_WORK)/constraints_$$mode.log \

@@ -1,0 +1,80 @@
+# 1.25 GHZ GRADE
+# The grade's sources are a copy of release 1.1's (the frozen sources with the release 1.1
+# patch) with the constraints and flow scripts, changed by the grade's patch and joined by
+# its own scripts. It is synthesized and laid out from RTL by the project's rules, pointed
+# at the copy and at a work folder of its own by a recursive make.
+GRADE_DIR := grade_1250
+GRADE_PATCH := $(GRADE_DIR)/grade_1250.patch
+GRADE_WORK := build/grade
+GRADE_SOURCE := $(GRADE_WORK)/source
+GRADE_DESIGN := $(GRADE_WORK)/design.json
+GRADE_RESULTS := $(GRADE_WORK)/flow/results/asap7/flow_counter/base
+GRADE_CONFIG := signoff/flow_counter_1250.toml
+GRADE_PERIOD_NS := 0.8
+GRADE_MIN_PHASE_PS := 399.6
+GRADE_COPIED := constraints flow
+
+.PHONY: grade-source grade-check grade-synth grade-place grade-equivalence grade-early grade-floorplan-check \
+	grade-cts grade-global-route grade-route grade-ci
+
+# SOURCES
+$(GRADE_WORK)/source.sha: $(ECO_DESIGN)
+	mkdir -p $(GRADE_WORK)
+	sha256sum $(ECO_WORK)/source.sha $$(find $(GRADE_COPIED) $(GRADE_DIR) -type f | sort) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DESIGN): $(GRADE_WORK)/source.sha
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_SOURCE)/. $(GRADE_SOURCE)/
+	cp -r $(GRADE_COPIED) $(GRADE_SOURCE)/
+	cp -r $(GRADE_DIR)/flow/. $(GRADE_SOURCE)/flow/
+	patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SOURCE) < $(GRADE_PATCH)
+	python3 eco/source_paths.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) \
+	  | python3 $(GRADE_DIR)/flow_paths.py $(GRADE_SOURCE) > $@.new
+	mv $@.new $@
+
+grade-source: $(GRADE_DESIGN)
+
+GRADE_RTL_FILES = $(shell test -f $(GRADE_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+# RULES POINTED AT THE GRADE
+GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_WORK)/synth \
+	SYNTH_SDC=$(GRADE_SOURCE)/constraints/flow.sdc SYNTH_CONSTRAINTS="$(sort $(wildcard $(GRADE_SOURCE)/constraints/*.sdc))" \
+	FLOW_WORK=$(abspath $(GRADE_WORK)/flow) FLOW_NETLIST=$(GRADE_WORK)/synth/flow_counter.v \
+	FLOW_CONSTRAINT_DIR=$(abspath $(GRADE_SOURCE)/constraints) FLOW_SCRIPT_DIR=$(abspath $(GRADE_SOURCE)/flow) \
+	SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff/grade_early \
+	EQ_DIR=$(GRADE_WORK)/eqcheck EQ_FLOW_NETLIST=$(GRADE_RESULTS)/3_place.v
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+
+# FUNCTION OF THE GRADE'S COPY
+# The bench and model are release 1.1's, run at the grade's clock.
+grade-check: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only design,bench --out $(GRADE_WORK)/signoff_function
+
+# SYNTHESIS AND LAYOUT
+grade-synth: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+
+grade-place: grade-synth $(MACRO_VIEW)
+	$(GRADE_MAKE) place
+
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
+
+grade-early: grade-place
+	$(GRADE_MAKE) early
+
+grade-floorplan-check: grade-place
+	$(GRADE_MAKE) floorplan-check
+
+grade-cts: grade-place
+	$(GRADE_MAKE) cts
+
+grade-global-route: grade-place
+	$(GRADE_MAKE) global-route
+
+grade-route: grade-place
+	$(GRADE_MAKE) route
+
+grade-ci: grade-check grade-place grade-equivalence grade-early grade-floorplan-check
