@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 NUM_BANKS ?= 10
-SIGNOFF_CONFIG := signoff/flow_counter.toml
+SIGNOFF_CONFIG ?= signoff/flow_counter.toml
+EARLY_OUT ?= build/signoff/early
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -14,6 +15,7 @@ include tools/power.mk
 include tools/views.mk
 include tools/risks.mk
 include tools/eco_release.mk
+include tools/grade.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -36,7 +38,7 @@ model-test:
 # LAYOUT THROUGH PLACEMENT
 .PHONY: early
 early: place $(MACRO_VIEW)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(EARLY_OUT)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
