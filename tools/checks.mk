@@ -1,6 +1,8 @@
 CHECKS_DIR ?= build/checks
 CHECKS_SEEDS ?= 1 2 3
 CHECKS_MODEL_DIR ?= model
+CHECKS_HI_PERIOD_NS ?= 0.8889
+CHECKS_MIN_PHASE_PS ?= 444.0
 CHECKS_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   tb/models/fakeregfile_128x64.sv tb/models/kit_cells.sv
 POPPY_OPTIONS := --timescale 1ns/1ps --threads 4
@@ -12,6 +14,13 @@ VERILATOR_OPTIONS := --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fa
 SWITCHOVER_DIR = $(CHECKS_DIR)/switchover
 SWITCHOVER_ARGS ?=
 
+# The bench runs clk_hi at 1/1.125 ns to the last digit by default, and 0.8889 ns would
+# drift 11 fs a cycle against clk_lo, so that period is handed on in full.
+SWITCHOVER_HI_PERIOD_NS ?= $(if $(filter 0.8889,$(CHECKS_HI_PERIOD_NS)),0.88888888888888884,$(CHECKS_HI_PERIOD_NS))
+SWITCHOVER_GRADE_ARGS = +hi_period_ns=$(SWITCHOVER_HI_PERIOD_NS) +min_phase_ps=$(CHECKS_MIN_PHASE_PS)
+SWITCHOVER_RECORD_ARGS = --trace --model-dir $(CHECKS_MODEL_DIR) --error-breakdown --precision-limit-fs 10 \
+  --min-phase-ps $(CHECKS_MIN_PHASE_PS)
+
 switchover:
 	rm -rf $(SWITCHOVER_DIR)/runs
 	mkdir -p $(SWITCHOVER_DIR)/runs
@@ -20,7 +29,7 @@ switchover:
 	for seed in $(CHECKS_SEEDS); do \
 	  status=0; \
 	  poppy sim -f $(SWITCHOVER_DIR)/files.f --top switchover_tb --seed $$seed $(POPPY_OPTIONS) \
-	    +seed=$$seed $(SWITCHOVER_ARGS) > $(SWITCHOVER_DIR)/runs/simulator_$$seed.log 2>&1 || status=$$?; \
+	    +seed=$$seed $(SWITCHOVER_GRADE_ARGS) $(SWITCHOVER_ARGS) > $(SWITCHOVER_DIR)/runs/simulator_$$seed.log 2>&1 || status=$$?; \
 	  echo $$status > $(SWITCHOVER_DIR)/runs/simulator_$$seed.status; \
 	done
 
@@ -30,11 +39,11 @@ switchover:
 	for seed in $(CHECKS_SEEDS); do \
 	  status=$$build; \
 	  [ $$status -ne 0 ] || $(SWITCHOVER_DIR)/verilator/Vswitchover_tb +seed=$$seed +verilator+rand+reset+2 \
-	    +verilator+seed+$$seed $(SWITCHOVER_ARGS) > $(SWITCHOVER_DIR)/runs/verilator_$$seed.log 2>&1 || status=$$?; \
+	    +verilator+seed+$$seed $(SWITCHOVER_GRADE_ARGS) $(SWITCHOVER_ARGS) > $(SWITCHOVER_DIR)/runs/verilator_$$seed.log 2>&1 || status=$$?; \
 	  echo $$status > $(SWITCHOVER_DIR)/runs/verilator_$$seed.status; \
 	done
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace --model-dir $(CHECKS_MODEL_DIR) --error-breakdown --precision-limit-fs 10 \
+	python3 scripts/simulation_checks.py --title "Switchover record" $(SWITCHOVER_RECORD_ARGS) \
 	  --record $(SWITCHOVER_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \
 	    $(SWITCHOVER_DIR)/runs/simulator_$(seed).log $(SWITCHOVER_DIR)/runs/simulator_$(seed).status) \
@@ -52,6 +61,7 @@ four-state:
 
 	status=0; \
 	poppy sim -f $(FOUR_STATE_DIR)/files.f --top four_state_tb --seed 1 $(POPPY_OPTIONS) +seed=1 \
+	  +hi_period_ns=$(CHECKS_HI_PERIOD_NS) \
 	  > $(FOUR_STATE_DIR)/simulator.log 2>&1 || status=$$?; \
 	echo $$status > $(FOUR_STATE_DIR)/simulator.status
 
@@ -124,7 +134,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	  status=0; \
 	  start=$$(date +%s); \
 	  poppy sim -f $(LAYOUT_SWITCH_DIR)/files.f --top switchover_tb --seed $$seed $(LAYOUT_SWITCH_OPTIONS) -nospecify \
-	    +seed=$$seed > $$run.log 2>&1 || status=$$?; \
+	    +seed=$$seed $(SWITCHOVER_GRADE_ARGS) > $$run.log 2>&1 || status=$$?; \
 	  echo "FIGURE wall_s $$(( $$(date +%s) - start ))" >> $$run.log; \
 	  echo $$status > $$run.status; \
 	done
@@ -139,7 +149,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	      start=$$(date +%s); \
 	      poppy sim -f $(LAYOUT_SWITCH_DIR)/files.f --top switchover_tb --seed $$seed $(LAYOUT_SWITCH_OPTIONS) \
 	        -sdf $(LAYOUT_SWITCH_DELAYS_$(corner)):switchover_tb.dut=$(LAYOUT_SWITCH_DIR)/$(corner).sdf \
-	        -tchk_report $$run.timing +seed=$$seed > $$run.log 2>&1 || status=$$?; \
+	        -tchk_report $$run.timing +seed=$$seed $(SWITCHOVER_GRADE_ARGS) > $$run.log 2>&1 || status=$$?; \
 	      echo "FIGURE wall_s $$(( $$(date +%s) - start ))" >> $$run.log; \
 	    else \
 	      echo "no SDF for $(corner), see $(LAYOUT_SWITCH_DIR)/sdf_$(corner).log" > $$run.log; \
@@ -153,7 +163,7 @@ switchover-layout: $(LAYOUT_SWITCH_NETLIST) $(sort $(foreach corner,$(LAYOUT_SWI
 	    echo $$status > $$run.status; \
 	  done;)
 
-	python3 scripts/simulation_checks.py --title "Switchover record" --trace --model-dir $(CHECKS_MODEL_DIR) --error-breakdown --precision-limit-fs 10 \
+	python3 scripts/simulation_checks.py --title "Switchover record" $(SWITCHOVER_RECORD_ARGS) \
 	  --record $(LAYOUT_SWITCH_DIR)/switchover.txt --expect phases --expect sources --expect bench --expect resets \
 	  --note "The final netlist runs simulate the routed netlist with the platform's cell models, their path delays and timing checks annotated with SDF that OpenSTA writes from the netlist, its extracted parasitics and the Liberty of the named corner. The clock ports take the slews of the constraints' driving cell without its delay, so that each clock edge stands at its pin. The register file has a typical view only, so it keeps its typical delays at both corners. clk_core is taken at the output pin of the cell that merges the two gated clocks, and each of its rising edges is matched to the switch gate that rose at most 150 ps before it. Timing violations are reported and leave the flops as they are. The runs without delays leave out the path delays and timing checks." \
 	  $(foreach seed,$(CHECKS_SEEDS),--run "Simulator, four-state, seed $(seed)" \

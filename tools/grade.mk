@@ -12,13 +12,16 @@ GRADE_RESULTS := $(GRADE_WORK)/flow/results/asap7/flow_counter/base
 GRADE_CONFIG := signoff/flow_counter_1250.toml
 GRADE_PERIOD_NS := 0.8
 GRADE_MIN_PHASE_PS := 399.6
+GRADE_MACRO_MW := 3.34
 GRADE_COPIED := constraints flow
+
+include $(GRADE_DIR)/settings.mk
 
 .PHONY: grade-source grade-check grade-synth grade-place grade-equivalence grade-early grade-floorplan-check \
 	grade-cts grade-global-route grade-route grade-ci
 
 # SOURCES
-$(GRADE_WORK)/source.sha: $(ECO_DESIGN)
+$(GRADE_WORK)/source.sha: $(ECO_DESIGN) synth-inputs
 	mkdir -p $(GRADE_WORK)
 	sha256sum $(ECO_WORK)/source.sha $$(find $(GRADE_COPIED) $(GRADE_DIR) -type f | sort) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -44,7 +47,8 @@ GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_WORK)/synth \
 	FLOW_WORK=$(abspath $(GRADE_WORK)/flow) FLOW_NETLIST=$(GRADE_WORK)/synth/flow_counter.v \
 	FLOW_CONSTRAINT_DIR=$(abspath $(GRADE_SOURCE)/constraints) FLOW_SCRIPT_DIR=$(abspath $(GRADE_SOURCE)/flow) \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff/grade_early \
-	EQ_DIR=$(GRADE_WORK)/eqcheck EQ_FLOW_NETLIST=$(GRADE_RESULTS)/3_place.v
+	EQ_DIR=$(GRADE_WORK)/eqcheck EQ_FLOW_NETLIST=$(GRADE_RESULTS)/3_place.v \
+	FLOW_ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 # FUNCTION OF THE GRADE'S COPY
@@ -78,3 +82,38 @@ grade-route: grade-place
 	$(GRADE_MAKE) route
 
 grade-ci: grade-check grade-place grade-equivalence grade-early grade-floorplan-check
+
+# HAND-OFF VIEWS OF THE GRADE
+# Built from the grade's layout as make views builds those of release 1.0.1, with the
+# grade's constraints, and committed apart in views/release_1_2.
+GRADE_VIEWS_DIR := $(GRADE_WORK)/views
+GRADE_VIEWS_COMMITTED := views/release_1_2
+
+.PHONY: grade-views grade-picture
+grade-views: grade-route
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_RESULTS=$(GRADE_RESULTS) \
+	  VIEWS_COMMITTED=$(GRADE_VIEWS_COMMITTED) VIEWS_CONSTRAINT_DIR=$(GRADE_SOURCE)/constraints \
+	  VIEWS_SWITCHOVER_RECORD=runs/grade_1250_switchover_record.txt
+
+# LAYOUT PICTURE
+# The routed layout of the grade, with the spare cells highlighted.
+GRADE_PICTURE ?= runs/grade_1250_routed.png
+
+grade-picture: grade-route
+	grep -v '^#' $(GRADE_RESULTS)/spare_cells.txt | cut -d' ' -f1 > $(GRADE_WORK)/spare_cells.names
+	test -s $(GRADE_WORK)/spare_cells.names
+	PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(GRADE_PICTURE)) PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen PICTURE_MARK=$(GRADE_WORK)/spare_cells.names \
+	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(GRADE_WORK)/picture.log 2>&1 \
+	  || { tail -5 $(GRADE_WORK)/picture.log; exit 1; }
+	convert $(GRADE_PICTURE) -resize 480x -colors 64 -strip PNG8:$(GRADE_PICTURE)
+	test -s $(GRADE_PICTURE)
+
+# KNOWN RISKS ON THE GRADE
+# The bank hops, the accumulate loop and the trees of the grade's layout, against the
+# extraction and timing of its last sign-off run.
+.PHONY: grade-known-risks
+grade-known-risks: grade-route
+	$(MAKE) --no-print-directory known-risks RISKS_DIR=$(GRADE_WORK)/known_risks RISKS_LAYOUT=$(GRADE_RESULTS)/6_final.def \
+	  RISKS_SPEF_DIR=build/signoff/flow_counter_1250/parasitics RISKS_SIGNOFF_TIMING=build/signoff/flow_counter_1250/timing \
+	  RISKS_CONSTRAINT_DIR=$(GRADE_SOURCE)/constraints

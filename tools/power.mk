@@ -10,6 +10,8 @@ POWER_THREADS ?= 4
 POWER_SHIFT_CYCLES ?= 2000
 POWER_RECORD ?= runs/signoff.csv
 POWER_RECORD_NAME ?= flow_counter
+POWER_RECORD_MACRO_MW ?= 3.0
+POWER_HI_PERIOD_NS ?= 0.8889
 
 # TT, the corner of the sign-off power check
 POWER_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -26,13 +28,14 @@ POWER_OPTIONS := --seed 1 --timescale-override 1ns/1ps --threads $(POWER_THREADS
 POWER_BENCH_func_high = workload
 POWER_BENCH_func_low = workload
 POWER_BENCH_scan_shift = shift
-POWER_ARGS_func_high = +test=workload +period_ns=0.8889
-POWER_ARGS_func_low = +test=workload +rate_select=1 +period_ns=0.8889
-POWER_ARGS_scan_shift = --two-state=random:1 --two-state-module flow_counter +cycles=$(POWER_SHIFT_CYCLES) +seed=1
-POWER_PERIOD_func_high = 0.8889
+POWER_ARGS_func_high = +test=workload +period_ns=$(POWER_HI_PERIOD_NS)
+POWER_ARGS_func_low = +test=workload +rate_select=1 +period_ns=$(POWER_HI_PERIOD_NS)
+POWER_ARGS_scan_shift = --two-state=random:1 --two-state-module flow_counter +cycles=$(POWER_SHIFT_CYCLES) +seed=1 \
+  +hi_period_ns=$(POWER_HI_PERIOD_NS)
+POWER_PERIOD_func_high = $(POWER_HI_PERIOD_NS)
 POWER_PERIOD_func_low = 1.3333
 POWER_PERIOD_scan_shift = 10.0
-POWER_RUN_func_high = testbench run workload, clk_hi at 0.8889 ns
+POWER_RUN_func_high = testbench run workload, clk_hi at $(POWER_HI_PERIOD_NS) ns
 POWER_RUN_func_low = testbench run workload with +rate_select=1, clk_lo at 1.3333 ns
 POWER_RUN_scan_shift = scan shift of random data into all chains, $(POWER_SHIFT_CYCLES) scan_clk cycles at 10 ns
 POWER_FILES_workload = rtl/flow_counter_pkg.sv tb/flow_counter_tb.sv scripts/power_workload_dump.sv
@@ -71,5 +74,6 @@ power-modes: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_CHAIN_FILE) $(POWER_MACRO_LI
 	    sta -no_init -no_splash -exit scripts/power_modes.tcl > $$run/power.log 2>&1 || true;)
 
 	python3 scripts/power_modes.py --work $(POWER_DIR) --record $(POWER_RECORD) --record-name $(POWER_RECORD_NAME) \
+	  --record-macro-mw $(POWER_RECORD_MACRO_MW) \
 	  --chain-file $(POWER_DIR)/scan_chains.txt --report $(POWER_DIR)/power_modes.txt \
 	  $(foreach mode,$(POWER_MODES),--mode $(mode) $(POWER_PERIOD_$(mode)) "$(POWER_RUN_$(mode))")

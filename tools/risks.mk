@@ -10,6 +10,7 @@ RISKS_SPEF_DIR ?= build/signoff/flow_counter/parasitics
 RISKS_SIGNOFF_TIMING ?= build/signoff/flow_counter/timing
 RISKS_MACRO_LIB ?= build/views/fakeregfile_128x64.lib
 RISKS_BANKS ?= $(NUM_BANKS)
+RISKS_CONSTRAINT_DIR ?= constraints
 RISKS_MODES := func_high func_low
 RISKS_CORNERS := SS TT FF
 RISKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,7 +35,7 @@ known-risks: $(RISKS_MACRO_LIB)
 	    run=$(abspath $(RISKS_DIR))/$${mode}_$$corner; \
 	    { RISKS_LAYOUT=$(abspath $(RISKS_LAYOUT)) RISKS_LEFS="$(RISKS_LEFS)" \
 	      RISKS_SPEF=$(abspath $(RISKS_SPEF_DIR))/$$corner.spef \
-	      RISKS_LIBS="$(strip $(call risks_libs,$${corner}))" RISKS_SDC=$(abspath constraints)/$$mode.sdc \
+	      RISKS_LIBS="$(strip $(call risks_libs,$${corner}))" RISKS_SDC=$(abspath $(RISKS_CONSTRAINT_DIR))/$$mode.sdc \
 	      RISKS_MODE=$$mode RISKS_CORNER=$$corner RISKS_BANKS=$(RISKS_BANKS) RISKS_OUT=$$run.tsv \
 	      openroad -threads 1 -no_init -no_splash -exit scripts/known_risks.tcl > $$run.log 2>&1; \
 	      echo $$? > $$run.status; } & \
