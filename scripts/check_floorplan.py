@@ -6,6 +6,8 @@ import sys
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 PASS_THROUGH = ("BUF", "HB", "INV")
+TIE_CELLS = ("TIELO", "TIEHI")
+SPARE_TIED_PINS = ("D", "SI", "SE")
 EDGE_TOLERANCE = 1.0
 UTILIZATION_TOLERANCE = 1.0
 SUPPLY_TOLERANCE = 0.05
@@ -398,14 +400,36 @@ def trace_chains(design, masters, settings, report):
             plain = chain[-1].replace("\\", "")
             report.check(not any(fnmatch.fnmatch(plain, pattern) for pattern in keep),
                          f"{port} chain ends on a synchronizer")
+
+    # SPARE FLOPS
+    # A scan flop off every chain is set aside as a spare only when D, SI and SE come from a
+    # tie cell and no output has a load, so that a flop dropped by the stitcher still fails.
+    def spare_fault(instance):
+        for pin in SPARE_TIED_PINS:
+            net = pin_net.get((instance, pin))
+            driver = drivers.get(net)
+            if driver is None or not components[driver[0]]["master"].startswith(TIE_CELLS):
+                return f"its {pin} is not driven by a tie cell"
+        for pin in sorted(masters[components[instance]["master"]]["outputs"]):
+            net = pin_net.get((instance, pin))
+            others = [end for end in design["nets"].get(net, []) if end != (instance, pin)]
+            if others:
+                return f"its {pin} has a load ({' '.join(others[0])})"
+        return None
+
+    spares = 0
     for name, component in components.items():
         master = component["master"]
-        if master.startswith("SDF"):
-            report.check(name in on_chain, f"scan flop {name} is on no chain")
+        if master.startswith("SDF") and name not in on_chain:
+            fault = spare_fault(name)
+            if fault is None:
+                spares += 1
+            else:
+                report.check(False, f"scan flop {name} is on no chain, and {fault}")
         elif master.startswith("DFF"):
             plain = name.replace("\\", "")
             report.check(any(fnmatch.fnmatch(plain, pattern) for pattern in keep), f"flop {name} is not scanned")
-    return lengths
+    return lengths, spares
 
 
 def main():
@@ -444,7 +468,7 @@ def main():
                  f"of {target:.0f} %")
     macros, farthest = check_macros(placed, masters, site, core, notch, settings, report)
     check_pins(placed, notch, layers, report)
-    lengths = trace_chains(placed, masters, settings, report)
+    lengths, spares = trace_chains(placed, masters, settings, report)
     for layer, box in placed["special"]:
         report.check(layer in layers, f"supply wire on {layer}")
 
@@ -455,6 +479,7 @@ def main():
     print(f"check_floorplan: utilization {start_utilization:.1f} % at the start, {placed_utilization:.1f} % placed")
     print(f"check_floorplan: {macros} macros, the farthest pin edge {farthest:.1f} um from the inner corner")
     print(f"check_floorplan: {len(lengths)} chains of {', '.join(lengths)} flops")
+    print(f"check_floorplan: {spares} spare scan flops with tied inputs and no load, left off the chains")
     for fault in report.faults[:MAX_FAULTS_SHOWN]:
         print(f"check_floorplan: FAIL {fault}")
     if len(report.faults) > MAX_FAULTS_SHOWN:

@@ -121,11 +121,11 @@ def check_shift(run, chain_file):
 
 
 # RECORD
-def record_logic_mw(path, name, macros):
+def record_logic_mw(path, name, macros, macro_mw):
     with open(path, newline="") as handle:
         for row in csv.reader(handle):
             if len(row) == 3 and row[0] == name and row[1] == "power_mw":
-                return float(row[2]) - macros * MACRO_MW
+                return float(row[2]) - macros * macro_mw
     raise CheckFailed(f"no power_mw of {name} in {path}")
 
 
@@ -146,6 +146,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--record-name", default="flow_counter")
+    parser.add_argument("--record-macro-mw", type=float, default=MACRO_MW,
+                        help="power of one register file in the record's total, as the limits give it")
     parser.add_argument("--chain-file", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "PERIOD_NS", "RUN"))
@@ -203,7 +205,7 @@ def main():
     high = next((row for row in rows if row["mode"] == "func_high"), None)
     if high is not None:
         try:
-            record = record_logic_mw(options.record, options.record_name, high["macros"])
+            record = record_logic_mw(options.record, options.record_name, high["macros"], options.record_macro_mw)
             difference = 100.0 * (high["logic"]["total"] / record - 1.0)
             line = (f"func_high logic {high['logic']['total']:.2f} mW against {record:.2f} mW of the sign-off "
                     f"record ({options.record}), {difference:+.1f}%, tolerance {RECORD_TOLERANCE_PCT:.0f}%")

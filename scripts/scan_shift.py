@@ -12,6 +12,8 @@ ROOT = Path(__file__).resolve().parents[1]
 HARNESS = ROOT / "tests/system/scan_shift_tb.sv"
 CHAIN_LIMIT = 1000
 CORE_CHAIN_LIMIT = 900
+TIE_CELLS = ("TIELO", "TIEHI")
+SPARE_TIED_PINS = ("D", "SI", "SE")
 EXTRA_CYCLES = 200
 BUILD_TIMEOUT_S = 1500
 RUN_TIMEOUT_S = 600
@@ -182,8 +184,12 @@ class Netlist:
         self.loads = defaultdict(list)
         self.drivers = {}
         self.assigns = []
+        self.outputs = set()
         for statement in body.split(";")[1:]:
             statement = statement.strip()
+            port = re.match(r"(?:output|inout)\b\s*(?:\[[^\]]*\])?(.*)", statement, re.S)
+            if port:
+                self.outputs.update(clean(name) for name in port.group(1).split(","))
             if not statement or statement.split()[0] in ("input", "output", "wire", "inout"):
                 continue
             assign = ASSIGN.match(statement)
@@ -220,6 +226,24 @@ class Netlist:
 # CHAINS
 def is_scan_flop(cell):
     return cell.startswith("SDF")
+
+
+def spare_fault(netlist, cells, name):
+    # A scan flop off the chains is a spare only with D, SI and SE on a tie cell and no load
+    # on any output, so that a flop that the stitcher dropped still fails.
+    cell, connections = netlist.instances[name]
+    for pin in SPARE_TIED_PINS:
+        driver = netlist.drivers.get(connections.get(pin))
+        if driver is None or driver[0].startswith("assign ") \
+                or not netlist.instances[driver[0]][0].startswith(TIE_CELLS):
+            return f"its {pin} is not driven by a tie cell"
+    for pin in cells[cell].outputs:
+        net = connections.get(pin)
+        if net is None:
+            continue
+        if netlist.loads.get(net) or net.split("[")[0] in netlist.outputs:
+            return f"its {pin} has a load"
+    return None
 
 
 def pass_through(netlist, cells, name):
@@ -437,7 +461,14 @@ def main():
 
         scan_flops = {name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell)}
         on_chains = {flop for members, _ in traced for flop in members}
-        record(scan_flops == on_chains, f"{len(on_chains)} of {len(scan_flops)} scan flops on chains")
+        off_chains = {name: spare_fault(netlist, cells, name) for name in sorted(scan_flops - on_chains)}
+        spares = {name for name, fault in off_chains.items() if fault is None}
+        print(f"{len(spares)} spare scan flops with tied inputs and no load, left off the chains")
+        for name, fault in off_chains.items():
+            if fault is not None:
+                print(f"scan flop {name} is on no chain, and {fault}")
+        record(scan_flops - spares == on_chains,
+               f"{len(on_chains)} of {len(scan_flops) - len(spares)} scan flops on chains")
 
         # Domains come from the test mux that each flop's clock reaches.
         memo = {}

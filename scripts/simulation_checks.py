@@ -10,13 +10,14 @@ ROOT = Path(__file__).resolve().parents[1]
 
 LO_PERIOD_FS = 1e6 / 0.75
 SWITCH_LIMIT_FS = 21_333_000
-MIN_PHASE_FS = 444_000
+MIN_PHASE_PS = 444.0
 CHECK_LINE = re.compile(r"CHECK (\S+) (PASS|FAIL)\b ?(.*)")
 FIGURE_LINE = re.compile(r"FIGURE (\S+) (-?[0-9.]+)")
 SWITCH_LINE = re.compile(
     r"SWITCH (\d+) (hi_to_lo|lo_to_hi) toggle_fs (\d+) last_old_fs (-?\d+) first_new_fs (-?\d+) "
     r"lo_cycles (-?[0-9.]+) sweeping ([01]) words (\d+) inputs (\d+)")
 BENCH_COUNT = re.compile(r"(\d+) errors")
+BENCH_LIMIT = re.compile(r"limit (\d+\.\d) ps$")
 
 # ERROR LINES
 # The bench writes "ERROR <fs> fs <kind>: <message>". Assertions and $error calls are
@@ -68,6 +69,7 @@ class Run:
         self.timing_counts = None
         self.expected_here = []
         self.precision_limit_fs = None
+        self.min_phase_fs = round(MIN_PHASE_PS * 1000)
         self.precision = None
         self.breakdown = False
         self.kinds = Counter()
@@ -90,6 +92,7 @@ class Run:
 
         seen = set()
         bench_count = None
+        phase_result = None
         for line in text.splitlines():
             check = CHECK_LINE.match(line)
             figure = FIGURE_LINE.match(line)
@@ -97,6 +100,8 @@ class Run:
             if check:
                 name, verdict, detail = check.groups()
                 seen.add(name)
+                if name == "phases":
+                    phase_result = len(self.results)
                 self.add(verdict == "PASS", f"{name}: {detail}".rstrip(": "))
                 if name == "bench" and BENCH_COUNT.fullmatch(detail):
                     bench_count = int(BENCH_COUNT.fullmatch(detail).group(1))
@@ -124,6 +129,8 @@ class Run:
             if name not in seen:
                 self.add(False, f"{name}: no result printed")
 
+        if phase_result is not None:
+            self.check_phases(phase_result)
         if self.precision_limit_fs is not None:
             self.check_precision()
         if self.breakdown:
@@ -143,8 +150,25 @@ class Run:
                 print(f"  {line}")
             self.add(passed, f"reference model: {self.trace_line.split(': ', 2)[-1]}")
 
-    # A phase limit of 444 ps against a half period of 444.444 ps needs times far finer
-    # than 1 ps, so the precision that the run printed must not be coarser than the limit.
+    # The bench judges the phases against the limit that it was given. The record holds that
+    # verdict only where the bench's limit is the record's own and both shortest phases meet it.
+    def check_phases(self, index):
+        passed, text = self.results[index]
+        limit = BENCH_LIMIT.search(text)
+        shown = show_ps(self.min_phase_fs)
+        shortest = [self.figures.get(f"min_{name}_fs", "") for name in ("high", "low")]
+        problems = []
+        if not limit or limit.group(1) != shown:
+            problems.append(f"the bench's limit is not the record's {shown} ps")
+        if not all(value.isdigit() for value in shortest):
+            problems.append("shortest phases not printed")
+        elif min(int(value) for value in shortest) < self.min_phase_fs:
+            problems.append(f"a phase is below the record's limit of {shown} ps")
+        if problems:
+            self.results[index] = (False, f"{text}, {', '.join(problems)}")
+
+    # The phase limit stands less than 1 ps below the half period of clk_hi, so the
+    # precision that the run printed must not be coarser than the limit.
     def check_precision(self):
         exponent = self.figures.get("time_precision_exponent")
         if exponent is None or not exponent.lstrip("-").isdigit():
@@ -238,7 +262,7 @@ class Run:
             lines.append(f"  Simulator time precision: {show_precision(self.precision)}")
         if "min_high_fs" in figures:
             lines.append(f"  Shortest clk_core phase: high {show_ps(figures['min_high_fs'])} ps, "
-                         f"low {show_ps(figures.get('min_low_fs', '?'))} ps (limit {show_ps(MIN_PHASE_FS)} ps)")
+                         f"low {show_ps(figures.get('min_low_fs', '?'))} ps (limit {show_ps(self.min_phase_fs)} ps)")
         if all(f"{key}_min_low_fs" in figures for _, key in STATE_PHASES):
             lines.append("  Shortest clk_core phase, high / low: " + ", ".join(
                 f"{name} {show_ps(figures[key + '_min_high_fs'])} / {show_ps(figures[key + '_min_low_fs'])} ps"
@@ -317,10 +341,15 @@ def main():
     parser.add_argument("--precision-limit-fs", type=int,
                         help="every run must print its time precision, at most this coarse")
     parser.add_argument("--error-breakdown", action="store_true", help="count the error lines of each run by kind")
+    parser.add_argument("--min-phase-ps", type=float, default=MIN_PHASE_PS,
+                        help="shortest clk_core phase that a switchover run may show")
     options = parser.parse_args()
     sys.path.insert(0, options.model_dir)
     if options.precision_limit_fs is not None and not re.fullmatch(r"10*", str(options.precision_limit_fs)):
         parser.error("--precision-limit-fs must be a power of ten")
+    min_phase_fs = round(options.min_phase_ps * 1000)
+    if min_phase_fs <= 0 or min_phase_fs % 100:
+        parser.error("--min-phase-ps must be positive, in steps of 0.1 ps")
 
     labels = [label for label, _, _ in options.run]
     for label, _ in options.timing + options.expect_for:
@@ -335,6 +364,7 @@ def main():
             run.timing_report = Path(timing[label])
         run.expected_here = [name for run_label, name in options.expect_for if run_label == label]
         run.precision_limit_fs = options.precision_limit_fs
+        run.min_phase_fs = min_phase_fs
         run.breakdown = options.error_breakdown
         run.read(options.expect, options.trace)
         runs.append(run)
@@ -348,7 +378,7 @@ def main():
                   "the stream running and upstream drained for 16 cycles before the toggle. Edge times",
                   "are measured on the clk_core net of the design, from the toggle. Phases are measured",
                   "to the simulator's time precision and shown rounded down to 0.1 ps, so a phase shown",
-                  "as 444.0 ps meets the limit.", ""]
+                  f"as {show_ps(min_phase_fs)} ps meets the limit.", ""]
     for note in options.note:
         lines += textwrap.wrap(note, 88) + [""]
     for run in runs:

@@ -5,13 +5,14 @@ module four_state_tb;
   import flow_counter_pkg::*;
 
   localparam int NUM_BANKS = 10;
-  localparam real HI_PERIOD = 0.8889;
   localparam real LO_PERIOD = 1.3333;
   localparam real DMA_PERIOD = 2.0;
   localparam real SCAN_PERIOD = 10.0;
   localparam int RESET_CYCLES = 32;  // clk_dma cycles with both resets held at power-up
   localparam int CORE_SIGNALS = 17;
   localparam int DMA_SIGNALS = 7;
+
+  real hi_period = 0.8889;  // +hi_period_ns of a grade
 
   // DUT
   logic clk_hi = 1'b0;
@@ -139,9 +140,10 @@ module four_state_tb;
   // CLOCKS
   initial begin : hi_clock
     real edge_ns;
+    void'($value$plusargs("hi_period_ns=%f", hi_period));
     edge_ns = 0.0;
     forever begin
-      edge_ns = edge_ns + HI_PERIOD / 2.0;
+      edge_ns = edge_ns + hi_period / 2.0;
       #(edge_ns - $realtime);
       clk_hi = ~clk_hi;
     end
@@ -224,7 +226,7 @@ module four_state_tb;
   // Type and data are unknown whenever match_valid is low, which the port must ignore.
   task automatic cycle(logic valid, logic [1:0] kind, logic [63:0] data);
     @(posedge clk_hi);
-    #(0.4 * HI_PERIOD);
+    #(0.4 * hi_period);
     match_valid = valid;
     match_type = valid ? kind : 2'bx;
     match_data = valid ? data : 64'bx;

@@ -38,7 +38,15 @@ module scan_shift_tb #(
   // CLOCKS
   // The functional clocks keep running, so a test mux that let them through would show.
   initial forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-  initial forever #0.4444 clk_hi = ~clk_hi;
+  initial begin : hi_clock
+    real half_period;
+    real period;
+    half_period = 0.4444;
+    if ($value$plusargs("hi_period_ns=%f", period)) begin
+      half_period = period / 2.0;
+    end
+    forever #(half_period) clk_hi = ~clk_hi;
+  end
   initial forever #0.6667 clk_lo = ~clk_lo;
   initial forever #1.0 clk_dma = ~clk_dma;
 

@@ -5,15 +5,19 @@ module switchover_tb;
   import flow_counter_pkg::*;
 
   // LIMITS
-  localparam real HI_PERIOD = 1.0 / 1.125;
   localparam real LO_PERIOD = 1.0 / 0.75;
   localparam real DMA_PERIOD = 2.0;
   localparam real SCAN_PERIOD = 10.0;
-  localparam longint MIN_PHASE_FS = 444_000;
   localparam longint SWITCH_LIMIT_FS = 21_333_000;  // 16 clk_lo cycles
   localparam int DRAIN_CYCLES = 16;
   localparam int QUEUE_ROOM = 26;             // eviction records in flight before a read-and-clear waits
   localparam int FLOWS = 1024;
+
+  // GRADE
+  // A grade sets its clk_hi period (+hi_period_ns) and phase limit (+min_phase_ps). The
+  // clk_hi process reads both before its first edge.
+  real hi_period = 1.0 / 1.125;
+  longint min_phase_fs = 444_000;
 
   // DUT
   logic clk_hi = 1'b0;
@@ -120,7 +124,7 @@ module switchover_tb;
     return (now_fs() + 500) / 1000;
   endfunction
 
-  // Phases are shown rounded down to 0.1 ps, so that a shown 444.0 ps is never short.
+  // Phases are shown rounded down to 0.1 ps, so that a phase shown at the limit is never short.
   function automatic string show_ps(longint time_fs);
     return $sformatf("%0d.%0d", time_fs / 1000, (time_fs % 1000) / 100);
   endfunction
@@ -134,10 +138,15 @@ module switchover_tb;
   // Each edge time is taken from its count, so the rounding to 1 fs does not add up.
   initial begin : hi_clock
     longint edges;
+    real limit_ps;
+    void'($value$plusargs("hi_period_ns=%f", hi_period));
+    if ($value$plusargs("min_phase_ps=%f", limit_ps)) begin
+      min_phase_fs = longint'(limit_ps * 1000.0);
+    end
     edges = 0;
     forever begin
       edges++;
-      #(real'(edges) * HI_PERIOD / 2.0 - $realtime);
+      #(real'(edges) * hi_period / 2.0 - $realtime);
       clk_hi = ~clk_hi;
     end
   end
@@ -223,9 +232,9 @@ module switchover_tb;
         if (phase < state_min_fs[phase_state(now)][!clk_core]) begin
           state_min_fs[phase_state(now)][!clk_core] = phase;
         end
-        if (phase < MIN_PHASE_FS) begin
+        if (phase < min_phase_fs) begin
           fail(clk_core ? "clk_core low phase" : "clk_core high phase",
-               $sformatf("%s ps, limit %s ps", show_ps(phase), show_ps(MIN_PHASE_FS)));
+               $sformatf("%s ps, limit %s ps", show_ps(phase), show_ps(min_phase_fs)));
         end
       end
       core_edge_fs = now;
@@ -290,7 +299,7 @@ module switchover_tb;
       period = LO_PERIOD;
     end else begin
       @(posedge clk_hi);
-      period = HI_PERIOD;
+      period = hi_period;
     end
     #(0.4 * period);
     match_valid = valid;
@@ -587,8 +596,8 @@ module switchover_tb;
     $display("FIGURE core_rising_edges %0d", core_rises);
     $display("FIGURE sweep_passes %0d", passes_started);
     $display("CHECK phases %s shortest high %s ps, low %s ps, limit %s ps",
-             (min_high_fs >= MIN_PHASE_FS && min_low_fs >= MIN_PHASE_FS && unknown_edges == 0) ? "PASS" : "FAIL",
-             show_ps(min_high_fs), show_ps(min_low_fs), show_ps(MIN_PHASE_FS));
+             (min_high_fs >= min_phase_fs && min_low_fs >= min_phase_fs && unknown_edges == 0) ? "PASS" : "FAIL",
+             show_ps(min_high_fs), show_ps(min_low_fs), show_ps(min_phase_fs));
     $display("CHECK sources %s %0d edges from no source, %0d old edges after a new one",
              (foreign_edges == 0 && late_old_edges == 0) ? "PASS" : "FAIL", foreign_edges, late_old_edges);
     $display("CHECK resets %s core reset under clk_hi %0d, under clk_lo %0d", reset_sources == 2'b11 ? "PASS" : "FAIL",
