@@ -65,7 +65,7 @@ Open items
 Release run
 ~~~~~~~~~~~
 
-The release commit is 646b70f, tagged ``v1.1``. ``make signoff`` ran from a clean clone
+The release commit is 646b70f. ``make signoff`` ran from a clean clone
 of it with an empty ``build/`` and an empty ``HOME``, in 49 min 28 s, and exited 0. It
 rebuilt release 1.0.1 (synthesis, the layout through routing and its ECO stage, the
 views), then the release 1.1 ECO on that database and its views, and ran both sign-off
@@ -176,7 +176,7 @@ Open items
 Release run
 ~~~~~~~~~~~
 
-The release commit is 7edd8bb, tagged ``v1.0.1``. ``make signoff`` ran from a clean
+The release commit is 7edd8bb. ``make signoff`` ran from a clean
 clone of it with an empty ``build/`` and an empty ``HOME``, in 17 min 39 s. It rebuilt
 synthesis, the layout through routing and the ECO stage, and the views, and then ran the
 sign-off command whole and the project's own checks.
@@ -213,7 +213,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of ``flow_counter`` to chip integration. Its release
-commit is 9997628, tagged ``v1.0``. The result of ``make signoff`` from a clean checkout
+commit is 9997628. The result of ``make signoff`` from a clean checkout
 of it is given under *Release run* below.
 
 Contents

@@ -305,6 +305,12 @@ at a ``SWEEP_PERIOD`` of 2,200 and ``clk_hi``, and the bench holds it to 16
 passes. A late record carries the same age as an early one, because a refused
 visit leaves the entry unchanged.
 
+The 1.25 GHz grade runs the core at 800 ps, where the stream drains 500 / 1,250 = 0.4
+words per core cycle, 51 words in an idle pass of 128 cycles. The last timeout then comes
+later in passes. A copy of the bench with its bound raised to 40 passes measured the
+last of the 1,024 timeouts 19.8 passes after the flows went idle, with none lost, so the
+bench's bound of 16 passes holds at ``clk_hi`` of 1.125 GHz only.
+
 The sweepers' uncorrectable records take the same port of the timeout queue
 (R21), which grants one request a cycle. When one row is uncorrectable in every
 bank and the sweepers reach it in the same cycle, one of them is granted in

@@ -1,6 +1,9 @@
 include = ["signoff/flow_counter.limits.toml", "signoff/flow_counter_common.toml"]
 design = "design.json"
 
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/synth/flow_counter.v"
 def = "build/flow/results/asap7/flow_counter/base/6_final.def"

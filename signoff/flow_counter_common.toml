@@ -1,15 +1,15 @@
 # MODES
 [[mode]]
 name = "func_high"
-sdc = ["constraints/func_high.sdc"]
+sdc = ["$constraints/func_high.sdc"]
 
 [[mode]]
 name = "func_low"
-sdc = ["constraints/func_low.sdc"]
+sdc = ["$constraints/func_low.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["$constraints/scan_shift.sdc"]
 
 # MACROS
 # The register file is read from a copy of the platform view with internal and leakage

@@ -2,6 +2,9 @@ include = ["signoff/flow_counter.limits.toml", "signoff/flow_counter_common.toml
 name = "flow_counter_eco"
 design = "build/eco/design.json"
 
+[vars]
+constraints = "constraints"
+
 # The patched copy's sources, its resynthesized netlist, and the layout that the ECO made
 # from the routed database of release 1.0.1.
 [files]
