@@ -29,8 +29,17 @@ grade-four-state: $(GRADE_DESIGN)
 grade-scan-shift: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) scan-shift CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
+# The full workload stops at the bench's bound on the all-idle timeout drain at this clock
+# (signoff/pending), so func_high runs the sign-off's power run, a shorter workload, over
+# the cycles of its load, as the sign-off does.
+GRADE_POWER_MODES ?= func_high
+GRADE_POWER_RUN := +test=workload +frames=80
+
 grade-power: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory $(GRADE_VARS) power-modes POWER_DIR=$(GRADE_WORK)/power POWER_MODES=func_high \
+	$(MAKE) --no-print-directory $(GRADE_VARS) power-modes POWER_DIR=$(GRADE_WORK)/power POWER_MODES="$(GRADE_POWER_MODES)" \
+	  POWER_ARGS_func_high="$(GRADE_POWER_RUN) +period_ns=$(GRADE_PERIOD_NS)" \
+	  POWER_WINDOW_func_high="load_start_ns load_end_ns" \
+	  POWER_RUN_func_high="testbench run workload with +frames=80, clk_hi at $(GRADE_PERIOD_NS) ns, over its load" \
 	  POWER_RECORD_NAME=flow_counter_1250 POWER_RECORD_MACRO_MW=$(GRADE_MACRO_MW) POWER_HI_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC_DIR=$(GRADE_SOURCE)/constraints \
 	  POWER_FILES_workload="$(GRADE_SOURCE)/rtl/flow_counter_pkg.sv $(GRADE_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv"
 

@@ -38,6 +38,11 @@ POWER_PERIOD_scan_shift = 10.0
 POWER_RUN_func_high = testbench run workload, clk_hi at $(POWER_HI_PERIOD_NS) ns
 POWER_RUN_func_low = testbench run workload with +rate_select=1, clk_lo at 1.3333 ns
 POWER_RUN_scan_shift = scan shift of random data into all chains, $(POWER_SHIFT_CYCLES) scan_clk cycles at 10 ns
+# A mode may be timed over a window of its run, between two FIGURE lines that the run
+# prints, in ns.
+POWER_WINDOW_func_high ?=
+POWER_WINDOW_func_low ?=
+POWER_WINDOW_scan_shift ?=
 POWER_FILES_workload = rtl/flow_counter_pkg.sv tb/flow_counter_tb.sv scripts/power_workload_dump.sv
 POWER_FILES_shift = tests/system/scan_shift_tb.sv scripts/power_shift_dump.sv
 
@@ -68,6 +73,9 @@ power-modes: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_CHAIN_FILE) $(POWER_MACRO_LI
 	    $(POWER_ARGS_$(mode)) +vcd=$$run/dump.vcd > $$run/simulation.log 2>&1 || status=$$?; \
 	  echo $$status > $$run/simulation.status; \
 	  if [ -f $$run/dump.vcd ]; then grep -v '^r' $$run/dump.vcd > $$run/activity.vcd; rm $$run/dump.vcd; fi; \
+	  $(if $(POWER_WINDOW_$(mode)),python3 scripts/vcd_window.py --vcd $$run/activity.vcd --out $$run/window.vcd \
+	    --log $$run/simulation.log --start $(word 1,$(POWER_WINDOW_$(mode))) --end $(word 2,$(POWER_WINDOW_$(mode))) \
+	    > $$run/window.log 2>&1 && mv $$run/window.vcd $$run/activity.vcd || rm -f $$run/activity.vcd;) \
 	  POWER_LIBERTY="$(POWER_LIBS)" POWER_NETLIST=$(POWER_DIR)/netlist.v POWER_SPEF=$(POWER_DIR)/netlist.spef \
 	    POWER_SDC=$(POWER_SDC_DIR)/$(mode).sdc POWER_VCD=$$run/activity.vcd \
 	    POWER_SCOPE=power_$(POWER_BENCH_$(mode))_dump/bench/dut \
