@@ -42,6 +42,94 @@ inverted on the chains of odd length (0, 3, 4, 7 and the DMA chain) and true on
 the others. The scan description of release 1.1 is its own
 ``flow_counter_scan_chains.txt``.
 
+1.25 GHz grade
+--------------
+
+The grade ``flow_counter_1250`` (release 1.2) runs ``clk_hi`` at 800 ps, with release
+1.1's function and the counts-left bit. It takes the slot of release 1.0.1: the
+outline, the notch, the pin shapes, their order and edges are unchanged
+(``views/release_1_2/flow_counter_pins.csv`` equals ``views/flow_counter_pins.csv``),
+and the sign-off's ``[frozen]`` table holds them against the routed release. Everything
+inside was laid out anew (*Layout of the 1.25 GHz grade*). ``clk_lo``, ``clk_dma``,
+``scan_clk``, the modes, the ports and the record stream are those of the release. The
+grade is not signed off: its sign-off stands open on the bench's bound on the all-idle
+timeout drain (*Release notes*, *Release 1.2*).
+
+The grade's constraints are the release's at 800 ps: 24 ps of setup uncertainty on
+``clk_hi`` and ``clk_core`` in ``func_high``, a ``match_*`` input budget of 320 ps, and a
+bound of 800 ps on the crossings and asynchronous inputs. Its hand-off views are in
+``views/release_1_2`` and are built by ``make grade-views``, with the switchover record
+``runs/grade_1250_switchover_record.txt``.
+
+Mean clock arrival at the registers from the clock pin, in ps, by the grade's record run:
+
+========================  =====  =====  =====
+Clock, mode               SS     TT     FF
+========================  =====  =====  =====
+``clk_hi``, ``func_high``  218.2  165.2  137.4
+``clk_lo``, ``func_low``   222.0  168.2  140.0
+``clk_dma``, functional    112.3   84.5   69.7
+``scan_clk``, shift        221.1  168.6  141.5
+========================  =====  =====  =====
+
+``make grade-clock-check`` reads a ``clk_core`` skew of 38.8 ps at SS in both modes, with
+insertion of 223.6 to 262.5 ps from ``clk_hi`` and 228.2 to 267.0 ps from ``clk_lo``, and
+``clk_dma`` at 1.7 ps of skew and 121.3 to 123.1 ps of insertion. The shortest
+``clk_core`` phase on the final netlist, in steady state and around switches, is 399.8 ps at SS and 399.7 ps
+at FF, against 399.6 ps.
+
+Static IR drop is 1.13% on VDD and 1.89% on VSS at 45.2 mW, with the top's feed points
+of release 1.0.1. Power at TT by ``make grade-power`` with every mode, the register files
+at their estimate of 3.33 mW each at 1.25 GHz:
+
+=============  ========  =====  ==============
+Mode           Total     Logic  Register files
+=============  ========  =====  ==============
+``func_high``  45.20 mW  11.87  33.33
+``func_low``   26.65 mW   6.65  20.00
+``scan_shift``  5.35 mW   2.68   2.67
+=============  ========  =====  ==============
+
+``func_high`` is taken over the 1,024 ns of sustained load of a shorter workload run,
+and the other modes over their whole runs.
+
+At 1.25 GHz the stream drains 0.4 words a core cycle, so when every flow goes idle at
+once the last timeout comes up to about 20 passes later (19.8 measured), where release
+1.1 took 15.8. No timeout is lost.
+
+The core chains hold 825 flops each, the last 819, and the DMA chain 71. Every
+``scan_out`` is inverted, since every chain has an odd length. The scan description is
+the grade's own ``flow_counter_scan_chains.txt``.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 252 spare cells for metal-only changes, in seven clusters of 36 beside
+the logic that such a change would touch. Each cluster holds 4 ``INVx1``, 2 ``INVx2``, 3
+``BUFx2``, 1 ``BUFx4``, 3 ``NAND2x1``, 1 ``NAND3x1``, 3 ``NOR2x1``, 1 ``NOR3x1``, 2
+``AOI21x1``, 2 ``OAI21x1``, 1 ``AOI22x1``, 1 ``OAI22x1``, 2 ``AND2x2``, 1 ``AND4x1``, 2
+``OR2x2``, 1 ``AO21x1`` and 1 ``OA21x2`` in RVT, and 5 ``SDFHx1`` scan flops in LVT.
+
+=======  ==============  ==================================================
+Cluster  Centre (µm)     Beside
+=======  ==============  ==================================================
+0        17.31, 103.80   banks 6 and 7
+1        55.92, 106.37   banks 4 and 5
+2        18.59, 72.91    banks 8 and 9
+3        60.04, 54.89    the update core
+4        13.96, 34.04    the FIFO, the stream output and the timeout queue
+5        37.90, 19.36    the eviction queue
+6        100.96, 36.10   banks 0 to 3
+=======  ==============  ==================================================
+
+The cells are named ``spare_<cluster>_<n>``. Every input is tied to the cluster's
+``spare_tie_<cluster>_low`` or ``_high`` cell (NOR, OR, OAI and OA gates high, the
+others low), and every output is open. The gates, tie cells and tie nets carry
+dont_touch, which a change must clear on the cells and nets that it rewires. The spare
+flops are clocked by ``clk_core`` from a tree leaf, with D, SI and SE tied low, and are
+on no scan chain. The list with each cell's place is ``spare_cells.txt`` in the grade's
+results.
+
 Outline and notch
 -----------------
 

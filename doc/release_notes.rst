@@ -1,6 +1,125 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz grade of the block, ``flow_counter_1250``: release 1.1's
+function with ``clk_hi`` at 800 ps, synthesized and laid out anew in the slot of release
+1.0.1, with spare cells for metal-only changes. The grade is not signed off. Its sign-off
+run gives SIGNOFF OPEN, with every check passing except those that rest on the bench's
+bound on the all-idle timeout drain, which ``signoff/pending`` lists. Releases 1.0.1 and
+1.1 are still built and signed off as before.
+
+Changes
+~~~~~~~
+
+* ``clk_hi`` runs at 800 ps, with 24 ps of setup uncertainty, a ``match_*`` input budget
+  of 320 ps and a bound of 800 ps on the crossings (``grade_1250/grade_1250.patch`` on a
+  copy of the sources under ``build/grade/source``). The RTL is release 1.1's, with no
+  change of the grade's own.
+* The layout is new from RTL with the release's flow scripts. The macros stand in the
+  release's slots, and the outline, pins, pin order and edges are those of release 1.0.1
+  (``[frozen]`` in ``signoff/flow_counter_1250.toml``).
+* 252 spare cells in seven clusters (*Integration notes*, *Spare cells*).
+* The post-route ECO stage of the grade repairs hold to 10 ps, since the sign-off read one
+  scan-in path 6.8 ps below the flow (*Layout of the 1.25 GHz grade*).
+* ``make signoff`` rebuilds and judges all three configurations and runs every own
+  check on each layout. CI adds the grade's bench, placement, equivalence proof, early
+  run and floorplan check.
+
+The grade's hand-off views are in ``views/release_1_2``, and its switchover record is
+``runs/grade_1250_switchover_record.txt``. ``make grade-views`` builds its GDS, LEF,
+netlist and SPEF.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_1250`` and the grade's own checks (*Layout of the
+1.25 GHz grade* in ``runs/``):
+
+* setup at SS +33.6 ps in ``func_high``, +228.4 ps in ``func_low``, +295.1 ps in
+  ``scan_shift``, hold at FF +3.3 ps in every mode
+* 22,338 cells synthesized, 4,365 µm² of cells placed, 0 routing violations
+* ``clk_core`` skew 38.8 ps and insertion up to 262.5 / 267.0 ps in ``func_high`` /
+  ``func_low``, ``clk_dma`` 1.7 / 123.1 ps, SLVT 3.2%
+* IR drop 1.13% on VDD and 1.89% on VSS, power 45.2 mW in ``func_high`` at TT over the
+  sustained load
+* shortest ``clk_core`` phase 399.7 ps against 399.6 ps, 192 of 192 switchover checks
+* nine scan chains flushed, the core chains of 819 to 825 flops
+
+Open items
+~~~~~~~~~~
+
+* The bench holds the last timeout after every flow goes idle to 16 passes, the figure
+  of ``clk_hi`` at 1.125 GHz. At 800 ps it comes 19.8 passes late, with none lost
+  (``make grade-timeout-drain``), which the specification allows. The bench stays as
+  released, so its workload run, the sign-off's coverage and mutants (which need every
+  run to pass), the netlist runs of the workload and the update-rate goal stand in
+  ``signoff/pending``. The grade's RTL is release 1.1's, whose coverage and mutants the
+  ECO's record run measured at 888.9 ps.
+* The sign-off takes power from the run ``test=workload +frames=80`` over its load, which
+  passes, and not from the full workload run.
+* VSS keeps 0.11 points of IR drop to the limit.
+* The open items of release 1.1 hold.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is f166b8e. ``make signoff`` ran from a clean clone of it with an
+empty ``build/`` and an empty ``HOME``, in 89 min 39 s, and exited 0. It rebuilt release
+1.0.1, the release 1.1 ECO on its database and the grade from its own synthesis, with the
+views of all three, and ran the three sign-off configurations whole and the project's own
+checks on each layout. The three DEF files are byte for byte those of the record runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Step
+     - Release 1.0.1 (``flow_counter``)
+     - Release 1.1 (``flow_counter_eco``)
+     - Grade (``flow_counter_1250``)
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks, ``rebuilt`` 11 of 11, ``record`` 19 of 19
+     - SIGNOFF PASS, 30 checks, ``frozen`` 7 of 7, ``goals`` 6 of 6, ``record`` 19 of
+       19
+     - SIGNOFF OPEN, 25 checks pass, ``frozen`` 4 of 4, ``rebuilt`` 11 of 11,
+       ``record`` 16 of 16; open bench, coverage, mutants, gatesim and goals, each on
+       its ``signoff/pending`` row
+   * - Clock check
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+   * - SLVT share
+     - 2.3%
+     - 2.2%
+     - 3.2%
+   * - Switchover on the layout
+     - 192 passed
+     - 192 passed
+     - 192 passed, at 399.6 ps
+   * - Four-state run
+     - 26 passed
+     - 26 passed
+     - 26 passed
+   * - Scan shift
+     - 39 passed
+     - 39 passed
+     - 39 passed
+   * - Power, ``func_high`` at TT
+     - not part of the target
+     - within 0.4% of the record
+     - within 0.6% of the record
+   * - Other
+     -
+     -
+     - timeout drain and floorplan check pass
+
+``lock`` was not applicable in the clone. The figures equal those of the record runs:
+setup +37.4, +28.2 and +33.6 ps, hold +4.9, +5.0 and +3.3 ps, power 39.745, 39.774 and
+45.201 mW.
+
 Release 1.1
 -----------
 

@@ -8,7 +8,9 @@ without the register-file macros. A dash means the stage did not produce the
 figure. The route runs A to F used the netlist synthesized from the RTL of
 288ebec. The sign-off run rebuilt everything from the RTL of 5892a6f. The
 release 1.1 rows are ECO runs on the routed database of release 1.0.1, whose
-hold column is the worst hold before the ECO's own repair.
+hold column is the worst hold before the ECO's own repair. The grade rows are layouts of
+the 1.25 GHz grade at 800 ps, whose hold column is the worst hold before the post-route
+ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,23 @@ hold column is the worst hold before the ECO's own repair.
      - 0
      - 4,339
      - ECO of release 1.1
+   * - Grade G1, synthesis at 800 ps, release settings
+     - 8d6ffa3
+     - sign-off, all modes and corners
+     - +13.8 (SS)
+     - 0
+     - +5.4 (FF, flow's extraction)
+     - 0
+     - 0
+     - 4,349
+     - Layout of the 1.25 GHz grade, *Runs*
+   * - Grade G2, spare cells, ECO hold margin 10 ps
+     - 60659eb
+     - sign-off, all modes and corners
+     - +33.6 (SS)
+     - 0
+     - +2.5 (FF, flow's extraction)
+     - 0
+     - 0
+     - 4,365
+     - Layout of the 1.25 GHz grade

@@ -12,28 +12,49 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
 ## Status
 
-Release 1.1 is declared at commit 646b70f, tagged `v1.1` (`doc/release_notes.rst`). It
-adds the counts-left bit to the idle-timeout record (payload bit 3, *Interface*, section
-*Records*) as a functional ECO on the routed database of release 1.0.1. Release 1.1 is
-signed off: `make signoff` from a clean checkout of 646b70f, with an empty `build/` and
-HOME, rebuilt release 1.0.1 and then the ECO in 49 min 28 s, and gave SIGNOFF PASS on both
-sign-off configurations (`flow_counter` and `flow_counter_eco`), with every figure within
-the record's tolerance, and every one of the project's own checks passed on both layouts.
+The block is built in three configurations, all from this repository by `make signoff`:
 
-Release 1.0.1 (tag `v1.0.1`, commit 7edd8bb) is still built and signed off by the same
-run: its RTL, constraints and flow scripts are locked, and make rebuilds its database
-unchanged. The ECO keeps them as they are: its RTL and test changes are the patch
-`eco/release_1_1.patch`, which make applies to a copy under `build/eco/source`, and its
-layout stages are the scripts in `eco/` (*ECO of release 1.1* in `runs/`, planned in
-*Plan of the release 1.1 ECO*).
+| configuration | release | commit | sign-off |
+|---|---|---|---|
+| `flow_counter_1250`, 1.25 GHz grade | 1.2 | f166b8e | **not signed off**: SIGNOFF OPEN, open items in `signoff/pending` |
+| `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
+| `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
 
-Items that stay open are not sign-off failures:
+`make signoff` from a clean checkout of f166b8e, with an empty `build/` and HOME, rebuilt
+all three layouts byte for byte as their record runs judged them, ran the three sign-off
+configurations and every one of the project's own checks, and exited 0 in 89 min 39 s:
+SIGNOFF PASS on `flow_counter` and `flow_counter_eco`, SIGNOFF OPEN on
+`flow_counter_1250` with only its pending items open, and every own check passed on each
+layout (*Release notes*, *Release 1.2*).
+
+Release 1.2 is the 1.25 GHz grade: release 1.1's function with `clk_hi` at 800 ps,
+synthesized and laid out anew in the slot of release 1.0.1, with 252 spare cells for
+metal-only changes (*Layout of the 1.25 GHz grade* in `runs/`, planned in *Plan of the
+1.25 GHz grade*). Its sources are the copy that make builds under `build/grade/source`
+from the locked sources, the release 1.1 patch and `grade_1250/`. Every timing, layout,
+power and IR target of the grade is met. Its sign-off stands open on one item of the
+bench: the bench holds the last idle timeout of its workload to 16 passes, the figure of
+`clk_hi` at 1.125 GHz, and at 800 ps that timeout comes 19.8 passes late, with none lost,
+which the specification allows (*Specification*, section *Late sweeper records*). The
+bench stays as released, so the workload run, coverage, mutants, the netlist runs of the
+workload and the update-rate goal are listed in `signoff/pending`, and
+`make grade-timeout-drain` measures the drain at the grade's clock in their stead.
+
+![routed layout of the 1.25 GHz grade: the register files in the slots of release 1.0.1, the seven clusters of spare cells in green](runs/grade_1250_routed.png)
+
+Release 1.1 adds the counts-left bit to the idle-timeout record as a functional ECO on
+the routed database of release 1.0.1, and release 1.0.1 is the first hand-off. Their RTL,
+constraints, flow scripts, testbench and ECO scripts are locked, and make rebuilds their
+databases unchanged. Their figures are in `doc/release_notes.rst`.
+
+Items that stay open are not sign-off failures of releases 1.0.1 and 1.1:
 
 * **Register file.** Paths into and out of the register files, their power and the IR
   drop rest on the kit's typical-only register-file view and are estimates.
 * **clk_hi driver.** The switch passes every `clk_hi` phase on within 0.44 ps only for
   pin slews near those of the constraints' driver (14.9 ps rising, 13.6 ps falling at
-  SS). The margin is 0.2 ps at SS and FF (integration notes, *Clocks*).
+  SS). The margin is 0.2 ps at SS and FF (integration notes, *Clocks*). In the grade the
+  shortest phase on the final netlist is 399.7 ps against 399.6 ps.
 * **Surviving mutants** 2 and 99, in release 1.0.1 and in the patched copy
   (specification, *Verification*).
 * **Counts-left checks.** The random runs accept either value of the bit when a flow's
@@ -42,36 +63,36 @@ Items that stay open are not sign-off failures:
 * `scan_shift` has no Liberty model, and the notch rows' rails reach 22 nm into the
   notch, which the neighbour's halo must cover.
 
-The figures of release 1.1 come from the record run of `flow_counter_eco` on the ECO
-layout (ECO scripts of 20e1c6a on the flow of 7edd8bb), and from `make eco-checks` on the
-same layout at commit 446ccdc. The clean-checkout `make signoff` of 646b70f rebuilt that
-layout byte for byte and repeated every figure. Those of release 1.0.1 come from its record
-run (flow of c112058) and are in `doc/release_notes.rst`.
+Targets of the 1.25 GHz grade. The figures come from the record run of
+`flow_counter_1250` (commit 60659eb, its layout built by the flow of the same commit) and
+from the grade's own checks on that layout, and the clean-checkout `make signoff` of
+f166b8e repeated them.
 
-| target | limit | release 1.1 | release 1.0.1 | run of the 1.1 figure |
-|---|---|---|---|---|
-| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | 93.75% | bench `workload`, record run of the ECO |
-| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | 2,035 cycles | bench `sweep_bound`, record run of the ECO |
-| Cells (estimate 50,000, NUM_BANKS 6 to 10) | <= 100,000 | 21,860 synthesized, 10 banks | 21,921 | record run of the ECO |
-| ECO cells moved / added / removed | 0 / <= 765 / <= 22 (ECO plan) | 0 / 477 / 15 | - | record run of the ECO, `[frozen]` |
-| Setup at SS, func_high / func_low / scan_shift | >= 0 | +28.2 / +336.1 / +336.8 ps | +37.4 / +336.2 / +336.8 ps | record run of the ECO |
-| Hold at FF, every mode | >= 0 | +5.0 ps | +4.9 ps | record run of the ECO |
-| clk_core skew, func_high / func_low | <= 80 ps | 39.9 / 40.0 ps | 39.9 / 39.9 ps | `make eco-clock-check` |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 249.8 / 256.0 ps | 249.6 / 255.8 ps | `make eco-clock-check` |
-| clk_dma skew / insertion | <= 80 / 350 ps | 1.5 / 129.5 ps | 1.6 / 129.5 ps | `make eco-clock-check` |
-| SLVT share of cells | <= 25% | 2.2% | 2.3% | `make eco-slvt-share` |
-| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.70% | 1.02% / 1.70% | record run of the ECO |
-| Power, func_high at TT | none | 39.8 mW (register files estimated) | 39.8 mW | `make eco-power` |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 841, DMA chain of 71 | <= 819, 71 | `make eco-scan-shift` |
-| Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 444 ps | 444.4 / 444.2 / 444.2 ps | 444.4 / 444.2 / 444.2 ps | `make eco-switchover-layout` |
-| Switchover: time to the new clock | <= 16 clk_lo cycles | 3.96 cycles at most | 3.96 cycles | `make eco-switchover-layout` |
-| Four-state run: no control output unknown after reset | pass | 26 passed | 26 passed | `make eco-four-state` |
-| Die area (outline frozen at RTL freeze) | <= 15,560 µm² | 15,559.02 µm² | 15,559.02 µm² | record run of the ECO |
-| Routing layers | M1 to M7 | M2 to M7, 0 violations | same | record run of the ECO |
-| DRC / LVS | no class beyond a stock block's | pass / pass | pass / pass | record run of the ECO |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | record run of the ECO |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | record run of the ECO |
-| Pins and pin order | unchanged from 1.0.1 | unchanged | - | `make eco-views`, `[frozen]` pins and pin_order |
+| target | limit | grade | run |
+|---|---|---|---|
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +33.6 / +228.4 / +295.1 ps | record run |
+| Hold at SS and FF, every mode | >= 0 | +3.3 ps (FF) | record run |
+| clk_hi period and uncertainty, func_high | 800 ps, 24 ps | as limited | record run, `sdc` |
+| match_* input delay, func_high / func_low | 320 / 533 ps | as limited | record run, `sdc` |
+| clk_core skew, func_high / func_low | <= 80 ps | 38.8 / 38.8 ps | `make grade-clock-check` |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 262.5 / 267.0 ps | `make grade-clock-check` |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.7 / 123.1 ps | `make grade-clock-check` |
+| SLVT share of cells | <= 25% | 3.2% | `make grade-slvt-share` |
+| Static IR drop, VDD / VSS | <= 2% | 1.13% / 1.89% | record run |
+| Power, func_high at TT | none | 45.2 mW over the load (register files estimated) | record run, `make grade-power` |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 825, DMA chain of 71 | `make grade-scan-shift` |
+| Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 399.6 ps | 400.0 / 399.8 / 399.7 ps | `make grade-switchover-layout` |
+| Switchover: time to the new clock | <= 16 clk_lo cycles | 4.15 cycles at most | `make grade-switchover-layout` |
+| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% (the goal is open, see above) | workload run of the record run |
+| Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, record run |
+| Cells | <= 100,000 | 22,338 synthesized, 252 spares | record run |
+| Die area, in the slot of release 1.0.1 | <= 15,560 µm² | 15,559.02 µm² | record run, `[frozen]` outline |
+| Outline, pins, pin order and edges | those of 1.0.1 | unchanged | record run, `[frozen]`; `make grade-views` |
+| Routing layers | M1 to M7 | M2 to M7, 0 violations | record run |
+| DRC / LVS | no class beyond a stock block's | pass / pass | record run |
+| Coverage and mutants | >= 90%, >= 85% / 70% | not measured on the grade (open) | record run |
+| Spare cells | about 1% of the cells | 252 in 7 clusters | `make grade-floorplan-check` |
+| Four-state run | pass | 26 passed | `make grade-four-state` |
 
 The records of every run that decided something are in `runs/`, with the table in
 `runs/runs.rst`.
@@ -89,7 +110,8 @@ The records of every run that decided something are in `runs/`, with the table i
 | `scripts/` | the project's own checks and the view generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `eco/` | the release 1.1 ECO: RTL and test patch, register list, cone copy and layout stages |
-| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), and of release 1.1 in `views/release_1_1` |
+| `grade_1250/` | the 1.25 GHz grade: its patch of the constraints, flow settings and design description, its spare-cell and placement hooks, and its ECO margin |
+| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), of release 1.1 in `views/release_1_1` and of the grade in `views/release_1_2` |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
 | `runs/` | runs table, run records, layout pictures and the switchover record |
@@ -115,13 +137,17 @@ and scan check.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the layout of
 release 1.0.1 through routing and its post-route ECO stage, the release 1.1 ECO on that
-database (`make eco-layout`), the hand-off views of both releases, the whole sign-off run
-of each configuration, and the project's own checks on both layouts (`clock-check`,
-`slvt-share`, `switchover-layout`, `four-state`, `scan-shift`, and `make eco-checks`,
-which adds `func_high` power). It fails if any of them fails.
+database (`make eco-layout`), the grade's synthesis and layout (`make grade-route`), the
+hand-off views of all three, the whole sign-off run of each configuration, and the
+project's own checks on each layout (`clock-check`, `slvt-share`, `switchover-layout`,
+`four-state`, `scan-shift`, `make eco-checks`, which adds `func_high` power, and
+`make grade-checks`, which adds the timeout drain at 800 ps, with the grade's floorplan
+check). It fails if any of them fails. A sign-off run that ends SIGNOFF OPEN, as the
+grade's does, does not fail it.
 
 Other targets: `make views` (the hand-off views into `build/views/`), `make eco-views`
-(those of release 1.1 into `build/eco/views/`), `make eco-picture`, `make power-modes`
+(those of release 1.1 into `build/eco/views/`), `make grade-views` (those of the grade into
+`build/grade/views/`), `make grade-picture`, `make grade-known-risks`, `make eco-picture`, `make power-modes`
 (power in each mode from its own activity), `make switch-duty` (the clock switch's
 rise and fall delays from the `clk_hi` pin), `make route`,
 `make known-risks`, `make picture-routed`, `make model` (the Murphi models, outside CI,
