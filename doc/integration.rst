@@ -63,14 +63,14 @@ bound of 800 ps on the crossings and asynchronous inputs. Its hand-off views are
 
 Mean clock arrival at the registers from the clock pin, in ps, by the grade's record run:
 
-========================  =====  =====  =====
-Clock, mode               SS     TT     FF
-========================  =====  =====  =====
+=========================  =====  =====  =====
+Clock, mode                SS     TT     FF
+=========================  =====  =====  =====
 ``clk_hi``, ``func_high``  218.2  165.2  137.4
 ``clk_lo``, ``func_low``   222.0  168.2  140.0
-``clk_dma``, functional    112.3   84.5   69.7
+``clk_dma``, functional    112.3  84.5   69.7
 ``scan_clk``, shift        221.1  168.6  141.5
-========================  =====  =====  =====
+=========================  =====  =====  =====
 
 ``make grade-clock-check`` reads a ``clk_core`` skew of 38.8 ps at SS in both modes, with
 insertion of 223.6 to 262.5 ps from ``clk_hi`` and 228.2 to 267.0 ps from ``clk_lo``, and
@@ -82,13 +82,13 @@ Static IR drop is 1.13% on VDD and 1.89% on VSS at 45.2 mW, with the top's feed 
 of release 1.0.1. Power at TT by ``make grade-power`` with every mode, the register files
 at their estimate of 3.33 mW each at 1.25 GHz:
 
-=============  ========  =====  ==============
-Mode           Total     Logic  Register files
-=============  ========  =====  ==============
-``func_high``  45.20 mW  11.87  33.33
-``func_low``   26.65 mW   6.65  20.00
+==============  ========  =====  ==============
+Mode            Total     Logic  Register files
+==============  ========  =====  ==============
+``func_high``   45.20 mW  11.87  33.33
+``func_low``    26.65 mW  6.65   20.00
 ``scan_shift``  5.35 mW   2.68   2.67
-=============  ========  =====  ==============
+==============  ========  =====  ==============
 
 ``func_high`` is taken over the 1,024 ns of sustained load of a shorter workload run,
 and the other modes over their whole runs.

@@ -45,7 +45,7 @@ workload and the update-rate goal are listed in `signoff/pending`, and
 Release 1.1 adds the counts-left bit to the idle-timeout record as a functional ECO on
 the routed database of release 1.0.1, and release 1.0.1 is the first hand-off. Their RTL,
 constraints, flow scripts, testbench and ECO scripts are locked, and make rebuilds their
-databases unchanged. Their figures are in `doc/release_notes.rst`.
+databases unchanged. Their figures are in *Release notes*.
 
 Items that stay open are not sign-off failures of releases 1.0.1 and 1.1:
 
