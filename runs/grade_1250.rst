@@ -6,8 +6,10 @@ synthesized and laid out anew in the slot of release 1.0.1. It was planned in *P
 the 1.25 GHz grade*. Its sources are the copy that ``make grade-source`` builds from the
 locked RTL, the release 1.1 patch and ``grade_1250/``. The record layout came from the
 flow of commit 60659eb, and the record run of ``flow_counter_1250`` (``signoff run
-signoff/flow_counter_1250.toml --record``) judged it at the same commit. The known-risk
-tables below come from ``make grade-known-risks`` on that layout and run.
+signoff/flow_counter_1250.toml --record``) judged it with the configuration of that
+commit and the views that f166b8e committed. The known-risk tables below come from
+``make grade-known-risks`` on that layout and run. The clean-checkout ``make signoff`` of
+f166b8e rebuilt the layout byte for byte and repeated every figure.
 
 The grade closed on the first layout with the release's settings. Synthesis for 800 ps
 and the flow's own repair were enough, and no register, macro or RTL change of the plan's
