@@ -65,8 +65,10 @@ Items that stay open are not sign-off failures of releases 1.0.1 and 1.1:
 
 Targets of the 1.25 GHz grade. The figures come from the record run of
 `flow_counter_1250` (commit 60659eb, its layout built by the flow of the same commit) and
-from the grade's own checks on that layout, and the clean-checkout `make signoff` of
-f166b8e repeated them.
+from the grade's own checks on that layout (`make grade-checks` targets at commits
+60659eb to f166b8e, `make grade-power` with all three modes at de538eb). The
+clean-checkout `make signoff` of f166b8e rebuilt the same layout and repeated every
+sign-off figure and every own-check figure of the table.
 
 | target | limit | grade | run |
 |---|---|---|---|
