@@ -6,7 +6,7 @@ GRADE_CHECKS_DIR := $(GRADE_WORK)/checks
 GRADE_SOURCES = $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/models/fakeregfile_128x64.sv $(GRADE_SOURCE)/tb/models/kit_cells.sv
 
 .PHONY: grade-checks grade-clock-check grade-slvt-share grade-switchover-layout grade-four-state grade-scan-shift \
-	grade-power grade-timeout-drain
+	grade-power grade-timeout-drain grade-drain-figures
 
 # The make's settings point the constraint and flow script folders at the grade's copy.
 grade-clock-check: $(GRADE_DESIGN)
@@ -87,3 +87,28 @@ grade-timeout-drain: $(GRADE_DESIGN)
 	grep -h -o "every idle flow timed out within [0-9.]* passes\|FIGURE update_rate_pct [0-9.]*" \
 	  $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.log
 	echo "timeout_drain: PASS with a bound of $(GRADE_DRAIN_PASSES) passes, all $(GRADE_DRAIN_FLOWS) timeouts sent"
+
+# DRAIN FIGURES
+# The grade's bench with scripts/drain_probe.sv bound into the design and the bound raised
+# to GRADE_DRAIN_PASSES, so that the figures run to the last timeout: the workload at the
+# grade's clock and at release 1.1's, and for each pass after the load the timeouts granted
+# by row, the refused requests and the occupancy of the timeout queue and the FIFO
+# (scripts/drain_figures.py). The run record of the drain quotes these tables.
+GRADE_FIGURES_DIR := $(GRADE_WORK)/drain_figures
+GRADE_FIGURES_PERIODS := $(GRADE_PERIOD_NS) 0.8889
+
+grade-drain-figures: $(GRADE_DESIGN)
+	rm -rf $(GRADE_FIGURES_DIR)
+	mkdir -p $(GRADE_FIGURES_DIR)
+	cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_FIGURES_DIR)/
+	sed -i "s/all_idle_timeouts(16);/all_idle_timeouts($(GRADE_DRAIN_PASSES));/" $(GRADE_FIGURES_DIR)/tb/flow_counter_tb.sv
+	grep -q "all_idle_timeouts($(GRADE_DRAIN_PASSES));" $(GRADE_FIGURES_DIR)/tb/flow_counter_tb.sv
+	( cd $(GRADE_FIGURES_DIR) && verilator --binary --timing -Wno-fatal -j 4 --top-module flow_counter_tb -f tb/bench.f \
+	    $(abspath scripts/drain_probe.sv) -Mdir obj > build.log 2>&1 ) || { tail -5 $(GRADE_FIGURES_DIR)/build.log; exit 1; }
+	for period in $(GRADE_FIGURES_PERIODS); do \
+	  ( cd $(GRADE_FIGURES_DIR) && timeout 600 obj/Vflow_counter_tb +test=workload +period_ns=$$period > run_$$period.log 2>&1 ) || exit 1; \
+	  test "$$(grep -v '^- ' $(GRADE_FIGURES_DIR)/run_$$period.log | tail -n 1)" = "BENCH PASS" || exit 1; \
+	  python3 scripts/drain_figures.py $(GRADE_FIGURES_DIR)/run_$$period.log > $(GRADE_FIGURES_DIR)/figures_$$period.txt || exit 1; \
+	  echo "drain figures at $$period ns: $(GRADE_FIGURES_DIR)/figures_$$period.txt"; \
+	  head -n 1 $(GRADE_FIGURES_DIR)/figures_$$period.txt; \
+	done
