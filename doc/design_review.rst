@@ -8,7 +8,10 @@ and the specification carries the fix. R21 to R25 came from a second reading
 of the plan, and their fixes replace parts of R4, R5, R6 and R8. R35 to R40 came
 from the review of the release 1.1 change (the counts-left bit of the timeout
 record), which was given the requirements, the plan and the change before its
-RTL was written.
+RTL was written. R41 to R51 came from the review of the release 1.2.1 change (the
+sweep pace of the 1.25 GHz grade), which was given the specification, the drain
+record and the change as a diff before it was committed, and which ran the
+testbench, the unit benches, synthesis and a scratch bench of one sweeper.
 
 Testbench runs are named by their ``+test`` value. The update pipeline model
 and the record path model are described in *Model checking*.
@@ -355,3 +358,92 @@ and the record path model are described in *Model checking*.
      - The OR gates stay at ``check_entry`` and ``decide_counts`` starts
        beside ``decide_age``, so one wire a bank crosses the channel.
      - *ECO of release 1.1* (placement)
+   * - R41
+     - The testbench's corrected-count case in ``ecc`` flips a bit 60 cycles
+       after a row's idle visit, taking one row a cycle. With the pace, rows 58
+       to 61 are visited so late that the flip lands between the visit's read
+       and its write, and the case fails (``+test=ecc +seed=36`` at 800 ps, and
+       five seeds at 888.9 ps). From row 62 on the flip comes before that
+       pass's visit and the case passes while testing a different order. The
+       sign-off's ``ecc`` run draws row 4.
+     - serious
+     - None in the design. No pace of this form keeps every row up to 101
+       inside the case's window and still drains within 16 passes (free rows
+       up to 75 at a step of 3 leave 44 flows without a timeout). The
+       testbench stays as released, and the case is listed as open.
+     - open: the sign-off runs pass, other seeds of ``ecc`` fail for rows 58
+       to 61
+   * - R42
+     - A pass still running when the next pass started was paced again from
+       row 31. A sweeper whose free slots came early in each period stopped
+       for good, and after one long overload the sweeper stayed about 1,000
+       cycles behind the timer and lost a pass.
+     - serious
+     - A late pass (``pass_pending``) runs without the pace.
+     - ``pace_tb`` overrun recovery, 15 sign-off runs at both clocks
+   * - R43
+     - The 2,200-cycle bound now needs a free slot in every 16 consecutive
+       cycles. Release 1.2 needed 128 free slots anywhere in the pass.
+     - moderate
+     - The specification and the integration notes state the windowed rule
+       for the grade.
+     - ``pace_tb`` worst-case load at all 16 phases and at random phases,
+       ``sweep_bound``
+   * - R44
+     - ``pace_row`` drives the read control of every bank across the die, 23
+       to 24 loads a bit, at +26.2 ps in synthesis with ideal clocks.
+     - moderate
+     - None needed after layout. The record run's worst setup path is in the
+       accumulate loop, and the pace paths keep their slack in the layout
+       record.
+     - record run of the grade, *Layout of the 1.25 GHz grade*
+   * - R45
+     - The pace frees row 127 318 cycles into a pass. A period shorter than
+       that would stop the sweepers, which only the configuration register's
+       floor of 2,200 prevents.
+     - minor
+     - ``sweep_timer`` stops elaboration when the constants leave fewer
+       cycles than the pace needs, or give a step below 2.
+     - elaboration, seen to fail with a step of 1 and of 30
+   * - R46
+     - What a visit does is unchanged: each row once a pass and in order,
+       the cancel windows, update priority, reset, table clear and clock
+       switch.
+     - note
+     - None.
+     - ``cancel``, ``pipeline_tb``, switchover run, ``pace_tb`` idle schedule
+   * - R47
+     - While the eviction queue also sends, the timeout queue gets half the
+       stream, 0.2 words a core cycle at 800 ps, below the pace's one row in
+       3 cycles, so refusals can come back when a host reads and clears each
+       flow as its timeout arrives.
+     - moderate
+     - None in the design. The specification's known risks name it.
+     - not run
+   * - R48
+     - The specification, the interface, the drain and layout records and
+       the comment on the timer's reset state needed the pace.
+     - minor
+     - Updated with the change.
+     - documents
+   * - R49
+     - The change had already been applied to the grade's patch and the
+       build copy, so that copy was no baseline for release 1.2.
+     - note
+     - The drain record names the release 1.2 sources by commit, and the
+       probe's figures of release 1.2 come from ec23642.
+     - *All-idle timeout drain of the 1.25 GHz grade*
+   * - R50
+     - The corrected-count case also fails on release 1.2 when row 20 is
+       forced at seed 2 and 888.9 ps, with one flow sending no timeout within
+       the case's 6 passes.
+     - minor
+     - Not traced. The change is not its cause.
+     - open
+   * - R51
+     - The phase counter kept counting after the last row was freed, and a
+       step of 1 gave it no bits.
+     - minor
+     - The counter stops with the last row, and elaboration rejects a step
+       below 2.
+     - ``pace_tb``, elaboration

@@ -485,6 +485,13 @@ A start that falls while a pass is still running waits until that pass ends.
 As long as upstream leaves one slot in 16 free, a pass ends within 2,200 core
 cycles of its start, so no start has to wait.
 
+From release 1.2.1 the 1.25 GHz grade paces its passes. Rows 0 to 31 can be
+visited from the pass start, and row r of 32 or more from 32 + 3 × (r − 32)
+core cycles after it, so an idle pass ends 318 cycles after its start instead
+of 128. The grade's bound of 2,200 cycles needs a free slot in every 16
+consecutive cycles. A pass that is still running when the next one starts is
+not paced.
+
 A flow's timeout is queued at the ``AGE_LIMIT``-th counted visit after its
 last update. A visit is not counted when it is cancelled or not granted.
 Taking P as ``SWEEP_PERIOD``, the k-th counted visit after an update at time T
@@ -493,7 +500,9 @@ is not counted adds one pass. The record then waits in the queue and the FIFO
 like any other.
 
 When all 1,024 flows go idle together, about 100 timeouts leave per pass and
-the last can come about 10 passes late. When one row is uncorrectable in every
+the last can come about 10 passes late. In the 1.25 GHz grade from release
+1.2.1 every row with an idle flow gives one timeout a pass, and the last comes
+9.9 passes late at 800 ps and at 888.9 ps. When one row is uncorrectable in every
 bank, the sweepers' error records leave one per pass, and the last can come
 ``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
 section *Late sweeper records*.

@@ -197,6 +197,20 @@ the last write, the pass ends after about 2,055 cycles, inside 2,200. Every
 other bank finishes sooner. The testbench reports the longest pass as ``FIGURE
 sweep_cycles``.
 
+From release 1.2.1 the 1.25 GHz grade paces each pass. The pass timer frees rows 0 to 31
+(``PACE_FREE_ROWS``) at the pass start and one more row every 3 core cycles
+(``PACE_STEP``) from cycle 32, so row r of 32 or more can be visited from cycle
+32 + 3 × (r − 32) on. A cursor at a row that is not yet free waits. An idle pass then
+visits its last row at cycle 317 instead of 127, and the reason is given in *Late sweeper
+records*. With one free slot in every 16 consecutive cycles, the worst case above, the
+bank's sweeper reaches row r no sooner than about 16r cycles into the pass, later than
+the pace frees it at cycle 3r − 64, so the bound of about 2,055 cycles stands. The grade
+needs that windowed form of the upstream rule. 128 free slots anywhere in the pass are not
+enough when they come before the pace has freed their rows. A pass that is still running
+when the next one starts finishes without the pace. The next pass then starts at once,
+and the pace, which began at that pass's start, has freed its rows in the meantime. A ``SWEEP_PERIOD`` of 2,200 or more leaves the pace's 318 cycles
+inside every period, and the RTL stops at elaboration if the constants break that.
+
 Visit
 ~~~~~
 
@@ -306,10 +320,18 @@ passes. A late record carries the same age as an early one, because a refused
 visit leaves the entry unchanged.
 
 The 1.25 GHz grade runs the core at 800 ps, where the stream drains 500 / 1,250 = 0.4
-words per core cycle, 51 words in an idle pass of 128 cycles. The last timeout then comes
-later in passes. A copy of the bench with its bound raised to 40 passes measured the
-last of the 1,024 timeouts 19.8 passes after the flows went idle, with none lost, so the
-bench's bound of 16 passes holds at ``clk_hi`` of 1.125 GHz only.
+words per core cycle. Release 1.2 kept release 1.1's idle pass, and the last of the 1,024
+timeouts came 19.8 passes after the flows went idle. The queue and the FIFO were full after
+57 rows, and since ``clk_dma`` and ``clk_hi`` then run 2 to 5, the stream freed its slots
+in the same cycles of every pass. The same 28 later rows were refused in every pass until
+rows 0 to 56 had nothing left (run record *All-idle timeout drain of the 1.25 GHz grade*).
+
+From release 1.2.1 the grade paces its passes (section *Pacing*). Rows 0 to 31 put at most
+32 records into the queue, and the later rows come one every 3 cycles, below the stream's
+0.4 words a cycle. No row of an idle pass is refused, each row gives one timeout a pass,
+and the drain ends when the rows with ten flows have sent their tenth. The workload run
+measures the last timeout 9.9 passes after the flows went idle at 800 ps and at 888.9 ps,
+about 17.4 µs and 19.4 µs, inside the bench's 16 passes.
 
 The sweepers' uncorrectable records take the same port of the timeout queue
 (R21), which grants one request a cycle. When one row is uncorrectable in every
@@ -342,6 +364,11 @@ Under load the FIFO is full, because the stream sends at most one word per
 ``clk_dma`` cycle and the arbiter one per core cycle. Its depth only has to
 cover the pointer round trip of about three cycles of each clock. Eight words
 do that.
+
+The 1.25 GHz grade keeps the FIFO at 8 words. A deeper FIFO does not shorten its all-idle
+drain at 800 ps, because the refused rows are the same in every pass: copies with 16 and
+32 words measured 19.8 passes, as 8 words do. The testbench's check of the arbiter's turns
+also takes a word to leave about nine words after it was arbitrated.
 
 Clocks and resets
 -----------------
@@ -720,6 +747,13 @@ is recorded with each attempt's figures in *Clock switch duty cycle* in
 takes the frozen box from its settings and the outline and pins stay those of
 release 1.0.
 
+The 1.25 GHz grade changed its own copy of the RTL once, in release 1.2.1, for the
+reason that its drain record gives: the all-idle timeout drain missed the testbench's
+bound of 16 passes at 800 ps. The sweep pace (section *Pacing*) is in ``sweep_timer``,
+``sweeper``, ``bank_slice``, ``flow_counter`` and the package, and the locked RTL of
+releases 1.0.1 and 1.1 is unchanged. The grade keeps the slot, outline and pins of
+release 1.0.1.
+
 At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
 µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs
 6,838 / 0.54 = 12,663 µm² of core. The foot sets H and the L's area sets W:
@@ -955,6 +989,24 @@ is 9. The chains are stitched by location after global placement and ordered
 again after the clock tree. Each chain keeps its flops, and the flops of one
 leaf buffer become neighbours on it, so that a scan link sees the skew of one
 leaf net only.
+
+Known risks
+-----------
+
+The four risks of the requirements are met where the plan places them.
+
+* The bank read mux and write-data fanout turn the notch corner (section *Macros and
+  channels*).
+* The accumulate loop takes one cycle (section *Setup*).
+* An update reaches its bank write within 8 cycles of the input register (section
+  *Verification*, update write bound).
+* One tree behind the clock mux meets skew and insertion in both modes (section *Clock
+  insertion*).
+
+The 1.25 GHz grade adds one. Its all-idle drain of 9.9 passes holds while the stream takes
+a word at least every 3 core cycles, which a sink that keeps ``record_tready`` high does at
+``clk_hi`` up to 1.5 GHz. A sink that stalls fills the queue again, later rows are refused
+as in release 1.2, and the last timeout comes later. No record is lost.
 
 Verification
 ------------

@@ -88,3 +88,118 @@ So the bound is missed because the late rows are refused in favour of the early 
 every pass, not because the stream is short of time. A pass has room for 880 words at
 800 ps, and the drain needs 1,024 in about ten passes, since a row gives one timeout a
 pass and holds ten flows.
+
+Changes tried
+-------------
+
+Each change was tried on a scratch copy of the grade's sources with the testbench as
+released: the workload with the probe at both clocks, then the 15 sign-off runs at 800 ps.
+The drain column comes from a copy of the bench with the bound raised to 40 passes, so that
+it runs to the last timeout. The testbench fixes what a change may do. Its shared-slot
+trials (run ``test=cancel``) fill the queue and the FIFO with 60 flows from rows 30 to 89
+and expect exactly ``QUEUE_DEPTH`` + ``FIFO_DEPTH`` of them to get through, its check of
+the arbiter's turns takes a word to leave about nine words after it was arbitrated, and
+several cases time their updates from the idle visit of rows 4 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 44
+
+   * - Change
+     - 800 ps
+     - 888.9 ps
+     - Sign-off runs at 800 ps, bound 16
+   * - None (release 1.2)
+     - 19.8
+     - 15.8
+     - workload fails, 108 flows without a timeout after 16 passes
+   * - FIFO of 16 words
+     - 19.8
+     - 15.8
+     - workload fails (76 flows), ``random`` seed 1 fails the arbiter's turns
+   * - FIFO of 32 words
+     - 19.8
+     - 9.9
+     - workload fails (12 flows), 9 more runs fail, shared-slot trials among them
+   * - Pace from row 52, a row every 2 cycles
+     - 19.8
+     - 11.8
+     - workload fails (28 flows)
+   * - FIFO of 16 words and that pace
+     - 9.9
+     - 9.9
+     - ``random`` seed 1 fails the arbiter's turns
+   * - Pace from row 1, a row every 3 cycles
+     - 9.9
+     - 9.9
+     - ``cancel`` fails, shared-slot trials give 22222222
+   * - Pace from row 32, a row every 3 cycles
+     - 9.9
+     - 9.9
+     - all 15 pass, and all 15 pass at 888.9 ps
+
+A deeper FIFO moves the point at which the queue fills, but at 800 ps the rows after it are
+still refused in the same pattern on every pass, so the drain stays at 19.8 passes even at
+32 words. It also breaks the testbench's timing of the record path. A pace that is faster
+than the stream (a row every 2 cycles against 0.4 words a cycle) fills the queue before the
+last rows. Six more paces from rows 8 to 56 at a row every 2 or 3 cycles drained in 9.9
+passes and passed the 15 runs at 800 ps. We chose rows 0 to 31 free and a row every 3
+cycles after them. Rows 0 to 31 can put at most 32 records into the queue, which holds
+them with the stream stopped, and a row every 3 cycles is below the stream's rate at any
+``clk_hi`` up to 1.5 GHz. Rows 4 and 5 and the shared-slot fillers keep the timing that the
+testbench expects. The ``ecc`` run, whose corrected-count case times a flip 60 cycles after
+the idle visit of a random row, also passed with seeds 1 to 24, rows 3 to 86 among them,
+though none of these seeds drew rows 58 to 61 (*Review* below).
+
+The change
+----------
+
+The pass timer frees rows 0 to 31 at the pass start, and from cycle 32 one more row every
+3 core cycles (``pace_row``, ``PACE_FREE_ROWS`` and ``PACE_STEP`` in the package). A
+sweeper reads only while its cursor is at or below ``pace_row``, or while its pass is
+late, since a pass still running at the next pass start would otherwise be paced again
+from row 31 (review finding R42). Nothing else in the sweeper, the queue, the arbiter or
+the FIFO changes. An idle pass now visits its last row
+at cycle 317, and under full load the pace frees each row long before the free slots reach
+it, so the longest pass of the ``sweep_bound`` run stays as it was. ``make grade-drain-figures`` on the changed sources gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_hi``
+     - Timeouts a pass
+     - Rows granted in passes 9 to 18
+     - Queue peak
+     - FIFO peak
+     - Last timeout
+   * - 800 ps
+     - 103 in passes 9 to 12, then 102
+     - every row that still holds an idle flow (row 102 holds four)
+     - 17
+     - 8
+     - 9.9 passes
+   * - 888.9 ps
+     - 103 in passes 9 to 12, then 102
+     - every row that still holds an idle flow
+     - 15 to 16
+     - 7 to 8
+     - 9.9 passes
+
+The drain is now set by the rows, each of which holds ten flows and gives one timeout a
+pass, and no longer by the record path. The figures are the same with and without the
+late-pass term, since an idle pass is never late.
+
+Review
+------
+
+The change was reviewed before it was committed, as a diff, with this record and the
+specification. The findings are R41 to R51 in *Design review*. Two were serious. A late
+pass was paced again (R42), which the late-pass term fixes. The testbench's
+corrected-count case in ``ecc`` takes one row a cycle in an idle pass and fails when its
+seed draws rows 58 to 61 (R41). The sign-off's ``ecc`` run draws row 4 and passes, and no
+pace of this form both keeps rows up to 101 inside the case's window and drains within
+16 passes. The case stays open, and the testbench stays as released.
+
+After the fix the 15 sign-off runs pass at 800 ps and at 888.9 ps, with the drain at 9.9
+passes at both (``make grade-timeout-drain``), and the grade's unit benches pass (31
+runs).

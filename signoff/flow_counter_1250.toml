@@ -21,28 +21,19 @@ reason = "the 1.25 GHz grade replaces release 1.0.1 in the same slot of the die,
 
 # VIEWS
 # make grade-views writes the hand-off views of the grade, and the committed copies in
-# views/release_1_2 must equal the last build.
+# views/release_1_2_1 must equal the last build.
 [[rebuilt]]
-committed = "views/release_1_2/flow_counter_*.lib"
+committed = "views/release_1_2_1/flow_counter_*.lib"
 built = "build/grade/views/flow_counter_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/flow_counter_*.sdc"
+committed = "views/release_1_2_1/flow_counter_*.sdc"
 built = "build/grade/views/flow_counter_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_2/flow_counter_pins.csv"
+committed = "views/release_1_2_1/flow_counter_pins.csv"
 built = "build/grade/views/flow_counter_pins.csv"
 
 [[rebuilt]]
-committed = "views/release_1_2/manifest.txt"
+committed = "views/release_1_2_1/manifest.txt"
 built = "build/grade/views/manifest.txt"
-
-# POWER
-# The full workload run stops at the bench's bound on the all-idle timeout drain (see
-# signoff/pending), so power is taken from a shorter run of the same sustained load, over
-# the cycles of the load alone. The full run and this one both measure 93.75% updates.
-[power]
-workload = "test=workload +frames=80"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
