@@ -85,9 +85,9 @@ grade-ci: grade-check grade-place grade-equivalence grade-early grade-floorplan-
 
 # HAND-OFF VIEWS OF THE GRADE
 # Built from the grade's layout as make views builds those of release 1.0.1, with the
-# grade's constraints, and committed apart in views/release_1_2.
+# grade's constraints, and committed apart in views/release_1_2_1.
 GRADE_VIEWS_DIR := $(GRADE_WORK)/views
-GRADE_VIEWS_COMMITTED := views/release_1_2
+GRADE_VIEWS_COMMITTED := views/release_1_2_1
 
 .PHONY: grade-views grade-picture
 grade-views: grade-route

@@ -29,17 +29,12 @@ grade-four-state: $(GRADE_DESIGN)
 grade-scan-shift: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) scan-shift CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
-# The full workload stops at the bench's bound on the all-idle timeout drain at this clock
-# (signoff/pending), so func_high runs the sign-off's power run, a shorter workload, over
-# the cycles of its load, as the sign-off does.
+# Power comes from the full workload run in func_high, as the sign-off takes it, and from
+# the release's runs in the other modes when GRADE_POWER_MODES names them.
 GRADE_POWER_MODES ?= func_high
-GRADE_POWER_RUN := +test=workload +frames=80
 
 grade-power: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) power-modes POWER_DIR=$(GRADE_WORK)/power POWER_MODES="$(GRADE_POWER_MODES)" \
-	  POWER_ARGS_func_high="$(GRADE_POWER_RUN) +period_ns=$(GRADE_PERIOD_NS)" \
-	  POWER_WINDOW_func_high="load_start_ns load_end_ns" \
-	  POWER_RUN_func_high="testbench run workload with +frames=80, clk_hi at $(GRADE_PERIOD_NS) ns, over its load" \
 	  POWER_RECORD_NAME=flow_counter_1250 POWER_RECORD_MACRO_MW=$(GRADE_MACRO_MW) POWER_HI_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC_DIR=$(GRADE_SOURCE)/constraints \
 	  POWER_FILES_workload="$(GRADE_SOURCE)/rtl/flow_counter_pkg.sv $(GRADE_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv"
 
@@ -52,41 +47,32 @@ grade-checks:
 	  grade-timeout-drain || status=1; \
 	exit $$status
 
-# TIMEOUT DRAIN AT THE GRADE'S CLOCK
-# The bench holds the last timeout of the all-idle workload to 16 passes, which the
-# specification derives for clk_hi at 1.125 GHz (signoff/pending). Two copies of the
-# grade's bench run the workload at the grade's clock in Verilator, as the sign-off runs
-# it: one with the bound as released, which must stop at it, and one with the bound raised
-# to GRADE_DRAIN_PASSES, which must pass with every timeout sent. The bench itself stays.
+# TIMEOUT DRAIN AND THE BENCH AT 1.125 GHz
+# The sign-off runs the grade's bench at 800 ps. The grade also runs every sign-off run of
+# the bench, as released, at 888.9 ps (tb/run_bench.sh), so that a part of the grade can
+# take release 1.1's clock. The workload at both clocks must send all 1,024 timeouts
+# within the bench's bound of 16 passes, and the target prints the drain of each.
 GRADE_DRAIN_DIR := $(GRADE_WORK)/timeout_drain
 GRADE_DRAIN_PASSES := 40
 GRADE_DRAIN_FLOWS := 1024
 
 grade-timeout-drain: $(GRADE_DESIGN)
 	rm -rf $(GRADE_DRAIN_DIR)
-	for bound in 16 $(GRADE_DRAIN_PASSES); do \
-	  copy=$(GRADE_DRAIN_DIR)/bound_$$bound; \
-	  mkdir -p $$copy; \
-	  cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $$copy/; \
-	  sed -i "s/all_idle_timeouts(16);/all_idle_timeouts($$bound);/" $$copy/tb/flow_counter_tb.sv; \
-	  grep -q "all_idle_timeouts($$bound);" $$copy/tb/flow_counter_tb.sv || exit 1; \
-	  ( cd $$copy && verilator --binary --timing -Wno-fatal -j 4 --top-module flow_counter_tb -f tb/bench.f \
-	      -Mdir obj > build.log 2>&1 ) || { tail -5 $$copy/build.log; exit 1; }; \
-	  status=0; \
-	  ( cd $$copy && timeout 600 obj/Vflow_counter_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) > run.log 2>&1 ) \
-	    || status=$$?; \
-	  echo $$status > $$copy/run.status; \
+	mkdir -p $(GRADE_DRAIN_DIR)
+	BENCH_BUILD=$(abspath $(GRADE_DRAIN_DIR))/bench $(GRADE_SOURCE)/tb/run_bench.sh > $(GRADE_DRAIN_DIR)/bench_0.8889.txt \
+	  || { cat $(GRADE_DRAIN_DIR)/bench_0.8889.txt; exit 1; }
+	tail -n 1 $(GRADE_DRAIN_DIR)/bench_0.8889.txt
+	cp $(GRADE_DRAIN_DIR)/bench/test_workload.log $(GRADE_DRAIN_DIR)/workload_0.8889.log
+	timeout 600 $(GRADE_DRAIN_DIR)/bench/obj/Vflow_counter_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) \
+	  > $(GRADE_DRAIN_DIR)/workload_$(GRADE_PERIOD_NS).log 2>&1
+	for period in $(GRADE_PERIOD_NS) 0.8889; do \
+	  log=$(GRADE_DRAIN_DIR)/workload_$$period.log; \
+	  test "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" || exit 1; \
+	  ! grep -q "BENCH FAIL" $$log || exit 1; \
+	  grep -q " $(GRADE_DRAIN_FLOWS) timeouts, 0 sweeper errors, $(GRADE_DRAIN_FLOWS) flows checked exactly" $$log || exit 1; \
+	  echo "timeout_drain at $$period ns: $$(grep -h -o 'every idle flow timed out within [0-9.]* passes' $$log)," \
+	    "$$(grep -h -o 'update_rate_pct [0-9.]*' $$log)"; \
 	done
-	grep -q "BENCH FAIL at .*idle flows sent no timeout in 16 passes" $(GRADE_DRAIN_DIR)/bound_16/run.log
-	echo "timeout_drain: the released bound of 16 passes stops the workload at $(GRADE_PERIOD_NS) ns"
-	test "$$(cat $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.status)" = 0
-	test "$$(grep -v '^- ' $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.log | tail -n 1)" = "BENCH PASS"
-	! grep -q "BENCH FAIL" $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.log
-	grep -q " $(GRADE_DRAIN_FLOWS) timeouts, 0 sweeper errors, $(GRADE_DRAIN_FLOWS) flows checked exactly" \
-	  $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.log
-	grep -h -o "every idle flow timed out within [0-9.]* passes\|FIGURE update_rate_pct [0-9.]*" \
-	  $(GRADE_DRAIN_DIR)/bound_$(GRADE_DRAIN_PASSES)/run.log
-	echo "timeout_drain: PASS with a bound of $(GRADE_DRAIN_PASSES) passes, all $(GRADE_DRAIN_FLOWS) timeouts sent"
 
 # DRAIN FIGURES
 # The grade's bench with scripts/drain_probe.sv bound into the design and the bound raised
