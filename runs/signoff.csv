@@ -16,20 +16,23 @@ flow_counter,setup_slack_ns,0.037423
 flow_counter,synth_cells,21921
 flow_counter,timed_endpoints,42656
 flow_counter,wire_length_um,183068
+flow_counter_1250,bench_load_end_ns,13035
+flow_counter_1250,bench_load_start_ns,235
 flow_counter_1250,bench_sweep_cycles,2035
-flow_counter_1250,cell_area_um2,4364.84
+flow_counter_1250,bench_update_rate_pct,93.75
+flow_counter_1250,cell_area_um2,4401.26
 flow_counter_1250,core_area_um2,15024.3
 flow_counter_1250,die_area_um2,15559
 flow_counter_1250,excepted_endpoints,320
 flow_counter_1250,exceptions,11
-flow_counter_1250,hold_slack_ns,0.003313
+flow_counter_1250,hold_slack_ns,0.007815
 flow_counter_1250,max_delays_ns,0.8
 flow_counter_1250,period_ns,0.8
-flow_counter_1250,power_mw,45.2013
-flow_counter_1250,setup_slack_ns,0.033581
-flow_counter_1250,synth_cells,22338
-flow_counter_1250,timed_endpoints,42914
-flow_counter_1250,wire_length_um,194969
+flow_counter_1250,power_mw,44.5501
+flow_counter_1250,setup_slack_ns,0.035979
+flow_counter_1250,synth_cells,22309
+flow_counter_1250,timed_endpoints,43010
+flow_counter_1250,wire_length_um,192400
 flow_counter_eco,bench_load_end_ns,14473
 flow_counter_eco,bench_load_start_ns,251
 flow_counter_eco,bench_sweep_cycles,2035
