@@ -17,7 +17,7 @@ GRADE_COPIED := constraints flow
 
 include $(GRADE_DIR)/settings.mk
 
-.PHONY: grade-source grade-check grade-synth grade-place grade-equivalence grade-early grade-floorplan-check \
+.PHONY: grade-source grade-check grade-unit grade-synth grade-place grade-equivalence grade-early grade-floorplan-check \
 	grade-cts grade-global-route grade-route grade-ci
 
 # SOURCES
@@ -53,8 +53,24 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 # FUNCTION OF THE GRADE'S COPY
 # The bench and model are release 1.1's, run at the grade's clock.
-grade-check: $(GRADE_DESIGN)
+grade-check: $(GRADE_DESIGN) grade-unit
 	signoff run $(GRADE_CONFIG) --only design,bench --out $(GRADE_WORK)/signoff_function
+
+# UNIT BENCHES OF THE GRADE
+# The release's unit benches on the grade's copy, and the pace bench of the grade's
+# sweepers, which must end in BENCH PASS with exit status 0.
+GRADE_UNIT_DIR := $(GRADE_WORK)/unit
+GRADE_PACE_FILES = $(addprefix $(GRADE_SOURCE)/rtl/,flow_counter_pkg.sv sweep_timer.sv sweeper.sv) grade_1250/tests/pace_tb.sv
+
+grade-unit: $(GRADE_DESIGN)
+	rm -rf $(GRADE_UNIT_DIR)
+	mkdir -p $(GRADE_UNIT_DIR)/pace
+	python3 $(GRADE_SOURCE)/tests/unit/run_unit.py --build $(GRADE_UNIT_DIR) --seeds 4
+	verilator --binary --timing -Wno-fatal -j 4 --top-module pace_tb -Mdir $(GRADE_UNIT_DIR)/pace/obj \
+	  $(GRADE_PACE_FILES) > $(GRADE_UNIT_DIR)/pace/build.log 2>&1 || { tail -20 $(GRADE_UNIT_DIR)/pace/build.log; exit 1; }
+	$(GRADE_UNIT_DIR)/pace/obj/Vpace_tb > $(GRADE_UNIT_DIR)/pace/run.log 2>&1 || { tail -20 $(GRADE_UNIT_DIR)/pace/run.log; exit 1; }
+	grep -E '^(PASS|FAIL|NOTE)' $(GRADE_UNIT_DIR)/pace/run.log
+	test "$$(grep -v '^- ' $(GRADE_UNIT_DIR)/pace/run.log | tail -n 1)" = "BENCH PASS"
 
 # SYNTHESIS AND LAYOUT
 grade-synth: $(GRADE_DESIGN)
