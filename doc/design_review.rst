@@ -393,18 +393,18 @@ and the record path model are described in *Model checking*.
      - ``pace_row`` drives the read control of every bank across the die, 23
        to 24 loads a bit, at +26.2 ps in synthesis with ideal clocks.
      - moderate
-     - None needed after layout. The record run's worst setup path is in the
-       accumulate loop, and the pace paths keep their slack in the layout
-       record.
+     - None needed after layout. The record layout's worst setup path is a
+       register-file read in bank 7 (+36.0 ps), and the pace paths keep
+       +71.7 ps at SS.
      - record run of the grade, *Layout of the 1.25 GHz grade*
    * - R45
      - The pace frees row 127 318 cycles into a pass. A period shorter than
        that would stop the sweepers, which only the configuration register's
        floor of 2,200 prevents.
      - minor
-     - ``sweep_timer`` stops elaboration when the constants leave fewer
-       cycles than the pace needs, or give a step below 2.
-     - elaboration, seen to fail with a step of 1 and of 30
+     - ``sweep_timer`` reports an elaboration error when the constants leave
+       fewer cycles than the pace needs, or give a step below 2.
+     - elaboration, seen to report the error with a step of 1 and of 30
    * - R46
      - What a visit does is unchanged: each row once a pass and in order,
        the cancel windows, update priority, reset, table clear and clock
@@ -444,6 +444,6 @@ and the record path model are described in *Model checking*.
      - The phase counter kept counting after the last row was freed, and a
        step of 1 gave it no bits.
      - minor
-     - The counter stops with the last row, and elaboration rejects a step
-       below 2.
+     - The counter stops with the last row, and a step below 2 is an
+       elaboration error.
      - ``pace_tb``, elaboration

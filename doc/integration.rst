@@ -45,20 +45,20 @@ the others. The scan description of release 1.1 is its own
 1.25 GHz grade
 --------------
 
-The grade ``flow_counter_1250`` (release 1.2) runs ``clk_hi`` at 800 ps, with release
+The grade ``flow_counter_1250`` (release 1.2.1) runs ``clk_hi`` at 800 ps, with release
 1.1's function and the counts-left bit. It takes the slot of release 1.0.1: the
 outline, the notch, the pin shapes, their order and edges are unchanged
-(``views/release_1_2/flow_counter_pins.csv`` equals ``views/flow_counter_pins.csv``),
+(``views/release_1_2_1/flow_counter_pins.csv`` equals ``views/flow_counter_pins.csv``),
 and the sign-off's ``[frozen]`` table holds them against the routed release. Everything
 inside was laid out anew (*Layout of the 1.25 GHz grade*). ``clk_lo``, ``clk_dma``,
-``scan_clk``, the modes, the ports and the record stream are those of the release. The
-grade is not signed off: its sign-off stands open on the bench's bound on the all-idle
-timeout drain (*Release notes*, *Release 1.2*).
+``scan_clk``, the modes, the ports and the record stream are those of the release.
+Release 1.2.1 replaces release 1.2. Its sweepers pace each pass, so that the all-idle
+timeout drain fits the bench's 16 passes (*Release notes*, *Release 1.2.1*).
 
 The grade's constraints are the release's at 800 ps: 24 ps of setup uncertainty on
 ``clk_hi`` and ``clk_core`` in ``func_high``, a ``match_*`` input budget of 320 ps, and a
 bound of 800 ps on the crossings and asynchronous inputs. Its hand-off views are in
-``views/release_1_2`` and are built by ``make grade-views``, with the switchover record
+``views/release_1_2_1`` and are built by ``make grade-views``, with the switchover record
 ``runs/grade_1250_switchover_record.txt``.
 
 Mean clock arrival at the registers from the clock pin, in ps, by the grade's record run:
@@ -66,38 +66,43 @@ Mean clock arrival at the registers from the clock pin, in ps, by the grade's re
 =========================  =====  =====  =====
 Clock, mode                SS     TT     FF
 =========================  =====  =====  =====
-``clk_hi``, ``func_high``  218.2  165.2  137.4
-``clk_lo``, ``func_low``   222.0  168.2  140.0
-``clk_dma``, functional    112.3  84.5   69.7
-``scan_clk``, shift        221.1  168.6  141.5
+``clk_hi``, ``func_high``  211.4  160.2  132.9
+``clk_lo``, ``func_low``   216.2  163.9  136.1
+``clk_dma``, functional    114.9  86.3   71.0
+``scan_clk``, shift        214.5  163.7  137.0
 =========================  =====  =====  =====
 
-``make grade-clock-check`` reads a ``clk_core`` skew of 38.8 ps at SS in both modes, with
-insertion of 223.6 to 262.5 ps from ``clk_hi`` and 228.2 to 267.0 ps from ``clk_lo``, and
-``clk_dma`` at 1.7 ps of skew and 121.3 to 123.1 ps of insertion. The shortest
-``clk_core`` phase on the final netlist, in steady state and around switches, is 399.8 ps at SS and 399.7 ps
-at FF, against 399.6 ps.
+``make grade-clock-check`` reads a ``clk_core`` skew of 35.2 ps at SS in both modes, with
+insertion of 220.4 to 255.6 ps from ``clk_hi`` and 224.8 to 260.0 ps from ``clk_lo``, and
+``clk_dma`` at 1.9 ps of skew and 123.8 to 125.7 ps of insertion. The shortest
+``clk_core`` phase on the final netlist, in steady state and around switches, is 399.8 ps
+at SS and 399.7 ps at FF, against 399.6 ps.
 
-Static IR drop is 1.13% on VDD and 1.89% on VSS at 45.2 mW, with the top's feed points
+Static IR drop is 1.13% on VDD and 1.86% on VSS at 44.55 mW, with the top's feed points
 of release 1.0.1. Power at TT by ``make grade-power`` with every mode, the register files
 at their estimate of 3.33 mW each at 1.25 GHz:
 
 ==============  ========  =====  ==============
 Mode            Total     Logic  Register files
 ==============  ========  =====  ==============
-``func_high``   45.20 mW  11.87  33.33
-``func_low``    26.65 mW  6.65   20.00
-``scan_shift``  5.35 mW   2.68   2.67
+``func_high``   44.53 mW  11.20  33.33
+``func_low``    26.82 mW  6.82   20.00
+``scan_shift``  5.37 mW   2.70   2.67
 ==============  ========  =====  ==============
 
-``func_high`` is taken over the 1,024 ns of sustained load of a shorter workload run,
-and the other modes over their whole runs.
+``func_high`` and ``func_low`` are taken over the whole workload run, and ``scan_shift``
+over its shift run.
 
-At 1.25 GHz the stream drains 0.4 words a core cycle, so when every flow goes idle at
-once the last timeout comes up to about 20 passes later (19.8 measured), where release
-1.1 took 15.8. No timeout is lost.
+When every flow goes idle at once, the last timeout comes 9.9 passes later at 800 ps and
+at 888.9 ps, about 17.4 µs and 19.4 µs at a ``SWEEP_PERIOD`` of 2,200. Each row gives one
+timeout a pass and holds up to ten flows, so this is the least the table allows. It holds
+while the sink takes a word at least every 3 core cycles and no eviction records compete
+for the stream. A sink that stalls longer delays the last timeout by more passes, and no
+timeout is lost. The grade's sweep bound of 2,200 cycles needs upstream to leave a free
+slot in every 16 consecutive cycles. An idle pass now visits rows 32
+to 127 one every 3 core cycles, and its last row 317 cycles after it starts.
 
-The core chains hold 825 flops each, the last 819, and the DMA chain 71. Every
+The core chains hold 827 flops each, the last 821, and the DMA chain 71. Every
 ``scan_out`` is inverted, since every chain has an odd length. The scan description is
 the grade's own ``flow_counter_scan_chains.txt``.
 

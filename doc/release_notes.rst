@@ -1,6 +1,142 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the 1.25 GHz grade ``flow_counter_1250`` with its all-idle timeout drain
+inside the bench's bound. It replaces release 1.2, whose sign-off stood open on that
+bound, and is signed off. Releases 1.0.1 and 1.1 are unchanged and are still built and
+signed off by ``make signoff``.
+
+Changes
+~~~~~~~
+
+* The sweepers pace each pass (*Specification*, sections *Pacing* and *Late sweeper
+  records*). The pass timer frees rows 0 to 31 at the pass start and one more row every 3
+  core cycles from cycle 32, and a sweeper waits at a row that is not yet free. The change
+  is in the RTL part of ``grade_1250/grade_1250.patch``: two package constants, the pace
+  counter in ``sweep_timer``, one port through ``bank_slice`` and one condition in
+  ``sweeper``. Release 1.1's function, records, their order rules, the update pipeline,
+  the queues, the FIFO and every port are unchanged.
+* The grade was synthesized and laid out again from RTL in the same slot, with the same
+  flow settings and spare cells as release 1.2.
+* The sign-off takes power from the full workload run again, and ``signoff/pending`` is
+  empty.
+* ``make grade-timeout-drain`` now runs every sign-off run of the bench at 888.9 ps and
+  the workload at 800 ps, and ``make grade-drain-figures`` prints the drain pass by pass.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+When every flow goes idle at once, the last of the 1,024 timeouts comes 9.9 passes later
+at 800 ps and at 888.9 ps, where release 1.2 took 19.8 and 15.8 passes (*All-idle timeout
+drain of the 1.25 GHz grade* in ``runs/``). Each row now gives one timeout in every pass
+until its flows are done. An idle pass visits its rows over 318 core cycles instead of
+128, so a flow's timeout can come up to 190 core cycles later in its pass. The bounds of
+*Interface*, section *Sweep visits*, hold unchanged. The grade also passes every
+sign-off run of the bench at 888.9 ps, so a part of it can run ``clk_hi`` at 1.125 GHz.
+
+The hand-off views are in ``views/release_1_2_1``. Release 1.2's views stay in the
+history at f166b8e.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_1250`` and the grade's own checks (*Layout of the
+1.25 GHz grade* in ``runs/``, *Release 1.2.1*):
+
+* setup at SS +36.0 ps in ``func_high``, +275.6 ps in ``func_low``, +294.7 ps in
+  ``scan_shift``, hold at FF +7.8 ps
+* 22,309 cells synthesized, 4,401 µm² of cells placed, 0 routing violations
+* ``clk_core`` skew 35.2 ps and insertion up to 255.6 / 260.0 ps in ``func_high`` /
+  ``func_low``, ``clk_dma`` 1.9 / 125.7 ps, SLVT 3.0%
+* IR drop 1.13% on VDD and 1.86% on VSS, power 44.55 mW in ``func_high`` at TT over the
+  workload run
+* shortest ``clk_core`` phase 399.7 ps against 399.6 ps, 192 of 192 switchover checks,
+  the switch within 4.15 ``clk_lo`` cycles
+* nine scan chains flushed, the core chains of 821 to 827 flops
+* coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 caught (2 and 99
+  survive, as in release 1.1)
+* all-idle drain 9.9 passes at 800 ps and at 888.9 ps, update rate 93.75%, longest
+  sweep 2,035 cycles, and the 15 sign-off runs of the bench pass at both clocks
+
+Open items
+~~~~~~~~~~
+
+* The bench's corrected-count case in ``ecc`` fails with seeds that draw rows 58 to 61,
+  since it times its flip from release 1.1's idle pass. The sign-off's ``ecc`` run draws
+  row 4 (*Design review*, R41).
+* The grade's sweep bound needs a free slot in every 16 consecutive cycles, and its drain
+  figure a sink that takes a word at least every 3 core cycles with no eviction records
+  competing (R43, R47). The drain with competing records was not run.
+* The worst setup (+36.0 ps) and hold (+7.8 ps) paths touch a register file, whose view is
+  typical only. VSS keeps 0.14 points of IR drop to the limit, with the register files'
+  power an estimate.
+* The post-route ECO keeps its hold margin of 10 ps for the two ways of timing a port
+  from its clock tree (*Layout of the 1.25 GHz grade*).
+* The open items of release 1.1 hold.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is c7cda82. ``make signoff`` ran from a clean clone of it with an
+empty ``build/`` and an empty ``HOME``, and with only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TERM`` in the environment. It took 83 min 31 s, of
+which the first 19 minutes shared the machine with a CI run, and exited 0. It rebuilt
+release 1.0.1, the release 1.1 ECO on its database and the grade from its own synthesis,
+with the views of all three, and ran the three sign-off configurations whole and the
+project's own checks on each layout. The DEF files of release 1.0.1 and of the grade are
+byte for byte those of the builds that the record runs judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Step
+     - Release 1.0.1 (``flow_counter``)
+     - Release 1.1 (``flow_counter_eco``)
+     - Grade (``flow_counter_1250``)
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks, ``rebuilt`` 11 of 11, ``record`` 19 of 19
+     - SIGNOFF PASS, 30 checks, ``frozen`` 7 of 7, ``goals`` 6 of 6, ``record`` 19 of
+       19
+     - SIGNOFF PASS, 30 checks, ``frozen`` 4 of 4, ``rebuilt`` 11 of 11, ``goals`` 3 of
+       3, ``record`` 19 of 19
+   * - Clock check
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+   * - SLVT share
+     - 2.3%
+     - 2.2%
+     - 3.0%
+   * - Switchover on the layout
+     - 192 passed
+     - 192 passed
+     - 192 passed, at 399.6 ps
+   * - Four-state run
+     - 26 passed
+     - 26 passed
+     - 26 passed
+   * - Scan shift
+     - 39 passed
+     - 39 passed
+     - 39 passed
+   * - Power, ``func_high`` at TT
+     - not part of the target
+     - within 0.4% of the record
+     - within 0.4% of the record
+   * - Other
+     -
+     -
+     - bench at 888.9 ps 15 of 15, drain 9.9 passes at both clocks, floorplan check
+       pass
+
+``lock`` was not applicable in the clone. The figures equal those of the record runs:
+setup +37.4, +28.2 and +36.0 ps, hold +4.9, +5.0 and +7.8 ps, power 39.745, 39.774 and
+44.550 mW.
+
 Release 1.2
 -----------
 

@@ -208,8 +208,9 @@ the pace frees it at cycle 3r − 64, so the bound of about 2,055 cycles stands.
 needs that windowed form of the upstream rule. 128 free slots anywhere in the pass are not
 enough when they come before the pace has freed their rows. A pass that is still running
 when the next one starts finishes without the pace. The next pass then starts at once,
-and the pace, which began at that pass's start, has freed its rows in the meantime. A ``SWEEP_PERIOD`` of 2,200 or more leaves the pace's 318 cycles
-inside every period, and the RTL stops at elaboration if the constants break that.
+and the pace, which began at that pass's start, has freed its rows in the meantime. A
+``SWEEP_PERIOD`` of 2,200 or more leaves the pace's 318 cycles inside every period, and
+the RTL reports an elaboration error if the constants break that.
 
 Visit
 ~~~~~

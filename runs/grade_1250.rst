@@ -11,6 +11,9 @@ commit and the views that f166b8e committed. The known-risk tables below come fr
 ``make grade-known-risks`` on that layout and run. The clean-checkout ``make signoff`` of
 f166b8e rebuilt the layout byte for byte and repeated every figure.
 
+Release 1.2.1 changed the grade's RTL and laid it out again (*Release 1.2.1* below). The
+sections before it describe release 1.2.
+
 The grade closed on the first layout with the release's settings. Synthesis for 800 ps
 and the flow's own repair were enough, and no register, macro or RTL change of the plan's
 later steps was needed. The macros stand in the slots that the release's rule gives,
@@ -223,11 +226,153 @@ their tied inputs and open outputs (35 of them), and fail any other flop off a c
 .. image:: grade_1250_routed.png
    :alt: routed layout of the grade, the ten register files on both legs and the seven spare clusters in green
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 paces the grade's sweepers (*All-idle timeout drain of the 1.25 GHz grade*),
+and the grade was synthesized and laid out again from RTL with the flow settings, spare
+cells and ECO margin of G2. Two layouts were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 16 28
+
+   * - Run
+     - Commit
+     - Setup at SS, ``func_high``
+     - Hold at FF
+     - Outcome
+   * - G3, pace without the late-pass term
+     - 96bb016 with the pace in the working tree
+     - +29.2 ps by the flow, +33.0 ps at sign-off
+     - +2.7 ps at sign-off
+     - Every check passed but ``record``. The review then found the late-pass defect
+       (R42), so the RTL changed and the layout was run again.
+   * - G4, pace with the late-pass term
+     - 2f224ea, record run at a3f9547
+     - +29.2 ps by the flow, +36.0 ps at sign-off
+     - +7.8 ps at sign-off
+     - The record layout, SIGNOFF PASS. The ECO stage added 75 hold cells and
+       routed them with 0 violations.
+
+The record run (``signoff run signoff/flow_counter_1250.toml --record`` at a3f9547), its
+verdicts with the times left out:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS flow_counter_1250: 30 passed; not applicable: antenna, levels, faults, record
+
+The other 21 checks passed as well. The pace adds 16 flops and a 7-bit compare in each bank. Synthesis gave 22,309 cells
+against 22,338, and the placed cells take 4,401 µm² against 4,365 µm², within the
+mapping's spread. Placement utilization was 54.7% at the start and 56.0% placed. Global routing
+ended with 36 gcell edges above the adjusted capacity, each with free tracks, and
+detailed routing with 0 violations.
+
+Slacks at SS in ``func_high``, in ps. The bank classes and the loop are from ``make
+grade-known-risks`` on G4. The other rows come from ``report_checks`` in a scratch session
+on G4's database with the record run's SS extraction and the grade's ``func_high``
+constraints, except the record path, which is the sign-off's worst path of ``func_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Path class
+     - Release 1.2
+     - Release 1.2.1
+     - Worst path of release 1.2.1
+   * - Pace to a bank's read control
+     - none
+     - +71.7
+     - ``pace_row[0]`` to bank 6's ``active``
+   * - Match input register to a sweeper
+     - +45.4
+     - +38.2
+     - ``in_data[7]`` to bank 9's ``check_cancel``
+   * - Timeout queue's granted copy
+     - +52.6
+     - +46.3
+     - bank 8's ``decide_needs_record`` to ``granted_record[5]``
+   * - Issue
+     - +63.0 (bank 5)
+     - +40.7 (bank 7)
+     - ``in_data[7]`` to ``read_row[1]``
+   * - Address
+     - +359.7 (bank 7)
+     - +383.6 (bank 6)
+     -
+   * - Read, register file clock-to-output
+     - +60.6 (bank 8)
+     - +36.0 (bank 7)
+     - ``rdata_out[54]`` to ``data_parity_error``, the block's worst
+   * - Mux
+     - +97.3 (bank 9)
+     - +90.6 (bank 7)
+     -
+   * - Fanout
+     - +111.7 (bank 7)
+     - +86.7 (bank 9)
+     -
+   * - Write, register file setup
+     - +49.3 (bank 3)
+     - +46.0 (bank 2)
+     - ``write_entry[32]`` to ``wdata_in[0]``
+   * - Accumulate loop
+     - +54.5
+     - +52.9
+     - ``accum_entry[4]`` to ``accum_entry[31]``
+   * - Select to accumulate
+     - +33.6
+     - +46.1
+     - ``select_same`` to ``accum_entry[31]``
+   * - Record path on ``clk_dma``, ``func_low``
+     - +228.4
+     - +275.6
+     - ``record_tready`` to ``output_data[45]``
+
+The pace's paths keep 71.7 ps, and none of them is near the block's worst. The classes
+moved by up to 25 ps either way with the new placement. The block's worst path is now a
+register-file read in bank 7, whose delay is the kit's typical-only estimate.
+
+Hold at FF is +7.8 ps, on bank 5's write register to its register file. In G3 the worst
+hold was +2.7 ps on the scan-in path ``scan_in[2]`` to the first flop of its chain, where
+the flow had read +10 ps after the ECO. The difference comes from the two ways of timing
+a port from its clock tree that G1 showed, and the ECO's margin of 10 ps stays to cover
+it. It was not changed in this release, since the constraints of both the flow and the
+sign-off would have to count from the same arrival.
+
+``make grade-clock-check`` on G4: ``clk_core`` skew 35.2 ps, insertion 220.4 to 255.6 ps
+from ``clk_hi`` and 224.8 to 260.0 ps from ``clk_lo``, ``clk_dma`` skew 1.9 ps and
+insertion 123.8 to 125.7 ps. SLVT is 3.0% of the cells (734 of 24,806). The record run read
+IR drops of 1.13% on VDD (at bank 6's register file) and 1.86% on VSS (13.0 mV at
+``macro_clock_driver_10``), at 44.55 mW over the whole workload run. VSS keeps 0.14 points
+to the limit. ``make grade-power`` with all three modes read 44.53 mW in ``func_high``
+(logic 11.20 mW, +0.4% on the record), 26.82 mW in ``func_low`` and 5.37 mW in
+``scan_shift``. The drop on VSS follows the macro clock drivers' current, and the register
+files' power in it is the specification's estimate, so a figure closer to the limit than
+that would need the register file's own power view.
+
+The chains hold 827 flops each, the last 821, and the DMA chain 71 (``make
+grade-scan-shift``, 39 passed). The switchover record gives a shortest ``clk_core``
+phase of 399.7 ps at FF and 399.8 ps at SS on the final netlist, and 192 of 192 checks
+passed. The spare cells stand at the points of release 1.2, and the picture in *Spare
+cells* above is that of G4, with the spares in green.
+
 What was not run
 ----------------
 
-* The sign-off's coverage and mutants of the grade, since the workload run does not
-  pass (``signoff/pending``). The grade's RTL equals release 1.1's patched copy, whose
-  coverage and mutants the ECO's record run measured with the same bench at 888.9 ps.
 * Paths into and out of the register files rest on its typical-only view, and are
   estimates, as are its power and the IR drop.
+* The bench's corrected-count case with seeds that draw rows 58 to 61 fails against the
+  pace (*Design review*, R41). The sign-off's runs do not draw them.
+* The drain with eviction records competing for the stream was not run (R47).

@@ -295,3 +295,23 @@ ECO stage.
      - 0
      - 4,365
      - Layout of the 1.25 GHz grade
+   * - Grade G3, sweep pace without the late-pass term
+     - 96bb016 with the pace in the working tree, not committed
+     - sign-off, all modes and corners
+     - +33.0 (SS)
+     - 0
+     - +2.2 (FF, flow's extraction)
+     - 0
+     - 0
+     - 4,411
+     - All-idle timeout drain of the 1.25 GHz grade; Layout of the 1.25 GHz grade, *Release 1.2.1*
+   * - Grade G4, sweep pace with the late-pass term (release 1.2.1)
+     - 2f224ea, record run at a3f9547
+     - sign-off, all modes and corners
+     - +36.0 (SS)
+     - 0
+     - +5.1 (FF, flow's extraction)
+     - 0
+     - 0
+     - 4,401
+     - Layout of the 1.25 GHz grade, *Release 1.2.1*

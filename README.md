@@ -16,29 +16,30 @@ The block is built in three configurations, all from this repository by `make si
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
-| `flow_counter_1250`, 1.25 GHz grade | 1.2 | f166b8e | **not signed off**: SIGNOFF OPEN, open items in `signoff/pending` |
+| `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
 | `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
 
-`make signoff` from a clean checkout of f166b8e, with an empty `build/` and HOME, rebuilt
-all three layouts byte for byte as their record runs judged them, ran the three sign-off
-configurations and every one of the project's own checks, and exited 0 in 89 min 39 s:
-SIGNOFF PASS on `flow_counter` and `flow_counter_eco`, SIGNOFF OPEN on
-`flow_counter_1250` with only its pending items open, and every own check passed on each
-layout (*Release notes*, *Release 1.2*).
+Release 1.2 of the grade (f166b8e) is superseded by release 1.2.1. Its sign-off stood open
+on the bench's bound on the all-idle timeout drain, and release 1.2.1 removes the cause.
 
-Release 1.2 is the 1.25 GHz grade: release 1.1's function with `clk_hi` at 800 ps,
+`make signoff` from a clean checkout of c7cda82, with an empty `build/` and HOME, rebuilt
+all three layouts, ran the three sign-off configurations and every one of the project's
+own checks, and exited 0 in 83 min 31 s: SIGNOFF PASS on `flow_counter`,
+`flow_counter_eco` and `flow_counter_1250`, each with its record figures repeated, and
+every own check passed on each layout (*Release notes*, *Release 1.2.1*).
+
+Release 1.2.1 is the 1.25 GHz grade: release 1.1's function with `clk_hi` at 800 ps,
 synthesized and laid out anew in the slot of release 1.0.1, with 252 spare cells for
 metal-only changes (*Layout of the 1.25 GHz grade* in `runs/`, planned in *Plan of the
 1.25 GHz grade*). Its sources are the copy that make builds under `build/grade/source`
-from the locked sources, the release 1.1 patch and `grade_1250/`. Every timing, layout,
-power and IR target of the grade is met. Its sign-off stands open on one item of the
-bench: the bench holds the last idle timeout of its workload to 16 passes, the figure of
-`clk_hi` at 1.125 GHz, and at 800 ps that timeout comes 19.8 passes late, with none lost,
-which the specification allows (*Specification*, section *Late sweeper records*). The
-bench stays as released, so the workload run, coverage, mutants, the netlist runs of the
-workload and the update-rate goal are listed in `signoff/pending`, and
-`make grade-timeout-drain` measures the drain at the grade's clock in their stead.
+from the locked sources, the release 1.1 patch and `grade_1250/`. Release 1.2 kept release
+1.1's idle sweep pass, and at 800 ps the timeout queue refused the same late rows in every
+pass, so the last idle timeout came 19.8 passes late against the bench's 16 (*All-idle
+timeout drain of the 1.25 GHz grade* in `runs/`). In release 1.2.1 the sweepers pace each
+pass, one row every 3 core cycles after the first 32, below the stream's rate, and the
+last timeout comes 9.9 passes late at 800 ps and at 888.9 ps. The bench is the released
+one, unchanged, and the grade passes all of its sign-off runs at both clocks.
 
 ![routed layout of the 1.25 GHz grade: the register files in the slots of release 1.0.1, the seven clusters of spare cells in green](runs/grade_1250_routed.png)
 
@@ -47,15 +48,24 @@ the routed database of release 1.0.1, and release 1.0.1 is the first hand-off. T
 constraints, flow scripts, testbench and ECO scripts are locked, and make rebuilds their
 databases unchanged. Their figures are in *Release notes*.
 
-Items that stay open are not sign-off failures of releases 1.0.1 and 1.1:
+Items that stay open are not sign-off failures:
 
+* **Bench case against the pace.** The bench's corrected-count case in the `ecc` run
+  times a bit flip from release 1.1's idle pass, one row a cycle. With the grade's pace it
+  fails when its seed draws rows 58 to 61 (`+test=ecc +seed=36` at 800 ps). The sign-off's
+  `ecc` run draws row 4 and passes. The bench stays as released (*Design review*, R41).
+* **Upstream rule of the grade.** The grade's 2,200-cycle sweep bound needs a free slot in
+  every 16 consecutive cycles, and its drain of 9.9 passes needs a sink that takes a word
+  at least every 3 core cycles, with no eviction records competing (R43, R47).
 * **Register file.** Paths into and out of the register files, their power and the IR
-  drop rest on the kit's typical-only register-file view and are estimates.
+  drop rest on the kit's typical-only register-file view and are estimates. In the grade
+  the worst setup path (+36.0 ps) and the worst hold path (+7.8 ps) both touch a register
+  file, and VSS keeps 0.14 points of IR drop to the limit.
 * **clk_hi driver.** The switch passes every `clk_hi` phase on within 0.44 ps only for
   pin slews near those of the constraints' driver (14.9 ps rising, 13.6 ps falling at
   SS). The margin is 0.2 ps at SS and FF (integration notes, *Clocks*). In the grade the
   shortest phase on the final netlist is 399.7 ps against 399.6 ps.
-* **Surviving mutants** 2 and 99, in release 1.0.1 and in the patched copy
+* **Surviving mutants** 2 and 99, in release 1.0.1, in the patched copy and in the grade
   (specification, *Verification*).
 * **Counts-left checks.** The random runs accept either value of the bit when a flow's
   counts changed while its visit could have been taking place, and the trace checker,
@@ -64,35 +74,39 @@ Items that stay open are not sign-off failures of releases 1.0.1 and 1.1:
   notch, which the neighbour's halo must cover.
 
 Targets of the 1.25 GHz grade. The figures come from the record run of
-`flow_counter_1250` (commit 60659eb, its layout built by the flow of the same commit) and
-from the grade's own checks on that layout (`make grade-checks` targets at commits
-60659eb to f166b8e, `make grade-power` with all three modes at de538eb). The
-clean-checkout `make signoff` of f166b8e rebuilt the same layout and repeated every
-sign-off figure and every own-check figure of the table.
+`flow_counter_1250` (commit a3f9547, its layout built by the flow from the sources of
+2f224ea, its figures in `runs/signoff.csv` from 9736961) and from the grade's own checks
+on that layout (`make grade-*` targets at 2f224ea to a3f9547, `make grade-power` with all
+three modes and `make grade-unit` at 9736961 to e9a2d73).
+The clean-checkout `make signoff` of c7cda82 rebuilt the same layout byte for byte and
+repeated every sign-off figure and every own-check figure of the table.
 
 | target | limit | grade | run |
 |---|---|---|---|
-| Setup at SS, func_high / func_low / scan_shift | >= 0 | +33.6 / +228.4 / +295.1 ps | record run |
-| Hold at SS and FF, every mode | >= 0 | +3.3 ps (FF) | record run |
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +36.0 / +275.6 / +294.7 ps | record run |
+| Hold at SS and FF, every mode | >= 0 | +7.8 ps (FF) | record run |
 | clk_hi period and uncertainty, func_high | 800 ps, 24 ps | as limited | record run, `sdc` |
 | match_* input delay, func_high / func_low | 320 / 533 ps | as limited | record run, `sdc` |
-| clk_core skew, func_high / func_low | <= 80 ps | 38.8 / 38.8 ps | `make grade-clock-check` |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 262.5 / 267.0 ps | `make grade-clock-check` |
-| clk_dma skew / insertion | <= 80 / 350 ps | 1.7 / 123.1 ps | `make grade-clock-check` |
-| SLVT share of cells | <= 25% | 3.2% | `make grade-slvt-share` |
-| Static IR drop, VDD / VSS | <= 2% | 1.13% / 1.89% | record run |
-| Power, func_high at TT | none | 45.2 mW over the load (register files estimated) | record run, `make grade-power` |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 825, DMA chain of 71 | `make grade-scan-shift` |
+| clk_core skew, func_high / func_low | <= 80 ps | 35.2 / 35.2 ps | `make grade-clock-check` |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 255.6 / 260.0 ps | `make grade-clock-check` |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.9 / 125.7 ps | `make grade-clock-check` |
+| SLVT share of cells | <= 25% | 3.0% | `make grade-slvt-share` |
+| Static IR drop, VDD / VSS | <= 2% | 1.13% / 1.86% | record run |
+| Power, func_high at TT | none | 44.55 mW over the workload run (register files estimated) | record run, `make grade-power` |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 827, DMA chain of 71 | `make grade-scan-shift` |
 | Switchover: shortest clk_core phase, RTL / netlist SS / netlist FF | >= 399.6 ps | 400.0 / 399.8 / 399.7 ps | `make grade-switchover-layout` |
 | Switchover: time to the new clock | <= 16 clk_lo cycles | 4.15 cycles at most | `make grade-switchover-layout` |
-| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% (the goal is open, see above) | workload run of the record run |
+| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | workload run of the record run |
 | Full sweep at full load | <= 2,200 cycles | 2,035 cycles | bench `sweep_bound`, record run |
-| Cells | <= 100,000 | 22,338 synthesized, 252 spares | record run |
+| All-idle timeout drain, at 800 / 888.9 ps | <= 16 passes (bench) | 9.9 / 9.9 passes | workload run of the record run, `make grade-timeout-drain` |
+| Bench at 888.9 ps | every sign-off run | 15 of 15 pass | `make grade-timeout-drain` |
+| Cells | <= 100,000 | 22,309 synthesized, 252 spares | record run |
 | Die area, in the slot of release 1.0.1 | <= 15,560 µm² | 15,559.02 µm² | record run, `[frozen]` outline |
 | Outline, pins, pin order and edges | those of 1.0.1 | unchanged | record run, `[frozen]`; `make grade-views` |
 | Routing layers | M1 to M7 | M2 to M7, 0 violations | record run |
 | DRC / LVS | no class beyond a stock block's | pass / pass | record run |
-| Coverage and mutants | >= 90%, >= 85% / 70% | not measured on the grade (open) | record run |
+| Coverage, lines / branches | >= 90% | 100% / 100% | record run |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | record run |
 | Spare cells | about 1% of the cells | 252 in 7 clusters | `make grade-floorplan-check` |
 | Four-state run | pass | 26 passed | `make grade-four-state` |
 
@@ -112,8 +126,8 @@ The records of every run that decided something are in `runs/`, with the table i
 | `scripts/` | the project's own checks and the view generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `eco/` | the release 1.1 ECO: RTL and test patch, register list, cone copy and layout stages |
-| `grade_1250/` | the 1.25 GHz grade: its patch of the constraints, flow settings and design description, its spare-cell and placement hooks, and its ECO margin |
-| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), of release 1.1 in `views/release_1_1` and of the grade in `views/release_1_2` |
+| `grade_1250/` | the 1.25 GHz grade: its patch of the RTL (the sweep pace), constraints, flow settings and design description, its spare-cell and placement hooks, its ECO margin and its pace bench (`grade_1250/tests/`) |
+| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), of release 1.1 in `views/release_1_1` and of the grade in `views/release_1_2_1` |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
 | `runs/` | runs table, run records, layout pictures and the switchover record |
@@ -135,7 +149,9 @@ benches of the patched release 1.1 copy (`make eco-check`), synthesis, the layou
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the equivalence proof of the placed netlist against the
 RTL, the sign-off command's early constraint run on the placed layout, and the floorplan
-and scan check.
+and scan check. For the grade, `make grade-ci` adds its design and bench checks at 800 ps,
+its unit benches and the pace bench, and its synthesis, placement, equivalence proof,
+early run and floorplan check.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the layout of
 release 1.0.1 through routing and its post-route ECO stage, the release 1.1 ECO on that
@@ -143,9 +159,8 @@ database (`make eco-layout`), the grade's synthesis and layout (`make grade-rout
 hand-off views of all three, the whole sign-off run of each configuration, and the
 project's own checks on each layout (`clock-check`, `slvt-share`, `switchover-layout`,
 `four-state`, `scan-shift`, `make eco-checks`, which adds `func_high` power, and
-`make grade-checks`, which adds the timeout drain at 800 ps, with the grade's floorplan
-check). It fails if any of them fails. A sign-off run that ends SIGNOFF OPEN, as the
-grade's does, does not fail it.
+`make grade-checks`, which adds the timeout drain and the bench at 888.9 ps, with the
+grade's floorplan check). It fails if any of them fails.
 
 Other targets: `make views` (the hand-off views into `build/views/`), `make eco-views`
 (those of release 1.1 into `build/eco/views/`), `make grade-views` (those of the grade into
