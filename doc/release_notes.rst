@@ -25,6 +25,9 @@ Changes
   empty.
 * ``make grade-timeout-drain`` now runs every sign-off run of the bench at 888.9 ps and
   the workload at 800 ps, and ``make grade-drain-figures`` prints the drain pass by pass.
+* A unit bench of the pace, ``grade_1250/tests/pace_tb.sv``, checks the idle schedule,
+  the loaded bound and the recovery after an overrun. ``make grade-unit`` runs it with
+  the release's unit benches on the grade's copy, and CI runs both.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~
