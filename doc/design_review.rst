@@ -418,8 +418,12 @@ and the record path model are described in *Model checking*.
        3 cycles, so refusals can come back when a host reads and clears each
        flow as its timeout arrives.
      - moderate
-     - None in the design. The specification's known risks name it.
-     - not run
+     - None in this release. A copy of the testbench whose all-idle drain
+       sends a read-and-clear for each flow as its timeout arrives measured
+       the last timeout 19.9 passes late at 800 ps and 14.8 at 888.9 ps,
+       against 22.8 and 20.8 for release 1.2. The specification's known
+       risks give the figures.
+     - open, scratch run only
    * - R48
      - The specification, the interface, the drain and layout records and
        the comment on the timer's reset state needed the pace.

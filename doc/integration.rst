@@ -97,7 +97,9 @@ When every flow goes idle at once, the last timeout comes 9.9 passes later at 80
 at 888.9 ps, about 17.4 µs and 19.4 µs at a ``SWEEP_PERIOD`` of 2,200. Each row gives one
 timeout a pass and holds up to ten flows, so this is the least the table allows. It holds
 while the sink takes a word at least every 3 core cycles and no eviction records compete
-for the stream. A sink that stalls longer delays the last timeout by more passes, and no
+for the stream. A host that reads and clears each flow as its timeout arrives adds two
+eviction records a flow, and the last timeout then comes 19.9 passes late at 800 ps and
+14.8 at 888.9 ps (``make grade-drain-clears``). A sink that stalls longer delays the last timeout by more passes, and no
 timeout is lost. The grade's sweep bound of 2,200 cycles needs upstream to leave a free
 slot in every 16 consecutive cycles. An idle pass now visits rows 32
 to 127 one every 3 core cycles, and its last row 317 cycles after it starts.

@@ -1006,8 +1006,12 @@ The four risks of the requirements are met where the plan places them.
 
 The 1.25 GHz grade adds one. Its all-idle drain of 9.9 passes holds while the stream takes
 a word at least every 3 core cycles, which a sink that keeps ``record_tready`` high does at
-``clk_hi`` up to 1.5 GHz. A sink that stalls fills the queue again, later rows are refused
-as in release 1.2, and the last timeout comes later. No record is lost.
+``clk_hi`` up to 1.5 GHz, and while no eviction records share the stream. A sink that
+stalls fills the queue again, later rows are refused as in release 1.2, and the last
+timeout comes later. So do eviction records: a host that reads and clears each flow as
+its timeout arrives adds two records a flow, and a copy of the testbench that does so
+measured the last timeout 19.9 passes late at 800 ps and 14.8 at 888.9 ps (release 1.2:
+22.8 and 20.8). No record is lost.
 
 Verification
 ------------

@@ -375,4 +375,6 @@ What was not run
   estimates, as are its power and the IR drop.
 * The bench's corrected-count case with seeds that draw rows 58 to 61 fails against the
   pace (*Design review*, R41). The sign-off's runs do not draw them.
-* The drain with eviction records competing for the stream was not run (R47).
+* The drain with eviction records competing for the stream was measured only by a copy
+  of the bench whose host clears each flow as its timeout arrives (``make
+  grade-drain-clears``): 19.9 passes at 800 ps and 14.8 at 888.9 ps (R47).

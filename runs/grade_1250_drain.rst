@@ -200,6 +200,14 @@ seed draws rows 58 to 61 (R41). The sign-off's ``ecc`` run draws row 4 and passe
 pace of this form both keeps rows up to 101 inside the case's window and drains within
 16 passes. The case stays open, and the testbench stays as released.
 
+R47 was measured after the review with a copy of the bench whose host reads and clears
+each flow as its timeout arrives (``grade_1250/tests/host_clears.patch``, ``make
+grade-drain-clears``). The eviction records then share the stream, the queue fills again
+from cycle 100 to 200 of a pass, 86 or 87 rows get a timeout in each of the first ten
+passes, and the last timeout comes 19.9 passes late at 800 ps and 14.8 at 888.9 ps. The
+same copy on release 1.2's sources gives 22.8 and 20.8 passes. This drain is outside the
+bench's workload and stays open.
+
 After the fix the 15 sign-off runs pass at 800 ps and at 888.9 ps, with the drain at 9.9
 passes at both (``make grade-timeout-drain``), and the grade's unit benches pass (31
 runs).

@@ -56,7 +56,10 @@ Items that stay open are not sign-off failures:
   `ecc` run draws row 4 and passes. The bench stays as released (*Design review*, R41).
 * **Upstream rule of the grade.** The grade's 2,200-cycle sweep bound needs a free slot in
   every 16 consecutive cycles, and its drain of 9.9 passes needs a sink that takes a word
-  at least every 3 core cycles, with no eviction records competing (R43, R47).
+  at least every 3 core cycles, with no eviction records competing (R43, R47). A host that
+  reads and clears each flow as its timeout arrives makes the last timeout come 19.9
+  passes late at 800 ps and 14.8 at 888.9 ps (`make grade-drain-clears`, a copy of the
+  bench), against 22.8 and 20.8 in release 1.2.
 * **Register file.** Paths into and out of the register files, their power and the IR
   drop rest on the kit's typical-only register-file view and are estimates. In the grade
   the worst setup path (+36.0 ps) and the worst hold path (+7.8 ps) both touch a register
