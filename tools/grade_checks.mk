@@ -6,7 +6,7 @@ GRADE_CHECKS_DIR := $(GRADE_WORK)/checks
 GRADE_SOURCES = $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/models/fakeregfile_128x64.sv $(GRADE_SOURCE)/tb/models/kit_cells.sv
 
 .PHONY: grade-checks grade-clock-check grade-slvt-share grade-switchover-layout grade-four-state grade-scan-shift \
-	grade-power grade-timeout-drain grade-drain-figures
+	grade-power grade-timeout-drain grade-drain-figures grade-drain-clears
 
 # The make's settings point the constraint and flow script folders at the grade's copy.
 grade-clock-check: $(GRADE_DESIGN)
@@ -97,4 +97,26 @@ grade-drain-figures: $(GRADE_DESIGN)
 	  python3 scripts/drain_figures.py $(GRADE_FIGURES_DIR)/run_$$period.log > $(GRADE_FIGURES_DIR)/figures_$$period.txt || exit 1; \
 	  echo "drain figures at $$period ns: $(GRADE_FIGURES_DIR)/figures_$$period.txt"; \
 	  head -n 1 $(GRADE_FIGURES_DIR)/figures_$$period.txt; \
+	done
+
+# DRAIN WITH A HOST THAT CLEARS
+# A copy of the grade's bench (grade_1250/tests/host_clears.patch) sends a read-and-clear for
+# each flow as its timeout arrives, so that eviction records share the stream during the
+# drain, with the bound raised to 40 passes. It prints the drain at both clocks and fails
+# unless every timeout is sent. The specification's known risks quote it.
+GRADE_CLEARS_DIR := $(GRADE_WORK)/drain_clears
+
+grade-drain-clears: $(GRADE_DESIGN)
+	rm -rf $(GRADE_CLEARS_DIR)
+	mkdir -p $(GRADE_CLEARS_DIR)
+	cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_CLEARS_DIR)/
+	patch -p1 --no-backup-if-mismatch -s -d $(GRADE_CLEARS_DIR) < grade_1250/tests/host_clears.patch
+	( cd $(GRADE_CLEARS_DIR) && verilator --binary --timing -Wno-fatal -j 4 --top-module flow_counter_tb -f tb/bench.f \
+	    -Mdir obj > build.log 2>&1 ) || { tail -5 $(GRADE_CLEARS_DIR)/build.log; exit 1; }
+	for period in $(GRADE_FIGURES_PERIODS); do \
+	  log=$(abspath $(GRADE_CLEARS_DIR))/run_$$period.log; \
+	  ( cd $(GRADE_CLEARS_DIR) && timeout 600 obj/Vflow_counter_tb +test=workload +period_ns=$$period > $$log 2>&1 ) || exit 1; \
+	  test "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" || exit 1; \
+	  grep -q " $(GRADE_DRAIN_FLOWS) timeouts, 0 sweeper errors" $$log || exit 1; \
+	  echo "drain with host clears at $$period ns: $$(grep -h -o 'every idle flow timed out within [0-9.]* passes' $$log)"; \
 	done
