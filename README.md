@@ -167,7 +167,7 @@ grade's floorplan check). It fails if any of them fails.
 
 Other targets: `make views` (the hand-off views into `build/views/`), `make eco-views`
 (those of release 1.1 into `build/eco/views/`), `make grade-views` (those of the grade into
-`build/grade/views/`), `make grade-picture`, `make grade-known-risks`, `make eco-picture`, `make power-modes`
+`build/grade/views/`), `make grade-picture`, `make grade-known-risks`, `make grade-drain-figures` and `make grade-drain-clears` (the grade's drain pass by pass, and with a host that clears each flow on its timeout), `make eco-picture`, `make power-modes`
 (power in each mode from its own activity), `make switch-duty` (the clock switch's
 rise and fall delays from the `clk_hi` pin), `make route`,
 `make known-risks`, `make picture-routed`, `make model` (the Murphi models, outside CI,
