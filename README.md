@@ -58,8 +58,9 @@ Items that stay open are not sign-off failures:
   every 16 consecutive cycles, and its drain of 9.9 passes needs a sink that takes a word
   at least every 3 core cycles, with no eviction records competing (R43, R47). A host that
   reads and clears each flow as its timeout arrives makes the last timeout come 19.9
-  passes late at 800 ps and 14.8 at 888.9 ps (`make grade-drain-clears`, a copy of the
-  bench), against 22.8 and 20.8 in release 1.2.
+  passes late at 800 ps and 14.8 at 888.9 ps (`make grade-drain-clears` at bf383d2, a copy
+  of the bench), against 22.8 and 20.8 in release 1.2 (the same copy on release 1.2's
+  sources, ec23642).
 * **Register file.** Paths into and out of the register files, their power and the IR
   drop rest on the kit's typical-only register-file view and are estimates. In the grade
   the worst setup path (+36.0 ps) and the worst hold path (+7.8 ps) both touch a register
