@@ -11,7 +11,12 @@ record), which was given the requirements, the plan and the change before its
 RTL was written. R41 to R51 came from the review of the release 1.2.1 change (the
 sweep pace of the 1.25 GHz grade), which was given the specification, the drain
 record and the change as a diff before it was committed, and which ran the
-testbench, the unit benches, synthesis and a scratch bench of one sweeper.
+testbench, the unit benches, synthesis and a scratch bench of one sweeper. R52 to R55
+came from a review of the release 1.3 plan (the pace that waits on the record path), and
+R56 and R57 from the review of the change itself, which was given the requirements, the
+specification, the RTL patch and the plan of the metal-only change before the RTL was
+committed, and which ran the testbench, the pace unit bench and a probe of its own. R58 to
+R60 came from the measurements and the benches of that change.
 
 Testbench runs are named by their ``+test`` value. The update pipeline model
 and the record path model are described in *Model checking*.
@@ -442,8 +447,11 @@ and the record path model are described in *Model checking*.
        forced at seed 2 and 888.9 ps, with one flow sending no timeout within
        the case's 6 passes.
      - minor
-     - Not traced. The change is not its cause.
-     - open
+     - Traced in release 1.3 to the testbench: the row holds seven idle
+       entries, the queue grants one a pass, and the case waits only 6
+       passes. 13 of 776 forced-row runs of release 1.2 fail so. The ECO's
+       test patch waits ``NUM_BANKS + 1`` passes; the released bench keeps 6.
+     - *Record-path pace of release 1.3*, 824 forced-row runs of release 1.3
    * - R51
      - The phase counter kept counting after the last row was freed, and a
        step of 1 gave it no bits.
@@ -451,3 +459,92 @@ and the record path model are described in *Model checking*.
      - The counter stops with the last row, and a step below 2 is an
        elaboration error.
      - ``pace_tb``, elaboration
+   * - R52
+     - With ``record_tready`` held low or ``rst_dma_n`` held and 33 or more
+       records owed, a hold on the queue's count alone keeps every pass at
+       its start row. At zero load the pass ends about 2,296 cycles after its
+       start, and at full load the loaded bank loses a free slot for every 16
+       held cycles.
+     - serious
+     - The pace holds only while the stream moves, that is while a record
+       left the queue in the current or the last 32-cycle window of the pass
+       timer. A stopped stream holds the pace for two windows at most.
+     - ``pace_tb`` stopped stream (pace held 15 cycles, pass 183),
+       ``sweep_sink`` stalled and in DMA reset (135 cycles at zero load, 2,055
+       loaded)
+   * - R53
+     - The ``cancel`` run's shared-slot trials hold the queue at 31 or 32
+       records with ``record_tready`` low for eight passes. With a count-only
+       hold every trial pass waits, and filler row 70 takes the one free slot.
+     - serious
+     - As R52: the stopped stream ends the hold.
+     - ``cancel`` at 800 and 888.9 ps
+   * - R54
+     - Bunched free slots: with all 128 free slots of a bank in cycles 0 to
+       127 and records owed, the pace waits on the stream, the bank reaches
+       only about row 86 by cycle 127, and the pass misses 2,200 cycles.
+       Release 1.1 ends it near cycle 134 by refusing records.
+     - moderate
+     - None. A wait on the record path and bunched free slots conflict, and
+       the windowed upstream rule does not hold there. The specification
+       states the measured figure.
+     - open, ``pace_tb`` bunched slots (8 of 19 passes late in 10 periods,
+       longest 2,263 cycles)
+   * - R55
+     - A threshold of 26 taken from the pipeline depth alone lets a row see
+       31 records and an open grant six edges later, and be refused with the
+       stream stopped.
+     - moderate
+     - The threshold is 25 with the compare on the count flops, and the RTL
+       stops elaboration unless ``PACE_HOLD_COUNT`` + 7 fits the queue.
+     - ``pace_tb`` queue room (0 of 6,825 paced requests refused, peak 31),
+       synthesis stops at 26
+   * - R56
+     - A sink that takes words slowly but steadily (one ``clk_dma`` cycle in
+       5 or 6 with eviction records, or one in 10 to 16 alone) keeps the
+       stream moving while it drains slower than a loaded bank visits its
+       rows. The held pace stops the loaded bank, and its pass took 2,539 to
+       2,859 cycles at 800 ps, where release 1.2.1 kept 2,043.
+     - serious
+     - A floor: the pace frees a row at least every 16 cycles, when the
+       timer's low four bits are 0, so a bank with one free slot in every 16
+       cycles never waits for it. The RTL stops elaboration for a floor
+       above 16 cycles or one that does not free every row within the
+       shortest period.
+     - ``sweep_sink`` with a sink on every 12th cycle and a sweep of 4 to 32
+       (2,055 and 2,048), ``pace_tb`` slow sink (2,047), the review's probe
+       (2,032 to 2,047) and its chip run (2,043)
+   * - R57
+     - The stream window that starts at a pass start's reload is
+       ``SWEEP_PERIOD`` mod 32 cycles long. At a period of 2,212 a window of
+       4 cycles saw no pop, the flag fell while the stream moved, and rows 32
+       to 34 were refused 22 times in 12 passes with a sink of one word every
+       20 cycles.
+     - minor
+     - None in this release. The refused rows are visited again on the next
+       pass and no pass ran late. At the default 2,200 and at 2,208 the same
+       case gave no refusal. The specification lists it.
+     - open, the review's probe
+   * - R58
+     - The first candidate reloaded the pace row to 31 at the pass start and
+       stepped it from there, 31 rows ahead of the cursors, so the hold came
+       31 rows late, the queue filled, and the drain took 16.0 passes at
+       800 ps.
+     - moderate
+     - The pace keeps release 1.2.1's first 32 cycles, in which the cursors
+       reach row 31, and steps from cycle 32.
+     - *Record-path pace of release 1.3*, drain of 9.9 passes
+   * - R59
+     - At the threshold of 25 the queue peaks at 31 of 32 while the stream
+       moves, a margin of one record.
+     - note
+     - None needed. The threshold is the largest that leaves no refusal, and
+       a larger one stops elaboration.
+     - ``pace_tb`` queue room
+   * - R60
+     - The pace's limits are ``$error`` calls in generate blocks, which the
+       simulator reports only as warnings under ``-Wno-fatal``.
+     - minor
+     - None needed. Synthesis stops on them (seen with a threshold of 26 and
+       a floor of 32), and the pace unit bench catches a threshold of 28.
+     - synthesis, ``pace_tb``

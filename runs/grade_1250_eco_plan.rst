@@ -6,7 +6,9 @@ the record path (*Specification*, section *Pacing*). The change is made in metal
 on the routed and signed-off database of release 1.2.1, with the spare cells that
 release 1.2 placed. This plan maps the change onto named cells of that database. It
 comes from a read of the 1.2.1 netlist and of ``spare_cells.txt``, and its net count
-is an estimate that the run replaces with its own figure.
+is an estimate that the run replaces with its own figure. The plan was revised once
+before the layout that was kept: the review of the change found that a slow sink holds
+the pace too long (R56), and the floor added one gate and made the go gate a NAND3.
 
 The change
 ----------
@@ -16,8 +18,9 @@ row every 3 core cycles, counted by ``pace_phase``. In release 1.3 the timer fre
 one row a cycle from cycle 32, unless the timeout queue holds 25 records or more
 while the stream moves. The stream counts as moving while a timeout record left the
 queue in the current or the last window of 32 cycles, counted on the low five bits
-of the pass timer. ``pace_cycle``, the reload values and the late-pass term stay as
-they are.
+of the pass timer. A floor frees a row at least every 16 cycles, when the timer's low
+four bits are 0, whatever the queue holds. ``pace_cycle``, the reload values and the
+late-pass term stay as they are.
 
 The phase count has no use in the new pace, so its two flops take the two window
 flags (``stream_seen`` and ``stream_moving`` in the RTL). They are already on the
@@ -59,8 +62,12 @@ Gates on spare cells
      - count at 25 or more
    * - ``spare_3_4``
      - NAND2x1
+     - ``eco13_floor_wait``
+     - timer's low four bits not all 0
+   * - ``spare_3_5``
+     - NAND3x1
      - ``eco13_pace_go``
-     - not (near full and stream moving)
+     - not (near full, stream moving and no floor step)
    * - ``spare_3_28``
      - INVx1
      - ``eco13_window_open``
@@ -81,7 +88,7 @@ Gates on spare cells
 The flops keep only QN, so each flag is stored inverted and read as QN. Cluster 4
 lies 12 µm from the count flops and takes the compare, so one wire crosses to
 cluster 3, the cluster nearest the timer (about 27 µm away), which takes the rest.
-Cluster 4 keeps 32 spare cells and cluster 3 keeps 31; the other five clusters keep
+Cluster 4 keeps 32 spare cells and cluster 3 keeps 30; the other five clusters keep
 their 36. No spare flop is used.
 
 Nets cut and made
@@ -90,16 +97,18 @@ Nets cut and made
 * Three pins of 1.2.1 cells move: ``_33454_/A2`` from ``_17633_`` (phase at 0) to
   ``eco13_pace_go``, and the D pins of ``pace_phase[0]`` and ``pace_phase[1]``
   from the phase logic (``_22191_``, ``_22194_``) to the two AOI outputs.
-* Nine nets are made, one for each spare output.
-* Ten nets gain a load: the six inverted count bits ``_06330_`` to ``_06335_``,
-  the queue's pop ``_11343_``, the timer's window end ``_17586_`` and the two flag
-  outputs ``_06344_`` and ``_06345_``.
+* Ten nets are made, one for each spare output.
+* Twelve nets gain a load: the six inverted count bits ``_06330_`` to ``_06335_``,
+  the queue's pop ``_11343_``, the timer's window end ``_17586_``, its low three
+  bits at 0 ``_17584_`` and inverted bit 3 ``_04133_``, and the two flag outputs
+  ``_06344_`` and ``_06345_``.
 * Four tie nets lose the pins that the gates now take: the low and high ties of
   clusters 3 and 4.
 
-That is 26 nets whose wiring changes, counting ``_17633_``, ``_22191_`` and
-``_22194_``, which lose a pin. The goal on ``nets_rerouted`` is 26 with half as
-many again allowed, 39.
+That is 29 nets whose wiring changes, counting ``_17633_``, ``_22191_`` and
+``_22194_``, which lose a pin. ``_17633_`` keeps its other pin and may keep its wiring,
+so the estimate is 28, and the goal on ``nets_rerouted`` is 28 with half as many again
+allowed, 42. The first plan counted 26 and 39.
 
 Layers
 ------
@@ -118,7 +127,7 @@ Frozen table and targets
 * ``start`` is the 1.2.1 final DEF. ``keep`` holds ports, base layers, clock tree,
   pins, pin order and outline. ``layers`` holds M1 and V4 to M9.
 * Goals: ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
-  at 0, and ``nets_rerouted`` at most 39.
+  at 0, and ``nets_rerouted`` at most 42.
 * Every target of release 1.2.1 holds again, with setup repaired only by spare cells
   or wiring. The new paths run from the count flops through four gates and a
   wire of about 60 µm to ``_33454_`` and on into ``pace_row``, and from the queue's
