@@ -376,8 +376,9 @@ and the record path model are described in *Model checking*.
        inside the case's window and still drains within 16 passes (free rows
        up to 75 at a step of 3 leave 44 flows without a timeout). The
        testbench stays as released, and the case is listed as open.
-     - open: the sign-off runs pass, other seeds of ``ecc`` fail for rows 58
-       to 61
+     - open in release 1.2.1. Closed in release 1.3, whose idle pass visits a
+       row a cycle again: with the case's released window of 6 passes, rows 0
+       to 102 forced at seeds 1 to 4 pass at 800 and 888.9 ps (824 runs)
    * - R42
      - A pass still running when the next pass started was paced again from
        row 31. A sweeper whose free slots came early in each period stopped

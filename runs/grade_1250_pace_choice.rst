@@ -119,8 +119,9 @@ Figures of the choice
      - 13.2 passes
      - 11.2 passes
 
-Rows 103 to 127 hold no flow at 10 banks, so the corrected-count case cannot run there
-and reports that. The 23 runs of the patched bench's ``tb/run_bench.sh`` pass at both
+With the released window of 6 passes the same 824 runs also pass, so R41 is closed and
+no row fails as R50's did. Rows 103 to 127 hold no flow at 10 banks, so the
+corrected-count case cannot run there and reports that. The 23 runs of the patched bench's ``tb/run_bench.sh`` pass at both
 clocks. The pace unit bench (``eco/tests/pace_tb.sv``) passes: the worst-case load gives
 2,047 cycles with every sink, a stopped stream holds the pace for 15 cycles and a pass
 for 183, and while the stream moves no paced request finds the queue full (peak 31 of
