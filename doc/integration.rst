@@ -57,11 +57,21 @@ timeout drain fits the bench's 16 passes (*Release notes*, *Release 1.2.1*).
 
 The grade's constraints are the release's at 800 ps: 24 ps of setup uncertainty on
 ``clk_hi`` and ``clk_core`` in ``func_high``, a ``match_*`` input budget of 320 ps, and a
-bound of 800 ps on the crossings and asynchronous inputs. Its hand-off views are in
-``views/release_1_2_1`` and are built by ``make grade-views``, with the switchover record
-``runs/grade_1250_switchover_record.txt``.
+bound of 800 ps on the crossings and asynchronous inputs. The hand-off views of release
+1.2.1 are in ``views/release_1_2_1`` and are built by ``make grade-views``, with the
+switchover record ``runs/grade_1250_switchover_record.txt``.
 
-Mean clock arrival at the registers from the clock pin, in ps, by the grade's record run:
+Release 1.3 (configuration ``flow_counter_1250_eco``) is a metal-only change on the routed
+database of release 1.2.1. Its sweepers wait on the record path instead of the fixed pace
+(*Specification*, section *Pacing*). The change uses 10 of the grade's 252 spare cells and
+rewires V1 to M4 only (*Plan of the release 1.3 metal-only change*). The outline, the pins,
+the ports, the clocks and the modes are those of release 1.2.1. The hand-off views of
+release 1.3 are in ``views/release_1_3`` and are built by ``make grade-eco-views``, with
+the switchover record ``runs/grade_1250_eco_switchover_record.txt``. The layout figures
+that follow are those of release 1.2.1.
+
+Mean clock arrival at the registers from the clock pin, in ps, by the record run of release
+1.2.1:
 
 =========================  =====  =====  =====
 Clock, mode                SS     TT     FF
@@ -93,16 +103,43 @@ Mode            Total     Logic  Register files
 ``func_high`` and ``func_low`` are taken over the whole workload run, and ``scan_shift``
 over its shift run.
 
-When every flow goes idle at once, the last timeout comes 9.9 passes later at 800 ps and
-at 888.9 ps, about 17.4 µs and 19.4 µs at a ``SWEEP_PERIOD`` of 2,200. Each row gives one
-timeout a pass and holds up to ten flows, so this is the least the table allows. It holds
-while the sink takes a word at least every 3 core cycles and no eviction records compete
-for the stream. A host that reads and clears each flow as its timeout arrives adds two
-eviction records a flow, and the last timeout then comes 19.9 passes late at 800 ps and
-14.8 at 888.9 ps (``make grade-drain-clears``). A sink that stalls longer delays the last timeout by more passes, and no
-timeout is lost. The grade's sweep bound of 2,200 cycles needs upstream to leave a free
-slot in every 16 consecutive cycles. An idle pass now visits rows 32
-to 127 one every 3 core cycles, and its last row 317 cycles after it starts.
+What the host sees of the sweepers in release 1.3 follows. When every flow goes idle at
+once, the last timeout comes 9.9 passes later at 800 ps and at 888.9 ps, about 17.4 µs and
+19.4 µs at a ``SWEEP_PERIOD`` of 2,200. Each row gives one timeout a pass and holds up to
+ten flows, so this is the least the table allows. The drain by sink and host
+(*Record-path pace of release 1.3*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Drain, release 1.3
+     - 800 ps
+     - 888.9 ps
+   * - sink at full rate
+     - 9.9 passes
+     - 9.9 passes
+   * - sink at full rate, host reads and clears each flow as its timeout arrives
+     - 12.2 passes
+     - 11.3 passes
+   * - sink on every other ``clk_dma`` cycle, measured only
+     - 9.4 passes
+     - 9.5 passes
+   * - the same with host clears, measured only
+     - 13.2 passes
+     - 11.2 passes
+
+``make grade-eco-timeout-drain`` runs the first two rows again. With host clears release
+1.2.1 took 19.9 passes at 800 ps and 14.8 at 888.9 ps (``make grade-drain-clears``). A sink
+that stalls delays the last timeout by more passes, and no timeout is lost.
+
+An idle pass visits rows 0 to 31 from its start and later rows at one a cycle while the
+record path keeps up, so with no records owed it visits row 127 at cycle 127 (317 in
+release 1.2.1). While the timeout queue holds 25 records or more and the stream moves, the
+later rows wait, but a row is freed at least every 16 cycles. The grade's sweep bound of
+2,200 cycles needs upstream to leave a free slot in every 16 consecutive cycles, and then
+holds at any sink rate. Free slots bunched at the pass start can make a pass late
+(*Specification*, section *Known risks*).
 
 The core chains hold 827 flops each, the last 821, and the DMA chain 71. Every
 ``scan_out`` is inverted, since every chain has an odd length. The scan description is
@@ -136,6 +173,29 @@ dont_touch, which a change must clear on the cells and nets that it rewires. The
 flops are clocked by ``clk_core`` from a tree leaf, with D, SI and SE tied low, and are
 on no scan chain. The list with each cell's place is ``spare_cells.txt`` in the grade's
 results.
+
+Release 1.3 uses ten spare gates in the two clusters nearest the timeout queue and the
+pass timer:
+
+=======  ==============  ===========  ==========================================
+Cluster  Cell            Master       Use
+=======  ==============  ===========  ==========================================
+4        ``spare_4_6``   ``NOR2x1``   queue count bits 3 and 4 both set
+4        ``spare_4_5``   ``NAND3x1``  any of queue count bits 0 to 2 set
+4        ``spare_4_4``   ``NAND2x1``  queue count not in 25 to 31
+4        ``spare_4_21``  ``NAND2x1``  queue count at 25 or more
+3        ``spare_3_4``   ``NAND2x1``  not a floor step
+3        ``spare_3_5``   ``NAND3x1``  pace not held
+3        ``spare_3_28``  ``INVx1``    window not ending
+3        ``spare_3_23``  ``AOI21x1``  next ``stream_seen``, inverted
+3        ``spare_3_26``  ``OR2x2``    ``stream_seen`` or a record leaving
+3        ``spare_3_10``  ``AOI22x1``  next ``stream_moving``, inverted
+=======  ==============  ===========  ==========================================
+
+242 spare cells are left: 30 in cluster 3, 32 in cluster 4 and 36 in each other cluster.
+No spare flop is used. The two window flags take the two flops of release 1.2.1's phase
+counter, which the new pace leaves without use, and they stay on scan chain 6 where those
+flops were, so the chains are those of release 1.2.1.
 
 Outline and notch
 -----------------

@@ -485,12 +485,15 @@ A start that falls while a pass is still running waits until that pass ends.
 As long as upstream leaves one slot in 16 free, a pass ends within 2,200 core
 cycles of its start, so no start has to wait.
 
-From release 1.2.1 the 1.25 GHz grade paces its passes. Rows 0 to 31 can be
-visited from the pass start, and row r of 32 or more from 32 + 3 × (r − 32)
-core cycles after it, so an idle pass ends 318 cycles after its start instead
-of 128. The grade's bound of 2,200 cycles needs a free slot in every 16
-consecutive cycles. A pass that is still running when the next one starts is
-not paced.
+In the 1.25 GHz grade from release 1.3 a pass visits rows 0 to 31 from its start and later
+rows at one a cycle while the record path keeps up, so a pass that owes no records visits
+row 127 at cycle 127, as in release 1.1. While the timeout queue holds 25 records or more
+and a timeout record has left it in the current or the last 32-cycle window, rows from 32
+on wait. Even then a row is freed at least every 16 cycles. With a free slot in every 16
+consecutive cycles a pass ends within 2,200 core cycles of its start at any sink rate, and
+that windowed rule is what the grade needs. A pass that is still running when the next one
+starts is not paced. Release 1.2.1 visited row r of 32 or more from 32 + 3 × (r − 32)
+cycles after the pass start.
 
 A flow's timeout is queued at the ``AGE_LIMIT``-th counted visit after its
 last update. A visit is not counted when it is cancelled or not granted.
@@ -501,10 +504,11 @@ like any other.
 
 When all 1,024 flows go idle together, about 100 timeouts leave per pass and
 the last can come about 10 passes late. In the 1.25 GHz grade from release
-1.2.1 every row with an idle flow gives one timeout a pass, and the last comes
-9.9 passes late at 800 ps and at 888.9 ps. When one row is uncorrectable in every
-bank, the sweepers' error records leave one per pass, and the last can come
-``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
+1.3 every row with an idle flow gives one timeout a pass, and the last comes
+9.9 passes late at 800 ps and at 888.9 ps, or 12.2 and 11.3 passes late when
+the host reads and clears each flow as its timeout arrives. When one row is
+uncorrectable in every bank, the sweepers' error records leave one per pass, and
+the last can come ``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
 section *Late sweeper records*.
 
 Where requests meet

@@ -197,20 +197,91 @@ the last write, the pass ends after about 2,055 cycles, inside 2,200. Every
 other bank finishes sooner. The testbench reports the longest pass as ``FIGURE
 sweep_cycles``.
 
-From release 1.2.1 the 1.25 GHz grade paces each pass. The pass timer frees rows 0 to 31
-(``PACE_FREE_ROWS``) at the pass start and one more row every 3 core cycles
-(``PACE_STEP``) from cycle 32, so row r of 32 or more can be visited from cycle
-32 + 3 × (r − 32) on. A cursor at a row that is not yet free waits. An idle pass then
-visits its last row at cycle 317 instead of 127, and the reason is given in *Late sweeper
-records*. With one free slot in every 16 consecutive cycles, the worst case above, the
-bank's sweeper reaches row r no sooner than about 16r cycles into the pass, later than
-the pace frees it at cycle 3r − 64, so the bound of about 2,055 cycles stands. The grade
-needs that windowed form of the upstream rule. 128 free slots anywhere in the pass are not
-enough when they come before the pace has freed their rows. A pass that is still running
-when the next one starts finishes without the pace. The next pass then starts at once,
-and the pace, which began at that pass's start, has freed its rows in the meantime. A
-``SWEEP_PERIOD`` of 2,200 or more leaves the pace's 318 cycles inside every period, and
-the RTL reports an elaboration error if the constants break that.
+Release 1.2.1 of the 1.25 GHz grade paced each pass at a fixed rate. Rows 0 to 31 were free
+at the pass start and one more row every 3 core cycles from cycle 32, so an idle pass
+visited its last row at cycle 317. Release 1.3 replaces the fixed step with a wait on the
+record path, and the rest of this section describes that pace.
+
+In release 1.3 the pass timer frees rows 0 to 31 at the pass start, as before, and
+counts the first 32 cycles of the pass on ``pace_cycle``. From cycle 32 it frees one more
+row every core cycle unless the pace is held. A cursor at a row that is not yet free
+waits. The pace is held while the timeout queue holds 25 records or more and the stream
+moves. The stream counts as moving while a timeout record left the queue in the current
+or the last 32-cycle window. A floor overrides the hold, and the pace frees a row at least
+every 16 cycles whatever the queue holds. With no records owed, an idle pass visits row
+127 at cycle 127, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Constant
+     - Value
+     - Use
+   * - ``PACE_FREE_ROWS``
+     - 32
+     - rows free at the pass start
+   * - ``PACE_HOLD_COUNT``
+     - 25
+     - queue count that holds the pace, compared on the queue's count flops
+   * - ``PACE_STREAM_CYCLES``
+     - 32
+     - window of the stream check, ended where ``remaining[4:0]`` is 0
+   * - ``PACE_FLOOR_CYCLES``
+     - 16
+     - floor step, taken where ``remaining[3:0]`` is 0
+
+The threshold leaves room for the rows already freed. A row freed at edge t is read at
+t+1, asks for its record at t+4 and takes its grant at t+5. The queue's count therefore
+lags the pace by six rows, and one more grant may be open, so the queue must hold
+``PACE_HOLD_COUNT`` + 7 records. 25 + 7 = 32 is its depth. The RTL reports an elaboration
+error for a larger threshold, and synthesis stops at 26 (R55).
+
+The stream check keeps a stopped stream from holding a pass. With ``record_tready`` low or
+the DMA domain in reset the queue stays full, and a hold on the count alone would keep
+every pass at its first rows (R52). With the check the hold ends at most two windows
+after the last record left. The rest of the pass then runs at one row a cycle, and
+visits whose records find the queue full are refused as in release 1.1. The pace unit
+bench measured a hold of 15 cycles and a pass of 183 cycles with the stream stopped.
+
+Two flags hold the window state: ``stream_seen`` (a record left in this window) and
+``stream_moving`` (one left in the last). They have no reset. While the timer is held at
+0, in reset and in a table clear, they follow ``queue_popped``, so they are defined two
+edges into a reset.
+
+The floor serves a sink that drains slowly but steadily. Such a sink keeps the stream
+moving while it takes records slower than a loaded bank visits its rows, and a hold alone
+would stop that bank (R56). With one free slot in every 16 consecutive cycles, the worst
+case above, the bank's sweeper reaches row r no sooner than about 16r cycles into the
+pass. The floor frees it by about cycle 32 + 16 × (r − 32) = 16r − 480, so the bank never
+waits for the pace and the bound of about 2,055 cycles stands at any sink rate. The floor
+alone frees row 127 by about cycle 1,568, and the RTL reports an elaboration error for a
+floor above 16 cycles or one that does not free every row within ``MIN_SWEEP_PERIOD``. The
+test patch of release 1.3 times the longest pass of the loaded bank with each sink
+(*Record-path pace of release 1.3*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ``sweep_sink`` run
+     - 800 ps
+     - 888.9 ps
+   * - worst-case load, sink full, half rate, stalled or in DMA reset
+     - 2,055 cycles
+     - 2,048 cycles
+   * - worst-case load, a word on every 4th to 32nd ``clk_dma`` cycle
+     - 2,055 cycles
+     - 2,048 cycles
+   * - zero load, sink stalled or in DMA reset
+     - 135 cycles
+     - 135 cycles
+
+The grade needs the windowed form of the upstream rule, a free slot in every 16
+consecutive cycles. 128 free slots anywhere in the pass are not enough when they come
+while the pace waits on the stream (section *Known risks*). A pass that is still running
+when the next one starts (``pass_pending``) finishes without the pace, as in release
+1.2.1.
 
 Visit
 ~~~~~
@@ -327,12 +398,36 @@ timeouts came 19.8 passes after the flows went idle. The queue and the FIFO were
 in the same cycles of every pass. The same 28 later rows were refused in every pass until
 rows 0 to 56 had nothing left (run record *All-idle timeout drain of the 1.25 GHz grade*).
 
-From release 1.2.1 the grade paces its passes (section *Pacing*). Rows 0 to 31 put at most
-32 records into the queue, and the later rows come one every 3 cycles, below the stream's
-0.4 words a cycle. No row of an idle pass is refused, each row gives one timeout a pass,
-and the drain ends when the rows with ten flows have sent their tenth. The workload run
-measures the last timeout 9.9 passes after the flows went idle at 800 ps and at 888.9 ps,
-about 17.4 µs and 19.4 µs, inside the bench's 16 passes.
+Release 1.2.1 paced the idle pass at one row every 3 cycles from cycle 32, below the
+stream's 0.4 words a cycle. No row of an idle pass was refused while no eviction records
+shared the stream, and the drain took 9.9 passes. A host that reads and clears each flow
+as its timeout arrives adds two eviction records a flow, and the drain then took 19.9
+passes at 800 ps and 14.8 at 888.9 ps.
+
+From release 1.3 the pace frees rows as fast as the record path takes their records
+(section *Pacing*). While the stream moves, the pace holds before the queue can fill, so
+no row of an idle pass is refused, apart from the short window of R57 (section *Known
+risks*). Each row gives one timeout a pass, and the drain ends when the rows with ten
+flows have sent their tenth. The workload run and the test patch's ``host_clears`` run,
+which holds the drain to the same 16 passes, give these figures (*Record-path pace of
+release 1.3*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - All-idle drain, release 1.3
+     - 800 ps
+     - 888.9 ps
+   * - sink at full rate
+     - 9.9 passes (17.4 µs)
+     - 9.9 passes (19.4 µs)
+   * - sink at full rate, host clears
+     - 12.2 passes
+     - 11.3 passes
+
+The times are taken at a ``SWEEP_PERIOD`` of 2,200. Slower sinks are measured only
+(section *Known risks*).
 
 The sweepers' uncorrectable records take the same port of the timeout queue
 (R21), which grants one request a cycle. When one row is uncorrectable in every
@@ -366,10 +461,12 @@ Under load the FIFO is full, because the stream sends at most one word per
 cover the pointer round trip of about three cycles of each clock. Eight words
 do that.
 
-The 1.25 GHz grade keeps the FIFO at 8 words. A deeper FIFO does not shorten its all-idle
-drain at 800 ps, because the refused rows are the same in every pass: copies with 16 and
-32 words measured 19.8 passes, as 8 words do. The testbench's check of the arbiter's turns
-also takes a word to leave about nine words after it was arbitrated.
+The 1.25 GHz grade keeps the FIFO at 8 words. In release 1.2 a deeper FIFO did not shorten
+the all-idle drain at 800 ps, because the refused rows were the same in every pass. Copies
+with 16 and 32 words measured 19.8 passes, as 8 words did. From release 1.3 the pace, not
+the FIFO, keeps the idle pass from being refused (section *Late sweeper records*). The
+testbench's check of the arbiter's turns also takes a word to leave about nine words after
+it was arbitrated.
 
 Clocks and resets
 -----------------
@@ -748,12 +845,19 @@ is recorded with each attempt's figures in *Clock switch duty cycle* in
 takes the frozen box from its settings and the outline and pins stay those of
 release 1.0.
 
-The 1.25 GHz grade changed its own copy of the RTL once, in release 1.2.1, for the
-reason that its drain record gives: the all-idle timeout drain missed the testbench's
-bound of 16 passes at 800 ps. The sweep pace (section *Pacing*) is in ``sweep_timer``,
-``sweeper``, ``bank_slice``, ``flow_counter`` and the package, and the locked RTL of
-releases 1.0.1 and 1.1 is unchanged. The grade keeps the slot, outline and pins of
-release 1.0.1.
+The 1.25 GHz grade changed its own copy of the RTL in release 1.2.1, for the reason that
+its drain record gives: the all-idle timeout drain missed the testbench's bound of 16
+passes at 800 ps. That sweep pace is in ``sweep_timer``, ``sweeper``, ``bank_slice``,
+``flow_counter`` and the package, and the locked RTL of releases 1.0.1 and 1.1 is
+unchanged. The grade keeps the slot, outline and pins of release 1.0.1.
+
+Release 1.3 changes the grade's RTL again, in ``sweep_timer``, ``timeout_queue``,
+``flow_counter`` and the package, for the pace of section *Pacing*. The queue gains two
+outputs to the timer (``near_full`` and ``popped``). The change is made in metal only on
+the routed database of release 1.2.1 (*Plan of the release 1.3 metal-only change*). The
+row order, one update per core cycle, the accumulate loop, the bank write within 8 cycles,
+the queues of 32, the FIFO of 8, the records and their order rules, and every port are
+unchanged.
 
 At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
 µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs
@@ -1004,14 +1108,30 @@ The four risks of the requirements are met where the plan places them.
 * One tree behind the clock mux meets skew and insertion in both modes (section *Clock
   insertion*).
 
-The 1.25 GHz grade adds one. Its all-idle drain of 9.9 passes holds while the stream takes
-a word at least every 3 core cycles, which a sink that keeps ``record_tready`` high does at
-``clk_hi`` up to 1.5 GHz, and while no eviction records share the stream. A sink that
-stalls fills the queue again, later rows are refused as in release 1.2, and the last
-timeout comes later. So do eviction records: a host that reads and clears each flow as
-its timeout arrives adds two records a flow, and a copy of the testbench that does so
-measured the last timeout 19.9 passes late at 800 ps and 14.8 at 888.9 ps (release 1.2:
-22.8 and 20.8). No record is lost.
+The 1.25 GHz grade adds its own. In release 1.2.1 the all-idle drain held its 16 passes
+only while no eviction records shared the stream, and with a host that reads and clears
+each flow as its timeout arrives it took 19.9 passes at 800 ps. Release 1.3 closes that
+risk at 12.2 passes (section *Late sweeper records*). What remains in release 1.3:
+
+* Bunched free slots (R54, open). With all 128 free slots of a bank in cycles 0 to 127
+  and records owed, the pace waits on the stream and the bank reaches only about row 86
+  by cycle 127. The pace unit bench measured 8 of 19 passes late in 10 periods, the
+  longest 2,263 cycles. Release 1.1 ends such a pass near cycle 134 by refusing records.
+  The windowed upstream rule of section *Pacing* does not hold there, and the figure is
+  measured only.
+* Short stream window (R57, open). At a ``SWEEP_PERIOD`` that is not a multiple of 32 the
+  window that starts at a pass start is ``SWEEP_PERIOD`` mod 32 cycles long. If no record
+  leaves in it, ``stream_moving`` falls while the stream moves. A probe with a sink of one
+  word every 20 cycles saw rows 32 to 34 refused 22 times in 12 passes at a period of
+  2,212, and no refusal at 2,200 or 2,208. The refused rows are visited again on the next
+  pass, and no pass ran late.
+* Slower sinks are measured only, with no bound (*Record-path pace of release 1.3*). A
+  sink that takes a word on every other ``clk_dma`` cycle gives a drain of 9.4 passes at
+  800 ps and 9.5 at 888.9 ps, and 13.2 and 11.2 with host clears. A sink that stalls stops
+  the stream, the pass runs on and refuses the rows that find the queue full, and the last
+  timeout comes later. No record is lost. * Queue margin (R59). At the threshold of 25 the
+  queue peaks at 31 of 32 while the stream moves, a margin of one record. The threshold is
+  the largest that leaves no refusal.
 
 Verification
 ------------
@@ -1164,3 +1284,17 @@ visit could have been taking place. Directed cases print their bit:
 The unit bench of the pipeline preloads entries with bytes alone, packets
 alone, saturate alone and zero counts, and flips count bits in four more, so
 that each term of the bit decides it once.
+
+The testbench of the grade's release 1.3 is part of its test patch and adds two runs:
+
+* ``host_clears``: the workload's all-idle drain with a read-and-clear for each flow as
+  its timeout arrives, held to 16 passes (``FIGURE host_clears_drain_passes``)
+* ``sweep_sink``: every row of all banks but the last owes a timeout, and the last bank
+  takes every update in 15 cycles of 16. The bank's writes time each pass (``FIGURE
+  sweep_cycles``, at most 2,200). ``+sink=full``, ``half``, ``stall`` or ``dma_reset``,
+  ``+sink_every=N`` and ``+zero_load`` choose the sink and the load.
+
+Its corrected-count case in ``ecc`` waits ``NUM_BANKS`` + 1 passes for the two timeouts
+instead of 6, because a row holds up to ten idle entries and the queue grants one a pass
+(R50). With that window and the pace of release 1.3, every row from 0 to 102, forced with
+``+ecc_row=N``, passes at seeds 1 to 4 and both clocks, which closes R41.
