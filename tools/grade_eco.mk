@@ -193,11 +193,13 @@ grade-eco-timeout-drain: $(GRADE_ECO_DESIGN)
 	done
 
 # FLOORPLAN AND SPARE CELLS
-# The grade's floorplan check on the ECO's final layout, which also traces the chains, and
-# the spare cells counted by cluster as used or left.
+# The floorplan check reads a placed layout, and the ECO keeps every cell of the grade's
+# (the sign-off's frozen base layers), so it runs on the grade's placement. The spare cells
+# of the ECO's final layout are counted by cluster as used or left.
 grade-eco-floorplan-check: $(GRADE_ECO_RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --config $(GRADE_SOURCE)/flow/config.mk \
-	  --floorplan $(GRADE_RESULTS)/2_floorplan.def --placed $(GRADE_ECO_RESULTS)/6_final.def $(addprefix --lef ,$(FLOW_LEFS))
+	$(MAKE) --no-print-directory grade-floorplan-check
+	python3 scripts/spare_use.py --spares $(GRADE_RESULTS)/spare_cells.txt --def $< \
+	  --expect-used $(GRADE_ECO_USED_SPARES)
 	python3 scripts/spare_use.py --spares $(GRADE_RESULTS)/spare_cells.txt --def $(GRADE_ECO_RESULTS)/6_final.def \
 	  --expect-used $(GRADE_ECO_USED_SPARES)
 
