@@ -1,19 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -88,7 +88,15 @@
+@@ -88,7 +88,7 @@
        "+test=reset_overlap",
        "+test=config",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
-+      "+test=random +seed=2",
-+      "+test=host_clears",
-+      "+test=sweep_sink",
-+      "+test=sweep_sink +sink=half",
-+      "+test=sweep_sink +sink=half +sink_every=12",
-+      "+test=sweep_sink +sink=stall",
-+      "+test=sweep_sink +sink=dma_reset",
-+      "+test=sweep_sink +sink=stall +zero_load",
-+      "+test=sweep_sink +sink=dma_reset +zero_load"
++      "+test=host_clears"
      ]
    },
    "spec": "doc/specification.rst",
@@ -213,11 +205,12 @@
    int transfers = 0;
    real last_transfer_ns = 0.0;
    real last_ready_ns = 0.0;
-@@ -264,6 +267,25 @@
+@@ -264,6 +267,26 @@
    // TRAFFIC
    int recent [$];
  
 +  // IDLE DRAIN
++  localparam int SWITCH_FRAMES = 150;
 +  real drain_passes = 0.0;
 +
 +  // SWEEP TRACE
@@ -239,7 +232,7 @@
    // Inside a class method the simulator truncates $realtime in arithmetic to whole
    // nanoseconds, so the methods take the time from here.
    function automatic real now_ns();
-@@ -550,6 +572,11 @@
+@@ -550,6 +573,11 @@
        log_timeouts = on;
      endfunction
  
@@ -251,7 +244,7 @@
      static function automatic void set_ready(int mode);
        if (mode == READY_HIGH && ready_mode != READY_HIGH) begin
          ready_high_since_ns = now_ns();
-@@ -1284,6 +1311,10 @@
+@@ -1284,6 +1312,10 @@
          READY_HIGH: return 1'b1;
          READY_LOW: return 1'b0;
          READY_RANDOM: return $urandom_range(99, 0) < ready_percent;
@@ -262,7 +255,7 @@
          default: return ready_allowance > 0;
        endcase
      endfunction
-@@ -1919,8 +1950,9 @@
+@@ -1919,8 +1951,9 @@
  
      // All valid flows go idle together. Only about 100 timeouts leave per pass, so the last
      // may come about 10 passes late, and none may be lost.
@@ -273,7 +266,7 @@
        real start_ns;
        real pass_ns;
        bit seen_bank [NUM_BANKS];
-@@ -1931,8 +1963,20 @@
+@@ -1931,8 +1964,20 @@
        timeout_log_ns.delete();
        set_logging(1'b1);
        send_config(ADDR_AGE_LIMIT, 1);
@@ -295,7 +288,7 @@
          waiting = 0;
          for (int flow = 0; flow < FLOWS; flow++) begin
            if (updated[flow] && timeouts_since_update[flow] == 0) begin
-@@ -1948,7 +1992,8 @@
+@@ -1948,7 +1993,8 @@
          end
        end
        set_logging(1'b0);
@@ -305,7 +298,7 @@
  
        // The sweepers visit each row in the same cycle, so the first timeouts of the pass come
        // from banks in turn when the timeout queue grants round robin.
-@@ -2062,6 +2107,298 @@
+@@ -2062,6 +2108,307 @@
        final_sweep();
      endtask
  
@@ -381,6 +374,15 @@
 +      do begin
 +        random_frame(FLOWS, 0, 0);
 +        frames++;
++
++        // The host-clears run stands for random seed 2 among the sign-off's twelve runs,
++        // so its load also takes the core to clk_lo and back as that run does.
++        if (clears && frames == SWITCH_FRAMES) begin
++          switch_rate(1'b1);
++        end
++        if (clears && frames == 2 * SWITCH_FRAMES) begin
++          switch_rate(1'b0);
++        end
 +      end while (frames < 1000 && !every_flow_updated());
 +      if (!every_flow_updated()) begin
 +        fail($sformatf("bench: some flows still hold no entry after %0d frames", frames));
@@ -604,7 +606,7 @@
      // The timeouts show when the first and the last row with a flow were visited. Rows
      // beyond the last flow hold no flow and give no record, so with more than 8 banks the
      // span is scaled to all 128 rows at the rate seen.
-@@ -2550,19 +2887,22 @@
+@@ -2550,19 +2897,22 @@
        int rows [6];
        bit used [128];
        int aged [$];
@@ -629,7 +631,7 @@
            aged.push_back(flow);
          end
        end
-@@ -2630,15 +2970,17 @@
+@@ -2630,15 +2980,17 @@
          end
        end
        wait_drain(20000);
@@ -650,7 +652,7 @@
        int row;
        int flows [2];
        longint pass_zero;
-@@ -2648,15 +2990,29 @@
+@@ -2648,15 +3000,29 @@
        bit written [2];
        real write_ns [2];
        logic [56:0] write_entry [2];
@@ -684,7 +686,7 @@
        send_update(flows[0], 300);
        send_update(flows[1], 0);
        idle(12);
-@@ -2672,7 +3028,7 @@
+@@ -2672,7 +3038,7 @@
        inject(row, secded_place(57'(1) << 32));
        send_config(ADDR_AGE_LIMIT, 1);
        written = '{1'b0, 1'b0};
@@ -693,7 +695,7 @@
          idle(50);
          while (scanned < fakeregfile_log_pkg::write_count) begin
            int slot;
-@@ -3682,6 +4038,9 @@
+@@ -3682,6 +4048,9 @@
        "reset_overlap": Bench::test_reset_overlap();
        "config": Bench::test_config();
        "random": Bench::test_random();
@@ -705,6 +707,15 @@
      Bench::conclude();
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
+@@ -3,7 +3,7 @@
+ cd "$(dirname "$0")/.."
+ 
+ BUILD=${BENCH_BUILD:-build/bench}
+-PERIOD_NS=0.8889
++PERIOD_NS=${BENCH_PERIOD_NS:-0.8889}
+ 
+ # SIGN-OFF RUNS
+ RUNS=(
 @@ -31,6 +31,18 @@
    "test=reset_overlap +hold_ns=24 +verilator+rand+reset+2 +verilator+seed+5"
  )
