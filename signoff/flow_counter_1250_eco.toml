@@ -54,3 +54,22 @@ max = 42
 [[goal]]
 figure = "bench_host_clears_drain_passes"
 max = 16
+
+# VIEWS
+# make grade-eco-views writes the hand-off views of release 1.3, and the committed copies in
+# views/release_1_3 must equal the last build.
+[[rebuilt]]
+committed = "views/release_1_3/flow_counter_*.lib"
+built = "build/grade_eco/views/flow_counter_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_3/flow_counter_*.sdc"
+built = "build/grade_eco/views/flow_counter_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_3/flow_counter_pins.csv"
+built = "build/grade_eco/views/flow_counter_pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_3/manifest.txt"
+built = "build/grade_eco/views/manifest.txt"
