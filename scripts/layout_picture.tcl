@@ -34,6 +34,21 @@ if {[info exists ::env(PICTURE_MARK)]} {
   }
 }
 
+# Nets named in a list are highlighted on their routing layers, such as the nets that a
+# metal-only change rewired.
+if {[info exists ::env(PICTURE_MARK_NETS)]} {
+  set file [open $::env(PICTURE_MARK_NETS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach layer {M2 M3 M4} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible false
+  foreach name $names {
+    gui::highlight_net $name 1
+  }
+}
+
 # IMAGE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
