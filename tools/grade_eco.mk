@@ -164,22 +164,23 @@ grade-eco-power: $(GRADE_ECO_RESULTS)/6_final.def $(GRADE_ECO_DESIGN)
 	  POWER_HI_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_SDC_DIR=$(GRADE_SOURCE)/constraints \
 	  POWER_FILES_workload="$(GRADE_ECO_SOURCE)/rtl/flow_counter_pkg.sv $(GRADE_ECO_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv"
 
-# TIMEOUT DRAIN AND THE BENCH AT 1.125 GHz
-# Every run of the patched bench at 888.9 ps, and the workload and the host-clears drain at
-# the grade's clock. Each drain must end within the bench's 16 passes.
+# TIMEOUT DRAIN AND THE BENCH AT BOTH CLOCKS
+# The sign-off takes twelve runs of the patched bench at 800 ps. Every run of
+# tb/run_bench.sh, the release's fifteen and the patch's eight, runs here at 800 ps and at
+# 888.9 ps, and the workload's and the host-clears drain must end within 16 passes.
 GRADE_ECO_DRAIN_DIR := $(GRADE_ECO_WORK)/timeout_drain
 
 grade-eco-timeout-drain: $(GRADE_ECO_DESIGN)
 	rm -rf $(GRADE_ECO_DRAIN_DIR)
 	mkdir -p $(GRADE_ECO_DRAIN_DIR)
-	BENCH_BUILD=$(abspath $(GRADE_ECO_DRAIN_DIR))/bench $(GRADE_ECO_SOURCE)/tb/run_bench.sh > $(GRADE_ECO_DRAIN_DIR)/bench_0.8889.txt \
-	  || { cat $(GRADE_ECO_DRAIN_DIR)/bench_0.8889.txt; exit 1; }
-	tail -n 1 $(GRADE_ECO_DRAIN_DIR)/bench_0.8889.txt
-	cp $(GRADE_ECO_DRAIN_DIR)/bench/test_workload.log $(GRADE_ECO_DRAIN_DIR)/workload_0.8889.log
-	cp $(GRADE_ECO_DRAIN_DIR)/bench/test_host_clears.log $(GRADE_ECO_DRAIN_DIR)/host_clears_0.8889.log
-	for test in workload host_clears; do \
-	  timeout 600 $(GRADE_ECO_DRAIN_DIR)/bench/obj/Vflow_counter_tb +test=$$test +period_ns=$(GRADE_PERIOD_NS) \
-	    > $(GRADE_ECO_DRAIN_DIR)/$${test}_$(GRADE_PERIOD_NS).log 2>&1; \
+	for period in $(GRADE_PERIOD_NS) 0.8889; do \
+	  BENCH_BUILD=$(abspath $(GRADE_ECO_DRAIN_DIR))/bench_$$period BENCH_PERIOD_NS=$$period \
+	    $(GRADE_ECO_SOURCE)/tb/run_bench.sh > $(GRADE_ECO_DRAIN_DIR)/bench_$$period.txt \
+	    || { cat $(GRADE_ECO_DRAIN_DIR)/bench_$$period.txt; exit 1; }; \
+	  echo "bench at $$period ns: $$(tail -n 1 $(GRADE_ECO_DRAIN_DIR)/bench_$$period.txt)"; \
+	  for test in workload host_clears; do \
+	    cp $(GRADE_ECO_DRAIN_DIR)/bench_$$period/test_$$test.log $(GRADE_ECO_DRAIN_DIR)/$${test}_$$period.log; \
+	  done; \
 	done
 	for period in $(GRADE_PERIOD_NS) 0.8889; do \
 	  for test in workload host_clears; do \
@@ -242,6 +243,7 @@ grade-eco-picture: $(GRADE_ECO_RESULTS)/6_final.def
 	test -s $(GRADE_ECO_WORK)/used_spares.names
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(GRADE_ECO_PICTURE)) PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen PICTURE_MARK=$(GRADE_ECO_WORK)/used_spares.names \
+	  PICTURE_MARK_NETS=$(abspath $(GRADE_ECO_RESULTS))/eco_nets.txt \
 	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(GRADE_ECO_WORK)/picture.log 2>&1 \
 	  || { tail -5 $(GRADE_ECO_WORK)/picture.log; exit 1; }
 	convert $(GRADE_ECO_PICTURE) -resize 480x -colors 64 -strip PNG8:$(GRADE_ECO_PICTURE)
