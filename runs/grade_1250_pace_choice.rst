@@ -97,9 +97,12 @@ Figures of the choice
    * - All-idle drain of the workload, released bench
      - 9.9 passes
      - 9.9 passes
-   * - ``host_clears`` (the released bound of 16 passes)
+   * - ``host_clears`` (the released bound of 16 passes), load without a clock switch
      - 12.2 passes
      - 11.3 passes
+   * - ``host_clears`` as committed, load switching to ``clk_lo`` and back
+     - 11.1 passes
+     - 12.4 passes
    * - ``sweep_sink`` under the worst-case load, full, half, stalled, DMA reset
      - 2,055 cycles each
      - 2,048 cycles each
@@ -115,12 +118,18 @@ Figures of the choice
    * - Measured only: drain with a sink on every other ``clk_dma`` cycle
      - 9.4 passes
      - 9.5 passes
-   * - Measured only: the same with host clears
+   * - Measured only: the same with host clears, load without a clock switch
      - 13.2 passes
      - 11.2 passes
+   * - Measured only: the same, as committed
+     - 13.1 passes
+     - 11.5 passes
 
 With the released window of 6 passes the same 824 runs also pass, so R41 is closed and
-no row fails as R50's did. Rows 103 to 127 hold no flow at 10 banks, so the
+no row fails as R50's did. The committed ``host_clears`` run also switches the core to ``clk_lo`` and back during
+its load, because it takes the place of ``random`` seed 2 among the sign-off's twelve
+runs (*Metal-only ECO of release 1.3*, *Attempts*), which moves its figures to 11.1 and
+12.4 passes. Rows 103 to 127 hold no flow at 10 banks, so the
 corrected-count case cannot run there and reports that. The 23 runs of the patched bench's ``tb/run_bench.sh`` pass at both
 clocks. The pace unit bench (``eco/tests/pace_tb.sv``) passes: the worst-case load gives
 2,047 cycles with every sink, a stopped stream holds the pace for 15 cycles and a pass

@@ -33,6 +33,24 @@ flow_counter_1250,setup_slack_ns,0.035979
 flow_counter_1250,synth_cells,22309
 flow_counter_1250,timed_endpoints,43010
 flow_counter_1250,wire_length_um,192400
+flow_counter_1250_eco,bench_host_clears_drain_passes,11.4
+flow_counter_1250_eco,bench_load_end_ns,13035
+flow_counter_1250_eco,bench_load_start_ns,235
+flow_counter_1250_eco,bench_sweep_cycles,2035
+flow_counter_1250_eco,bench_update_rate_pct,93.75
+flow_counter_1250_eco,cell_area_um2,4401.26
+flow_counter_1250_eco,core_area_um2,15024.3
+flow_counter_1250_eco,die_area_um2,15559
+flow_counter_1250_eco,excepted_endpoints,320
+flow_counter_1250_eco,exceptions,11
+flow_counter_1250_eco,hold_slack_ns,0.007815
+flow_counter_1250_eco,max_delays_ns,0.8
+flow_counter_1250_eco,period_ns,0.8
+flow_counter_1250_eco,power_mw,44.4695
+flow_counter_1250_eco,setup_slack_ns,0.035979
+flow_counter_1250_eco,synth_cells,22247
+flow_counter_1250_eco,timed_endpoints,43010
+flow_counter_1250_eco,wire_length_um,192895
 flow_counter_eco,bench_load_end_ns,14473
 flow_counter_eco,bench_load_start_ns,251
 flow_counter_eco,bench_sweep_cycles,2035
