@@ -120,14 +120,14 @@ ten flows, so this is the least the table allows. The drain by sink and host
      - 9.9 passes
      - 9.9 passes
    * - sink at full rate, host reads and clears each flow as its timeout arrives
-     - 12.2 passes
-     - 11.3 passes
+     - 11.1 passes
+     - 12.4 passes
    * - sink on every other ``clk_dma`` cycle, measured only
      - 9.4 passes
      - 9.5 passes
    * - the same with host clears, measured only
-     - 13.2 passes
-     - 11.2 passes
+     - 13.1 passes
+     - 11.5 passes
 
 ``make grade-eco-timeout-drain`` runs the first two rows again. With host clears release
 1.2.1 took 19.9 passes at 800 ps and 14.8 at 888.9 ps (``make grade-drain-clears``). A sink

@@ -505,7 +505,7 @@ like any other.
 When all 1,024 flows go idle together, about 100 timeouts leave per pass and
 the last can come about 10 passes late. In the 1.25 GHz grade from release
 1.3 every row with an idle flow gives one timeout a pass, and the last comes
-9.9 passes late at 800 ps and at 888.9 ps, or 12.2 and 11.3 passes late when
+9.9 passes late at 800 ps and at 888.9 ps, or 11.1 and 12.4 passes late when
 the host reads and clears each flow as its timeout arrives. When one row is
 uncorrectable in every bank, the sweepers' error records leave one per pass, and
 the last can come ``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,

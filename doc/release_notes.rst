@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the 1.25 GHz grade, ``flow_counter_1250_eco``, on
+the routed and signed-off database of release 1.2.1. Its sweepers wait on the record path
+instead of a fixed pace. Release 1.2.1 stays built and signed off, as do releases 1.0.1
+and 1.1.
+
+Changes
+~~~~~~~
+
+* The pace frees rows 0 to 31 at the pass start and then one row a cycle, unless the
+  timeout queue holds 25 records or more while the stream moves. A floor frees a row at
+  least every 16 cycles (*Specification*, sections *Pacing* and *Late sweeper records*).
+  The RTL change is ``eco/release_1_3.patch`` on a copy of the grade's sources:
+  ``sweep_timer``, two outputs of ``timeout_queue``, ``flow_counter`` and the package.
+  Records, their order rules, the update pipeline, the queues, the FIFO and every port
+  are unchanged.
+* The layout is made in metal only by ``make grade-eco-layout`` (``eco/release_1_3``): ten
+  spare cells and three pins of release 1.2.1 cells are rewired, and 29 nets are routed
+  again (*Metal-only ECO of release 1.3*). No cell is added, removed, moved or resized.
+* The test patch adds the ``host_clears`` and ``sweep_sink`` runs, ``+ecc_row`` and a
+  corrected-count window of ``NUM_BANKS`` + 1 passes, and ``eco/tests/pace_tb.sv`` checks
+  the pace against a model of the queue and the stream.
+
+Masks
+~~~~~
+
+``make grade-eco-masks`` compares the GDS of release 1.2.1 and 1.3 layer by layer. Six
+masks change: V1, M2, V2, M3, V3 and M4. M1 is drawn over the same area (the new V1 vias
+sit on the cells' own M1 pins), and every base layer and V4 to M7 are unchanged.
+
+Spare cells used and left:
+
+=======  ==========================================================  ====  ====
+Cluster  Used                                                        Used  Left
+=======  ==========================================================  ====  ====
+3        ``spare_3_4``, ``_3_5``, ``_3_10``, ``_3_23``, ``_3_26``,   6     30
+         ``_3_28``
+4        ``spare_4_4``, ``_4_5``, ``_4_6``, ``_4_21``                4     32
+0 to 2,  none                                                        0     36
+5 and 6                                                                    each
+=======  ==========================================================  ====  ====
+
+No spare flop is used: the two flops of release 1.2.1's phase count, which the new pace
+leaves without use, hold the stream window's flags and stay on scan chain 6.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+An idle pass with no records owed visits row 127 at cycle 127 again, as in release 1.1.
+The all-idle drain takes 9.9 passes at 800 ps and at 888.9 ps, and with a host that reads
+and clears each flow as its timeout arrives 11.1 and 12.4 passes, within the bench's 16
+(release 1.2.1: 19.9 and 14.8). A pass ends within 2,200 cycles under the upstream rule at
+any sink rate. The hand-off views are in ``views/release_1_3``, with the outline, pins and
+pin order of release 1.2.1.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_1250_eco`` and the own checks on its layout
+(*Metal-only ECO of release 1.3*):
+
+* setup at SS +36.0 ps in ``func_high``, +275.5 ps in ``func_low``, +294.7 ps in
+  ``scan_shift``, hold at FF +7.8 ps, the change's own paths +261.6 ps setup and +63.2 ps
+  hold
+* ``frozen``: 0 cells added, removed, moved or resized, 29 nets rerouted (goal 42)
+* ``clk_core`` skew 35.2 ps and insertion up to 255.6 / 260.0 ps, ``clk_dma`` 1.9 / 125.7
+  ps, SLVT 3.0%
+* IR drop 1.13% on VDD and 1.86% on VSS, power 44.47 mW in ``func_high`` at TT
+* shortest ``clk_core`` phase 399.7 ps against 399.6 ps, 192 of 192 switchover checks, the
+  switch within 4.15 ``clk_lo`` cycles
+* nine scan chains flushed, as in release 1.2.1
+* coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 caught (2, 19 and 101
+  survive)
+* the bench's 23 runs pass at 800 and 888.9 ps, drain 9.9 passes, host clears 11.1 / 12.4
+  passes, update rate 93.75%, longest sweep 2,035 cycles (2,055 with records owed)
+
+Open items
+~~~~~~~~~~
+
+* Bunched free slots (R54) and the short stream window at a ``SWEEP_PERIOD`` that is not a
+  multiple of 32 (R57) stay open, with their figures in *Specification*, *Known risks*.
+* Mutant 19 (the floor held off) survives the sign-off's twelve runs. The ``sweep_sink``
+  run with a slow sink catches it, and the twelve-run cap of the sign-off leaves that run
+  to ``make grade-eco-timeout-drain``.
+* The frozen check counts a V1 via on M1. The changed nets are listed as exceptions of
+  the M1 check, with the GDS comparison as the evidence that the M1 mask is unchanged.
+* The open items of release 1.2.1 on the register file's typical view, the ECO's hold
+  margin and release 1.1 hold. R41 and R47 are closed.
+
+Release run
+~~~~~~~~~~~
+
+The clean-checkout ``make signoff`` of the release commit, with the lock present, is
+recorded here when it has run.
+
 Release 1.2.1
 -------------
 
@@ -138,7 +235,10 @@ byte for byte those of the builds that the record runs judged.
      - bench at 888.9 ps 15 of 15, drain 9.9 passes at both clocks, floorplan check
        pass
 
-``lock`` was not applicable in the clone. The figures equal those of the record runs:
+The counts leave out ``lock``, which that clone did not apply because the locked copy of
+the sources was not beside it. A clean-checkout ``make signoff`` of f394ebe with the lock
+present exited 0 in 115 min 58 s with every own check passing and gave 30, 31 and 31
+passed, ``lock`` among them. The figures equal those of the record runs:
 setup +37.4, +28.2 and +36.0 ps, hold +4.9, +5.0 and +7.8 ps, power 39.745, 39.774 and
 44.550 mW.
 
@@ -257,7 +357,10 @@ checks on each layout. The three DEF files are byte for byte those of the record
      -
      - timeout drain and floorplan check pass
 
-``lock`` was not applicable in the clone. The figures equal those of the record runs:
+The counts leave out ``lock``, which that clone did not apply because the locked copy of
+the sources was not beside it. A clean-checkout ``make signoff`` of f394ebe with the lock
+present exited 0 in 115 min 58 s with every own check passing and gave 30, 31 and 31
+passed, ``lock`` among them. The figures equal those of the record runs:
 setup +37.4, +28.2 and +33.6 ps, hold +4.9, +5.0 and +3.3 ps, power 39.745, 39.774 and
 45.201 mW.
 

@@ -423,8 +423,8 @@ release 1.3*):
      - 9.9 passes (17.4 µs)
      - 9.9 passes (19.4 µs)
    * - sink at full rate, host clears
-     - 12.2 passes
-     - 11.3 passes
+     - 11.1 passes
+     - 12.4 passes
 
 The times are taken at a ``SWEEP_PERIOD`` of 2,200. Slower sinks are measured only
 (section *Known risks*).
@@ -1111,7 +1111,7 @@ The four risks of the requirements are met where the plan places them.
 The 1.25 GHz grade adds its own. In release 1.2.1 the all-idle drain held its 16 passes
 only while no eviction records shared the stream, and with a host that reads and clears
 each flow as its timeout arrives it took 19.9 passes at 800 ps. Release 1.3 closes that
-risk at 12.2 passes (section *Late sweeper records*). What remains in release 1.3:
+risk at 11.1 passes at 800 ps and 12.4 at 888.9 ps (section *Late sweeper records*). What remains in release 1.3:
 
 * Bunched free slots (R54, open). With all 128 free slots of a bank in cycles 0 to 127
   and records owed, the pace waits on the stream and the bank reaches only about row 86
@@ -1127,7 +1127,7 @@ risk at 12.2 passes (section *Late sweeper records*). What remains in release 1.
   pass, and no pass ran late.
 * Slower sinks are measured only, with no bound (*Record-path pace of release 1.3*). A
   sink that takes a word on every other ``clk_dma`` cycle gives a drain of 9.4 passes at
-  800 ps and 9.5 at 888.9 ps, and 13.2 and 11.2 with host clears. A sink that stalls stops
+  800 ps and 9.5 at 888.9 ps, and 13.1 and 11.5 with host clears. A sink that stalls stops
   the stream, the pass runs on and refuses the rows that find the queue full, and the last
   timeout comes later. No record is lost. * Queue margin (R59). At the threshold of 25 the
   queue peaks at 31 of 32 while the stream moves, a margin of one record. The threshold is
@@ -1288,11 +1288,22 @@ that each term of the bit decides it once.
 The testbench of the grade's release 1.3 is part of its test patch and adds two runs:
 
 * ``host_clears``: the workload's all-idle drain with a read-and-clear for each flow as
-  its timeout arrives, held to 16 passes (``FIGURE host_clears_drain_passes``)
+  its timeout arrives, held to 16 passes (``FIGURE host_clears_drain_passes``). Its load
+  also switches the core to ``clk_lo`` and back, as ``random`` seed 2 does.
 * ``sweep_sink``: every row of all banks but the last owes a timeout, and the last bank
   takes every update in 15 cycles of 16. The bank's writes time each pass (``FIGURE
   sweep_cycles``, at most 2,200). ``+sink=full``, ``half``, ``stall`` or ``dma_reset``,
   ``+sink_every=N`` and ``+zero_load`` choose the sink and the load.
+
+The sign-off takes twelve runs at most. For release 1.3 it takes the release's twelve with
+``host_clears`` in place of ``random`` seed 2, whose clock switch ``host_clears`` now
+makes. ``tb/run_bench.sh`` runs all 23 (the release's fifteen, ``host_clears`` and seven
+of ``sweep_sink``), and ``make grade-eco-timeout-drain`` runs it at 800 and 888.9 ps.
+
+In the sign-off draw of release 1.3, mutants 2 and 101 (99 of the release) survive as
+above, and so does mutant 19, which holds the pace's floor off. The ``sweep_sink`` run
+with a sink on every 12th ``clk_dma`` cycle catches mutant 19 (a pass of 2,719 cycles),
+but it is not among the sign-off's twelve.
 
 Its corrected-count case in ``ecc`` waits ``NUM_BANKS`` + 1 passes for the two timeouts
 instead of 6, because a row holds up to ten idle entries and the queue grants one a pass

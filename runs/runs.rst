@@ -10,7 +10,8 @@ figure. The route runs A to F used the netlist synthesized from the RTL of
 release 1.1 rows are ECO runs on the routed database of release 1.0.1, whose
 hold column is the worst hold before the ECO's own repair. The grade rows are layouts of
 the 1.25 GHz grade at 800 ps, whose hold column is the worst hold before the post-route
-ECO stage.
+ECO stage. The release 1.3 rows are metal-only ECO runs on the routed database of release
+1.2.1, whose area is that of 1.2.1, since no cell changes.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,43 @@ ECO stage.
      - 0
      - 4,401
      - Layout of the 1.25 GHz grade, *Release 1.2.1*
+   * - Release 1.3 E1, candidate B on nine spare cells
+     - f394ebe with the change in the working tree
+     - ECO route, proofs and timing
+     - +36.0 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,401
+     - Metal-only ECO of release 1.3, *Attempts*
+   * - Release 1.3 E2, the floor on ten spare cells, stale copy of the sources
+     - 921ab0d with the change in the working tree
+     - ECO route and proofs
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+     - 4,401
+     - Metal-only ECO of release 1.3, *Attempts* (equivalence failed against the older RTL)
+   * - Release 1.3 E3 and E4, copy made again, bench lists of 20 and 12 runs
+     - 316682f to aca57db with the test patch in the working tree
+     - sign-off, all modes and corners
+     - +36.0 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,401
+     - Metal-only ECO of release 1.3, *Attempts* (design stopped at 20 runs, then three mutants new)
+   * - Release 1.3 E5, record run
+     - c221993
+     - sign-off, all modes and corners
+     - +36.0 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,401
+     - Metal-only ECO of release 1.3

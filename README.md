@@ -12,10 +12,11 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
 ## Status
 
-The block is built in three configurations, all from this repository by `make signoff`:
+The block is built in four configurations, all from this repository by `make signoff`:
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
+| `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c221993 (record run) | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
 | `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
@@ -23,11 +24,26 @@ The block is built in three configurations, all from this repository by `make si
 Release 1.2 of the grade (f166b8e) is superseded by release 1.2.1. Its sign-off stood open
 on the bench's bound on the all-idle timeout drain, and release 1.2.1 removes the cause.
 
+The clean-checkout `make signoff` of release 1.3, with the lock present, is recorded in
+*Release notes*, *Release 1.3*, when it has run.
+
 `make signoff` from a clean checkout of c7cda82, with an empty `build/` and HOME, rebuilt
-all three layouts, ran the three sign-off configurations and every one of the project's
-own checks, and exited 0 in 83 min 31 s: SIGNOFF PASS on `flow_counter`,
-`flow_counter_eco` and `flow_counter_1250`, each with its record figures repeated, and
-every own check passed on each layout (*Release notes*, *Release 1.2.1*).
+the three layouts of that time, ran their sign-off configurations and every one of the
+project's own checks, and exited 0 in 83 min 31 s (*Release notes*, *Release 1.2.1*).
+
+Release 1.3 (*Release notes*, *Release 1.3*) changes the grade's idle pass in metal only,
+on the routed database of release 1.2.1, with 10 of its 252 spare cells. The pace frees a
+row a cycle after the first 32 and waits while the timeout queue holds 25 records and the
+stream moves, with a floor of one row every 16 cycles (*Record-path pace of release 1.3*
+in `runs/`). With a host that reads and clears each flow as its timeout arrives, the last
+timeout of the all-idle drain now comes 11.1 passes late at 800 ps and 12.4 at 888.9 ps,
+within the bench's 16, where release 1.2.1 took 19.9 and 14.8. Only V1 to M4 change, and
+every cell, the clock tree, the pins and the outline of release 1.2.1 stay
+(*Metal-only ECO of release 1.3* in `runs/`, planned in *Plan of the release 1.3 metal-only
+change*). The patch in `eco/release_1_3.patch` applies to a copy of the grade's sources,
+and `eco/release_1_3` holds the layout scripts.
+
+![routed layout of release 1.3: the ten spare cells used and the 29 rerouted nets highlighted](runs/grade_1250_eco_routed.png)
 
 Release 1.2.1 is the 1.25 GHz grade: release 1.1's function with `clk_hi` at 800 ps,
 synthesized and laid out anew in the slot of release 1.0.1, with 252 spare cells for
@@ -50,17 +66,23 @@ databases unchanged. Their figures are in *Release notes*.
 
 Items that stay open are not sign-off failures:
 
-* **Bench case against the pace.** The bench's corrected-count case in the `ecc` run
-  times a bit flip from release 1.1's idle pass, one row a cycle. With the grade's pace it
-  fails when its seed draws rows 58 to 61 (`+test=ecc +seed=36` at 800 ps). The sign-off's
-  `ecc` run draws row 4 and passes. The bench stays as released (*Design review*, R41).
+* **Release 1.2.1's pace.** In release 1.2.1 the bench's corrected-count case fails for
+  seeds that draw rows 58 to 61 (R41), and a host that reads and clears each flow makes
+  the last timeout come 19.9 passes late at 800 ps and 14.8 at 888.9 ps (R47,
+  `make grade-drain-clears` at bf383d2). Release 1.3 closes both (824 forced-row runs of
+  the case pass, and the host-clears drain takes 11.1 and 12.4 passes).
 * **Upstream rule of the grade.** The grade's 2,200-cycle sweep bound needs a free slot in
-  every 16 consecutive cycles, and its drain of 9.9 passes needs a sink that takes a word
-  at least every 3 core cycles, with no eviction records competing (R43, R47). A host that
-  reads and clears each flow as its timeout arrives makes the last timeout come 19.9
-  passes late at 800 ps and 14.8 at 888.9 ps (`make grade-drain-clears` at bf383d2, a copy
-  of the bench), against 22.8 and 20.8 in release 1.2 (the same copy on release 1.2's
-  sources, ec23642).
+  every 16 consecutive cycles (R43). In release 1.3 it then holds at any sink rate, but
+  free slots bunched at a pass start make passes late while the pace waits on the stream
+  (R54, 8 of 19 passes late in the pace unit bench, the longest 2,263 cycles, measured
+  only). At a `SWEEP_PERIOD` that is not a multiple of 32 a short stream window can let
+  rows 32 to 34 be refused with a slow sink (R57).
+* **Release 1.3's sign-off bench.** The sign-off takes twelve bench runs at most, so
+  release 1.3's takes `host_clears` in place of `random` seed 2, whose clock switch the
+  host-clears run now makes, and the slow-sink run that catches mutant 19 (the floor held
+  off) runs in `make grade-eco-timeout-drain` only. The frozen check counts the new V1
+  vias on M1, so the changed nets are exceptions of its M1 item, and the GDS comparison
+  shows the M1 drawing unchanged.
 * **Register file.** Paths into and out of the register files, their power and the IR
   drop rest on the kit's typical-only register-file view and are estimates. In the grade
   the worst setup path (+36.0 ps) and the worst hold path (+7.8 ps) both touch a register
@@ -70,7 +92,7 @@ Items that stay open are not sign-off failures:
   SS). The margin is 0.2 ps at SS and FF (integration notes, *Clocks*). In the grade the
   shortest phase on the final netlist is 399.7 ps against 399.6 ps.
 * **Surviving mutants** 2 and 99, in release 1.0.1, in the patched copy and in the grade
-  (specification, *Verification*).
+  (101 in release 1.3's draw), and 19 in release 1.3 (specification, *Verification*).
 * **Counts-left checks.** The random runs accept either value of the bit when a flow's
   counts changed while its visit could have been taking place, and the trace checker,
   which has no `record_tready` timing, accepts either value more often.
@@ -113,6 +135,39 @@ repeated every sign-off figure and every own-check figure of the table.
 | Mutants, all / control | >= 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | record run |
 | Spare cells | about 1% of the cells | 252 in 7 clusters | `make grade-floorplan-check` |
 | Four-state run | pass | 26 passed | `make grade-four-state` |
+
+Targets of release 1.3. The sign-off figures come from the record run of
+`flow_counter_1250_eco` on the sources of c221993 (figures in `runs/signoff.csv` from
+f590f96), and the own checks from `make grade-eco-*` on the same layout at 86c313c.
+
+| target | limit | release 1.3 | run |
+|---|---|---|---|
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +36.0 / +275.5 / +294.7 ps | record run |
+| Hold at SS and FF, every mode | >= 0 | +7.8 ps (FF) | record run |
+| Paths of the change, setup at SS / hold at FF | >= 0 | +261.6 / +63.2 ps | `make grade-eco-paths` |
+| clk_core skew, func_high / func_low | <= 80 ps | 35.2 / 35.2 ps | `make grade-eco-clock-check` |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 255.6 / 260.0 ps | `make grade-eco-clock-check` |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.9 / 125.7 ps | `make grade-eco-clock-check` |
+| SLVT share of cells | <= 25% | 3.0% | `make grade-eco-slvt-share` |
+| Static IR drop, VDD / VSS | <= 2% | 1.13% / 1.86% | record run |
+| Power, func_high at TT | none | 44.47 mW over the workload run (register files estimated) | record run, `make grade-eco-power` |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 827, DMA chain of 71 | `make grade-eco-scan-shift` |
+| Switchover: shortest clk_core phase, netlist SS / FF | >= 399.6 ps | 399.8 / 399.7 ps | `make grade-eco-switchover-layout` |
+| Switchover: time to the new clock | <= 16 clk_lo cycles | 4.15 cycles at most | `make grade-eco-switchover-layout` |
+| Host-clears drain, at 800 / 888.9 ps | <= 16 passes | 11.4 (record run) / 12.4 passes; 11.1 at 800 ps in the make target | record run goal, `make grade-eco-timeout-drain` |
+| All-idle drain of the released bench, at 800 / 888.9 ps | <= 16 passes | 9.9 / 9.9 passes | `make grade-eco-timeout-drain` |
+| Bench runs at 800 and 888.9 ps | every run | 23 of 23 at each clock | `make grade-eco-timeout-drain` |
+| Pass under the upstream rule, any sink | <= 2,200 cycles | 2,055 (800 ps) / 2,048 (888.9 ps) | `sweep_sink` runs, `make grade-eco-unit` |
+| Corrected-count case, every row | pass | rows 0 to 102 at seeds 1 to 4, both clocks | *Record-path pace of release 1.3* |
+| Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 cycles | record run |
+| Cells added / removed / moved / resized | 0 | 0 / 0 / 0 / 0 | record run, `frozen` |
+| Nets rerouted | <= 42 (plan 28) | 29 | record run, `frozen` |
+| Base layers, clock tree, pins, pin order, outline; M1 and V4 to M9 | unchanged | unchanged, M1 through its exception for the changed nets' V1 vias | record run, `frozen`; `make grade-eco-masks` |
+| Masks changed | fewest | V1, M2, V2, M3, V3, M4 | `make grade-eco-masks` |
+| Spare cells used / left | by cluster | 10 / 242 | `make grade-eco-floorplan-check` |
+| Coverage, lines / branches | >= 90% | 100% / 100% | record run |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | record run |
+| Four-state run | pass | 26 passed | `make grade-eco-four-state` |
 
 The records of every run that decided something are in `runs/`, with the table in
 `runs/runs.rst`.
