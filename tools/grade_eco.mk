@@ -248,3 +248,30 @@ grade-eco-picture: $(GRADE_ECO_RESULTS)/6_final.def
 	  || { tail -5 $(GRADE_ECO_WORK)/picture.log; exit 1; }
 	convert $(GRADE_ECO_PICTURE) -resize 480x -colors 64 -strip PNG8:$(GRADE_ECO_PICTURE)
 	test -s $(GRADE_ECO_PICTURE)
+
+# RELEASED BENCH ON RELEASE 1.3
+# The grade's bench as released, unchanged, on the patched copy's RTL: its fifteen runs at
+# 800 ps and at 888.9 ps.
+GRADE_ECO_RELEASED_DIR := $(GRADE_ECO_WORK)/released_bench
+
+.PHONY: grade-eco-released-bench
+grade-eco-released-bench: $(GRADE_ECO_DESIGN)
+	rm -rf $(GRADE_ECO_RELEASED_DIR)
+	mkdir -p $(GRADE_ECO_RELEASED_DIR)
+	cp -r $(GRADE_ECO_SOURCE) $(GRADE_ECO_RELEASED_DIR)/source
+	rm -rf $(GRADE_ECO_RELEASED_DIR)/source/tb
+	cp -r $(GRADE_SOURCE)/tb $(GRADE_ECO_RELEASED_DIR)/source/tb
+	sed 's/^PERIOD_NS=0.8889$$/PERIOD_NS=$(GRADE_PERIOD_NS)/' $(GRADE_SOURCE)/tb/run_bench.sh \
+	  > $(GRADE_ECO_RELEASED_DIR)/source/tb/run_bench_grade.sh
+	chmod +x $(GRADE_ECO_RELEASED_DIR)/source/tb/run_bench_grade.sh
+	! cmp -s $(GRADE_SOURCE)/tb/run_bench.sh $(GRADE_ECO_RELEASED_DIR)/source/tb/run_bench_grade.sh
+	BENCH_BUILD=$(abspath $(GRADE_ECO_RELEASED_DIR))/bench_0.8889 $(GRADE_ECO_RELEASED_DIR)/source/tb/run_bench.sh \
+	  > $(GRADE_ECO_RELEASED_DIR)/bench_0.8889.txt || { cat $(GRADE_ECO_RELEASED_DIR)/bench_0.8889.txt; exit 1; }
+	BENCH_BUILD=$(abspath $(GRADE_ECO_RELEASED_DIR))/bench_$(GRADE_PERIOD_NS) \
+	  $(GRADE_ECO_RELEASED_DIR)/source/tb/run_bench_grade.sh \
+	  > $(GRADE_ECO_RELEASED_DIR)/bench_$(GRADE_PERIOD_NS).txt || { cat $(GRADE_ECO_RELEASED_DIR)/bench_$(GRADE_PERIOD_NS).txt; exit 1; }
+	for period in $(GRADE_PERIOD_NS) 0.8889; do \
+	  log=$(GRADE_ECO_RELEASED_DIR)/bench_$$period/test_workload.log; \
+	  echo "released bench at $$period ns: $$(tail -n 1 $(GRADE_ECO_RELEASED_DIR)/bench_$$period.txt)," \
+	    "$$(grep -h -o 'every idle flow timed out within [0-9.]* passes' $$log)"; \
+	done
