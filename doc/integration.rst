@@ -68,7 +68,10 @@ rewires V1 to M4 only (*Plan of the release 1.3 metal-only change*). The outline
 the ports, the clocks and the modes are those of release 1.2.1. The hand-off views of
 release 1.3 are in ``views/release_1_3`` and are built by ``make grade-eco-views``, with
 the switchover record ``runs/grade_1250_eco_switchover_record.txt``. The layout figures
-that follow are those of release 1.2.1.
+that follow are those of release 1.2.1. Release 1.3's record run and own checks repeat
+them: the same clock arrivals, ``clk_core`` skew and insertion (``make
+grade-eco-clock-check``), the same shortest phases, IR drop of 1.13% and 1.86%, and
+44.47 mW in ``func_high`` at TT over the workload run (*Metal-only ECO of release 1.3*).
 
 Mean clock arrival at the registers from the clock pin, in ps, by the record run of release
 1.2.1:

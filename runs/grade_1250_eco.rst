@@ -192,6 +192,11 @@ mutant build with ``+signoff_mutant=19``), but the sign-off's twelve runs leave 
 out, and ``make grade-eco-timeout-drain`` runs it at both clocks on every ``make
 signoff``. Mutants 2 and 101 are the release's (*Specification*, *Verification*).
 
+The released bench, unchanged, runs its fifteen sign-off runs on release 1.3's RTL with
+``make grade-eco-released-bench``: 15 of 15 pass at 800 ps and at 888.9 ps, and the
+all-idle drain takes 9.9 passes at both. The patched bench's 23 runs pass at both clocks
+(``make grade-eco-timeout-drain``).
+
 The routed layout with the ten spare cells and the changed nets highlighted:
 
 .. image:: grade_1250_eco_routed.png

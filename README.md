@@ -155,7 +155,8 @@ f590f96), and the own checks from `make grade-eco-*` on the same layout at 86c31
 | Switchover: shortest clk_core phase, netlist SS / FF | >= 399.6 ps | 399.8 / 399.7 ps | `make grade-eco-switchover-layout` |
 | Switchover: time to the new clock | <= 16 clk_lo cycles | 4.15 cycles at most | `make grade-eco-switchover-layout` |
 | Host-clears drain, at 800 / 888.9 ps | <= 16 passes | 11.4 (record run) / 12.4 passes; 11.1 at 800 ps in the make target | record run goal, `make grade-eco-timeout-drain` |
-| All-idle drain of the released bench, at 800 / 888.9 ps | <= 16 passes | 9.9 / 9.9 passes | `make grade-eco-timeout-drain` |
+| All-idle drain, at 800 / 888.9 ps | <= 16 passes | 9.9 / 9.9 passes | `make grade-eco-timeout-drain`, `make grade-eco-released-bench` |
+| Released bench, unchanged, at 800 and 888.9 ps | its 15 sign-off runs | 15 of 15 at each clock | `make grade-eco-released-bench` (added at 07eba65, after the release commit) |
 | Bench runs at 800 and 888.9 ps | every run | 23 of 23 at each clock | `make grade-eco-timeout-drain` |
 | Pass under the upstream rule, any sink | <= 2,200 cycles | 2,055 (800 ps) / 2,048 (888.9 ps) | `sweep_sink` runs, `make grade-eco-unit` |
 | Corrected-count case, every row | pass | rows 0 to 102 at seeds 1 to 4, both clocks | *Record-path pace of release 1.3* |
