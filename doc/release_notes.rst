@@ -95,8 +95,64 @@ Open items
 Release run
 ~~~~~~~~~~~
 
-The clean-checkout ``make signoff`` of the release commit, with the lock present, is
-recorded here when it has run.
+The release commit is c5a7cda. ``make signoff`` ran from a clean clone of it placed beside
+the locked copy of the sources, so that ``lock`` applied, with an empty ``build/`` and an
+empty ``HOME``, and with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and
+``TERM`` in the environment. It took 73 min 46 s, of which the first 12 minutes shared the
+machine with a CI run, and exited 0. It rebuilt release 1.0.1, the release 1.1 ECO, the
+grade and the release 1.3 ECO on the grade's database, with the views of all four, and ran
+the four sign-off configurations whole and the project's own checks on each layout. The
+DEF files of release 1.0.1, of the grade and of release 1.3 are byte for byte those of the
+builds that the record runs judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Step
+     - Release 1.0.1 (``flow_counter``)
+     - Release 1.1 (``flow_counter_eco``)
+     - Release 1.2.1 (``flow_counter_1250``)
+     - Release 1.3 (``flow_counter_1250_eco``)
+   * - Sign-off command
+     - SIGNOFF PASS, 30 checks with ``lock``, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 7 of 7, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 4 of 4, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 18 of 18, ``goals`` 9 of 9, ``record`` 20 of 20
+   * - Clock check
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+   * - SLVT share
+     - 2.3%
+     - 2.2%
+     - 3.0%
+     - 3.0%
+   * - Switchover on the layout
+     - 192 passed
+     - 192 passed
+     - 192 passed
+     - 192 passed
+   * - Four-state run, scan shift
+     - 26, 39 passed
+     - 26, 39 passed
+     - 26, 39 passed
+     - 26, 39 passed
+   * - Power, ``func_high`` at TT
+     - not part of the target
+     - within 0.4% of the record
+     - within 0.4% of the record
+     - within 0.4% of the record
+   * - Other
+     -
+     -
+     - bench at 888.9 ps 15 of 15, drain 9.9 passes, floorplan check pass
+     - bench 23 of 23 at both clocks, drain 9.9 passes, host clears 11.1 / 12.4 passes,
+       floorplan check pass, 10 spares used and 242 left, 6 layers changed
+
+The figures equal those of the record runs: setup +37.4, +28.2, +36.0 and +36.0 ps, hold
++4.9, +5.0, +7.8 and +7.8 ps, power 39.745, 39.774, 44.550 and 44.470 mW.
 
 Release 1.2.1
 -------------

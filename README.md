@@ -16,7 +16,7 @@ The block is built in four configurations, all from this repository by `make sig
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
-| `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c221993 (record run) | SIGNOFF PASS |
+| `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
 | `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
@@ -24,8 +24,14 @@ The block is built in four configurations, all from this repository by `make sig
 Release 1.2 of the grade (f166b8e) is superseded by release 1.2.1. Its sign-off stood open
 on the bench's bound on the all-idle timeout drain, and release 1.2.1 removes the cause.
 
-The clean-checkout `make signoff` of release 1.3, with the lock present, is recorded in
-*Release notes*, *Release 1.3*, when it has run.
+`make signoff` from a clean checkout of c5a7cda, placed beside the locked sources so that
+the lock check applied, with an empty `build/` and HOME, rebuilt all four layouts, ran the
+four sign-off configurations and every one of the project's own checks, and exited 0 in
+73 min 46 s: SIGNOFF PASS on `flow_counter`, `flow_counter_eco`, `flow_counter_1250` and
+`flow_counter_1250_eco` (30, 31, 31 and 31 checks, `lock` among them), each with its
+record figures repeated, and every own check passed on each layout (*Release notes*,
+*Release 1.3*). Commits after c5a7cda change documents, add `make
+grade-eco-released-bench`, and change nothing that `make signoff` builds.
 
 `make signoff` from a clean checkout of c7cda82, with an empty `build/` and HOME, rebuilt
 the three layouts of that time, ran their sign-off configurations and every one of the
