@@ -189,6 +189,9 @@ def check_notch(design, masters, row_height, settings, report):
     dbu = design["dbu"]
     die = design["die"]
     width_share, height_share = (float(value) for value in settings["FLOOR_NOTCH"].split())
+    size = [float(value) for value in settings.get("FLOOR_NOTCH_SIZE", "").split()]
+    if size and len(size) != 2:
+        raise Unreadable(f"FLOOR_NOTCH_SIZE is '{settings['FLOOR_NOTCH_SIZE']}', not a width and a height")
     placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"
                  and box[2] >= die[2] and box[3] >= die[3]]
     if not report.check(len(placement) == 1, "no placement blockage in the upper right corner"):
@@ -196,8 +199,14 @@ def check_notch(design, masters, row_height, settings, report):
     notch = placement[0]
     share_x = (die[2] - notch[0]) / (die[2] - die[0])
     share_y = (die[3] - notch[1]) / (die[3] - die[1])
-    report.check(abs(share_x - width_share) < 0.01 and abs(share_y - height_share) < 0.01,
-                 f"notch is {share_x:.3f} x {share_y:.3f} of the box, not {width_share} x {height_share}")
+    if size:
+        # A notch of fixed size holds a neighbour's array, which must fit to the grid's nanometre.
+        width, height = ((die[2] - notch[0]) / dbu, (die[3] - notch[1]) / dbu)
+        report.check(abs(width - size[0]) < 0.001 and abs(height - size[1]) < 0.001,
+                     f"notch is {width:.3f} x {height:.3f} um, not {size[0]:.3f} x {size[1]:.3f}")
+    else:
+        report.check(abs(share_x - width_share) < 0.01 and abs(share_y - height_share) < 0.01,
+                     f"notch is {share_x:.3f} x {share_y:.3f} of the box, not {width_share} x {height_share}")
     for layer in [f"M{index}" for index in range(1, 8)]:
         covered = [box for kind, box in design["blockages"] if kind == layer and box[0] <= notch[0]
                    and box[1] <= notch[1] + row_height and box[2] >= notch[2] and box[3] >= notch[3]]

@@ -1,4 +1,4 @@
-include = ["signoff/flow_counter.limits.toml", "signoff/flow_counter_common.toml"]
+include = ["signoff/flow_counter.limits.toml", "signoff/flow_counter_common.toml", "signoff/flow_counter_sources.toml"]
 design = "design.json"
 
 [vars]

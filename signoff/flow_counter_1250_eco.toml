@@ -1,4 +1,4 @@
-include = ["signoff/flow_counter_1250.limits.toml", "signoff/flow_counter_common.toml"]
+include = ["signoff/flow_counter_1250.limits.toml", "signoff/flow_counter_common.toml", "signoff/flow_counter_sources.toml"]
 name = "flow_counter_1250_eco"
 design = "build/grade_eco/design.json"
 
