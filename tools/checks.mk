@@ -53,11 +53,12 @@ switchover:
 # FOUR-STATE RUN
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
 FOUR_STATE_SOURCES ?= $(CHECKS_SOURCES)
+FOUR_STATE_BENCH ?= tests/system/four_state_tb.sv
 
 four-state:
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(FOUR_STATE_SOURCES) tests/system/four_state_tb.sv > $(FOUR_STATE_DIR)/files.f
+	printf '%s\n' $(FOUR_STATE_SOURCES) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/files.f
 
 	status=0; \
 	poppy sim -f $(FOUR_STATE_DIR)/files.f --top four_state_tb --seed 1 $(POPPY_OPTIONS) +seed=1 \

@@ -126,7 +126,8 @@ derivative-switchover-layout: $(DERIV_DESIGN)
 	  CHECKS_MODEL_DIR=$(DERIV_SOURCE)/model LAYOUT_SWITCH_PACKAGE=$(DERIV_SOURCE)/rtl/flow_counter_pkg.sv
 
 derivative-four-state: $(DERIV_DESIGN)
-	$(MAKE) --no-print-directory four-state CHECKS_DIR=$(DERIV_CHECKS_DIR) FOUR_STATE_SOURCES="$(DERIV_SOURCES)"
+	$(MAKE) --no-print-directory four-state CHECKS_DIR=$(DERIV_CHECKS_DIR) FOUR_STATE_SOURCES="$(DERIV_SOURCES)" \
+	  FOUR_STATE_BENCH=$(DERIV_SOURCE)/tests/system/four_state_tb.sv
 
 derivative-scan-shift: $(DERIV_DESIGN)
 	$(DERIV_MAKE) scan-shift CHECKS_DIR=$(DERIV_CHECKS_DIR)
