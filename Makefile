@@ -15,6 +15,7 @@ include tools/power.mk
 include tools/views.mk
 include tools/risks.mk
 include tools/eco_release.mk
+include tools/eco_drain.mk
 include tools/grade.mk
 include tools/grade_checks.mk
 include tools/grade_eco.mk
