@@ -4,6 +4,7 @@ VIEWS_THREADS ?= 2
 VIEWS_COMMITTED ?= views
 VIEWS_SWITCHOVER_RECORD ?= runs/switchover_record.txt
 VIEWS_CONSTRAINT_DIR ?= constraints
+VIEWS_NOTCH_PROBE ?= 118.000 129.000 119.000 130.000
 VIEWS_WORK = $(VIEWS_DIR)/work
 
 VIEWS_CORNERS := SS TT FF
@@ -105,7 +106,7 @@ views: $(VIEWS_DEF) $(VIEWS_RESULTS)/6_final.gds $(FLOW_MACRO_LIB)
 	python3 scripts/views/check_abstract.py --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/flow_counter.lef
 
 	# The check must refuse an abstract with an obstruction in the notch.
-	sed 's/^    LAYER OVERLAP ;/    LAYER M3 ;\n      RECT 118.000 129.000 119.000 130.000 ;\n&/' \
+	sed 's/^    LAYER OVERLAP ;/    LAYER M3 ;\n      RECT $(VIEWS_NOTCH_PROBE) ;\n&/' \
 	  $(VIEWS_DIR)/flow_counter.lef > $(VIEWS_WORK)/notch_obstructed.lef
 	! python3 scripts/views/check_abstract.py --def $(VIEWS_DEF) --lef $(VIEWS_WORK)/notch_obstructed.lef \
 	  > $(VIEWS_WORK)/notch_obstructed.log
