@@ -20,6 +20,7 @@ include tools/grade.mk
 include tools/grade_checks.mk
 include tools/grade_eco.mk
 include tools/derivative.mk
+include tools/derivative_checks.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib

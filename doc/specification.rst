@@ -1111,7 +1111,8 @@ The four risks of the requirements are met where the plan places them.
 The 1.25 GHz grade adds its own. In release 1.2.1 the all-idle drain held its 16 passes
 only while no eviction records shared the stream, and with a host that reads and clears
 each flow as its timeout arrives it took 19.9 passes at 800 ps. Release 1.3 closes that
-risk at 11.1 passes at 800 ps and 12.4 at 888.9 ps (section *Late sweeper records*). What remains in release 1.3:
+risk at 11.1 passes at 800 ps and 12.4 at 888.9 ps (section *Late sweeper records*).
+What remains in release 1.3:
 
 * Bunched free slots (R54, open). With all 128 free slots of a bank in cycles 0 to 127
   and records owed, the pace waits on the stream and the bank reaches only about row 86
@@ -1129,9 +1130,9 @@ risk at 11.1 passes at 800 ps and 12.4 at 888.9 ps (section *Late sweeper record
   sink that takes a word on every other ``clk_dma`` cycle gives a drain of 9.4 passes at
   800 ps and 9.5 at 888.9 ps, and 13.1 and 11.5 with host clears. A sink that stalls stops
   the stream, the pass runs on and refuses the rows that find the queue full, and the last
-  timeout comes later. No record is lost. * Queue margin (R59). At the threshold of 25 the
-  queue peaks at 31 of 32 while the stream moves, a margin of one record. The threshold is
-  the largest that leaves no refusal.
+  timeout comes later. No record is lost.
+* Queue margin (R59). At the threshold of 25 the queue peaks at 31 of 32 while the stream
+  moves, a margin of one record. The threshold is the largest that leaves no refusal.
 
 Verification
 ------------

@@ -4,7 +4,8 @@
 Reads the probe's DRAIN lines and the bench's own lines of the workload run, and prints for
 each sweep pass after the load: the timeouts granted, the requests refused, the rows that
 got a grant (by position within the pass), the peak occupancy of the timeout queue and the
-FIFO, and the cycle of the pass in which the queue first held QUEUE_DEPTH records. A log
+FIFO in the traced cycles, the cycle of the pass in which the queue first held QUEUE_DEPTH
+records, and the queue's peak over every cycle of the pass. A log
 without the probe's lines, the load's end or the drain figure fails.
 """
 import argparse
@@ -44,6 +45,8 @@ def main():
                 entry[kind.lower() + "_map"] = fields[3]
             elif kind in ("QUEUE", "FIFO"):
                 entry[kind.lower()] = [int(value) for value in fields[3:]]
+            elif kind == "PEAK":
+                entry["peak"] = int(fields[3])
             else:
                 fail(f"unread probe line: {line.strip()}")
     if not passes:
@@ -51,20 +54,22 @@ def main():
     if load_end_ps is None or drained is None:
         fail(f"{args.log} has no load_end_ns figure or no drain figure")
     print(f"drain: every idle flow timed out within {drained} passes")
-    print("pass  grants  refused  rows granted (0..{0})  queue peak  first full (cycle)  fifo peak".format(args.rows - 1))
+    print("pass  grants  refused  rows granted (0..{0})  queue peak  first full (cycle)  fifo peak"
+          "  queue peak, every cycle".format(args.rows - 1))
     for number in sorted(passes):
         entry = passes[number]
         if "start_ps" not in entry or entry["start_ps"] < load_end_ps:
             continue
         if entry["grants"] == 0 and entry["refused"] == 0:
             continue
-        for key in ("grants_map", "queue", "fifo"):
+        for key in ("grants_map", "queue", "fifo", "peak"):
             if key not in entry:
                 fail(f"pass {number} lacks its {key} line")
         granted_rows = entry["grants_map"][:args.rows]
         full = [4 * index for index, value in enumerate(entry["queue"]) if value >= QUEUE_DEPTH]
         print(f"{number:4d}  {entry['grants']:6d}  {entry['refused']:7d}  {granted_rows}  "
-              f"{max(entry['queue']):10d}  {full[0] if full else '-':>18}  {max(entry['fifo']):9d}")
+              f"{max(entry['queue']):10d}  {full[0] if full else '-':>18}  {max(entry['fifo']):9d}"
+              f"  {entry['peak']:23d}")
 
 
 if __name__ == "__main__":

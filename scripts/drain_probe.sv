@@ -1,7 +1,8 @@
 // Measurement probe for the all-idle timeout drain (run record of release 1.2.1).
 // Bound into flow_counter next to the locked bench, it changes nothing in the design and
 // prints, for each sweep pass, the grants of the timeout queue by row, the cycles in which
-// a sweeper asked and was refused, and the occupancy of the timeout queue and the FIFO.
+// a sweeper asked and was refused, the occupancy of the timeout queue and the FIFO, and the
+// queue's peak over every cycle of the pass.
 // scripts/drain_figures.py reads its lines.
 `timescale 1ps / 1ps
 module drain_probe
@@ -31,6 +32,7 @@ module drain_probe
   int queue_trace [TRACE_CYCLES];
   int fifo_trace [TRACE_CYCLES];
   int requested_row [NUM_BANKS];
+  int queue_peak = 0;                  // every cycle of the pass, not only the traced ones
   longint pass_start_ps = 0;
 
   function automatic int row_of_record(input logic [RECORD_BITS-1:0] record);
@@ -69,6 +71,7 @@ module drain_probe
       $display("DRAIN QUEUE %0d%s", pass_number, queue_line);
       $display("DRAIN FIFO %0d%s", pass_number, fifo_line);
     end
+    $display("DRAIN PEAK %0d %0d", pass_number, queue_peak);
   endtask
 
   always @(posedge clk) begin
@@ -80,12 +83,16 @@ module drain_probe
         pass_number++;
         pass_start_ps = longint'($time);
         cycle = 0;
+        queue_peak = 0;
         foreach (granted[row]) begin
           granted[row] = 0;
           refused[row] = 0;
         end
       end else begin
         cycle++;
+      end
+      if (int'(queue_count) > queue_peak) begin
+        queue_peak = int'(queue_count);
       end
       if (cycle < TRACE_CYCLES) begin
         queue_trace[cycle] = int'(queue_count);

@@ -191,9 +191,10 @@ The records of every run that decided something are in `runs/`, with the table i
 | `flow/` | floorplan, power grid, scan, clock tree, routing and ECO scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the view generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `eco/` | the release 1.1 ECO: RTL and test patch, register list, cone copy and layout stages |
+| `eco/` | the release 1.1 ECO (RTL and test patch, register list, cone copy and layout stages), and the release 1.3 metal-only ECO of the grade (`eco/release_1_3.patch` with the RTL and test changes, `eco/release_1_3/` with the spare-cell, routing, splice and load scripts, `eco/tests/` with the pace bench) |
 | `grade_1250/` | the 1.25 GHz grade: its patch of the RTL (the sweep pace), constraints, flow settings and design description, its spare-cell and placement hooks, its ECO margin and its pace bench (`grade_1250/tests/`) |
-| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), of release 1.1 in `views/release_1_1` and of the grade in `views/release_1_2_1` |
+| `derivative_8bank/` | the eight-bank derivative (release 1.4): its patch (eight banks in the RTL, bench, model and tests, the sign-off run list, the outline with a notch of fixed size and stacked head pairs, the spare clusters) and its ECO margin |
+| `views/` | committed hand-off views of release 1.0.1 (Liberty, SDC per mode, pin order, manifest), of release 1.1 in `views/release_1_1`, of the grade in `views/release_1_2_1`, of release 1.3 in `views/release_1_3` and of the derivative in `views/release_1_4` |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
 | `runs/` | runs table, run records, layout pictures and the switchover record |
@@ -211,22 +212,30 @@ The test command, which CI runs (`.ci/run` installs the packages first):
 
 It runs the sign-off command's lock, design, bench, mutants and coverage checks, the
 unit benches, the reference-model tests, the design and bench checks, model tests and unit
-benches of the patched release 1.1 copy (`make eco-check`), synthesis, the layout flow through placement
-(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), the equivalence proof of the placed netlist against the
-RTL, the sign-off command's early constraint run on the placed layout, and the floorplan
-and scan check. For the grade, `make grade-ci` adds its design and bench checks at 800 ps,
-its unit benches and the pace bench, and its synthesis, placement, equivalence proof,
-early run and floorplan check.
+benches of the patched release 1.1 copy (`make eco-check`), synthesis, the layout flow
+through placement (which stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed
+netlist against the RTL, the sign-off command's early constraint run on the placed layout,
+and the floorplan and scan check. For the grade, `make grade-ci` adds its design and bench
+checks at 800 ps, its unit benches and the pace bench, and its synthesis, placement,
+equivalence proof, early run and floorplan check. `make grade-eco-check` adds the release
+1.3 pace bench and the design and bench checks of the release 1.3 copy. For the
+derivative, `make derivative-ci` adds the design and bench checks, model tests, unit
+benches and pace bench of its copy, and its synthesis, placement, equivalence proof, early
+run and floorplan check.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the layout of
-release 1.0.1 through routing and its post-route ECO stage, the release 1.1 ECO on that
-database (`make eco-layout`), the grade's synthesis and layout (`make grade-route`), the
-hand-off views of all three, the whole sign-off run of each configuration, and the
-project's own checks on each layout (`clock-check`, `slvt-share`, `switchover-layout`,
-`four-state`, `scan-shift`, `make eco-checks`, which adds `func_high` power, and
-`make grade-checks`, which adds the timeout drain and the bench at 888.9 ps, with the
-grade's floorplan check). It fails if any of them fails.
+`make signoff` rebuilds everything from a clean checkout, in five configurations:
+
+| configuration | built by | own checks |
+|---|---|---|
+| `flow_counter` (release 1.0.1) | synthesis, layout through routing and the post-route ECO stage (`make route`), `make views` | `clock-check`, `slvt-share`, `switchover-layout`, `four-state`, `scan-shift` |
+| `flow_counter_eco` (release 1.1) | the ECO on release 1.0.1's database (`make eco-layout`), `make eco-views` | `make eco-checks`, which adds `func_high` power |
+| `flow_counter_1250` (release 1.2.1) | the grade's synthesis and layout (`make grade-route`), `make grade-views` | `make grade-checks` (with the timeout drain and the bench at 888.9 ps), `make grade-floorplan-check` |
+| `flow_counter_1250_eco` (release 1.3) | the metal-only ECO on the grade's database (`make grade-eco-layout`), `make grade-eco-views` | `make grade-eco-checks` (with the bench at both clocks, the floorplan and spare cells, and the masks) |
+| `flow_counter_8bank` (release 1.4) | the derivative's synthesis and layout (`make derivative-route`), `make derivative-views` | `make derivative-checks` (with power in every mode, the drains, the floorplan, the feed points and the spare cells) |
+
+It runs the whole sign-off of each configuration and every own check, each whatever the
+others gave, and fails if any of them fails.
 
 Other targets: `make views` (the hand-off views into `build/views/`), `make eco-views`
 (those of release 1.1 into `build/eco/views/`), `make grade-views` (those of the grade into
