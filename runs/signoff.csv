@@ -51,6 +51,24 @@ flow_counter_1250_eco,setup_slack_ns,0.035979
 flow_counter_1250_eco,synth_cells,22247
 flow_counter_1250_eco,timed_endpoints,43010
 flow_counter_1250_eco,wire_length_um,192895
+flow_counter_8bank,bench_host_clears_drain_passes,8.5
+flow_counter_8bank,bench_load_end_ns,14473
+flow_counter_8bank,bench_load_start_ns,251
+flow_counter_8bank,bench_sweep_cycles,2048
+flow_counter_8bank,bench_update_rate_pct,93.75
+flow_counter_8bank,cell_area_um2,3813.91
+flow_counter_8bank,core_area_um2,13186
+flow_counter_8bank,die_area_um2,13689.7
+flow_counter_8bank,excepted_endpoints,320
+flow_counter_8bank,exceptions,11
+flow_counter_8bank,hold_slack_ns,0.005453
+flow_counter_8bank,max_delays_ns,0.889
+flow_counter_8bank,period_ns,0.8889
+flow_counter_8bank,power_mw,32.446
+flow_counter_8bank,setup_slack_ns,0.103129
+flow_counter_8bank,synth_cells,19008
+flow_counter_8bank,timed_endpoints,38366
+flow_counter_8bank,wire_length_um,150819
 flow_counter_eco,bench_load_end_ns,14473
 flow_counter_eco,bench_load_start_ns,251
 flow_counter_eco,bench_sweep_cycles,2035
