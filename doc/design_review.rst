@@ -16,7 +16,12 @@ came from a review of the release 1.3 plan (the pace that waits on the record pa
 R56 and R57 from the review of the change itself, which was given the requirements, the
 specification, the RTL patch and the plan of the metal-only change before the RTL was
 committed, and which ran the testbench, the pace unit bench and a probe of its own. R58 to
-R60 came from the measurements and the benches of that change.
+R60 came from the measurements and the benches of that change. R61 to R63 came from a
+review of the plan of the eight-bank derivative (release 1.4), which was given the
+requirements, the plan and the released specification, RTL and run records, and which
+recomputed the area and power targets, the foot, the utilization, the feed points, the
+clock reach, the chains, the hash and the sweep bound and found them to close. R64 came
+from the derivative's bench.
 
 Testbench runs are named by their ``+test`` value. The update pipeline model
 and the record path model are described in *Model checking*.
@@ -549,3 +554,53 @@ and the record path model are described in *Model checking*.
      - None needed. Synthesis stops on them (seen with a threshold of 26 and
        a floor of 32), and the pace unit bench catches a threshold of 28.
      - synthesis, ``pace_tb``
+   * - R61
+     - The head above the foot has 57.2 µm of rows, less than two stacked
+       macros (67.4 µm). Two head pairs stacked against the notch reach about
+       10 µm below the inner corner, every match pin faces the back of a
+       macro, and the input register and update core no longer fit at the
+       corner.
+     - moderate
+     - The head's pairs stand stacked against the head's left edge, as banks 8
+       and 9 did in release 1.0.1, which leaves the corner open. A box about
+       1 µm wider with both pairs on the top edge is the alternative, not
+       needed.
+     - *Layout of the eight-bank derivative*: 25.9 µm of rows beside the
+       notch edge, input register 5.2 µm from the match pins, farthest macro
+       pin edge 93.9 µm from the corner
+   * - R62
+     - The outline script derived the notch from its 0.35 share (36.5 µm at
+       this width, too narrow for the TCAM), and the floorplan check failed at
+       a share of 0.401.
+     - moderate
+     - The notch keeps the TCAM's 41.796 × 58.320 µm (``FLOOR_NOTCH_SIZE``),
+       and the outline script and the floorplan check take that size.
+     - ``make derivative-floorplan-check``, seen to fail on a notch 1 µm
+       narrower
+   * - R63
+     - The plan asked for the pace constants to be derived again for eight
+       sweepers, but the threshold of 25, the 32-cycle window and the floor of
+       16 depend on neither the bank count nor the clock. The plan also said
+       that an idle pass creates up to 1,024 timeouts, where the queue's one
+       grant a cycle gives about 128, so the drain needs at least 8 passes.
+     - moderate
+     - Release 1.3's constants kept, the drain figures measured again, the
+       sentence corrected.
+     - ``make derivative-timeout-drain`` and ``derivative-drain-figures``:
+       drain 7.9 passes, host clears 9.1, queue peak 29 of 32, every sink's
+       longest pass 2,048 cycles
+   * - R64
+     - The sign-off takes twelve bench runs. The released twelve with
+       ``host_clears`` (which gives the host-clears goal) leave no place for
+       the slow-sink run that catches the floor mutant, and no released run
+       is redundant.
+     - minor
+     - The derivative's twelve take the slow-sink run in place of
+       ``sweep_bound``. It makes that run's pass bound, complete passes and
+       valid-flow checks and its ``sweep_cycles`` figure. Two of its checks are
+       made only outside the twelve, in ``make derivative-timeout-drain``: the
+       pass starts within 24 cycles of ``SWEEP_PERIOD`` under load, and the
+       last bank granted again by the round robin with no other requester.
+     - mutant run of the record run (floor mutant caught), ``make
+       derivative-timeout-drain``
+

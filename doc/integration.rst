@@ -200,6 +200,99 @@ No spare flop is used. The two window flags take the two flops of release 1.2.1'
 counter, which the new pace leaves without use, and they stay on scan chain 6 where those
 flops were, so the chains are those of release 1.2.1.
 
+Eight-bank derivative
+---------------------
+
+The derivative ``flow_counter_8bank`` (release 1.4) holds the same 1,024 flows in eight
+register files, with release 1.3's function at release 1.0.1's clocks, modes, ports,
+constraints and budgets. It is laid out anew in a smaller L, so it does not take the slot
+of releases 1.0.1 to 1.3: a top that places it needs its own outline, pin places and feed
+points, which this section and ``views/release_1_4`` give. Its hand-off views are built by
+``make derivative-views``, with the switchover record
+``runs/derivative_8bank_switchover_record.txt``. The figures below come from its record
+run and from ``make derivative-checks`` on the same layout (*Layout of the eight-bank
+derivative*).
+
+The box is 105.192 × 130.140 µm, 14.364 µm narrower than release 1.0.1's, and the notch
+runs from (63.396, 71.820) µm to the upper right corner. It keeps the TCAM's
+41.796 × 58.320 µm, so the notch is 39.7% of the width instead of 35%. The pins keep their
+edges, layers and order:
+
+* The match pins keep their places relative to the notch's inner corner
+  (``match_data[0]`` at 0.114 µm left of the notch edge and 1.008 µm above the corner),
+  so the neighbour's side of the interface is that of release 1.0.1.
+* The record stream is on the left edge at the same heights, y = 29.7 to 42.2 µm.
+* The bottom pins are centred on ``clk_hi`` at x = 45.228 µm (52.092 µm in release
+  1.0.1), below the L's centroid.
+
+Mean clock arrival at the port registers from the clock pin, in ps, by the record run:
+
+=========================  =====  =====  =====
+Clock, mode                SS     TT     FF
+=========================  =====  =====  =====
+``clk_hi``, ``func_high``  215.4  163.9  136.7
+``clk_lo``, ``func_low``   218.5  166.4  138.9
+``clk_dma``, functional    116.8  87.9   72.3
+``scan_clk``, shift        219.2  167.8  141.1
+=========================  =====  =====  =====
+
+``make derivative-clock-check`` reads a ``clk_core`` skew of 36.6 ps at SS in both modes,
+with insertion of 222.0 to 258.6 ps from ``clk_hi`` and 224.9 to 261.5 ps from
+``clk_lo``, and ``clk_dma`` at 3.7 ps of skew and 125.2 to 128.9 ps of insertion. The
+shortest ``clk_core`` phase on the final netlist is 444.2 ps at SS and at FF, against
+444 ps, with the switch done within 3.80 ``clk_lo`` cycles.
+
+The grid is release 1.0.1's strap plan on the new box. The top's M8 straps, every 20 µm
+for each net, cross the block's M7 straps at these feed points:
+
+======  ====================================  =============================  ======
+Net     M8 strap heights (µm)                 M7 strap x (µm)                Points
+======  ====================================  =============================  ======
+VDD     5, 25, 45, 65                         4.316 + 10.8 k, k = 0 to 9     40
+VDD     85, 105, 125                          4.316 + 10.8 k, k = 0 to 5     18
+VSS     15, 35, 55                            3.132 + 10.8 k, k = 0 to 9     30
+VSS     75, 95, 115                           3.132 + 10.8 k, k = 0 to 5     18
+======  ====================================  =============================  ======
+
+Static IR drop from those points is 0.87% on VDD and 1.61% on VSS at 32.45 mW. Power at
+TT by ``make derivative-power``, the register files at the specification's 3 mW each:
+
+==============  ========  =====  ==============
+Mode            Total     Logic  Register files
+==============  ========  =====  ==============
+``func_high``   32.47 mW  8.47   24.00
+``func_low``    21.73 mW  5.73   16.00
+``scan_shift``  4.47 mW   2.33   2.13
+==============  ========  =====  ==============
+
+The eight core chains hold 740 flops each, the last 736, and the DMA chain 71.
+``scan_out`` is true on the chains of even length and inverted on the DMA chain
+(``make derivative-scan-shift``). The scan description is the derivative's own
+``flow_counter_scan_chains.txt``.
+
+What the host sees of the sweepers is release 1.3's, with eight flows in a row instead of
+up to ten. When every flow goes idle at once, the last timeout comes 7.9 passes later at
+888.9 ps, about 15.4 µs at a ``SWEEP_PERIOD`` of 2,200, and 9.1 passes later with a host
+that reads and clears each flow as its timeout arrives. Every pass ends within 2,048
+cycles at full load with any of the bench's sinks.
+
+The derivative carries 216 spare cells, six clusters of the grade's mix, named and tied
+as in the grade:
+
+=======  ==============  ==================================================
+Cluster  Point (µm)      Beside
+=======  ==============  ==================================================
+0        19.30, 106.00   banks 4 and 5
+1        19.30, 72.00    banks 6 and 7
+2        85.70, 36.00    banks 0 to 3
+3        50.00, 55.00    the update core
+4        14.00, 34.00    the FIFO, the stream output and the timeout queue
+5        38.00, 19.00    the eviction queue
+=======  ==============  ==================================================
+
+The list with each cell's place is ``spare_cells.txt`` in the derivative's results. None
+is used.
+
 Outline and notch
 -----------------
 

@@ -16,7 +16,7 @@ which runs on ``clk_hi`` or ``clk_lo`` as ``rate_select`` chooses.
      - Meaning
    * - ``NUM_BANKS``
      - 10
-     - counter banks of 128 flows, legal 6 to 10
+     - counter banks of 128 flows, legal 6 to 10 (8 in the derivative of release 1.4)
    * - ``SCAN_CHAINS``
      - 9
      - scan chains, eight for the core and one for the DMA domain
@@ -493,7 +493,8 @@ on wait. Even then a row is freed at least every 16 cycles. With a free slot in 
 consecutive cycles a pass ends within 2,200 core cycles of its start at any sink rate, and
 that windowed rule is what the grade needs. A pass that is still running when the next one
 starts is not paced. Release 1.2.1 visited row r of 32 or more from 32 + 3 × (r − 32)
-cycles after the pass start.
+cycles after the pass start. The eight-bank derivative of release 1.4 paces its passes as
+release 1.3 does, at 888.9 ps.
 
 A flow's timeout is queued at the ``AGE_LIMIT``-th counted visit after its
 last update. A visit is not counted when it is cancelled or not granted.
@@ -506,7 +507,9 @@ When all 1,024 flows go idle together, about 100 timeouts leave per pass and
 the last can come about 10 passes late. In the 1.25 GHz grade from release
 1.3 every row with an idle flow gives one timeout a pass, and the last comes
 9.9 passes late at 800 ps and at 888.9 ps, or 11.1 and 12.4 passes late when
-the host reads and clears each flow as its timeout arrives. When one row is
+the host reads and clears each flow as its timeout arrives. In the eight-bank derivative
+every row holds eight flows, and the last timeout comes 7.9 passes late, or 9.1 with host
+clears. When one row is
 uncorrectable in every bank, the sweepers' error records leave one per pass, and
 the last can come ``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
 section *Late sweeper records*.

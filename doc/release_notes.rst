@@ -1,6 +1,86 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is an eight-bank derivative of the block, ``flow_counter_8bank``, laid out
+anew in a smaller L for area and power. It has release 1.3's function at release 1.0.1's
+clocks, modes, ports and constraints. Releases 1.0.1 to 1.3 stay built and signed off.
+
+Changes
+~~~~~~~
+
+* Eight register files instead of ten, with the hash bank = f[2:0] xor f[5:3] xor f[8:6],
+  row = f[9:3], so that every entry holds one flow (*Specification*, section *Eight-bank
+  derivative*). The sources are a copy that ``make derivative-source`` builds from the
+  locked RTL with the release 1.1 patch, the RTL part of the grade's patch, the release
+  1.3 patch and ``derivative_8bank/derivative_8bank.patch``, which changes the bank count
+  in the RTL, bench, model and tests, and the outline and spare cells in the flow
+  settings.
+* The outline is a 105.192 × 130.140 µm box less the unchanged 41.796 × 58.320 µm notch
+  (*Floorplan of the eight-bank derivative*). The die is 13,689.7 µm², 12.0% below release
+  1.0.1's, and the L 14.2% below.
+* The match pins keep their places relative to the notch's inner corner. The other pins
+  keep their edges and order, at new places along the bottom edge. The feed points of
+  the top's M8 straps are new (*Integration notes*, *Eight-bank derivative*).
+* 216 spare cells in six clusters, for later metal-only changes.
+* The sign-off's twelve bench runs take the slow-sink run in place of ``sweep_bound``,
+  which now runs in ``make derivative-timeout-drain`` (R64).
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+Records, their order rules, the stream and every port behave as in release 1.3. The
+all-idle drain takes 7.9 passes at 888.9 ps, and 9.1 with a host that reads and clears
+each flow as its timeout arrives, within the bench's 16. A pass ends within 2,048 cycles
+at full load with the sink full, half-rate, slow, stalled or in DMA reset. The hand-off
+views are in ``views/release_1_4``.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_8bank`` (sources of 7c687fc, figures committed in
+2452051) and ``make derivative-checks`` on its layout (*Layout of the eight-bank
+derivative*):
+
+* die 13,689.7 µm² (goal 13,800), power 32.45 mW in ``func_high`` at TT (goal 34.0),
+  21.73 mW in ``func_low`` and 4.47 mW in ``scan_shift``
+* setup at SS +103.1 ps in ``func_high``, +235.6 ps in ``func_low``, +335.3 ps in
+  ``scan_shift``, hold at FF +5.5 ps
+* ``clk_core`` skew 36.6 ps and insertion up to 258.6 / 261.5 ps, ``clk_dma`` 3.7 / 128.9
+  ps, SLVT 3.7%
+* IR drop 0.87% on VDD and 1.61% on VSS
+* shortest ``clk_core`` phase 444.2 ps against 444 ps at SS and FF, 192 of 192 switchover
+  checks, the switch within 3.80 ``clk_lo`` cycles
+* nine scan chains flushed (eight of 740 and 736, DMA 71), four-state run 26 passed
+* coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 caught (1 and 100
+  survive, the release's known two)
+* 19,008 cells after synthesis (the sign-off's count), 3,814 µm² of cells, 150,819 µm of
+  wire, 0 routing violations
+* host-clears drain 8.5 passes in the sign-off's run, update rate 93.75%, longest sweep
+  2,048 cycles
+
+Open items
+~~~~~~~~~~
+
+* Two checks of ``sweep_bound`` run only outside the sign-off's twelve, in ``make
+  derivative-timeout-drain``: pass starts within 24 cycles of ``SWEEP_PERIOD`` under load,
+  and the last bank granted again with no other requester (R64).
+* With eight banks ``sweep_sink`` traces three passes, and its check that a row still owes
+  two timeouts at the end of the traced passes holds with no margin.
+* In two other mutant draws of the derivative's bench (``--seed 2`` and ``3``), run outside
+  the sign-off, five mutants survived: 30, 105 and 110, and 5 and 93. Mutant 105 holds
+  ``pass_pending || pass_start`` at 0 where bank 1's sweeper ends a pass, so a pass start
+  that came while that pass was still running is dropped. No run makes a pass of bank 1
+  late, so none can catch it, and the bench may not gain a run in this release. The other
+  four were not analysed.
+* Paths into and out of the register files, their power and the IR drop rest on the
+  typical-only view. The worst setup path reads a register file. The shortest
+  ``clk_core`` phase keeps 0.2 ps, as in release 1.0.1.
+* R54, R57 and R59 of release 1.3 hold. The queue's peak in the derivative's drain is 29
+  of 32.
+
 Release 1.3
 -----------
 
@@ -480,6 +560,13 @@ Open items
   often.
 * The ECO's copy of the round-robin choice is the worst setup path, 9.2 ps shorter in
   slack than the worst path of 1.0.1.
+* Found later, in the review of release 1.3: with a host that sends a read-and-clear for
+  each flow as its timeout arrives, release 1.1 does not drain the idle table within the
+  testbench's 16 passes at its own 1.125 GHz clock. ``make eco-drain-clears`` (at
+  4eb42d6) runs the host-clears copy of the bench on the final netlist of release 1.1's
+  layout, without delays, and on its RTL: the last idle flow timed out after 20.8 passes
+  on both, and 96 of the 1,024 flows were still waiting at 16 passes. Release 1.4 carries
+  the fix, release 1.3's pace.
 
 Release run
 ~~~~~~~~~~~

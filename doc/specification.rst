@@ -1134,6 +1134,56 @@ What remains in release 1.3:
 * Queue margin (R59). At the threshold of 25 the queue peaks at 31 of 32 while the stream
   moves, a margin of one record. The threshold is the largest that leaves no refusal.
 
+Eight-bank derivative
+---------------------
+
+Release 1.4 (``flow_counter_8bank``) is release 1.3's function at the base clocks with
+eight banks, for area and power. Everything not named here is as in the sections above:
+the ports, the modes, the clocks (``clk_hi`` 888.9 ps, ``clk_lo`` 1333.3 ps, ``clk_dma``
+2000 ps, ``scan_clk`` 10 ns), the constraints and budgets, the counts-left bit of release
+1.1, the record-path pace of release 1.3 with its constants, the queues of 32, the FIFO of
+8, the records and their order rules, one update per core cycle, the one-cycle accumulate
+loop and the bank write within 8 cycles.
+
+* **Banks and hash.** ``NUM_BANKS`` is 8, with bank = f[2:0] xor f[5:3] xor f[8:6] and
+  row = f[9:3] (section *Hash*). Every row of every bank holds exactly one of the 1,024
+  flows, and every 10-bit index has a place. A pass still visits 128 rows in every bank, so
+  the full-load sweep bound stays 2,055 cycles.
+* **Drain.** The timeout queue grants one timeout a row in a pass, and each row holds eight
+  flows, so an all-idle drain takes at least eight passes. The bench measures 7.9 passes
+  from the flows going idle, 9.1 with a host that reads and clears each flow as its
+  timeout arrives (8.5 in the sign-off's run of ``host_clears``), and a timeout queue peak
+  of 29 of 32 (``make derivative-timeout-drain`` and ``derivative-drain-figures``). The
+  longest pass is 2,048 cycles with the sink full, half-rate, on every 12th cycle, stalled
+  and in DMA reset, at full load, and at most 1,567 cycles at zero load.
+* **Outline.** A 105.192 × 130.140 µm box less the notch, which keeps the neighbouring
+  TCAM's 41.796 × 58.320 µm whatever the box. The foot's two stacked pairs set the height
+  as in release 1.0.1, and 54% starting utilization over the first synthesis (scan flops
+  and spare cells included) and the eight macros set the width. The die area is
+  13,689.7 µm², 12.0% below release 1.0.1's, and the L 11,252.2 µm², 14.2% below. The
+  outline and the derivative's RTL were frozen once its first full pass was routed
+  (e37156c).
+* **Macros.** Banks 0 to 3 stand in the foot as in release 1.0.1. Banks 4 to 7 stand as
+  two facing pairs stacked against the head's left edge, which leaves the inner corner to
+  the input register and the update core. The farthest pin edge is 93.9 µm from the
+  corner.
+* **Pins.** The match pins keep their places relative to the notch's inner corner, the
+  record stream stays on the left edge and the clocks, resets and scan on the bottom edge
+  in release 1.0.1's order, centred under the L's centroid.
+* **Spare cells.** 216 in six clusters of 36, by the head's two channels, the foot's
+  channel, the update core, the record path and the eviction queue, tied off and kept off
+  the chains as in the grade.
+* **Testbench.** The sign-off takes the slow-sink run (``sweep_sink +sink=half
+  +sink_every=12``) in place of ``sweep_bound`` (R64), so that the floor mutant is caught
+  among its twelve. ``sweep_bound`` runs in ``tb/run_bench.sh``. With eight banks
+  ``sweep_sink`` traces three passes instead of four, since a row owes seven timeouts, and
+  ends a pass at the last row, which every bank's idle flows now reach. In the sign-off's
+  mutant draw of the derivative, mutants 1 and 100 survive. They are the two faults that
+  survive in the release's draw as mutants 2 and 99 (section *Verification*).
+
+The derivative's figures against release 1.0.1 are in *Layout of the eight-bank
+derivative*.
+
 Verification
 ------------
 

@@ -1,5 +1,5 @@
 Floorplan of the eight-bank derivative
-=====================================
+======================================
 
 The derivative ``flow_counter_8bank`` holds the 1,024 flows in eight banks of one
 ``fakeregfile_128x64`` each, so every row of every bank holds exactly one flow. Its outline

@@ -11,7 +11,9 @@ release 1.1 rows are ECO runs on the routed database of release 1.0.1, whose
 hold column is the worst hold before the ECO's own repair. The grade rows are layouts of
 the 1.25 GHz grade at 800 ps, whose hold column is the worst hold before the post-route
 ECO stage. The release 1.3 rows are metal-only ECO runs on the routed database of release
-1.2.1, whose area is that of 1.2.1, since no cell changes.
+1.2.1, whose area is that of 1.2.1, since no cell changes. The derivative rows are layouts
+of the eight-bank derivative at 888.9 ps, whose hold column is the worst hold at FF before
+the post-route ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +358,33 @@ ECO stage. The release 1.3 rows are metal-only ECO runs on the routed database o
      - 0
      - 4,401
      - Metal-only ECO of release 1.3
+   * - Derivative, first synthesis at eight banks
+     - e37156c
+     - synthesis
+     - −24.8 (estimate)
+     - −467 (estimate)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 3,103
+     - Layout of the eight-bank derivative, *First synthesis*
+   * - Derivative D1, first full pass (outline derived, then frozen to the same DEF)
+     - e37156c
+     - sign-off, all modes and corners (trial)
+     - +103.1 (SS)
+     - 0
+     - +5.0 (FF, flow's extraction)
+     - 0
+     - 0
+     - 3,814
+     - Layout of the eight-bank derivative, *First routed pass* (failed only the views and the record)
+   * - Derivative D1, record run
+     - 7c687fc
+     - sign-off, all modes and corners
+     - +103.1 (SS)
+     - 0
+     - +5.0 (FF, flow's extraction)
+     - 0
+     - 0
+     - 3,814
+     - Layout of the eight-bank derivative

@@ -12,14 +12,28 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 
 ## Status
 
-The block is built in four configurations, all from this repository by `make signoff`:
+The block is built in five configurations, all from this repository by `make signoff`:
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
+| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | RELEASE_COMMIT | SIGNOFF PASS |
 | `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
 | `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
+
+Release 1.4 (*Release notes*, *Release 1.4*) is an eight-bank derivative of the block,
+`flow_counter_8bank`, with release 1.3's function at release 1.0.1's clocks, laid out anew
+in a smaller L (*Layout of the eight-bank derivative* in `runs/`, planned in *Floorplan of
+the eight-bank derivative*). Its hash puts one flow in every register-file entry, so two
+macros and about 3,200 cells fall away. The die is 13,689.7 µm² against 15,559.0 µm²
+(−12.0%), and `func_high` power 32.45 mW against 39.74 mW (−18.4%). The notch keeps the
+neighbouring TCAM's size, and the match pins keep their places relative to its inner
+corner. Its sources are the copy that make builds under `build/8bank/source` from the
+locked sources, the release 1.1 patch, the RTL part of the grade's patch, the release 1.3
+patch and `derivative_8bank/`.
+
+![routed layout of release 1.4: eight register files, banks 4 to 7 stacked at the left edge of the head, the six spare clusters in green](runs/derivative_8bank_routed.png)
 
 Release 1.2 of the grade (f166b8e) is superseded by release 1.2.1. Its sign-off stood open
 on the bench's bound on the all-idle timeout drain, and release 1.2.1 removes the cause.
@@ -72,6 +86,19 @@ databases unchanged. Their figures are in *Release notes*.
 
 Items that stay open are not sign-off failures:
 
+* **Release 1.1 with a host that clears.** With a host that sends a read-and-clear for
+  each flow as its timeout arrives, release 1.1 does not drain the idle table within the
+  bench's 16 passes at its own 1.125 GHz clock: the last idle flow timed out after 20.8
+  passes on the final netlist of its layout (without delays) and on its RTL, and 96 of
+  the 1,024 flows were still waiting at 16 passes (`make eco-drain-clears` at 4eb42d6).
+  Releases 1.3 and 1.4 carry the fix.
+* **Release 1.4's sign-off bench.** The twelve runs take the slow-sink run, which catches
+  the floor mutant, in place of `sweep_bound`, whose pass-start spacing under load and
+  single-requester grant are then checked only in `make derivative-timeout-drain` (R64).
+  With eight banks `sweep_sink` traces three passes, and its owed-timeouts check holds
+  with no margin. Two other mutant draws, run outside the sign-off, left five survivors:
+  mutant 105 drops a pass start that comes while bank 1's pass is late, which no run
+  makes, and 30, 110, 5 and 93 were not analysed.
 * **Release 1.2.1's pace.** In release 1.2.1 the bench's corrected-count case fails for
   seeds that draw rows 58 to 61 (R41), and a host that reads and clears each flow makes
   the last timeout come 19.9 passes late at 800 ps and 14.8 at 888.9 ps (R47,
@@ -92,13 +119,16 @@ Items that stay open are not sign-off failures:
 * **Register file.** Paths into and out of the register files, their power and the IR
   drop rest on the kit's typical-only register-file view and are estimates. In the grade
   the worst setup path (+36.0 ps) and the worst hold path (+7.8 ps) both touch a register
-  file, and VSS keeps 0.14 points of IR drop to the limit.
+  file, and VSS keeps 0.14 points of IR drop to the limit. In release 1.4 the worst setup
+  path (+103.1 ps) reads a register file.
 * **clk_hi driver.** The switch passes every `clk_hi` phase on within 0.44 ps only for
   pin slews near those of the constraints' driver (14.9 ps rising, 13.6 ps falling at
   SS). The margin is 0.2 ps at SS and FF (integration notes, *Clocks*). In the grade the
-  shortest phase on the final netlist is 399.7 ps against 399.6 ps.
+  shortest phase on the final netlist is 399.7 ps against 399.6 ps, and in release 1.4
+  444.2 ps against 444 ps.
 * **Surviving mutants** 2 and 99, in release 1.0.1, in the patched copy and in the grade
-  (101 in release 1.3's draw), and 19 in release 1.3 (specification, *Verification*).
+  (101 in release 1.3's draw, 1 and 100 in release 1.4's), and 19 in release 1.3
+  (specification, *Verification*).
 * **Counts-left checks.** The random runs accept either value of the bit when a flow's
   counts changed while its visit could have been taking place, and the trace checker,
   which has no `record_tready` timing, accepts either value more often.
@@ -178,6 +208,42 @@ f590f96), and the own checks from `make grade-eco-*` on the same layout at 86c31
 
 The records of every run that decided something are in `runs/`, with the table in
 `runs/runs.rst`.
+
+Targets of release 1.4. The sign-off figures come from the record run of
+`flow_counter_8bank` on the sources of 7c687fc (figures in `runs/signoff.csv` from
+2452051), and the own checks from `make derivative-checks` on the same layout at 2452051.
+Release 1.0.1's figures for comparison are in *Layout of the eight-bank derivative*.
+
+| target | limit | release 1.4 | run |
+|---|---|---|---|
+| Die area (bounding box) | <= 13,800 µm² (goal) | 13,689.7 µm², 12.0% below release 1.0.1 | record run, `goals` |
+| L area (die less notch) | as small as the rules allow | 11,252.2 µm², 14.2% below release 1.0.1's 13,121.5 | *Floorplan of the eight-bank derivative* |
+| Power, func_high at TT over the workload | <= 34.0 mW (goal) | 32.45 mW (register files estimated) | record run, `goals` |
+| Power, func_low / scan_shift at TT | measured | 21.73 / 4.47 mW | `make derivative-power` |
+| Setup at SS, func_high / func_low / scan_shift | >= 0 | +103.1 / +235.6 / +335.3 ps | record run |
+| Hold at SS and FF, every mode | >= 0 | +5.5 ps (FF), +28.1 ps (SS) | record run |
+| Port budgets, uncertainties, 5% OCV | those of release 1.0.1 | as limited | record run, `sdc`, `clocks` |
+| clk_core skew, func_high / func_low | <= 80 ps | 36.6 / 36.6 ps | `make derivative-clock-check` |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 258.6 / 261.5 ps | `make derivative-clock-check` |
+| clk_dma skew / insertion | <= 80 / 350 ps | 3.7 / 128.9 ps | `make derivative-clock-check` |
+| SLVT share of cells | <= 25% | 3.7% | `make derivative-slvt-share` |
+| Static IR drop, VDD / VSS | <= 2% | 0.87% / 1.61% | record run, feed points held by `make derivative-ir-sources` |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core chains of <= 740, DMA chain of 71 | `make derivative-scan-shift` |
+| Switchover: shortest clk_core phase, netlist SS / FF | >= 444 ps | 444.2 / 444.2 ps | `make derivative-switchover-layout` |
+| Switchover: time to the new clock | <= 16 clk_lo cycles | 3.80 cycles at most | `make derivative-switchover-layout` |
+| Update rate at full load, one free slot in 16 | >= 93.75% | 93.75% | record run |
+| Full sweep at full load | <= 2,200 cycles | 2,048 cycles (slow sink), 2,033 (`sweep_bound`) | record run, `make derivative-timeout-drain` |
+| All-idle / host-clears drain at 888.9 ps | <= 16 passes (bench) | 7.9 / 9.1 passes; 8.5 host clears in the record run (goal) | `make derivative-timeout-drain`, record run |
+| Pass with the sink full, half, slow, stalled, in DMA reset | <= 2,200 cycles | 2,048 loaded, <= 1,567 at zero load | `make derivative-timeout-drain` |
+| Timeout queue peak | measured | 29 of 32 in the drain | `make derivative-drain-figures` |
+| Cells | <= 100,000 | 19,008 synthesized, 216 spares | record run |
+| Routing layers | M1 to M7 | M2 to M7, 0 violations | record run |
+| DRC / LVS | no class beyond a stock block's | pass / pass | record run |
+| Coverage, lines / branches | >= 90% | 100% / 100% | record run |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20) | record run |
+| Spare cells | about 1% of the cells | 216 in 6 clusters, none used | `make derivative-spares` |
+| Floorplan and notch of fixed size | plan | pass, fails on a notch 1 µm narrower | `make derivative-floorplan-check` |
+| Four-state run | pass | 26 passed | `make derivative-four-state` |
 
 ## Layout of the repository
 
