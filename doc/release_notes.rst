@@ -69,12 +69,29 @@ Open items
   and the last bank granted again with no other requester (R64).
 * With eight banks ``sweep_sink`` traces three passes, and its check that a row still owes
   two timeouts at the end of the traced passes holds with no margin.
-* In two other mutant draws of the derivative's bench (``--seed 2`` and ``3``), run outside
-  the sign-off, five mutants survived: 30, 105 and 110, and 5 and 93. Mutant 105 holds
-  ``pass_pending || pass_start`` at 0 where bank 1's sweeper ends a pass, so a pass start
-  that came while that pass was still running is dropped. No run makes a pass of bank 1
-  late, so none can catch it, and the bench may not gain a run in this release. The other
-  four were not analysed.
+* Two other mutant draws of the derivative's bench (``--seed 2`` and ``3``), run outside
+  the sign-off, left five survivors. A copy of the RTL with each mutant switched on ran
+  the bench's 23 runs and compared the words at the ports:
+
+  * Mutant 5 restarts the pace at cycle 151 of a pass as well, which holds rows above 31
+    for 32 cycles. It changes the records or their timing in most runs, but within every
+    bound that the bench checks. A trace of a partly loaded bank against the pace's end of
+    pass would catch it.
+  * Mutant 30 cancels a visit of bank 3 when the read-address register still holds the
+    row from an older read. One record of ``random`` seed 2 changed (an age of 0 for 1),
+    which the bench's loose age bound accepts. A directed test of the cancel window by
+    distance would catch it.
+  * Mutant 105 drops a pass start that comes while bank 1's pass is late. No run makes a
+    pass late, since every one keeps a free slot in 16. A test that starves one bank past
+    a period would catch it.
+  * Mutant 110 writes back every visited invalid entry of bank 3, and mutant 93 removes
+    the FIFO's write hold after a core reset. No port showed a change in any run. Mutant
+    110 hides a double-bit error that lands in an empty row during its visit, and the FIFO
+    unit bench catches mutant 93 (9 of 20 runs fail), but the sign-off runs only the
+    top-level bench.
+
+  The derivative's bench may change only with the bank count, so these tests wait for a
+  release that may change the bench.
 * Paths into and out of the register files, their power and the IR drop rest on the
   typical-only view. The worst setup path reads a register file. The shortest
   ``clk_core`` phase keeps 0.2 ps, as in release 1.0.1.

@@ -16,7 +16,7 @@ The block is built in five configurations, all from this repository by `make sig
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
-| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | RELEASE_COMMIT | SIGNOFF PASS |
+| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | e874e2b | SIGNOFF PASS |
 | `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
@@ -96,9 +96,10 @@ Items that stay open are not sign-off failures:
   the floor mutant, in place of `sweep_bound`, whose pass-start spacing under load and
   single-requester grant are then checked only in `make derivative-timeout-drain` (R64).
   With eight banks `sweep_sink` traces three passes, and its owed-timeouts check holds
-  with no margin. Two other mutant draws, run outside the sign-off, left five survivors:
-  mutant 105 drops a pass start that comes while bank 1's pass is late, which no run
-  makes, and 30, 110, 5 and 93 were not analysed.
+  with no margin. Two other mutant draws, run outside the sign-off, left five survivors.
+  Three of them (5, 30 and 105) change what the ports show in some case, but within the
+  bench's bounds or in cases that no run makes, and the tests that would catch them wait
+  for a release that may change the bench (*Release notes*, *Release 1.4*).
 * **Release 1.2.1's pace.** In release 1.2.1 the bench's corrected-count case fails for
   seeds that draw rows 58 to 61 (R41), and a host that reads and clears each flow makes
   the last timeout come 19.9 passes late at 800 ps and 14.8 at 888.9 ps (R47,
@@ -303,10 +304,19 @@ run and floorplan check.
 It runs the whole sign-off of each configuration and every own check, each whatever the
 others gave, and fails if any of them fails.
 
-Other targets: `make views` (the hand-off views into `build/views/`), `make eco-views`
-(those of release 1.1 into `build/eco/views/`), `make grade-views` (those of the grade into
-`build/grade/views/`), `make grade-picture`, `make grade-known-risks`, `make grade-drain-figures` and `make grade-drain-clears` (the grade's drain pass by pass, and with a host that clears each flow on its timeout), `make eco-picture`, `make power-modes`
-(power in each mode from its own activity), `make switch-duty` (the clock switch's
-rise and fall delays from the `clk_hi` pin), `make route`,
-`make known-risks`, `make picture-routed`, `make model` (the Murphi models, outside CI,
-needs the `rumur` package), `make synth`, `make place`, `make equivalence`, `make early`.
+Other targets:
+
+* hand-off views into `build/`: `make views`, `make eco-views`, `make grade-views`,
+  `make grade-eco-views`, `make derivative-views`
+* layout pictures: `make picture-routed`, `make eco-picture`, `make grade-picture`,
+  `make grade-eco-picture`, `make derivative-picture`
+* drains: `make grade-drain-figures` and `make grade-drain-clears` (the grade's drain pass
+  by pass, and with a host that clears each flow on its timeout), `make eco-drain-clears`
+  (the same host on release 1.1's final netlist and RTL), `make derivative-drain-figures`
+  (the derivative's drain pass by pass, with the timeout queue's peak)
+* release 1.3: `make grade-eco-paths`, `make grade-eco-masks`, `make
+  grade-eco-released-bench`
+* `make power-modes` (power in each mode from its own activity), `make switch-duty` (the
+  clock switch's rise and fall delays from the `clk_hi` pin), `make known-risks`, `make
+  grade-known-risks`, `make model` (the Murphi models, outside CI, needs the `rumur`
+  package), `make synth`, `make place`, `make route`, `make equivalence`, `make early`
