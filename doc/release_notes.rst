@@ -98,6 +98,82 @@ Open items
 * R54, R57 and R59 of release 1.3 hold. The queue's peak in the derivative's drain is 29
   of 32.
 
+Release run
+~~~~~~~~~~~
+
+The release commit is 74cd018. ``make signoff`` ran from a clean clone of it placed beside
+the locked copy of the sources, so that ``lock`` applied, with an empty ``build/`` and an
+empty ``HOME``, and with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and
+``TERM`` in the environment. It took 106 min 32 s, of which the first 16 minutes shared
+the machine with a CI run, and exited 0. It rebuilt release 1.0.1, the release 1.1 ECO,
+the grade, the release 1.3 ECO on the grade's database and the derivative, with the views
+of all five, and ran the five sign-off configurations whole and the project's own checks
+on each layout. The DEF files of release 1.0.1 and of the derivative are byte for byte
+those of the builds that the record runs judged (sha256 ``94c1abdeb180…`` and
+``58d45a02a9ca…``). For every configuration ``rebuilt`` found the committed views equal
+to the rebuilt ones and ``record`` found the record figures repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 17 17 17 17 17
+
+   * - Step
+     - Release 1.0.1 (``flow_counter``)
+     - Release 1.1 (``flow_counter_eco``)
+     - Release 1.2.1 (``flow_counter_1250``)
+     - Release 1.3 (``flow_counter_1250_eco``)
+     - Release 1.4 (``flow_counter_8bank``)
+   * - Sign-off command
+     - SIGNOFF PASS, 30 checks, ``goals`` 3 of 3, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 7 of 7, ``goals`` 6 of 6, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 4 of 4, ``goals`` 3 of 3, ``record`` 19 of 19
+     - SIGNOFF PASS, 31 checks, ``frozen`` 18 of 18, ``goals`` 9 of 9, ``record`` 20 of 20
+     - SIGNOFF PASS, 30 checks, ``goals`` 5 of 5, ``record`` 20 of 20
+   * - Clock check
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target
+     - both modes meet every target (skew 36.6 ps, insertion 258.6 / 261.5 ps)
+   * - SLVT share
+     - 2.3%
+     - 2.2%
+     - 3.0%
+     - 3.0%
+     - 3.7%
+   * - Switchover on the layout
+     - 192 passed
+     - 192 passed
+     - 192 passed
+     - 192 passed
+     - 192 passed
+   * - Four-state run, scan shift
+     - 26, 39 passed
+     - 26, 39 passed
+     - 26, 39 passed
+     - 26, 39 passed
+     - 26, 39 passed
+   * - Power, ``func_high`` at TT
+     - not part of the target
+     - 39.82 mW, logic +0.4% of the record
+     - 44.53 mW, logic +0.4% of the record
+     - 44.45 mW, logic +0.4% of the record
+     - 32.47 mW, logic +0.3% of the record (``func_low`` 21.73, ``scan_shift`` 4.47)
+   * - Other
+     -
+     -
+     - bench at 888.9 ps 15 of 15, drain 9.9 passes, floorplan check pass
+     - bench 23 of 23 at both clocks, drain 9.9 passes, host clears 11.1 / 12.4 passes,
+       floorplan check pass, 10 spares used and 242 left, 6 layers changed
+     - bench 23 of 23, drain 7.9 passes, host clears 9.1 passes, longest pass 2,048
+       cycles with the sink full, half, slow, stalled and in DMA reset, floorplan check
+       pass, 106 feed points equal, 216 spares unused
+
+The sign-off figures equal those of the record runs: setup +37.4, +28.2, +36.0, +36.0 and
++103.1 ps, hold +4.9, +5.0, +7.8, +7.8 and +5.5 ps, power 39.745, 39.774, 44.550, 44.470
+and 32.446 mW, die 13,689.7 µm² and host-clears drain 8.5 passes in the derivative.
+Commits after 74cd018 change only documents.
+
 Release 1.3
 -----------
 

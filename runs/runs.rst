@@ -388,3 +388,13 @@ the post-route ECO stage.
      - 0
      - 3,814
      - Layout of the eight-bank derivative
+   * - Release run 1.4, clean checkout, five configurations
+     - 74cd018
+     - sign-off, all modes and corners, and own checks
+     - +103.1 (SS)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0
+     - 3,814
+     - Release notes, *Release 1.4*, *Release run*

@@ -16,7 +16,7 @@ The block is built in five configurations, all from this repository by `make sig
 
 | configuration | release | commit | sign-off |
 |---|---|---|---|
-| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | e874e2b | SIGNOFF PASS |
+| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | 74cd018 | SIGNOFF PASS |
 | `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
@@ -37,6 +37,15 @@ patch and `derivative_8bank/`.
 
 Release 1.2 of the grade (f166b8e) is superseded by release 1.2.1. Its sign-off stood open
 on the bench's bound on the all-idle timeout drain, and release 1.2.1 removes the cause.
+
+`make signoff` from a clean checkout of 74cd018, the release commit of 1.4, placed beside
+the locked sources so that the lock check applied, with an empty `build/` and HOME,
+rebuilt all five layouts, ran the five sign-off configurations and every one of the
+project's own checks, and exited 0 in 106 min 32 s: SIGNOFF PASS on `flow_counter`,
+`flow_counter_eco`, `flow_counter_1250`, `flow_counter_1250_eco` and `flow_counter_8bank`
+(30, 31, 31, 31 and 30 checks, `lock` among them), each with its record figures repeated,
+and every own check passed on each layout (*Release notes*, *Release 1.4*). Commits after
+74cd018 change only documents.
 
 `make signoff` from a clean checkout of c5a7cda, placed beside the locked sources so that
 the lock check applied, with an empty `build/` and HOME, rebuilt all four layouts, ran the
