@@ -112,3 +112,11 @@ min = 93.75                    # one update per core cycle with one free slot in
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2200
+
+# OUTLINE
+# Fixed at RTL freeze: the L's bounding box of 105.192 x 130.140 um (13,689.69 um2) at
+# 54% starting utilization, with the notch of fixed size. The figure counts the bounding
+# box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 13690
