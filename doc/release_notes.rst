@@ -5,28 +5,36 @@ Release 1.4
 -----------
 
 Release 1.4 is an eight-bank derivative of the block, ``flow_counter_8bank``, laid out
-anew in a smaller L for area and power. It has release 1.3's function at release 1.0.1's
-clocks, modes, ports and constraints. Releases 1.0.1 to 1.3 stay built and signed off.
+anew in a smaller L for area and power (*Layout of the eight-bank derivative* in
+``runs/``, planned in *Floorplan of the eight-bank derivative*). It has release 1.3's
+function at release 1.0.1's clocks, modes, ports and constraints. Releases 1.0.1 to 1.3
+stay built and signed off.
 
 Changes
 ~~~~~~~
 
 * Eight register files instead of ten, with the hash bank = f[2:0] xor f[5:3] xor f[8:6],
   row = f[9:3], so that every entry holds one flow (*Specification*, section *Eight-bank
-  derivative*). The sources are a copy that ``make derivative-source`` builds from the
+  derivative*). Two register files and about 3,200 cells fall away. The sources are a
+  copy that ``make derivative-source`` builds under ``build/8bank/source`` from the
   locked RTL with the release 1.1 patch, the RTL part of the grade's patch, the release
   1.3 patch and ``derivative_8bank/derivative_8bank.patch``, which changes the bank count
   in the RTL, bench, model and tests, and the outline and spare cells in the flow
   settings.
-* The outline is a 105.192 × 130.140 µm box less the unchanged 41.796 × 58.320 µm notch
-  (*Floorplan of the eight-bank derivative*). The die is 13,689.7 µm², 12.0% below release
-  1.0.1's, and the L 14.2% below.
+* The outline is a 105.192 × 130.140 µm box less the unchanged 41.796 × 58.320 µm notch,
+  which keeps the neighbouring TCAM's size (*Floorplan of the eight-bank derivative*). The
+  die is 13,689.7 µm², 12.0% below release 1.0.1's 15,559.0 µm², and the L 14.2% below.
 * The match pins keep their places relative to the notch's inner corner. The other pins
   keep their edges and order, at new places along the bottom edge. The feed points of
   the top's M8 straps are new (*Integration notes*, *Eight-bank derivative*).
 * 216 spare cells in six clusters, for later metal-only changes.
 * The sign-off's twelve bench runs take the slow-sink run in place of ``sweep_bound``,
   which now runs in ``make derivative-timeout-drain`` (R64).
+
+.. image:: ../runs/derivative_8bank_routed.png
+
+The routed layout of release 1.4 has eight register files, with banks 4 to 7 stacked at
+the left edge of the head. The six spare clusters are shown in green.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~
@@ -40,26 +48,132 @@ views are in ``views/release_1_4``.
 Figures
 ~~~~~~~
 
-From the record run of ``flow_counter_8bank`` (sources of 7c687fc, figures committed in
-2452051) and ``make derivative-checks`` on its layout (*Layout of the eight-bank
-derivative*):
+The sign-off figures come from the record run of ``flow_counter_8bank`` on the sources of
+7c687fc (figures in ``runs/signoff.csv`` from 2452051), and the own checks from ``make
+derivative-checks`` on the same layout at 2452051. *Layout of the eight-bank derivative*
+sets release 1.0.1's figures beside them.
 
-* die 13,689.7 µm² (goal 13,800), power 32.45 mW in ``func_high`` at TT (goal 34.0),
-  21.73 mW in ``func_low`` and 4.47 mW in ``scan_shift``
-* setup at SS +103.1 ps in ``func_high``, +235.6 ps in ``func_low``, +335.3 ps in
-  ``scan_shift``, hold at FF +5.5 ps
-* ``clk_core`` skew 36.6 ps and insertion up to 258.6 / 261.5 ps, ``clk_dma`` 3.7 / 128.9
-  ps, SLVT 3.7%
-* IR drop 0.87% on VDD and 1.61% on VSS
-* shortest ``clk_core`` phase 444.2 ps against 444 ps at SS and FF, 192 of 192 switchover
-  checks, the switch within 3.80 ``clk_lo`` cycles
-* nine scan chains flushed (eight of 740 and 736, DMA 71), four-state run 26 passed
-* coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 caught (1 and 100
-  survive, the release's known two)
-* 19,008 cells after synthesis (the sign-off's count), 3,814 µm² of cells, 150,819 µm of
-  wire, 0 routing violations
-* host-clears drain 8.5 passes in the sign-off's run, update rate 93.75%, longest sweep
-  2,048 cycles
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 30 22
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - Run
+   * - Die area (bounding box)
+     - at most 13,800 µm² (goal)
+     - 13,689.7 µm², 12.0% below release 1.0.1
+     - record run, ``goals``
+   * - L area (die less notch)
+     - as small as the rules allow
+     - 11,252.2 µm², 14.2% below release 1.0.1's 13,121.5 µm²
+     - *Floorplan of the eight-bank derivative*
+   * - Power, ``func_high`` at TT over the workload
+     - at most 34.0 mW (goal)
+     - 32.45 mW, 18.4% below release 1.0.1's 39.74 mW (register files estimated)
+     - record run, ``goals``
+   * - Power, ``func_low`` / ``scan_shift`` at TT
+     - measured
+     - 21.73 / 4.47 mW
+     - ``make derivative-power``
+   * - Setup at SS, ``func_high`` / ``func_low`` / ``scan_shift``
+     - at least 0
+     - +103.1 / +235.6 / +335.3 ps
+     - record run
+   * - Hold at SS and FF, every mode
+     - at least 0
+     - +5.5 ps (FF), +28.1 ps (SS)
+     - record run
+   * - Port budgets, uncertainties, 5% OCV
+     - those of release 1.0.1
+     - as limited
+     - record run, ``sdc``, ``clocks``
+   * - ``clk_core`` skew, ``func_high`` / ``func_low``
+     - at most 80 ps
+     - 36.6 / 36.6 ps
+     - ``make derivative-clock-check``
+   * - ``clk_core`` insertion from the pin, ``func_high`` / ``func_low``
+     - at most 380 ps
+     - 258.6 / 261.5 ps
+     - ``make derivative-clock-check``
+   * - ``clk_dma`` skew / insertion
+     - at most 80 / 350 ps
+     - 3.7 / 128.9 ps
+     - ``make derivative-clock-check``
+   * - SLVT share of cells
+     - at most 25%
+     - 3.7%
+     - ``make derivative-slvt-share``
+   * - Static IR drop, VDD / VSS
+     - at most 2%
+     - 0.87% / 1.61%
+     - record run, feed points held by ``make derivative-ir-sources``
+   * - Scan chains, flushed in the final netlist
+     - at most 1,000 flops, DMA apart
+     - 8 core chains of 740 and 736, DMA chain of 71
+     - ``make derivative-scan-shift``
+   * - Switchover, shortest ``clk_core`` phase on the netlist, SS / FF
+     - at least 444 ps
+     - 444.2 / 444.2 ps, 192 of 192 checks passed
+     - ``make derivative-switchover-layout``
+   * - Switchover, time to the new clock
+     - at most 16 ``clk_lo`` cycles
+     - 3.80 cycles at most
+     - ``make derivative-switchover-layout``
+   * - Update rate at full load, one free slot in 16
+     - at least 93.75%
+     - 93.75%
+     - record run
+   * - Full sweep at full load
+     - at most 2,200 cycles
+     - 2,048 cycles (slow sink), 2,033 (``sweep_bound``)
+     - record run, ``make derivative-timeout-drain``
+   * - All-idle / host-clears drain at 888.9 ps
+     - at most 16 passes (bench)
+     - 7.9 / 9.1 passes, and 8.5 host clears in the record run (goal)
+     - ``make derivative-timeout-drain``, record run
+   * - Pass with the sink full, half, slow, stalled, in DMA reset
+     - at most 2,200 cycles
+     - 2,048 loaded, at most 1,567 at zero load
+     - ``make derivative-timeout-drain``
+   * - Timeout queue peak
+     - measured
+     - 29 of 32 in the drain
+     - ``make derivative-drain-figures``
+   * - Cells
+     - at most 100,000
+     - 19,008 synthesized (the sign-off's count), 216 spares, 3,814 µm² of cells, 150,819
+       µm of wire
+     - record run
+   * - Routing layers
+     - M1 to M7
+     - M2 to M7, 0 violations
+     - record run
+   * - DRC / LVS
+     - no class beyond a stock block's
+     - pass / pass
+     - record run
+   * - Coverage, lines / branches
+     - at least 90%
+     - 100% / 100%
+     - record run
+   * - Mutants, all / control
+     - at least 85% / 70%
+     - 96.7% / 95% (29 of 30, 19 of 20), 1 and 100 survive
+     - record run
+   * - Spare cells
+     - about 1% of the cells
+     - 216 in 6 clusters, none used
+     - ``make derivative-spares``
+   * - Floorplan and notch of fixed size
+     - the plan
+     - pass, and fails on a notch 1 µm narrower
+     - ``make derivative-floorplan-check``
+   * - Four-state run
+     - pass
+     - 26 passed
+     - ``make derivative-four-state``
 
 Open items
 ~~~~~~~~~~
@@ -178,9 +292,10 @@ Release 1.3
 -----------
 
 Release 1.3 is a metal-only change of the 1.25 GHz grade, ``flow_counter_1250_eco``, on
-the routed and signed-off database of release 1.2.1. Its sweepers wait on the record path
-instead of a fixed pace. Release 1.2.1 stays built and signed off, as do releases 1.0.1
-and 1.1.
+the routed and signed-off database of release 1.2.1, with 10 of its 252 spare cells. Its
+sweepers wait on the record path instead of a fixed pace (*Record-path pace of release
+1.3* in ``runs/``). Release 1.2.1 stays built and signed off, as do releases 1.0.1 and
+1.1.
 
 Changes
 ~~~~~~~
@@ -194,10 +309,19 @@ Changes
   are unchanged.
 * The layout is made in metal only by ``make grade-eco-layout`` (``eco/release_1_3``): ten
   spare cells and three pins of release 1.2.1 cells are rewired, and 29 nets are routed
-  again (*Metal-only ECO of release 1.3*). No cell is added, removed, moved or resized.
+  again (*Metal-only ECO of release 1.3*, planned in *Plan of the release 1.3 metal-only
+  change*). No cell is added, removed, moved or resized, and the clock tree, the pins and
+  the outline of release 1.2.1 stay.
 * The test patch adds the ``host_clears`` and ``sweep_sink`` runs, ``+ecc_row`` and a
   corrected-count window of ``NUM_BANKS`` + 1 passes, and ``eco/tests/pace_tb.sv`` checks
-  the pace against a model of the queue and the stream.
+  the pace against a model of the queue and the stream. The sign-off takes twelve bench
+  runs at most, so release 1.3's twelve take ``host_clears`` in place of ``random`` seed
+  2, whose clock switch to ``clk_lo`` and back the host-clears run now makes.
+
+.. image:: ../runs/grade_1250_eco_routed.png
+
+The routed layout of release 1.3, with the ten spare cells used and the 29 rerouted nets
+highlighted.
 
 Masks
 ~~~~~
@@ -234,36 +358,145 @@ pin order of release 1.2.1.
 Figures
 ~~~~~~~
 
-From the record run of ``flow_counter_1250_eco`` and the own checks on its layout
-(*Metal-only ECO of release 1.3*):
+The sign-off figures come from the record run of ``flow_counter_1250_eco`` on the sources
+of c221993 (figures in ``runs/signoff.csv`` from f590f96), and the own checks from ``make
+grade-eco-*`` on the same layout at 86c313c (*Metal-only ECO of release 1.3*).
 
-* setup at SS +36.0 ps in ``func_high``, +275.5 ps in ``func_low``, +294.7 ps in
-  ``scan_shift``, hold at FF +7.8 ps, the change's own paths +261.6 ps setup and +63.2 ps
-  hold
-* ``frozen``: 0 cells added, removed, moved or resized, 29 nets rerouted (goal 42)
-* ``clk_core`` skew 35.2 ps and insertion up to 255.6 / 260.0 ps, ``clk_dma`` 1.9 / 125.7
-  ps, SLVT 3.0%
-* IR drop 1.13% on VDD and 1.86% on VSS, power 44.47 mW in ``func_high`` at TT
-* shortest ``clk_core`` phase 399.7 ps against 399.6 ps, 192 of 192 switchover checks, the
-  switch within 4.15 ``clk_lo`` cycles
-* nine scan chains flushed, as in release 1.2.1
-* coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 caught (2, 19 and 101
-  survive)
-* the bench's 23 runs pass at 800 and 888.9 ps, drain 9.9 passes, host clears 11.1 / 12.4
-  passes, update rate 93.75%, longest sweep 2,035 cycles (2,055 with records owed)
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 30 22
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Run
+   * - Setup at SS, ``func_high`` / ``func_low`` / ``scan_shift``
+     - at least 0
+     - +36.0 / +275.5 / +294.7 ps
+     - record run
+   * - Hold at SS and FF, every mode
+     - at least 0
+     - +7.8 ps (FF)
+     - record run
+   * - Paths of the change, setup at SS / hold at FF
+     - at least 0
+     - +261.6 / +63.2 ps
+     - ``make grade-eco-paths``
+   * - ``clk_core`` skew, ``func_high`` / ``func_low``
+     - at most 80 ps
+     - 35.2 / 35.2 ps
+     - ``make grade-eco-clock-check``
+   * - ``clk_core`` insertion from the pin, ``func_high`` / ``func_low``
+     - at most 380 ps
+     - 255.6 / 260.0 ps
+     - ``make grade-eco-clock-check``
+   * - ``clk_dma`` skew / insertion
+     - at most 80 / 350 ps
+     - 1.9 / 125.7 ps
+     - ``make grade-eco-clock-check``
+   * - SLVT share of cells
+     - at most 25%
+     - 3.0%
+     - ``make grade-eco-slvt-share``
+   * - Static IR drop, VDD / VSS
+     - at most 2%
+     - 1.13% / 1.86%
+     - record run
+   * - Power, ``func_high`` at TT
+     - none
+     - 44.47 mW over the workload run (register files estimated)
+     - record run, ``make grade-eco-power``
+   * - Scan chains, flushed in the final netlist
+     - at most 1,000 flops, DMA apart
+     - 8 core chains of at most 827, DMA chain of 71, as in release 1.2.1
+     - ``make grade-eco-scan-shift``
+   * - Switchover, shortest ``clk_core`` phase on the netlist, SS / FF
+     - at least 399.6 ps
+     - 399.8 / 399.7 ps, 192 of 192 checks passed
+     - ``make grade-eco-switchover-layout``
+   * - Switchover, time to the new clock
+     - at most 16 ``clk_lo`` cycles
+     - 4.15 cycles at most
+     - ``make grade-eco-switchover-layout``
+   * - Host-clears drain, at 800 / 888.9 ps
+     - at most 16 passes
+     - 11.4 (record run) / 12.4 passes, and 11.1 at 800 ps in the make target
+     - record run goal, ``make grade-eco-timeout-drain``
+   * - All-idle drain, at 800 / 888.9 ps
+     - at most 16 passes
+     - 9.9 / 9.9 passes
+     - ``make grade-eco-timeout-drain``, ``make grade-eco-released-bench``
+   * - Released bench, unchanged, at 800 and 888.9 ps
+     - its 15 sign-off runs
+     - 15 of 15 at each clock
+     - ``make grade-eco-released-bench`` (added at 07eba65, after the release commit)
+   * - Bench runs at 800 and 888.9 ps
+     - every run
+     - 23 of 23 at each clock
+     - ``make grade-eco-timeout-drain``
+   * - Pass under the upstream rule, any sink
+     - at most 2,200 cycles
+     - 2,055 (800 ps) / 2,048 (888.9 ps)
+     - ``sweep_sink`` runs, ``make grade-eco-unit``
+   * - Corrected-count case, every row
+     - pass
+     - rows 0 to 102 at seeds 1 to 4, both clocks
+     - *Record-path pace of release 1.3*
+   * - Update rate / full sweep at full load
+     - at least 93.75% / at most 2,200 cycles
+     - 93.75% / 2,035 cycles
+     - record run
+   * - Cells added / removed / moved / resized
+     - 0
+     - 0 / 0 / 0 / 0
+     - record run, ``frozen``
+   * - Nets rerouted
+     - at most 42 (plan 28)
+     - 29
+     - record run, ``frozen``
+   * - Base layers, clock tree, pins, pin order, outline, M1 and V4 to M9
+     - unchanged
+     - unchanged, M1 through its exception for the changed nets' V1 vias
+     - record run, ``frozen``; ``make grade-eco-masks``
+   * - Masks changed
+     - fewest
+     - V1, M2, V2, M3, V3, M4
+     - ``make grade-eco-masks``
+   * - Spare cells used / left
+     - by cluster
+     - 10 / 242
+     - ``make grade-eco-floorplan-check``
+   * - Coverage, lines / branches
+     - at least 90%
+     - 100% / 100%
+     - record run
+   * - Mutants, all / control
+     - at least 85% / 70%
+     - 93.3% / 95% (28 of 30, 19 of 20), 2, 19 and 101 survive
+     - record run
+   * - Four-state run
+     - pass
+     - 26 passed
+     - ``make grade-eco-four-state``
 
 Open items
 ~~~~~~~~~~
 
-* Bunched free slots (R54) and the short stream window at a ``SWEEP_PERIOD`` that is not a
-  multiple of 32 (R57) stay open, with their figures in *Specification*, *Known risks*.
+* The grade's sweep bound of 2,200 cycles needs a free slot in every 16 consecutive cycles
+  (R43), and in release 1.3 it then holds at any sink rate. Free slots bunched at a pass
+  start make passes late while the pace waits on the stream (R54). In the pace unit bench
+  8 of 19 passes were late, the longest at 2,263 cycles, a figure that the bench measures
+  but does not bound. At a ``SWEEP_PERIOD`` that is not a multiple of 32 a short stream
+  window can let rows 32 to 34 be refused with a slow sink (R57). Both stay open, with
+  their figures in *Specification*, *Known risks*.
 * Mutant 19 (the floor held off) survives the sign-off's twelve runs. The ``sweep_sink``
   run with a slow sink catches it, and the twelve-run cap of the sign-off leaves that run
   to ``make grade-eco-timeout-drain``.
 * The frozen check counts a V1 via on M1. The changed nets are listed as exceptions of
   the M1 check, with the GDS comparison as the evidence that the M1 mask is unchanged.
 * The open items of release 1.2.1 on the register file's typical view, the ECO's hold
-  margin and release 1.1 hold. R41 and R47 are closed.
+  margin and release 1.1 hold. R41 and R47 are closed: 824 forced-row runs of the
+  corrected-count case pass, and the host-clears drain takes 11.1 and 12.4 passes.
 
 Release run
 ~~~~~~~~~~~
@@ -276,7 +509,8 @@ machine with a CI run, and exited 0. It rebuilt release 1.0.1, the release 1.1 E
 grade and the release 1.3 ECO on the grade's database, with the views of all four, and ran
 the four sign-off configurations whole and the project's own checks on each layout. The
 DEF files of release 1.0.1, of the grade and of release 1.3 are byte for byte those of the
-builds that the record runs judged.
+builds that the record runs judged. Commits after c5a7cda change documents, add ``make
+grade-eco-released-bench``, and change nothing that ``make signoff`` builds.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +579,11 @@ Changes
   counter in ``sweep_timer``, one port through ``bank_slice`` and one condition in
   ``sweeper``. Release 1.1's function, records, their order rules, the update pipeline,
   the queues, the FIFO and every port are unchanged.
-* The grade was synthesized and laid out again from RTL in the same slot, with the same
-  flow settings and spare cells as release 1.2.
+* The grade was synthesized and laid out again from RTL in the slot of release 1.0.1, with
+  the same flow settings as release 1.2 and its 252 spare cells for metal-only changes
+  (*Layout of the 1.25 GHz grade* in ``runs/``, planned in *Plan of the 1.25 GHz grade*).
+  Its sources are the copy that make builds under ``build/grade/source`` from the locked
+  sources, the release 1.1 patch and ``grade_1250/``.
 * The sign-off takes power from the full workload run again, and ``signoff/pending`` is
   empty.
 * ``make grade-timeout-drain`` now runs every sign-off run of the bench at 888.9 ps and
@@ -355,16 +592,23 @@ Changes
   the loaded bound and the recovery after an overrun. ``make grade-unit`` runs it with
   the release's unit benches on the grade's copy, and CI runs both.
 
+.. image:: ../runs/grade_1250_routed.png
+
+The routed layout of the 1.25 GHz grade, with the register files in the slots of release
+1.0.1 and the seven clusters of spare cells in green.
+
 What the host sees
 ~~~~~~~~~~~~~~~~~~
 
 When every flow goes idle at once, the last of the 1,024 timeouts comes 9.9 passes later
 at 800 ps and at 888.9 ps, where release 1.2 took 19.8 and 15.8 passes (*All-idle timeout
-drain of the 1.25 GHz grade* in ``runs/``). Each row now gives one timeout in every pass
-until its flows are done. An idle pass visits its rows over 318 core cycles instead of
-128, so a flow's timeout can come up to 190 core cycles later in its pass. The bounds of
-*Interface*, section *Sweep visits*, hold unchanged. The grade also passes every
-sign-off run of the bench at 888.9 ps, so a part of it can run ``clk_hi`` at 1.125 GHz.
+drain of the 1.25 GHz grade* in ``runs/``). Release 1.2 kept release 1.1's idle pass, and
+at 800 ps the timeout queue refused the same late rows in every pass. Each row now gives
+one timeout in every pass until its flows are done. An idle pass visits its rows over 318
+core cycles instead of 128, so a flow's timeout can come up to 190 core cycles later in
+its pass. The bounds of *Interface*, section *Sweep visits*, hold unchanged. The bench is
+the released one, unchanged, and the grade passes every one of its sign-off runs at 800
+ps and at 888.9 ps, so a part of it can run ``clk_hi`` at 1.125 GHz.
 
 The hand-off views are in ``views/release_1_2_1``. Release 1.2's views stay in the
 history at f166b8e.
@@ -372,23 +616,126 @@ history at f166b8e.
 Figures
 ~~~~~~~
 
-From the record run of ``flow_counter_1250`` and the grade's own checks (*Layout of the
-1.25 GHz grade* in ``runs/``, *Release 1.2.1*):
+The figures come from the record run of ``flow_counter_1250`` (commit a3f9547, its layout
+built by the flow from the sources of 2f224ea, its figures in ``runs/signoff.csv`` from
+9736961) and from the grade's own checks on that layout (``make grade-*`` targets at
+2f224ea to a3f9547, ``make grade-power`` with all three modes and ``make grade-unit`` at
+9736961 to e9a2d73), recorded in *Layout of the 1.25 GHz grade*, *Release 1.2.1*. The
+clean-checkout ``make signoff`` of c7cda82 rebuilt the same layout byte for byte and
+repeated every sign-off figure and every own-check figure of the table.
 
-* setup at SS +36.0 ps in ``func_high``, +275.6 ps in ``func_low``, +294.7 ps in
-  ``scan_shift``, hold at FF +7.8 ps
-* 22,309 cells synthesized, 4,401 µm² of cells placed, 0 routing violations
-* ``clk_core`` skew 35.2 ps and insertion up to 255.6 / 260.0 ps in ``func_high`` /
-  ``func_low``, ``clk_dma`` 1.9 / 125.7 ps, SLVT 3.0%
-* IR drop 1.13% on VDD and 1.86% on VSS, power 44.55 mW in ``func_high`` at TT over the
-  workload run
-* shortest ``clk_core`` phase 399.7 ps against 399.6 ps, 192 of 192 switchover checks,
-  the switch within 4.15 ``clk_lo`` cycles
-* nine scan chains flushed, the core chains of 821 to 827 flops
-* coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 caught (2 and 99
-  survive, as in release 1.1)
-* all-idle drain 9.9 passes at 800 ps and at 888.9 ps, update rate 93.75%, longest
-  sweep 2,035 cycles, and the 15 sign-off runs of the bench pass at both clocks
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 30 22
+
+   * - Target
+     - Limit
+     - Release 1.2.1
+     - Run
+   * - Setup at SS, ``func_high`` / ``func_low`` / ``scan_shift``
+     - at least 0
+     - +36.0 / +275.6 / +294.7 ps
+     - record run
+   * - Hold at SS and FF, every mode
+     - at least 0
+     - +7.8 ps (FF)
+     - record run
+   * - ``clk_hi`` period and uncertainty, ``func_high``
+     - 800 ps, 24 ps
+     - as limited
+     - record run, ``sdc``
+   * - ``match_*`` input delay, ``func_high`` / ``func_low``
+     - 320 / 533 ps
+     - as limited
+     - record run, ``sdc``
+   * - ``clk_core`` skew, ``func_high`` / ``func_low``
+     - at most 80 ps
+     - 35.2 / 35.2 ps
+     - ``make grade-clock-check``
+   * - ``clk_core`` insertion from the pin, ``func_high`` / ``func_low``
+     - at most 380 ps
+     - 255.6 / 260.0 ps
+     - ``make grade-clock-check``
+   * - ``clk_dma`` skew / insertion
+     - at most 80 / 350 ps
+     - 1.9 / 125.7 ps
+     - ``make grade-clock-check``
+   * - SLVT share of cells
+     - at most 25%
+     - 3.0%
+     - ``make grade-slvt-share``
+   * - Static IR drop, VDD / VSS
+     - at most 2%
+     - 1.13% / 1.86%
+     - record run
+   * - Power, ``func_high`` at TT
+     - none
+     - 44.55 mW over the workload run (register files estimated)
+     - record run, ``make grade-power``
+   * - Scan chains, flushed in the final netlist
+     - at most 1,000 flops, DMA apart
+     - 8 core chains of 821 to 827, DMA chain of 71
+     - ``make grade-scan-shift``
+   * - Switchover, shortest ``clk_core`` phase, RTL / netlist SS / netlist FF
+     - at least 399.6 ps
+     - 400.0 / 399.8 / 399.7 ps, 192 of 192 checks passed
+     - ``make grade-switchover-layout``
+   * - Switchover, time to the new clock
+     - at most 16 ``clk_lo`` cycles
+     - 4.15 cycles at most
+     - ``make grade-switchover-layout``
+   * - Update rate at full load, one free slot in 16
+     - at least 93.75%
+     - 93.75%
+     - workload run of the record run
+   * - Full sweep at full load
+     - at most 2,200 cycles
+     - 2,035 cycles
+     - bench ``sweep_bound``, record run
+   * - All-idle timeout drain, at 800 / 888.9 ps
+     - at most 16 passes (bench)
+     - 9.9 / 9.9 passes
+     - workload run of the record run, ``make grade-timeout-drain``
+   * - Bench at 888.9 ps
+     - every sign-off run
+     - 15 of 15 pass
+     - ``make grade-timeout-drain``
+   * - Cells
+     - at most 100,000
+     - 22,309 synthesized, 252 spares, 4,401 µm² of cells placed
+     - record run
+   * - Die area, in the slot of release 1.0.1
+     - at most 15,560 µm²
+     - 15,559.02 µm²
+     - record run, ``[frozen]`` outline
+   * - Outline, pins, pin order and edges
+     - those of release 1.0.1
+     - unchanged
+     - record run, ``[frozen]``; ``make grade-views``
+   * - Routing layers
+     - M1 to M7
+     - M2 to M7, 0 violations
+     - record run
+   * - DRC / LVS
+     - no class beyond a stock block's
+     - pass / pass
+     - record run
+   * - Coverage, lines / branches
+     - at least 90%
+     - 100% / 100%
+     - record run
+   * - Mutants, all / control
+     - at least 85% / 70%
+     - 96.7% / 95% (29 of 30, 19 of 20), 2 and 99 survive as in release 1.1
+     - record run
+   * - Spare cells
+     - about 1% of the cells
+     - 252 in 7 clusters
+     - ``make grade-floorplan-check``
+   * - Four-state run
+     - pass
+     - 26 passed
+     - ``make grade-four-state``
 
 Open items
 ~~~~~~~~~~
@@ -400,7 +747,8 @@ Open items
   figure a sink that takes a word at least every 3 core cycles with no eviction records
   competing (R43, R47). With a host that reads and clears each flow as its timeout
   arrives, a copy of the bench measured the last timeout 19.9 passes late at 800 ps and
-  14.8 at 888.9 ps (``make grade-drain-clears``), against 22.8 and 20.8 in release 1.2.
+  14.8 at 888.9 ps (``make grade-drain-clears`` at bf383d2), against 22.8 and 20.8 in
+  release 1.2. Release 1.3 closes this item and R41.
 * The worst setup (+36.0 ps) and hold (+7.8 ps) paths touch a register file, whose view is
   typical only. VSS keeps 0.14 points of IR drop to the limit, with the register files'
   power an estimate.
@@ -598,7 +946,9 @@ Release 1.1
 
 Release 1.1 adds the counts-left bit to the idle-timeout record, as a functional ECO on
 the routed and signed-off database of release 1.0.1. Its release commit and the result of
-``make signoff`` from a clean checkout of it are given under *Release run* below.
+``make signoff`` from a clean checkout of it are given under *Release run* below. The RTL,
+constraints, flow scripts, testbench and ECO scripts of releases 1.0.1 and 1.1 are locked,
+and make rebuilds their databases unchanged.
 
 Changes
 ~~~~~~~
@@ -638,8 +988,9 @@ it (*ECO of release 1.1* in ``runs/``):
 * ``clk_core`` skew 39.9 / 40.0 ps and insertion 249.8 / 256.0 ps in ``func_high`` /
   ``func_low``, ``clk_dma`` 1.5 / 129.5 ps, SLVT 2.2%
 * IR drop 1.02% on VDD and 1.70% on VSS, power 39.77 mW in ``func_high`` at TT
-* shortest ``clk_core`` phase 444.2 ps at SS and FF, 192 of 192 switchover checks
-* nine scan chains flushed, the core chains of 819 to 841 flops
+* shortest ``clk_core`` phase 444.2 ps at SS and FF, 192 of 192 switchover checks, the
+  switch within 3.96 ``clk_lo`` cycles (``runs/eco_1_1_switchover_record.txt``)
+* nine scan chains flushed, the core chains of 819 to 841 flops, the DMA chain of 71
 * coverage 100% of lines and branches, 96.7% of mutants caught (95% in control logic)
 
 Open items
@@ -658,8 +1009,8 @@ Open items
   testbench's 16 passes at its own 1.125 GHz clock. ``make eco-drain-clears`` (at
   4eb42d6) runs the host-clears copy of the bench on the final netlist of release 1.1's
   layout, without delays, and on its RTL: the last idle flow timed out after 20.8 passes
-  on both, and 96 of the 1,024 flows were still waiting at 16 passes. Release 1.4 carries
-  the fix, release 1.3's pace.
+  on both, and 96 of the 1,024 flows were still waiting at 16 passes. Releases 1.3 and 1.4
+  carry the fix, release 1.3's pace.
 
 Release run
 ~~~~~~~~~~~
@@ -735,6 +1086,11 @@ Changes
 Pins, outline and the views' format are those of release 1.0. The Liberty models, SPEF,
 netlists and GDS are rebuilt from the new layout.
 
+.. image:: ../runs/flow_counter_routed.png
+
+The routed layout of release 1.0.1 has ten register files along both legs of the L, with
+the notch at the upper right. The clock tree is drawn on M5 and M6.
+
 Figures
 ~~~~~~~
 
@@ -743,14 +1099,79 @@ of commit c112058, and the project's own checks on it:
 
 * setup at SS +37.4 ps in ``func_high``, +336.2 ps in ``func_low``, +336.8 ps in
   ``scan_shift``; hold +4.9 ps at FF in every mode
-* ``clk_core`` skew 39.9 ps and insertion 249.6 ps (``func_high``) and 255.8 ps
-  (``func_low``) at SS; ``clk_dma`` 1.6 ps and 129.5 ps
+* ``clk_core`` skew 39.9 ps in ``func_high`` and in ``func_low``, insertion 249.6 ps and
+  255.8 ps, ``clk_dma`` skew 1.6 ps and insertion 129.5 ps in both modes, at SS (*Clock
+  trees* below)
 * static IR drop 1.02% on VDD and 1.70% on VSS
 * power at TT 39.8 mW in ``func_high``, 26.6 mW in ``func_low`` and 5.3 mW in
   ``scan_shift``, with the register files estimated from the specification's 3 mW at
   1.125 GHz
 * 21,921 cells after synthesis, 553 hold cells in layout, 2.3% SLVT
+* shortest ``clk_core`` phase 444.2 ps at SS and FF, 192 of 192 switchover checks, the
+  switch within 3.96 ``clk_lo`` cycles (``runs/switchover_record.txt``)
+* nine scan chains flushed, the core chains of 818 and 819 flops, the DMA chain of 71
 * coverage 100% of lines and branches, 96.7% of mutants caught (95% in control logic)
+
+Clock trees
+~~~~~~~~~~~
+
+The sign-off record of release 1.0.1 gives no ``clk_dma`` figures and no ``clk_core``
+skew per mode, so we measured them again on its layout. ``make route
+FLOW_ROUTE_THREADS=4`` rebuilt release 1.0.1 in ``build/flow`` at e076542, with other work
+in the tree that the target does not build. The late stages ran at 4 threads instead of
+the flow's 8, and the routed DEF is still byte for byte that of the record run and the
+release runs (sha256 ``94c1abdeb180…``). ``make clock-check FLOW_ROUTE_THREADS=4`` then
+read the flow's parasitics at SS in both functional modes and passed:
+
+.. code-block:: text
+
+   tree      source    flops      skew       min       max    macros
+   clk_core  clk_hi     6563      39.9     209.8     249.6 180.3-246.3
+   clk_dma   clk_dma      85       1.6     127.9     129.5      none
+   clock_check: func_high meets every target
+   tree      source    flops      skew       min       max    macros
+   clk_core  clk_lo     6563      39.9     216.0     255.8 186.5-252.5
+   clk_dma   clk_dma      85       1.6     127.9     129.5      none
+   clock_check: func_low meets every target
+
+Arrivals are counted from the block's clock pin. Skew is the spread over the flops, and
+the latest arrival includes the register files' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tree
+     - Flops
+     - Skew (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Limit, skew / insertion (ps)
+   * - ``func_high``
+     - ``clk_core`` from ``clk_hi``
+     - 6,563
+     - 39.9
+     - 209.8
+     - 249.6
+     - 80 / 380
+   * - ``func_low``
+     - ``clk_core`` from ``clk_lo``
+     - 6,563
+     - 39.9
+     - 216.0
+     - 255.8
+     - 80 / 380
+   * - both
+     - ``clk_dma``
+     - 85
+     - 1.6
+     - 127.9
+     - 129.5
+     - 80 / 350
+
+The core skew and both insertions are those that the record run's own checks gave, and
+every figure equals what *ECO of release 1.1* and *Integration notes* give for release
+1.0.1.
 
 Open items
 ~~~~~~~~~~
@@ -760,11 +1181,12 @@ Open items
 * Paths into and out of the register files, their power and the IR drop rest on the
   kit's typical-only register-file view and are estimates. About one hold cell stands
   on each register-file input.
-* The switch's balance holds for ``clk_hi`` pin slews near those of a
-  ``BUFx2_ASAP7_75t_R`` driver, with 0.2 ps of margin at SS and FF. Other slews change
-  it by about 0.25 ps per ps of difference between rise and fall (integration notes,
-  *Clocks*). The clock tree below the root driver adds 3.2 ps of its own at the flops,
-  which the flops' pulse-width check covers.
+* The switch passes every ``clk_hi`` phase on within 0.44 ps only for pin slews near
+  those of the constraints' ``BUFx2_ASAP7_75t_R`` driver (14.9 ps rising, 13.6 ps falling
+  at SS), with 0.2 ps of margin at SS and FF. Other slews change it by about 0.25 ps per
+  ps of difference between rise and fall (integration notes, *Clocks*). The clock tree
+  below the root driver adds 3.2 ps of its own at the flops, which the flops' pulse-width
+  check covers.
 * Mutants 2 and 99 survive. The specification's *Verification* section gives the
   reasons.
 * The test tops of the abstract have no power grid, and no DRC or LVS was run on them.

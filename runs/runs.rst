@@ -248,6 +248,16 @@ the post-route ECO stage.
      - 0
      - 4,285
      - Release notes, *Release run*
+   * - Clock check of release 1.0.1, late stages at 4 threads
+     - e076542
+     - GDS and clock check, DEF equal to the record run's
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - Release notes, *Release 1.0.1*, *Clock trees*
    * - ECO 1.1, first edit stage
      - 20e1c6a (scripts before commit)
      - ECO edit
