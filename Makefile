@@ -21,6 +21,8 @@ include tools/grade_checks.mk
 include tools/grade_eco.mk
 include tools/derivative.mk
 include tools/derivative_checks.mk
+include tools/lp.mk
+include tools/lockstep.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
