@@ -23,6 +23,7 @@ include tools/derivative.mk
 include tools/derivative_checks.mk
 include tools/lp.mk
 include tools/lockstep.mk
+include tools/power_breakdown.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib
@@ -49,8 +50,8 @@ early: place $(MACRO_VIEW)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-function unit model-test eco-check synth place equivalence early floorplan-check grade-ci grade-eco-check \
-  derivative-ci
+ci: check-function unit model-test eco-check synth place equivalence early floorplan-check grade-check grade-eco-check \
+  derivative-check lp-ci
 
 # CLOCK SWITCH DUTY CYCLE
 # Times the path from the clk_hi pin to the merge output of the final netlist with its
@@ -80,7 +81,8 @@ switch-duty: $(LAYOUT_SWITCH_NETLIST) $(LAYOUT_SWITCH_SPEF_SS) $(LAYOUT_SWITCH_S
 # The views are built first, since the sign-off command holds the committed ones equal to
 # them. Release 1.0.1 is rebuilt and signed off, then the release 1.1 ECO on its database,
 # the 1.25 GHz grade from its own synthesis, the grade's release 1.3 metal-only ECO on
-# the grade's database, and the eight-bank derivative from its own synthesis. The sign-off
+# the grade's database, the eight-bank derivative and release 1.5, each from its own
+# synthesis. The sign-off
 # command and the project's own checks all run, each whatever the others gave, and the
 # target fails if any failed.
 .PHONY: slvt-share signoff
@@ -88,7 +90,7 @@ slvt-share: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $<
 
 signoff: synth route views $(MACRO_VIEW) eco-layout eco-views grade-route grade-views grade-eco-synth grade-eco-layout \
-  grade-eco-views derivative-route derivative-views
+  grade-eco-views derivative-route derivative-views lp-route lp-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/flow_counter -j 8 || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
@@ -103,4 +105,6 @@ signoff: synth route views $(MACRO_VIEW) eco-layout eco-views grade-route grade-
 	$(MAKE) --no-print-directory grade-eco-checks || status=1; \
 	signoff run $(DERIV_CONFIG) --out build/signoff/flow_counter_8bank -j 8 || status=1; \
 	$(MAKE) --no-print-directory derivative-checks || status=1; \
+	signoff run $(LP_CONFIG) --out build/signoff/flow_counter_8bank_lp -j 8 || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status

@@ -81,13 +81,15 @@ lp-equivalence: lp-place
 lp-early: lp-place
 	$(LP_MAKE) early
 
-# The derivative's floorplan check, and the eight macros held to release 1.4's places.
-LP_MACRO_REFERENCE := $(DERIV_RESULTS)/6_final.def
+# The derivative's floorplan check, and the eight macros held to release 1.4's places. Its
+# floorplan fixes them, and its routed DEF keeps them there, so its floorplan serves, which
+# CI can make without routing release 1.4.
+LP_MACRO_REFERENCE := $(DERIV_RESULTS)/2_floorplan.def
 
 lp-floorplan-check: lp-place lp-macro-check
 	$(LP_MAKE) floorplan-check
 
-lp-macro-check: lp-place derivative-route
+lp-macro-check: lp-place derivative-place
 	python3 scripts/macro_places.py --reference $(LP_MACRO_REFERENCE) --layout $(LP_RESULTS)/2_floorplan.def \
 	  --macro fakeregfile_128x64 --count 8
 
@@ -107,7 +109,7 @@ lp-ci: lp-check lp-place lp-equivalence lp-early lp-floorplan-check
 LP_MACRO_SELFTEST := $(LP_WORK)/macro_selftest
 
 .PHONY: lp-macro-check-selftest
-lp-macro-check-selftest: lp-place derivative-route
+lp-macro-check-selftest: lp-place derivative-place
 	mkdir -p $(LP_MACRO_SELFTEST)
 	awk '/^ *- g_bank\\\[1\\\]\.u_bank\.u_ram\.u_macro fakeregfile_128x64 / { $$8 = $$8 + 54; moved++ } { print } \
 	  END { exit moved != 1 }' $(LP_RESULTS)/2_floorplan.def > $(LP_MACRO_SELFTEST)/moved.def
@@ -181,6 +183,40 @@ lp-checks:
 	status=0; \
 	$(MAKE) --no-print-directory lp-clock-check || status=1; \
 	$(MAKE) --no-print-directory lp-slvt-share || status=1; \
-	$(MAKE) --no-print-directory -k lp-switchover-layout lp-four-state lp-scan-shift lp-power lp-timeout-drain \
-	  lp-drain-figures lp-floorplan-check lp-ir-sources lp-spares || status=1; \
+	$(MAKE) --no-print-directory -k lp-gate-groups lp-lockstep lp-switchover-layout lp-four-state lp-scan-shift \
+	  lp-power lp-timeout-drain lp-drain-figures lp-floorplan-check lp-ir-sources lp-spares || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+LP_VIEWS_DIR := $(LP_WORK)/views
+LP_VIEWS_COMMITTED := views/release_1_5
+
+.PHONY: lp-views lp-picture
+lp-views: lp-route
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(LP_VIEWS_DIR) VIEWS_RESULTS=$(LP_RESULTS) \
+	  VIEWS_COMMITTED=$(LP_VIEWS_COMMITTED) VIEWS_CONSTRAINT_DIR=$(LP_SOURCE)/constraints \
+	  VIEWS_SWITCHOVER_RECORD=$(LP_SWITCHOVER_RECORD) VIEWS_NOTCH_PROBE="104.000 129.000 105.000 130.000"
+
+# LAYOUT PICTURE
+# The routed layout of release 1.5, with the clock gates highlighted.
+LP_PICTURE ?= runs/derivative_8bank_lp_routed.png
+
+lp-picture: lp-route
+	grep -E -o '^ *- [^ ]*u_(read|data|write|state|history|front|check|decide|config)_gate\.u_icg ' $(LP_RESULTS)/6_final.def | awk '{ print $$2 }' | sed 's/\\//g' \
+	  > $(LP_WORK)/clock_gates.names
+	test -s $(LP_WORK)/clock_gates.names
+	PICTURE_DEF=$(LP_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(LP_PICTURE)) PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen PICTURE_MARK=$(LP_WORK)/clock_gates.names \
+	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(LP_WORK)/picture.log 2>&1 \
+	  || { tail -5 $(LP_WORK)/picture.log; exit 1; }
+	convert $(LP_PICTURE) -resize 480x -colors 64 -strip PNG8:$(LP_PICTURE)
+	test -s $(LP_PICTURE)
+
+# GATING PLAN
+# The release's 65 gates in the synthesized netlist with the registers that each clocks.
+LP_GATES := u_(read|data|write|state|history|front|check|decide|config)_gate
+LP_GATE_COUNT := 65
+
+.PHONY: lp-gate-groups
+lp-gate-groups: lp-synth
+	python3 scripts/gate_groups.py $(LP_WORK)/synth/flow_counter.v --gates '$(LP_GATES)' --expect-gates $(LP_GATE_COUNT)
