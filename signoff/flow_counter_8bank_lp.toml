@@ -30,3 +30,22 @@ max = 31.0
 [[goal]]
 figure = "bench_host_clears_drain_passes"
 max = 16
+
+# VIEWS
+# make lp-views writes the hand-off views of release 1.5, and the committed copies in
+# views/release_1_5 must equal the last build.
+[[rebuilt]]
+committed = "views/release_1_5/flow_counter_*.lib"
+built = "build/8bank_lp/views/flow_counter_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_5/flow_counter_*.sdc"
+built = "build/8bank_lp/views/flow_counter_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_5/flow_counter_pins.csv"
+built = "build/8bank_lp/views/flow_counter_pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_5/manifest.txt"
+built = "build/8bank_lp/views/manifest.txt"
