@@ -69,6 +69,33 @@ flow_counter_8bank,setup_slack_ns,0.103129
 flow_counter_8bank,synth_cells,19008
 flow_counter_8bank,timed_endpoints,38366
 flow_counter_8bank,wire_length_um,150819
+flow_counter_8bank_lp,bench_gate_check_pulses,18152
+flow_counter_8bank_lp,bench_gate_config_pulses,3
+flow_counter_8bank_lp,bench_gate_data_pulses,34168
+flow_counter_8bank_lp,bench_gate_decide_pulses,18160
+flow_counter_8bank_lp,bench_gate_front_pulses,21012
+flow_counter_8bank_lp,bench_gate_history_pulses,51483
+flow_counter_8bank_lp,bench_gate_read_pulses,34152
+flow_counter_8bank_lp,bench_gate_state_pulses,18264
+flow_counter_8bank_lp,bench_gate_write_pulses,27500
+flow_counter_8bank_lp,bench_host_clears_drain_passes,8.5
+flow_counter_8bank_lp,bench_load_end_ns,14473
+flow_counter_8bank_lp,bench_load_start_ns,251
+flow_counter_8bank_lp,bench_sweep_cycles,2048
+flow_counter_8bank_lp,bench_update_rate_pct,93.75
+flow_counter_8bank_lp,cell_area_um2,3739.68
+flow_counter_8bank_lp,core_area_um2,13186
+flow_counter_8bank_lp,die_area_um2,13689.7
+flow_counter_8bank_lp,excepted_endpoints,320
+flow_counter_8bank_lp,exceptions,11
+flow_counter_8bank_lp,hold_slack_ns,0.00172
+flow_counter_8bank_lp,max_delays_ns,0.889
+flow_counter_8bank_lp,period_ns,0.8889
+flow_counter_8bank_lp,power_mw,28.3951
+flow_counter_8bank_lp,setup_slack_ns,0.09873
+flow_counter_8bank_lp,synth_cells,18178
+flow_counter_8bank_lp,timed_endpoints,38561
+flow_counter_8bank_lp,wire_length_um,146067
 flow_counter_eco,bench_load_end_ns,14473
 flow_counter_eco,bench_load_start_ns,251
 flow_counter_eco,bench_sweep_cycles,2035
