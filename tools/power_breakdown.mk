@@ -36,3 +36,13 @@ derivative-power-breakdown: $(DERIV_DESIGN)
 	  POWER_SDC_DIR=$(DERIV_SOURCE)/constraints \
 	  POWER_FILES_workload="$(DERIV_SOURCE)/rtl/flow_counter_pkg.sv $(DERIV_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv" \
 	  BREAKDOWN_SIGNOFF=$(DERIV_BREAKDOWN_SIGNOFF)
+
+# Release 1.5, on the activity of lp-power, against its record run.
+LP_BREAKDOWN_SIGNOFF ?= build/signoff/flow_counter_8bank_lp/report.json
+
+.PHONY: lp-power-breakdown
+lp-power-breakdown: $(LP_DESIGN)
+	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_WORK)/power POWER_RECORD_NAME=flow_counter_8bank_lp \
+	  POWER_SDC_DIR=$(LP_SOURCE)/constraints \
+	  POWER_FILES_workload="$(LP_SOURCE)/rtl/flow_counter_pkg.sv $(LP_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv" \
+	  BREAKDOWN_SIGNOFF=$(LP_BREAKDOWN_SIGNOFF)
