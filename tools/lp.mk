@@ -52,7 +52,7 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 # benches and the release 1.3 pace bench, all on the copy.
 LP_UNIT_DIR := $(LP_WORK)/unit
 LP_PACE_FILES = $(addprefix $(LP_SOURCE)/rtl/,flow_counter_pkg.sv sweep_timer.sv sweeper.sv clock_gate.sv) \
-	$(LP_SOURCE)/tb/models/kit_cells.sv eco/tests/pace_tb.sv
+	$(LP_SOURCE)/tb/models/clock_gate_log.sv $(LP_SOURCE)/tb/models/kit_cells.sv eco/tests/pace_tb.sv
 
 lp-check: $(LP_DESIGN) lp-unit
 	signoff run $(LP_CONFIG) --only design,bench --out $(LP_WORK)/signoff_function
@@ -123,7 +123,8 @@ lp-macro-check-selftest: lp-place derivative-place
 # for release 1.4. A check of the layout runs in a make pointed at release 1.5, which brings
 # the layout up to date first.
 LP_CHECKS_DIR := $(LP_WORK)/checks
-LP_SOURCES = $(LP_RTL_FILES) $(LP_SOURCE)/tb/models/fakeregfile_128x64.sv $(LP_SOURCE)/tb/models/kit_cells.sv
+LP_SOURCES = $(LP_RTL_FILES) $(LP_SOURCE)/tb/models/fakeregfile_128x64.sv $(LP_SOURCE)/tb/models/clock_gate_log.sv \
+	$(LP_SOURCE)/tb/models/kit_cells.sv
 LP_SWITCHOVER_RECORD := runs/derivative_8bank_lp_switchover_record.txt
 
 .PHONY: lp-checks lp-clock-check lp-slvt-share lp-switchover-layout lp-four-state lp-scan-shift lp-power \
@@ -146,10 +147,11 @@ lp-four-state: $(LP_DESIGN)
 lp-scan-shift: $(LP_DESIGN)
 	$(LP_MAKE) scan-shift CHECKS_DIR=$(LP_CHECKS_DIR)
 
-# Power in the three modes, as for release 1.4, with release 1.5's bench.
+# Power in the three modes, as for release 1.4, with release 1.5's bench and its models' logs.
+LP_MODELS = $(LP_SOURCE)/tb/models/clock_gate_log.sv $(LP_SOURCE)/tb/models/fakeregfile_128x64.sv
 lp-power: $(LP_DESIGN)
 	$(LP_MAKE) power-modes POWER_DIR=$(LP_WORK)/power POWER_RECORD_NAME=flow_counter_8bank_lp \
-	  POWER_SDC_DIR=$(LP_SOURCE)/constraints \
+	  POWER_SDC_DIR=$(LP_SOURCE)/constraints POWER_MACRO_MODEL="$(LP_MODELS)" \
 	  POWER_FILES_workload="$(LP_SOURCE)/rtl/flow_counter_pkg.sv $(LP_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv"
 
 # Drains, longest passes and the queue's peak, by release 1.4's rules on release 1.5's copy.
@@ -183,7 +185,7 @@ lp-checks:
 	status=0; \
 	$(MAKE) --no-print-directory lp-clock-check || status=1; \
 	$(MAKE) --no-print-directory lp-slvt-share || status=1; \
-	$(MAKE) --no-print-directory -k lp-gate-groups lp-lockstep lp-switchover-layout lp-four-state lp-scan-shift \
+	$(MAKE) --no-print-directory -k lp-gate-groups lp-gate-places lp-lockstep lp-switchover-layout lp-four-state lp-scan-shift \
 	  lp-power lp-timeout-drain lp-drain-figures lp-floorplan-check lp-ir-sources lp-spares || status=1; \
 	exit $$status
 
@@ -202,12 +204,12 @@ lp-views: lp-route
 LP_PICTURE ?= runs/derivative_8bank_lp_routed.png
 
 lp-picture: lp-route
-	grep -E -o '^ *- [^ ]*u_(read|data|write|state|history|front|check|decide|config)_gate\.u_icg ' $(LP_RESULTS)/6_final.def | awk '{ print $$2 }' | sed 's/\\//g' \
+	grep -E -o '^ *- [^ ]*u_(read|data|write|state|history|front|check|decide|config)_gate\.u_icg ' $(LP_RESULTS)/6_final.def | awk '{ print $$2 }' \
 	  > $(LP_WORK)/clock_gates.names
 	test -s $(LP_WORK)/clock_gates.names
 	PICTURE_DEF=$(LP_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(LP_PICTURE)) PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen PICTURE_MARK=$(LP_WORK)/clock_gates.names \
-	  openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(LP_WORK)/picture.log 2>&1 \
+	  timeout 600 openroad -gui -no_init $(FLOW_PROJECT)/scripts/layout_picture.tcl > $(LP_WORK)/picture.log 2>&1 \
 	  || { tail -5 $(LP_WORK)/picture.log; exit 1; }
 	convert $(LP_PICTURE) -resize 480x -colors 64 -strip PNG8:$(LP_PICTURE)
 	test -s $(LP_PICTURE)
@@ -217,6 +219,20 @@ lp-picture: lp-route
 LP_GATES := u_(read|data|write|state|history|front|check|decide|config)_gate
 LP_GATE_COUNT := 65
 
-.PHONY: lp-gate-groups
+.PHONY: lp-gate-groups lp-gate-places
 lp-gate-groups: lp-synth
 	python3 scripts/gate_groups.py $(LP_WORK)/synth/flow_counter.v --gates '$(LP_GATES)' --expect-gates $(LP_GATE_COUNT)
+
+# Each gate of the routed layout stands by the registers that it clocks, through the tree
+# buffers after it. The placed layout, before the tree builder moved the gates, must fail.
+LP_GATE_DISTANCE_UM := 10
+
+lp-gate-places: $(LP_DESIGN)
+	$(LP_MAKE) route
+	python3 scripts/gate_places.py $(LP_RESULTS)/6_final.def --gates '$(LP_GATES)\.u_icg' \
+	  --expect-gates $(LP_GATE_COUNT) --max-distance $(LP_GATE_DISTANCE_UM) > $(LP_WORK)/gate_places.txt \
+	  || { tail -5 $(LP_WORK)/gate_places.txt; exit 1; }
+	tail -n 1 $(LP_WORK)/gate_places.txt
+	! python3 scripts/gate_places.py $(LP_RESULTS)/3_place.def --gates '$(LP_GATES)\.u_icg' \
+	  --expect-gates $(LP_GATE_COUNT) --max-distance $(LP_GATE_DISTANCE_UM) > $(LP_WORK)/gate_places_placed.txt
+	echo "gate places: seen to fail on the placed layout, $$(grep -c '^FAIL' $(LP_WORK)/gate_places_placed.txt) gates too far"

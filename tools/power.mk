@@ -44,6 +44,8 @@ POWER_WINDOW_func_high ?=
 POWER_WINDOW_func_low ?=
 POWER_WINDOW_scan_shift ?=
 POWER_FILES_workload = rtl/flow_counter_pkg.sv tb/flow_counter_tb.sv scripts/power_workload_dump.sv
+# The register file's model, with the bench's logs where a copy's bench has them.
+POWER_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
 POWER_FILES_shift = tests/system/scan_shift_tb.sv scripts/power_shift_dump.sv
 
 .PHONY: power-modes
@@ -65,7 +67,7 @@ power-modes: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_CHAIN_FILE) $(POWER_MACRO_LI
 	chains=$$(cut -d' ' -f1 $(POWER_DIR)/scan_chains.txt | sort -u | wc -l); \
 	$(foreach mode,$(POWER_MODES), \
 	  run=$(POWER_DIR)/$(mode); \
-	  printf '%s\n' $(POWER_DIR)/cell_models.v tb/models/fakeregfile_128x64.sv \
+	  printf '%s\n' $(POWER_DIR)/cell_models.v $(POWER_MACRO_MODEL) \
 	    $(POWER_DIR)/netlist.v $(POWER_FILES_$(POWER_BENCH_$(mode))) > $$run/files.f; \
 	  status=0; \
 	  poppy sim -f $$run/files.f --top power_$(POWER_BENCH_$(mode))_dump $(POWER_OPTIONS) \

@@ -43,6 +43,6 @@ LP_BREAKDOWN_SIGNOFF ?= build/signoff/flow_counter_8bank_lp/report.json
 .PHONY: lp-power-breakdown
 lp-power-breakdown: $(LP_DESIGN)
 	$(LP_MAKE) power-breakdown POWER_DIR=$(LP_WORK)/power POWER_RECORD_NAME=flow_counter_8bank_lp \
-	  POWER_SDC_DIR=$(LP_SOURCE)/constraints \
+	  POWER_SDC_DIR=$(LP_SOURCE)/constraints POWER_MACRO_MODEL="$(LP_MODELS)" \
 	  POWER_FILES_workload="$(LP_SOURCE)/rtl/flow_counter_pkg.sv $(LP_SOURCE)/tb/flow_counter_tb.sv scripts/power_workload_dump.sv" \
 	  BREAKDOWN_SIGNOFF=$(LP_BREAKDOWN_SIGNOFF)
