@@ -21,7 +21,11 @@ review of the plan of the eight-bank derivative (release 1.4), which was given t
 requirements, the plan and the released specification, RTL and run records, and which
 recomputed the area and power targets, the foot, the utilization, the feed points, the
 clock reach, the chains, the hash and the sweep bound and found them to close. R64 came
-from the derivative's bench.
+from the derivative's bench. R65 to R67 came from a review of the plan of release 1.5 (the
+derivative's power recovery), which was given the requirements, the plan and the released
+derivative's RTL, patches, constraints, run records and the sign-off command's
+documentation, and which worked the gating through updates, forwarding, cancels, resets,
+the switchover, scan shift and four-state start-up.
 
 Testbench runs are named by their ``+test`` value. The update pipeline model
 and the record path model are described in *Model checking*.
@@ -602,5 +606,40 @@ and the record path model are described in *Model checking*.
        pass starts within 24 cycles of ``SWEEP_PERIOD`` under load, and the
        last bank granted again by the round robin with no other requester.
      - mutant run of the record run (floor mutant caught), ``make
-       derivative-timeout-drain``
+       derivative-timeout-drain``. Release 1.5's bench makes both checks in the
+       slow-sink run among the twelve, which still catches the floor mutant
+       (record run of ``flow_counter_8bank_lp``), so R64 is closed there.
+   * - R65
+     - A configuration that includes only the locked limits has no goal on
+       power or on the host-clears drain and no feed points, so a layout
+       drawing 33 mW or draining in 20 passes would pass, and the IR check
+       would have no sources.
+     - moderate
+     - ``signoff/flow_counter_8bank_lp.toml`` includes the common file and its
+       own feed points, with goals of its own on ``power_mw`` (31.0) and
+       ``bench_host_clears_drain_passes`` (16). The locked limits gained the
+       die-area goal of the frozen outline (13,690 µm²).
+     - record run of ``flow_counter_8bank_lp``: goals 5 of 5, IR from 106
+       feed points
+   * - R66
+     - A ``frozen`` table with ``placement`` against release 1.4's DEF compares
+       every cell, and a netlist synthesized anew renames thousands, so it
+       fails. Without it nothing holds the macros, and a bank mirrored or moved
+       by one site would pass.
+     - moderate
+     - ``frozen`` keeps ports, pins, pin order and outline. ``make
+       lp-macro-check`` holds the eight macros' origins and orientations to
+       release 1.4's.
+     - ``make lp-floorplan-check``, and ``make lp-macro-check-selftest``, seen
+       to fail on bank 1 moved by one site
+   * - R67
+     - A gate enabled by the valid that its register group holds misses the
+       loading edge: the sweeper's history row keeps row 9 when an update to
+       row 5 arrives, the sweep does not cancel, and its write-back overwrites
+       the update (R2 again).
+     - moderate
+     - Each gate is enabled by the condition that loads its registers at the
+       next edge, the next value of the valid that qualifies them.
+     - ``make lp-lockstep``: release 1.4's and release 1.5's RTL equal at every
+       port in every step of the bench's 23 runs, ``cancel`` among them
 

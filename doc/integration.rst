@@ -293,6 +293,59 @@ Cluster  Point (µm)      Beside
 The list with each cell's place is ``spare_cells.txt`` in the derivative's results. None
 is used.
 
+Release 1.5
+-----------
+
+Release 1.5 (``flow_counter_8bank_lp``) takes release 1.4's slot as a drop-in: the same
+box and notch, the same pins in the same places and order, the same eight macro places
+and the same 106 feed points (``signoff/flow_counter_8bank_lp_sources.toml``, equal to
+release 1.4's list). Its ports behave cycle for cycle as release 1.4's. The sign-off's
+``frozen`` check holds ports, pins, pin order and outline to release 1.4's DEF, and
+``views/release_1_5/flow_counter_pins.csv`` equals ``views/release_1_4``'s. It clock-gates
+the registers that hold in the bank slices, the sweepers and the configuration, so its
+power falls and its clock arrivals move. Its hand-off views are built by ``make lp-views``
+with the switchover record ``runs/derivative_8bank_lp_switchover_record.txt``. The figures
+below come from its record run (sources of cc47b6d) and ``make lp-checks`` on the same
+layout (*Power recovery of the derivative (release 1.5)*).
+
+Mean clock arrival at the port registers from the clock pin, in ps, by the record run:
+
+=========================  =====  =====  =====
+Clock, mode                SS     TT     FF
+=========================  =====  =====  =====
+``clk_hi``, ``func_high``  236.7  181.8  153.1
+``clk_lo``, ``func_low``   241.4  185.4  156.1
+``clk_dma``, functional    117.8  88.7   72.8
+``scan_clk``, shift        239.2  184.8  156.7
+=========================  =====  =====  =====
+
+The core clock arrives about 21 ps later than in release 1.4, since the tree is balanced
+through the gates' delay, at the port registers as at the rest. ``make lp-clock-check`` reads a ``clk_core`` skew
+of 34.6 ps at SS in both modes, with insertion of 245.8 to 280.4 ps from ``clk_hi`` and
+250.6 to 285.2 ps from ``clk_lo``, and ``clk_dma`` at 2.3 ps of skew and 126.4 to
+128.7 ps of insertion. The shortest ``clk_core`` phase on the final netlist is 444.3 ps at
+SS and 444.2 ps at FF, against 444 ps, with the switch done within 3.80 ``clk_lo``
+cycles.
+
+Static IR drop from the feed points is 1.18% on VDD and 1.53% on VSS at 28.40 mW. Power at
+TT by ``make lp-power``, the register files at the specification's 3 mW each:
+
+==============  ========  =====  ==============
+Mode            Total     Logic  Register files
+==============  ========  =====  ==============
+``func_high``   28.38 mW  4.38   24.00
+``func_low``    19.00 mW  3.00   16.00
+``scan_shift``  4.51 mW   2.38   2.13
+==============  ========  =====  ==============
+
+In ``scan_shift`` every gate is held open by ``scan_en``, so the shift draws about what
+release 1.4's did. The chains are release 1.4's in length and clock domain (eight core
+chains of 740 flops, the last 736, and the DMA chain of 71), with ``scan_out`` true on the
+chains of even length and inverted on the DMA chain (``make lp-scan-shift``); the scan
+description is release 1.5's own ``flow_counter_scan_chains.txt``, since the flops' order
+on the chains follows the new placement. The 216 spare cells stand in release 1.4's six
+clusters, none used.
+
 Outline and notch
 -----------------
 

@@ -16,7 +16,8 @@ which runs on ``clk_hi`` or ``clk_lo`` as ``rate_select`` chooses.
      - Meaning
    * - ``NUM_BANKS``
      - 10
-     - counter banks of 128 flows, legal 6 to 10 (8 in the derivative of release 1.4)
+     - counter banks of 128 flows, legal 6 to 10 (8 in the derivative of release 1.4 and
+       in release 1.5, which behaves at every port cycle for cycle as release 1.4)
    * - ``SCAN_CHAINS``
      - 9
      - scan chains, eight for the core and one for the DMA domain

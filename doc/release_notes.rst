@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 (``flow_counter_8bank_lp``) is release 1.4 with clock gating, for power, as a
+drop-in for release 1.4's slot. Its ports behave cycle for cycle as release 1.4's, and its
+outline, pins, pin order, macro places and feed points are release 1.4's. Releases 1.0.1
+to 1.4 stay built and signed off.
+
+Changes
+~~~~~~~
+
+* 65 clock gates through the ``clock_gate`` wrapper on the registers that hold: in each
+  bank slice the read row, the data register and the write register; in each sweeper the
+  pass state, the cancel history's rows and the pipeline stages; and the configuration
+  registers. Each gate is enabled by the condition that loads its registers at the next
+  edge, and its test enable is ``scan_en`` (*Specification*, section *Power recovery of
+  the derivative*). The sources are the copy that ``make lp-source`` builds from release
+  1.4's copy and ``derivative_8bank_lp/derivative_8bank_lp.patch``.
+* The clock tree runs through the gates, each of which stands by its registers (median
+  0.9 µm from their centroid, ``make lp-gate-places``).
+* The post-route ECO stage downsizes cells and moves them to higher thresholds with the
+  slack beyond the layout's worst setup slack. It saved 7.5 µW.
+* The bench, patched: R64's two checks of ``sweep_bound`` are back in the sign-off's
+  twelve runs, and new cases catch mutants 5, 30, 105 and 110 of release 1.4's extra
+  draws. The workload run counts each gate's pulses against its registers' loads.
+* New checks: ``make lp-lockstep`` (every port of release 1.4's and release 1.5's RTL in
+  every time step of the bench's 23 runs), the macro places against release 1.4's, the
+  gating plan and the gates' places, and power by unit and by class (``make
+  power-breakdown``).
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the ports. The core clock arrives about 21 ps later at the port
+registers (*Integration notes*, *Release 1.5*), and the block draws 4.05 mW less in
+``func_high``. The hand-off views are in ``views/release_1_5``.
+
+Figures
+~~~~~~~
+
+From the record run of ``flow_counter_8bank_lp`` (sources of cc47b6d) and ``make
+lp-checks`` on its layout (*Power recovery of the derivative (release 1.5)*):
+
+* power 28.395 mW in ``func_high`` at TT (goal 31.0), logic 4.38 mW against release
+  1.4's 8.43 mW; 19.00 mW in ``func_low`` and 4.51 mW in ``scan_shift``
+* die 13,689.7 µm² (the locked goal of 13,690), 18,178 cells after synthesis, 3,739.7 µm²
+  of cells, 146,067 µm of wire, 0 routing violations
+* setup at SS +98.7 ps in ``func_high``, +166.1 ps in ``func_low``, +336.8 ps in
+  ``scan_shift``, hold at FF +1.7 ps
+* ``clk_core`` skew 34.6 ps and insertion up to 280.4 / 285.2 ps, ``clk_dma`` 2.3 / 128.7
+  ps, SLVT 2.8%
+* IR drop 1.18% on VDD and 1.53% on VSS
+* shortest ``clk_core`` phase 444.3 ps at SS and 444.2 ps at FF against 444 ps, 192 of 192
+  switchover checks, the switch within 3.80 ``clk_lo`` cycles
+* nine scan chains flushed (eight of 740 and 736, DMA 71), four-state run 26 passed
+* coverage 100% of lines and 99.4% of branches, mutants 30 of 30 and 19 of 20 caught
+* host-clears drain 8.5 passes in the sign-off's run, 9.1 in ``make lp-timeout-drain``,
+  all-idle drain 7.9 passes, update rate 93.75%, longest sweep 2,048 cycles with every
+  sink, timeout queue peak 29 of 32
+* lockstep with release 1.4: 23 of 23 runs equal at every port
+
+Open items
+~~~~~~~~~~
+
+* The worst hold end at FF, ``scan_in[8]`` into a scan input of the stream output, keeps
+  +1.7 ps (release 1.4: +5.5 ps at ``scan_in[2]``). The flow reads this port path 8 ps
+  better than the sign-off, so a larger ECO hold margin added 195 hold cells without
+  moving it (*Power recovery of the derivative (release 1.5)*, *Hold margin*).
+* Mutant 102 survives: it drops the reset of bank 5's read enable, which is mutant 99 of
+  release 1.0.1, and by the reasoning in *Specification*, section *Verification*, no port
+  shows it.
+* The configuration registers' branch for a clock edge with neither reset nor a write
+  cannot be reached behind their gate, which opens only for those two, so branch coverage
+  is 160 of 161.
+* The bench counts gate pulses only where the kit cells' models run. A netlist run counts
+  none and says so, and an RTL run without those models would do the same.
+* The power recovery gave 7.5 µW. With the registers gated, combinational logic is
+  0.5 mW and leakage 0.04 mW of the logic, so sizing has little left to take.
+* Register-file paths, power and IR drop rest on the typical-only view, and the shortest
+  ``clk_core`` phase keeps 0.2 ps, as in release 1.4.
+
 Release 1.4
 -----------
 

@@ -1184,6 +1184,48 @@ loop and the bank write within 8 cycles.
 The derivative's figures against release 1.0.1 are in *Layout of the eight-bank
 derivative*.
 
+Power recovery of the derivative
+--------------------------------
+
+Release 1.5 (``flow_counter_8bank_lp``) is release 1.4 with clock gates on the registers
+that hold, laid out anew in release 1.4's slot. Its ports, modes, clocks, constraints,
+budgets, outline, macro places, pins and feed points are release 1.4's, and every output
+port carries the value that release 1.4 gives in the same cycle for the same stimulus.
+
+* **Gates.** Nine kinds of gate, 65 in all, each through the ``clock_gate``
+  wrapper: in each bank slice the read row (enabled by ``update_read || sweep_read``), the
+  data register (``read_done``) and the write register (``result_here ||
+  sweep_load``); in each sweeper the pass state (``reset || clearing || sweep_read ||
+  pass_start``), the cancel history's rows (``port_update`` or a valid row still inside),
+  the first three pipeline stages (``sweep_read || port_valid || read_valid``), the check
+  stage (``data_valid``) and the decide stage (``check_valid``); and the configuration
+  registers (``reset || config_write``). They clock 2,634 of the 6,017 registers.
+* **Enables.** A gate is enabled by the condition that loads its registers at the next
+  edge, that is the next value of the valid that qualifies them, never the valid that
+  they hold. A group with a synchronous reset has its gate opened by that reset. The
+  valids, the update pipeline's stages and the accumulate loop, which load every cycle at
+  full load, stay on the free-running clock. The register files' clocks are not gated.
+* **Test.** Each gate's test enable is ``scan_en``, so every register shifts in
+  ``scan_shift`` and the chains are release 1.4's.
+* **Tree.** The clock tree is built through the gates, each placed by the registers that
+  it clocks. ``clk_core`` keeps its limits of 80 ps of skew and 380 ps of insertion, the
+  gates' delay included.
+* **Sizing.** The routed layout's cells are downsized or moved to a higher threshold only
+  with the slack beyond its own worst setup slack at SS.
+* **Testbench.** The bench is release 1.4's, patched. The slow-sink run among the
+  sign-off's twelve also makes ``sweep_bound``'s two checks (pass starts within 24 cycles
+  of ``SWEEP_PERIOD`` under load, and the last bank granted again alone), closing R64, and
+  traces a partly loaded bank's free read slots to the end of a pass and one bank starved
+  past a pass start. ``cancel`` checks the cancel window by distance with an exact age, and
+  ``ecc`` injects double-bit errors into empty rows around their visit. The workload run
+  counts each gate's pulses against the accesses that load its registers, so a gate held
+  open fails. A netlist run counts no pulses and says so. In the sign-off's mutant draw of
+  release 1.5, mutant 102 survives: it is the reset of bank 5's read enable, mutant 99 of
+  release 1.0.1 (section *Verification*).
+
+Release 1.5's figures against release 1.4 are in *Power recovery of the derivative
+(release 1.5)* among the run records.
+
 Verification
 ------------
 

@@ -13,7 +13,8 @@ the 1.25 GHz grade at 800 ps, whose hold column is the worst hold before the pos
 ECO stage. The release 1.3 rows are metal-only ECO runs on the routed database of release
 1.2.1, whose area is that of 1.2.1, since no cell changes. The derivative rows are layouts
 of the eight-bank derivative at 888.9 ps, whose hold column is the worst hold at FF before
-the post-route ECO stage.
+the post-route ECO stage. The release 1.5 rows (LP) are layouts of the clock-gated
+derivative at 888.9 ps, with the same hold column.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +409,43 @@ the post-route ECO stage.
      - 0
      - 3,814
      - Release notes, *Release 1.4*, *Release run*
+   * - LP1, first full pass, no power recovery (``--only slack,power,...``)
+     - 94cc198 (flow before the recovery)
+     - sign-off slack, power, IR, clocks, electrical (trial)
+     - +90.4 (SS)
+     - 0
+     - +1.4 (FF, flow's extraction)
+     - 0
+     - 0
+     - ``-``
+     - Power recovery of the derivative (release 1.5), *Power recovery* (28.403 mW)
+   * - LP1 with the power recovery in the ECO stage
+     - 94cc198
+     - sign-off slack, power, IR, clocks (trial)
+     - +98.7 (SS)
+     - 0
+     - +1.4 (FF, flow's extraction)
+     - 0
+     - 0
+     - ``-``
+     - Power recovery of the derivative (release 1.5), *Power recovery* (28.395 mW, kept)
+   * - LP1 with an ECO hold margin of 14 ps
+     - 94cc198 with the margin changed
+     - sign-off slack and power (trial)
+     - +98.7 (SS)
+     - 0
+     - +1.4 (FF, flow's extraction)
+     - 0
+     - 0
+     - ``-``
+     - Power recovery of the derivative (release 1.5), *Hold margin* (260 hold cells, hold +1.7 ps unchanged; taken back)
+   * - LP1, record run
+     - cc47b6d (layout of 94cc198)
+     - sign-off, all modes and corners
+     - +98.7 (SS)
+     - 0
+     - +1.4 (FF, flow's extraction)
+     - 0
+     - 0
+     - 3,740
+     - Power recovery of the derivative (release 1.5)

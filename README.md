@@ -16,7 +16,7 @@ with eight banks in a smaller L.
 
 | configuration | release | release commit | sign-off |
 |---|---|---|---|
-| `flow_counter_8bank_lp`, release 1.4 with clock gating | 1.5 | open | open |
+| `flow_counter_8bank_lp`, release 1.4 with clock gating, in its slot | 1.5 | ce1028e | SIGNOFF PASS |
 | `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | 74cd018 | SIGNOFF PASS |
 | `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
 | `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
@@ -38,27 +38,27 @@ recorded for that release, or a target that it does not have.
 
 | target | limit | 1.0.1 | 1.1 | 1.2.1 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|---|
-| Setup, func_high / func_low / scan_shift | >= 0 | +37.4 / +336.2 / +336.8 ps | +28.2 / +336.1 / +336.8 ps | +36.0 / +275.6 / +294.7 ps | +36.0 / +275.5 / +294.7 ps | +103.1 / +235.6 / +335.3 ps | open |
-| Hold at FF, every mode | >= 0 | +4.9 ps | +5.0 ps | +7.8 ps | +7.8 ps | +5.5 ps | open |
-| clk_core skew, func_high / func_low | <= 80 ps | 39.9 / 39.9 ps | 39.9 / 40.0 ps | 35.2 / 35.2 ps | 35.2 / 35.2 ps | 36.6 / 36.6 ps | open |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 249.6 / 255.8 ps | 249.8 / 256.0 ps | 255.6 / 260.0 ps | 255.6 / 260.0 ps | 258.6 / 261.5 ps | open |
-| clk_dma skew / insertion | <= 80 / 350 ps | 1.6 / 129.5 ps | 1.5 / 129.5 ps | 1.9 / 125.7 ps | 1.9 / 125.7 ps | 3.7 / 128.9 ps | open |
-| SLVT share of cells | <= 25% | 2.3% | 2.2% | 3.0% | 3.0% | 3.7% | open |
-| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.70% | 1.02% / 1.70% | 1.13% / 1.86% | 1.13% / 1.86% | 0.87% / 1.61% | open |
-| Power, func_high workload (register files estimated) | none (1.4 goal <= 34.0 mW) | 39.74 mW | 39.77 mW | 44.55 mW | 44.47 mW | 32.45 mW | open |
-| Die area | <= 15,560 µm² (1.4 goal <= 13,800 µm²) | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 13,689.7 µm² | open |
-| Cells | <= 100,000 | 21,921 synthesized | 21,860 synthesized | 22,309 synthesized, 252 spares | those of 1.2.1, 10 spares used | 19,008 synthesized, 216 spares | open |
-| ECO change | the ECO's goals | - | 477 cells added (<= 765), 15 removed (<= 22), 0 moved | - | 0 cells changed, 29 nets rerouted (<= 42), V1 to M4 | - | open |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core of <= 819, DMA 71 | 8 core of <= 841, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 740, DMA 71 | open |
-| Switchover, shortest clk_core phase on the netlist, SS / FF | >= 444 ps (399.6 ps at 800 ps) | 444.2 / 444.2 ps | 444.2 / 444.2 ps | 399.8 / 399.7 ps | 399.8 / 399.7 ps | 444.2 / 444.2 ps | open |
-| Switchover, time to the new clock | <= 16 clk_lo cycles | 3.96 | 3.96 | 4.15 | 4.15 | 3.80 | open |
-| Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,048 | open |
-| All-idle timeout drain | <= 16 passes (bench) | within 16 | within 16 | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | open |
-| Host-clears drain | <= 16 passes (from 1.3) | - | 20.8 passes | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 9.1 passes, 8.5 in the record run | open |
-| Routing, DRC / LVS | M1 to M7, no class beyond a stock block's | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | open |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | open |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 93.3% / 95% | 96.7% / 95% | open |
-| Four-state run | pass | 26 passed | 26 passed | 26 passed | 26 passed | 26 passed | open |
+| Setup, func_high / func_low / scan_shift | >= 0 | +37.4 / +336.2 / +336.8 ps | +28.2 / +336.1 / +336.8 ps | +36.0 / +275.6 / +294.7 ps | +36.0 / +275.5 / +294.7 ps | +103.1 / +235.6 / +335.3 ps | +98.7 / +166.1 / +336.8 ps |
+| Hold at FF, every mode | >= 0 | +4.9 ps | +5.0 ps | +7.8 ps | +7.8 ps | +5.5 ps | +1.7 ps |
+| clk_core skew, func_high / func_low | <= 80 ps | 39.9 / 39.9 ps | 39.9 / 40.0 ps | 35.2 / 35.2 ps | 35.2 / 35.2 ps | 36.6 / 36.6 ps | 34.6 / 34.6 ps |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 249.6 / 255.8 ps | 249.8 / 256.0 ps | 255.6 / 260.0 ps | 255.6 / 260.0 ps | 258.6 / 261.5 ps | 280.4 / 285.2 ps |
+| clk_dma skew / insertion | <= 80 / 350 ps | 1.6 / 129.5 ps | 1.5 / 129.5 ps | 1.9 / 125.7 ps | 1.9 / 125.7 ps | 3.7 / 128.9 ps | 2.3 / 128.7 ps |
+| SLVT share of cells | <= 25% | 2.3% | 2.2% | 3.0% | 3.0% | 3.7% | 2.8% |
+| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.70% | 1.02% / 1.70% | 1.13% / 1.86% | 1.13% / 1.86% | 0.87% / 1.61% | 1.18% / 1.53% |
+| Power, func_high workload (register files estimated) | none (goals: 1.4 <= 34.0 mW, 1.5 <= 31.0 mW) | 39.74 mW | 39.77 mW | 44.55 mW | 44.47 mW | 32.45 mW | 28.40 mW |
+| Die area | <= 15,560 µm² (1.4 goal <= 13,800 µm², 1.4 and 1.5 <= 13,690 µm² locked) | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 13,689.7 µm² | 13,689.7 µm² |
+| Cells | <= 100,000 | 21,921 synthesized | 21,860 synthesized | 22,309 synthesized, 252 spares | those of 1.2.1, 10 spares used | 19,008 synthesized, 216 spares | 18,178 synthesized, 216 spares |
+| ECO change | the ECO's goals | - | 477 cells added (<= 765), 15 removed (<= 22), 0 moved | - | 0 cells changed, 29 nets rerouted (<= 42), V1 to M4 | - | - |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core of <= 819, DMA 71 | 8 core of <= 841, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 740, DMA 71 | 8 core of <= 740, DMA 71 |
+| Switchover, shortest clk_core phase on the netlist, SS / FF | >= 444 ps (399.6 ps at 800 ps) | 444.2 / 444.2 ps | 444.2 / 444.2 ps | 399.8 / 399.7 ps | 399.8 / 399.7 ps | 444.2 / 444.2 ps | 444.3 / 444.2 ps |
+| Switchover, time to the new clock | <= 16 clk_lo cycles | 3.96 | 3.96 | 4.15 | 4.15 | 3.80 | 3.80 |
+| Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,048 | 93.75% / 2,048 |
+| All-idle timeout drain | <= 16 passes (bench) | within 16 | within 16 | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | 7.9 passes |
+| Host-clears drain | <= 16 passes (from 1.3) | - | 20.8 passes | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 9.1 passes, 8.5 in the record run | 9.1 passes, 8.5 in the record run |
+| Routing, DRC / LVS | M1 to M7, no class beyond a stock block's | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass |
+| Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 99.4% |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 93.3% / 95% | 96.7% / 95% | 100% / 95% |
+| Four-state run | pass | 26 passed | 26 passed | 26 passed | 26 passed | 26 passed | 26 passed |
 
 The runs behind each column:
 
@@ -79,7 +79,10 @@ The runs behind each column:
   f590f96) and `make grade-eco-*` on that layout at 86c313c.
 * 1.4: the record run of `flow_counter_8bank` on the sources of 7c687fc (figures from
   2452051) and `make derivative-checks` on that layout at 2452051.
-* 1.5: open.
+* 1.5: the record run of `flow_counter_8bank_lp` on the sources of cc47b6d (figures in
+  `runs/signoff.csv`, unchanged from the record run of 867323b) and `make lp-checks` and
+  `make lp-power-breakdown` on that layout at cc47b6d (*Power recovery of the derivative
+  (release 1.5)* in `runs/`).
 
 *Release notes* give each release's full table with the run of every row. The records of
 every run that decided something are in `runs/`, with the table in `runs/runs.rst`.
@@ -88,12 +91,19 @@ every run that decided something are in `runs/`, with the table in `runs/runs.rs
 
 None of these is a sign-off failure. *Release notes* give the details under each release.
 
+* Release 1.5. The worst hold end at FF, `scan_in[8]` into a scan input of the stream
+  output, keeps +1.7 ps, which the flow reads 8 ps better than the sign-off. The power
+  recovery saved 7.5 µW. Mutant 102 survives (bank 5's read-enable reset, mutant 99 of
+  release 1.0.1). One branch of the configuration registers (a clock edge with neither
+  reset nor a write) cannot be reached behind their gate, so branch coverage is 99.4%.
+  The bench counts gate pulses only where the kit cells' models run, so a netlist run, or
+  an RTL run without those models, counts none and says so.
 * Release 1.4. The sign-off's twelve bench runs take the slow-sink run in place of
   `sweep_bound`, whose pass-start spacing and single-requester grant are checked only in
   `make derivative-timeout-drain` (R64). With eight banks `sweep_sink` traces three
   passes, and its owed-timeouts check holds with no margin. Two mutant draws outside the
-  sign-off left five survivors, and the tests that would catch them wait for a release
-  that may change the bench.
+  sign-off left five survivors. Release 1.5's bench closes R64 and catches mutants 5, 30,
+  105 and 110 of those draws; release 1.4's own bench stays as released.
 * Release 1.3. Free slots bunched at a pass start make passes late (R54, up to 2,263
   cycles in the pace unit bench), and a `SWEEP_PERIOD` that is not a multiple of 32 can
   leave a short stream window (R57). Mutant 19 is caught only by the slow-sink run of
@@ -106,7 +116,8 @@ None of these is a sign-off failure. *Release notes* give the details under each
 * Every release. Register-file paths, power and IR drop rest on the kit's typical-only
   view. The clock switch's phase margin (0.2 ps, 0.1 ps in the grade) holds only for
   `clk_hi` pin slews near those of the constraints' driver. Mutants 2 and 99 survive up
-  to release 1.2.1 (2, 19 and 101 in release 1.3, 1 and 100 in release 1.4). `scan_shift`
+  to release 1.2.1 (2, 19 and 101 in release 1.3, 1 and 100 in release 1.4, 102 in
+  release 1.5). `scan_shift`
   has no Liberty model, and the notch rows' rails reach 22 nm into the notch, which the
   neighbour's halo must cover.
 
@@ -125,6 +136,7 @@ None of these is a sign-off failure. *Release notes* give the details under each
 | `eco/` | the release 1.1 ECO and the release 1.3 metal-only ECO of the grade (patches, layout scripts, pace bench) |
 | `grade_1250/` | the 1.25 GHz grade: its patch, constraints, flow settings, spare cells and pace bench |
 | `derivative_8bank/` | the eight-bank derivative (release 1.4): its patch and its ECO margin |
+| `derivative_8bank_lp/` | release 1.5: its patch on release 1.4's copy and its ECO margin |
 | `views/` | committed hand-off views of release 1.0.1, and of later releases in `views/release_*` |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
@@ -147,15 +159,20 @@ benches of the patched release 1.1 copy (`make eco-check`), synthesis, the layou
 through placement (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist against the RTL, the sign-off command's early constraint run on the placed layout,
-and the floorplan and scan check. For the grade, `make grade-ci` adds its design and bench
-checks at 800 ps, its unit benches and the pace bench, and its synthesis, placement,
-equivalence proof, early run and floorplan check. `make grade-eco-check` adds the release
+and the floorplan and scan check. For the grade, `make grade-check` adds its design and bench
+checks at 800 ps, its unit benches and the pace bench. `make grade-eco-check` adds the release
 1.3 pace bench and the design and bench checks of the release 1.3 copy. For the
-derivative, `make derivative-ci` adds the design and bench checks, model tests, unit
-benches and pace bench of its copy, and its synthesis, placement, equivalence proof, early
-run and floorplan check.
+derivative, `make derivative-check` adds the design and bench checks, model tests, unit
+benches and pace bench of its copy. For release 1.5, `make lp-ci` adds the same checks of
+its copy, and its synthesis, placement, equivalence proof, early run and floorplan check
+with the macro places held to release 1.4's floorplan (which it builds through placement).
+The sources of releases 1.2.1 to 1.4 are all locked and `make signoff` rebuilds their
+layouts, so CI keeps only their design and bench checks (`make grade-check`, `make
+grade-eco-check`, `make derivative-check`) and leaves out their synthesis, placement,
+equivalence proof, early run and floorplan check, which `make grade-ci` and `make
+derivative-ci` still run.
 
-`make signoff` rebuilds everything from a clean checkout, in five configurations:
+`make signoff` rebuilds everything from a clean checkout, in six configurations:
 
 | configuration | built by | own checks |
 |---|---|---|
@@ -164,6 +181,7 @@ run and floorplan check.
 | `flow_counter_1250` (release 1.2.1) | the grade's synthesis and layout (`make grade-route`), `make grade-views` | `make grade-checks` (with the timeout drain and the bench at 888.9 ps), `make grade-floorplan-check` |
 | `flow_counter_1250_eco` (release 1.3) | the metal-only ECO on the grade's database (`make grade-eco-layout`), `make grade-eco-views` | `make grade-eco-checks` (with the bench at both clocks, the floorplan and spare cells, and the masks) |
 | `flow_counter_8bank` (release 1.4) | the derivative's synthesis and layout (`make derivative-route`), `make derivative-views` | `make derivative-checks` (with power in every mode, the drains, the floorplan, the feed points and the spare cells) |
+| `flow_counter_8bank_lp` (release 1.5) | its synthesis and layout (`make lp-route`), `make lp-views` | `make lp-checks` (release 1.4's, with the gating plan, the gates' places, the macro places and the lockstep port comparison with release 1.4's RTL) |
 
 It runs the whole sign-off of each configuration and every own check, each whatever the
 others gave, and fails if any of them fails.
@@ -171,13 +189,16 @@ others gave, and fails if any of them fails.
 Other targets:
 
 * hand-off views into `build/`: `make views`, `make eco-views`, `make grade-views`,
-  `make grade-eco-views`, `make derivative-views`
+  `make grade-eco-views`, `make derivative-views`, `make lp-views`
 * layout pictures: `make picture-routed`, `make eco-picture`, `make grade-picture`,
-  `make grade-eco-picture`, `make derivative-picture`
+  `make grade-eco-picture`, `make derivative-picture`, `make lp-picture`
 * drains: `make grade-drain-figures` and `make grade-drain-clears` (the grade's drain pass
   by pass, and with a host that clears each flow on its timeout), `make eco-drain-clears`
   (the same host on release 1.1's final netlist and RTL), `make derivative-drain-figures`
   (the derivative's drain pass by pass, with the timeout queue's peak)
+* release 1.5: `make lp-lockstep` and `make lp-lockstep-selftest`, `make lp-gate-groups`,
+  `make derivative-power-breakdown` and `make lp-power-breakdown` (power by unit and by
+  class against the sign-off's figure)
 * release 1.3: `make grade-eco-paths`, `make grade-eco-masks`, `make
   grade-eco-released-bench`
 * `make power-modes` (power in each mode from its own activity), `make switch-duty` (the
