@@ -206,13 +206,13 @@ same layout.
      - 1.02% / 1.70%
      - 0.87% / 1.61%
    * - ``clk_core`` skew, ``func_high`` / ``func_low``
-     - 39.9 ps / not recorded
+     - 39.9 / 39.9 ps (``func_low`` measured at e076542, see below)
      - 36.6 / 36.6 ps
    * - ``clk_core`` insertion, ``func_high`` / ``func_low``
      - 249.6 / 255.8 ps
      - 258.6 / 261.5 ps
    * - ``clk_dma`` skew / insertion
-     - ``-``
+     - 1.6 / 129.5 ps (measured at e076542, see below)
      - 3.7 / 128.9 ps
    * - Worst setup at SS, ``func_high`` / ``func_low`` / ``scan_shift``
      - +37.4 / +336.2 / +336.8 ps
@@ -229,6 +229,11 @@ same layout.
    * - Scan chains
      - 8 core chains of 819 and 818, DMA chain of 71
      - 8 core chains of 740 and 736, DMA chain of 71
+
+Release 1.0.1's ``func_low`` skew and ``clk_dma`` figures were missing from its records
+when this table was first written. They come from ``make clock-check`` on release 1.0.1's
+layout rebuilt at e076542, whose DEF equals its record run's (*Release notes*, *Release
+1.0.1*, *Clock trees*).
 
 The register files draw 24 mW of the 32.45 mW, the specification's 3 mW each, and the
 logic 8.45 mW against 9.74 mW. The longest insertion is 9 ps above release 1.0.1's, and
