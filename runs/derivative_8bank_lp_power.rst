@@ -19,6 +19,12 @@ from these sources, its DEF byte-equal to the record's (sha256 58d45a02...), and
 sign-off's report names the same DEF. The netlist and SPEF of the run hash to b2c813c5...
 and 16270c0a....
 
+This breakdown was measured and written alongside release 1.5's first RTL change, not
+before it: the gating RTL was committed in 94cc198 and this record and its make file in
+77b9c0e and ce1028e. The groups were chosen from the plan's count of the bank slices'
+flops, and the breakdown confirmed them (section *Register groups and gating*) without
+changing any.
+
 Method
 ------
 
