@@ -82,6 +82,50 @@ Open items
 * Register-file paths, power and IR drop rest on the typical-only view, and the shortest
   ``clk_core`` phase keeps 0.2 ps, as in release 1.4.
 
+Release run
+~~~~~~~~~~~
+
+The release commit is ce1028e; later commits change only documents. ``make signoff`` ran
+from a clean clone of it placed beside the locked copy of the sources, so that ``lock``
+applied, with an empty ``build/`` and an empty ``HOME``, and with only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``TERM`` in the environment. It took
+130 min 29 s, of which the first 18 minutes shared the machine with a CI run of the same
+commit, and exited 0. It rebuilt the six layouts with their views, ran the six sign-off
+configurations whole and the project's own checks on each layout, and every own check
+passed. The DEF files of release 1.0.1, release 1.4 and release 1.5 are byte for byte
+those of the builds that their record runs judged (sha256 ``94c1abdeb180…``,
+``58d45a02a9ca…`` and ``90e1865c8279…``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks
+   * - ``flow_counter`` (1.0.1)
+     - SIGNOFF PASS
+     - 30
+   * - ``flow_counter_eco`` (1.1)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_1250`` (1.2.1)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_1250_eco`` (1.3)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_8bank`` (1.4)
+     - SIGNOFF PASS
+     - 30
+   * - ``flow_counter_8bank_lp`` (1.5)
+     - SIGNOFF PASS, ``frozen`` 4 of 4, goals 5 of 5, record 29 of 29
+     - 31
+
+Release 1.5's own checks in that run: gating plan 65 gates over 2,634 registers, gates
+within 8.2 µm of their registers, lockstep 23 of 23, switchover 192 passed, four-state
+26, scan shift 39, power calibration −0.3%, drains 7.9 and 9.1 passes, queue peak 29 of
+32, SLVT 2.8%, macro places and floorplan PASS, 106 feed points equal, 216 spares unused.
+
 Release 1.4
 -----------
 

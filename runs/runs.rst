@@ -449,3 +449,13 @@ derivative at 888.9 ps, with the same hold column.
      - 0
      - 3,740
      - Power recovery of the derivative (release 1.5)
+   * - Release run 1.5, clean checkout, six configurations
+     - ce1028e
+     - sign-off, all modes and corners, and own checks
+     - +98.7 (SS)
+     - 0
+     - +1.7 (FF, sign-off)
+     - 0
+     - 0
+     - 3,740
+     - Release notes, *Release 1.5*, *Release run*

@@ -25,7 +25,7 @@ with eight banks in a smaller L.
 
 Every release commit was built by `make signoff` from a clean checkout, which gave SIGNOFF
 PASS on each configuration of its time and passed every own check. The last of these runs,
-of 74cd018, rebuilt all five layouts in 106 min 32 s. Release 1.2 of the grade (f166b8e)
+of release 1.5's commit ce1028e, rebuilt all six layouts in 130 min 29 s. Release 1.2 of the grade (f166b8e)
 is superseded by release 1.2.1. The sources of releases 1.0.1 and 1.1 are locked, and
 make rebuilds their databases unchanged. *Release notes* give the changes, figures and
 release run of each release.
