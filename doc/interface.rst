@@ -329,11 +329,10 @@ status record after a reset can report them:
 * It restarts from 0 at the first core edge that sees the reset, and then
   counts valid words through the reset and the table clear (see Resets for the
   edges).
-* It is held at 0 while the FIFO clear runs (see Resets for the edges). A
-  power-up therefore starts it at 0, and after both resets overlap in
-  mid-traffic the words dropped up to the end of the hold are not counted.
-  The hold ends up to about 9 ns after the overlap, or up to about 17 ns
-  after it for a DMA reset shorter than the clear handshake.
+* It is held at 0 while the FIFO clear runs and the core's reset register is
+  still set (see Resets for the edges). A power-up therefore starts it at 0,
+  and after both resets overlap in mid-traffic the words dropped up to the end
+  of the hold are not counted.
 
 Entry rules
 -----------
@@ -482,9 +481,14 @@ read-and-clear records have carried everything.
 
 The first pass starts at the core edge at which the match port opens after the
 table clear, and a pass starts every ``SWEEP_PERIOD`` core cycles after that.
-A start that falls while a pass is still running waits until that pass ends.
-As long as upstream leaves one slot in 16 free, a pass ends within 2,200 core
-cycles of its start, so no start has to wait.
+A pass that no operation hinders reads row r at the (r + 3)rd core edge after
+its start. As long as upstream leaves one slot in 16 free, a pass ends within
+2,200 core cycles of its start, so no start has to wait.
+
+Each bank runs its own pass. A start that falls while a bank's pass is still
+running waits, in that bank only, until the pass ends, and the other banks
+start on time. A bank keeps one waiting start, and later starts that fall
+meanwhile are merged into it.
 
 In the 1.25 GHz grade from release 1.3 a pass visits rows 0 to 31 from its start and later
 rows at one a cycle while the record path keeps up, so a pass that owes no records visits
@@ -585,16 +589,15 @@ Configuration writes
 A configuration write takes effect at the issue stage, so every operation
 behind it sees the new value and none ahead of it does.
 
-* Visits that read after a write of ``AGE_LIMIT`` use the new limit. A limit
+* Visits that read at the core edge before the write's input register, or
+  later, use the new ``AGE_LIMIT``, and earlier visits the old one. A limit
   lowered below an entry's age times it out at its next counted visit.
 * A new ``SWEEP_PERIOD`` applies no later than the second pass start after the
   write.
 * Every word that enters the FIFO after a write of ``STAGE_ID`` carries the
   new value. Records still queued at the write may carry either value.
-* A status record counts every word ahead of the write that queued it.
-  Reserved and out-of-range words that enter up to three core cycles after
-  the write are counted in it too, while read-and-clears behind the write are
-  never in it.
+* A status record counts every word ahead of the write that queued it, and
+  none behind it.
 
 Record order
 ~~~~~~~~~~~~
@@ -699,7 +702,10 @@ the core side's (see *Specification*, section *FIFO clear*).
        reset register clears, if that comes first), but not before the 3rd
        ``clk_dma`` edge after the acknowledge rises
    * - Dropped words counted again
-     - from the 2nd core edge after the request falls
+     - from the 2nd core edge after the request falls or after ``rst_core_n``
+       rises, whichever comes first, and from the 3rd core edge after
+       ``rst_core_n`` falls when the acknowledge rises after the 2nd core edge
+       after ``rst_core_n`` rises
 
 A DMA reset that begins around the rise of ``rst_core_n`` therefore starts a
 clear only when a ``clk_dma`` edge comes after ``rst_dma_n`` falls and before

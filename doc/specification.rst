@@ -163,8 +163,8 @@ Eviction credits
 The accumulate stage holds a count of free eviction queue slots. It is 32
 after a core reset, is debited by the number of records an operation creates
 (0, 1 or 2) and is credited by ``evict_pop`` each time a record leaves the
-queue toward the FIFO. The return may be registered, which only makes the
-count low by one for a cycle.
+queue toward the FIFO. The return is registered, and *Interface*, section
+*Entry rules*, gives the edge from which a returned credit can be used.
 
 Because records are counted when they are created, the records between the
 accumulate stage and the queue are always covered, and the queue can never
@@ -608,10 +608,11 @@ Every synchronizer in the block (``sync_cell``) has two stages. Without
 metastability, which is the case in simulation, each crossing therefore takes
 a fixed number of edges, and the testbench checks the counts below to the
 exact edge. It checks the FIFO clear handshake through the edge at which the
-drop count runs again, and the rate switch through the first edge of the new
-clock. In silicon a synchronizer can need one more cycle, and the later
-figures of *Interface*, section *Resets*, apply. Edges are rising edges of the
-clock named.
+drop count runs again, in runs whose clear request falls while ``core_reset``
+is still set, and the rate switch through the first edge of the new clock. In
+silicon a synchronizer can need one more cycle, and the later figures of
+*Interface*, section *Resets*, apply. Edges are rising edges of the clock
+named.
 
 .. list-table::
    :header-rows: 1
@@ -663,11 +664,22 @@ clock named.
        ``clear_accept_seen`` at the 2nd edge after the acknowledge, and
        ``clear_request`` falls at the next edge that sees both
    * - Dropped words counted again
-     - from the word at the 2nd core edge after the request falls
-     - ``u_sync_cell_clear_request`` drops ``clear_request_seen`` (the
-       ``fifo_clearing`` input of the drop counters) at edge 2. That edge is
-       the last at which ``blocked_restart`` zeroes ``blocked_count``, and the
-       word that ``blocked_word`` registers there is added at edge 3.
+     - from the word at the 2nd core edge after the request falls or after
+       ``rst_core_n`` rises, whichever comes first, and from the word at the
+       3rd core edge after ``rst_core_n`` falls when the acknowledge rises
+       after the 2nd core edge after ``rst_core_n`` rises
+     - ``blocked_restart`` zeroes ``blocked_count`` only at edges that see both
+       ``core_reset`` and ``clear_request_seen`` (the ``fifo_clearing`` input
+       of the drop counters) set. ``u_sync_cell_clear_request`` drops
+       ``clear_request_seen`` at the 2nd core edge after the request falls,
+       and ``u_core_reset_sync`` clears ``core_reset`` at the 2nd core edge
+       after ``rst_core_n`` rises. The earlier of the two is the last edge
+       that zeroes the count, and the word that ``blocked_word`` registers
+       there is added at the next edge. ``clear_request_seen`` is first seen
+       set at the edge at which ``clear_accept`` (the acknowledge) rises. When
+       that edge comes after ``core_reset`` has cleared, no edge zeroes the
+       count, and it runs on from the word at the 3rd core edge after
+       ``rst_core_n`` falls, as in the row on that fall.
    * - Rate switch
      - the old clock's 1st and 2nd edges after the change reach
        ``clk_core``, and the first edge of the new clock on ``clk_core`` is

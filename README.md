@@ -36,6 +36,14 @@ Releases 1.2.1 and 1.3 run `clk_hi` at 800 ps, the others at 888.9 ps. Timing an
 figures are at SS unless noted, and power at TT. A dash marks a figure that is not
 recorded for that release, or a target that it does not have.
 
+A drain is counted in passes of 2,200 core cycles (`SWEEP_PERIOD` at reset), from the
+core edge that takes the last update to the first of the testbench's checks, made every
+200 core cycles, that finds the timeout word of every idle flow accepted on the stream. A
+figure therefore lies up to 0.09 pass above the last acceptance. In the workload run, and
+in the host-clears runs of releases 1.1 and 1.2.1, the last update falls 639 core cycles
+after a pass start (638 at 800 ps). The host-clears run from release 1.3 loads until every
+flow holds an entry, and the phase of the pass at which its load ends is not recorded.
+
 | target | limit | 1.0.1 | 1.1 | 1.2.1 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|---|
 | Setup, func_high / func_low / scan_shift | >= 0 | +37.4 / +336.2 / +336.8 ps | +28.2 / +336.1 / +336.8 ps | +36.0 / +275.6 / +294.7 ps | +36.0 / +275.5 / +294.7 ps | +103.1 / +235.6 / +335.3 ps | +98.7 / +166.1 / +336.8 ps |
