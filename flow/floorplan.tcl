@@ -198,20 +198,77 @@ set match_y [expr {$m4_origin + (($match_y - $m4_origin + $m4_step - 1) / $m4_st
 pin_column $match_ports [expr {$notch_x - $notch_clearance - $pin_length / 2}] \
   [expr {double($match_y) / $dbu}] 0.192 -pin_size [list $pin_length 0.024]
 
-set record_span [expr {0.192 * ([llength $record_ports] - 1)}]
-pin_column $record_ports 0 [expr {($notch_y - $record_span) / 2}] 0.192 -force_to_die_boundary
-
-# Clocks sit below the centroid of the L, where the clock switch is placed; scan pins
-# and the DMA clock and reset follow on either side.
+# The clocks, rate select, resets and scan take the long outer edge, where the chip's
+# clock trunk runs, and the record stream takes the other whole edge, the far outer edge
+# toward the DMA spine. The notch is at the upper right, so the two whole edges are the
+# left and the bottom edge. Each group is centred on the centroid of the L along its edge,
+# the clock group on clk_hi, so that the clock switch is placed near the middle.
 set box_area [expr {$die_width * $die_height}]
 set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
-set centroid_x [expr {($box_area * $die_width / 2 - $notch_area * ($die_width + $notch_x) / 2) \
+set centroid(bottom) [expr {($box_area * $die_width / 2 - $notch_area * ($die_width + $notch_x) / 2) \
   / ($box_area - $notch_area)}]
-set bottom_ports [concat [ports_like scan_in*] scan_en scan_mode scan_clk \
+set centroid(left) [expr {($box_area * $die_height / 2 - $notch_area * ($die_height + $notch_y) / 2) \
+  / ($box_area - $notch_area)}]
+if {$die_height >= $die_width} {
+  set long_edge left
+  set far_edge bottom
+} else {
+  set long_edge bottom
+  set far_edge left
+}
+
+# A group stays a halo short of the macros that stand on its edge, so that no pin wire
+# has to pass a macro. It moves toward the corner of the two edges, away from them.
+set core_box [$block getCoreArea]
+proc macro_start {side} {
+  upvar 1 block block core_box core_box halo halo
+  set start ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$side eq "left"} {
+      set gap [expr {[$box xMin] - [$core_box xMin]}]
+      set along [$box yMin]
+    } else {
+      set gap [expr {[$box yMin] - [$core_box yMin]}]
+      set along [$box xMin]
+    }
+    if {$gap <= $halo && ($start eq "" || $along < $start)} {
+      set start $along
+    }
+  }
+  return $start
+}
+
+proc edge_group {side ports start pitch} {
+  upvar 1 block block core_box core_box halo halo dbu dbu
+  set span [expr {$pitch * [llength $ports]}]
+  set macro [macro_start $side]
+  if {$macro ne ""} {
+    set start [expr {min($start, double($macro - $halo) / $dbu - $span)}]
+  }
+  if {$start < 0} {
+    error "floorplan: [llength $ports] pins do not fit on the $side edge short of its macros"
+  }
+  if {$side eq "left"} {
+    pin_column $ports 0 $start $pitch -force_to_die_boundary
+  } else {
+    pin_row $ports $start $pitch
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.3f to %.3f um" [llength $ports] $side $start \
+    [expr {$start + $span}]]
+}
+
+set clock_ports [concat [ports_like scan_in*] scan_en scan_mode scan_clk \
   rst_core_n rate_select clk_hi clk_lo clk_dma rst_dma_n [ports_like scan_out*]]
-set bottom_pitch 0.96
-set bottom_start [expr {$centroid_x - $bottom_pitch * ([lsearch $bottom_ports clk_hi] + 0.5)}]
-pin_row $bottom_ports $bottom_start $bottom_pitch
+set clock_pitch 0.96
+edge_group $long_edge $clock_ports \
+  [expr {$centroid($long_edge) - $clock_pitch * ([lsearch $clock_ports clk_hi] + 0.5)}] $clock_pitch
+set record_pitch 0.192
+edge_group $far_edge $record_ports \
+  [expr {$centroid($far_edge) - $record_pitch * [llength $record_ports] / 2}] $record_pitch
 
 set placed 0
 foreach bterm [$block getBTerms] {

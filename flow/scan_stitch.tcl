@@ -33,11 +33,15 @@ puts "scan_stitch: [llength $core] core flops on $core_chains chains,\
   [llength $dma] DMA flops on $dma_chains"
 
 # ORDER BY LOCATION
-# A domain is cut into vertical strips of equal count, one a chain, and each strip is
-# walked in bands from the bottom edge, where the scan ports are, alternating direction.
+# A domain is cut into strips of equal count across the edge that holds the scan ports,
+# one a chain, and each strip is walked in bands from that edge, alternating direction.
+set die [$block getDieArea]
+set scan_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set ::scan_from_left [expr {[$scan_box xMin] <= [$die xMin]}]
 proc chain_order {flops count} {
   set band [expr {round(5.4 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set flops [lsort -integer -index 1 $flops]
+  set across [expr {$::scan_from_left ? 2 : 1}]
+  set flops [lsort -integer -index $across $flops]
   set size [expr {([llength $flops] + $count - 1) / $count}]
   set ordered {}
   for {set chain 0} {$chain < $count} {incr chain} {
@@ -45,6 +49,9 @@ proc chain_order {flops count} {
     set keyed {}
     foreach entry $strip {
       lassign $entry inst x y
+      if {$::scan_from_left} {
+        lassign [list $y $x] x y
+      }
       set row [expr {$y / $band}]
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $along $inst]

@@ -307,10 +307,31 @@ def check_channels(design, boxes, core, notch, settings, report):
     return farthest
 
 
+def outer_edges(design, notch):
+    # The notch takes the upper right corner, so the left and bottom edges are whole. The
+    # longer of the two is the long outer edge, and the other is the far outer edge.
+    die = design["die"]
+    left = die[3] - die[1]
+    bottom = die[2] - die[0]
+    if notch[0] >= die[2] or notch[1] >= die[3]:
+        return None
+    return ("left", "bottom") if left >= bottom else ("bottom", "left")
+
+
+def on_edge(box, die, side, tolerance):
+    if side == "left":
+        return box[0] - die[0] <= tolerance
+    return box[1] - die[1] <= tolerance
+
+
 def check_pins(design, notch, layers, report):
     die = design["die"]
     notch_top = notch[1] + (die[3] - notch[1]) / 2
     tolerance = EDGE_TOLERANCE * design["dbu"]
+    edges = outer_edges(design, notch)
+    if not report.check(edges, "the outline has no notch, so the outer edges are unknown"):
+        return None
+    long_edge, far_edge = edges
     for name, shapes in design["pins"].items():
         if name in ("VDD", "VSS"):
             report.check(shapes and all(layer == "M7" for layer, box in shapes), f"supply pin {name} is not on M7")
@@ -323,9 +344,14 @@ def check_pins(design, notch, layers, report):
             good = abs(box[2] - notch[0]) <= tolerance and notch[1] <= box[1] and box[3] <= notch_top
             report.check(good, f"pin {name} is not on the notch edge near its inner corner")
         elif name.startswith("record_"):
-            report.check(box[0] - die[0] <= tolerance, f"pin {name} is not on the left edge")
+            report.check(on_edge(box, die, far_edge, tolerance),
+                         f"pin {name} is not on the far outer edge ({far_edge})")
+        elif re.match(r"(clk_|rst_|scan_|rate_select$)", name):
+            report.check(on_edge(box, die, long_edge, tolerance),
+                         f"pin {name} is not on the long outer edge ({long_edge})")
         else:
-            report.check(box[1] - die[1] <= tolerance, f"pin {name} is not on the bottom edge")
+            report.check(False, f"pin {name} belongs to no pin group")
+    return edges
 
 
 def trace_chains(design, masters, settings, report):
@@ -476,7 +502,7 @@ def main():
                  f"starting utilization {start_utilization:.1f} % is not within {UTILIZATION_TOLERANCE:.0f} point "
                  f"of {target:.0f} %")
     macros, farthest = check_macros(placed, masters, site, core, notch, settings, report)
-    check_pins(placed, notch, layers, report)
+    edges = check_pins(placed, notch, layers, report)
     lengths, spares = trace_chains(placed, masters, settings, report)
     for layer, box in placed["special"]:
         report.check(layer in layers, f"supply wire on {layer}")
@@ -487,6 +513,8 @@ def main():
           f"notch from ({notch[0] / dbu:.3f}, {notch[1] / dbu:.3f})")
     print(f"check_floorplan: utilization {start_utilization:.1f} % at the start, {placed_utilization:.1f} % placed")
     print(f"check_floorplan: {macros} macros, the farthest pin edge {farthest:.1f} um from the inner corner")
+    if edges:
+        print(f"check_floorplan: long outer edge {edges[0]}, far outer edge {edges[1]}")
     print(f"check_floorplan: {len(lengths)} chains of {', '.join(lengths)} flops")
     print(f"check_floorplan: {spares} spare scan flops with tied inputs and no load, left off the chains")
     for fault in report.faults[:MAX_FAULTS_SHOWN]:

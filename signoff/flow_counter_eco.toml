@@ -16,11 +16,11 @@ gds = "build/flow/results/asap7/flow_counter/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/flow_counter/base/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# The 15 removed gates drove only the old input of the FIFO's payload bit 3, whose cone
+# The 16 removed gates drove only the old input of the FIFO's payload bit 3, whose cone
 # the ECO replaced. The 43 added flops join the clock tree: the counts-left register of each
 # sweeper, the timeout queue's granted copy of the bit and the bit in each of its entries.
 except = [
-  "_25840_", "_25841_", "_25842_", "_25843_", "_25844_", "_25845_", "_25846_", "_25847_", "_25848_", "_25849_", "_25850_", "_25851_", "_25852_", "_25853_", "remap2411",
+  "_25840_", "_25841_", "_25842_", "_25843_", "_25844_", "_25845_", "_25846_", "_25847_", "_25848_", "_25849_", "_25850_", "_25851_", "_25852_", "_25853_", "_25854_", "_25855_",
   "g_bank[*].u_bank.u_sweeper.decide_counts$_DFF_P_",
   "u_timeout_queue.granted_record[14]$_DFFE_PP_",
   "u_timeout_queue.g_entry[*].word[14]$_DFF_P_",
