@@ -24,6 +24,7 @@ include tools/derivative_checks.mk
 include tools/lp.mk
 include tools/lockstep.mk
 include tools/power_breakdown.mk
+include tools/drain_clocks.mk
 
 # VIEWS
 MACRO_VIEW := build/views/fakeregfile_128x64.lib

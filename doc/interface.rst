@@ -508,8 +508,10 @@ falls after T + (k − 2) × P and no later than T + (k + 1) × P. Each visit th
 is not counted adds one pass. The record then waits in the queue and the FIFO
 like any other.
 
-When all 1,024 flows go idle together, about 100 timeouts leave per pass and
-the last can come about 10 passes late. In the 1.25 GHz grade from release
+When all 1,024 flows go idle together, the last timeout of releases 1.0.1 and
+1.1 can come 19.6 passes late, or 22.6 when the host reads and clears each flow
+as its timeout arrives, with ``clk_hi`` and ``clk_dma`` off nominal within their
+tolerance. In the 1.25 GHz grade from release
 1.3 every row with an idle flow gives one timeout a pass, and the last comes
 9.9 passes late at 800 ps and at 888.9 ps, or 11.1 and 12.4 passes late when
 the host reads and clears each flow as its timeout arrives. In the eight-bank derivative

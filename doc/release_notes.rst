@@ -1129,13 +1129,16 @@ Open items
   often.
 * The ECO's copy of the round-robin choice is the worst setup path, 9.2 ps shorter in
   slack than the worst path of 1.0.1.
-* Found later, in the review of release 1.3: with a host that sends a read-and-clear for
-  each flow as its timeout arrives, release 1.1 does not drain the idle table within the
-  testbench's 16 passes at its own 1.125 GHz clock. ``make eco-drain-clears`` (at
-  4eb42d6) runs the host-clears copy of the bench on the final netlist of release 1.1's
-  layout, without delays, and on its RTL: the last idle flow timed out after 20.8 passes
-  on both, and 96 of the 1,024 flows were still waiting at 16 passes. Releases 1.3 and 1.4
-  carry the fix, release 1.3's pace.
+* The all-idle drain misses the testbench's 16 passes once ``clk_hi`` and ``clk_dma``
+  stand off nominal, with and without host clears. Over the 24 clock sets of ``make
+  eco-drain-clocks`` (each clock within ±200 ppm, at random phases) the last idle flow
+  of release 1.1's RTL times out up to 19.6 passes after the flows go idle, and up to
+  22.6 with a host that sends a read-and-clear for each flow as its timeout arrives.
+  Release 1.0.1, whose sweeper and record path are the same, gives the same figures
+  (*Drain over clock phases and ratios* in ``runs/``).
+  At the bench's own clocks the host-clears drain takes 20.8 passes on the final netlist
+  of release 1.1's layout, without delays, and on its RTL (``make eco-drain-clears`` at
+  4eb42d6). Releases 1.3 to 1.5 carry the fix, release 1.3's pace.
 
 Release run
 ~~~~~~~~~~~

@@ -385,11 +385,18 @@ the timeout queue grants one request a cycle. So each row gives at most one
 timeout a pass, whatever the number of banks with an idle flow in that row. At
 10 banks a row holds up to 10 flows, and the last timeout needs about 10
 passes for that reason alone. The two limits together give about 80 timeouts in
-the first pass and about 40 in each later one. The workload run measures the
-last of the 1,024 timeouts 15.8 passes after the flows went idle, about 35 µs
-at a ``SWEEP_PERIOD`` of 2,200 and ``clk_hi``, and the bench holds it to 16
-passes. A late record carries the same age as an early one, because a refused
-visit leaves the entry unchanged.
+the first pass and about 40 in each later one. The bench holds the last of the
+1,024 timeouts to 16 passes after the flows went idle. Releases 1.0.1 and 1.1 miss
+this. Over 24 sets of ``clk_hi`` and ``clk_dma`` within ±200 ppm each, at random
+phases, the last timeout comes up to 19.6 passes late (38 µs at a ``SWEEP_PERIOD``
+of 2,200 and ``clk_hi``), and up to 22.6 passes with a host that reads and clears
+each flow as its timeout arrives (``make eco-drain-clocks``, run record *Drain over
+clock phases and ratios*). The cause is the one given for release 1.2 below.
+Without a pace the queue and the FIFO fill early in each pass, and near the
+nominal 9 to 4 the stream frees its slots in the same cycles of every pass, so the
+same later rows are refused pass after pass. The bench's own clocks, at fixed
+periods from one start, give 15.8 passes, and 20.8 with host clears. A late record carries the same
+age as an early one, because a refused visit leaves the entry unchanged.
 
 The 1.25 GHz grade runs the core at 800 ps, where the stream drains 500 / 1,250 = 0.4
 words per core cycle. Release 1.2 kept release 1.1's idle pass, and the last of the 1,024

@@ -41,7 +41,8 @@ core edge that takes the last update to the first of the testbench's checks, mad
 200 core cycles, that finds the timeout word of every idle flow accepted on the stream. A
 figure therefore lies up to 0.09 pass above the last acceptance. In the workload run, and
 in the host-clears runs of releases 1.1 and 1.2.1, the last update falls 639 core cycles
-after a pass start (638 at 800 ps). The host-clears run from release 1.3 loads until every
+after a pass start (638 at 800 ps), and in the clock-set runs of `make eco-drain-clocks`
+1,086 cycles after one. The host-clears run from release 1.3 loads until every
 flow holds an entry, and the phase of the pass at which its load ends is not recorded.
 
 | target | limit | 1.0.1 | 1.1 | 1.2.1 | 1.3 | 1.4 | 1.5 |
@@ -61,8 +62,8 @@ flow holds an entry, and the phase of the pass at which its load ends is not rec
 | Switchover, shortest clk_core phase on the netlist, SS / FF | >= 444 ps (399.6 ps at 800 ps) | 444.2 / 444.2 ps | 444.2 / 444.2 ps | 399.8 / 399.7 ps | 399.8 / 399.7 ps | 444.2 / 444.2 ps | 444.3 / 444.2 ps |
 | Switchover, time to the new clock | <= 16 clk_lo cycles | 3.96 | 3.96 | 4.15 | 4.15 | 3.80 | 3.80 |
 | Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,048 | 93.75% / 2,048 |
-| All-idle timeout drain | <= 16 passes (bench) | within 16 | within 16 | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | 7.9 passes |
-| Host-clears drain | <= 16 passes (from 1.3) | - | 20.8 passes | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 9.1 passes, 8.5 in the record run | 9.1 passes, 8.5 in the record run |
+| All-idle timeout drain | <= 16 passes (bench) | 19.6 passes (miss) | 19.6 passes (miss) | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | 7.9 passes |
+| Host-clears drain | <= 16 passes | 22.6 passes (miss) | 22.6 passes (miss) | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 9.1 passes, 8.5 in the record run | 9.1 passes, 8.5 in the record run |
 | Routing, DRC / LVS | M1 to M7, no class beyond a stock block's | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass |
 | Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 99.4% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 93.3% / 95% | 96.7% / 95% | 100% / 95% |
@@ -75,11 +76,13 @@ The runs behind each column:
   with the switchover in `runs/switchover_record.txt`. The clock figures come from `make
   clock-check FLOW_ROUTE_THREADS=4` on the layout that `make route FLOW_ROUTE_THREADS=4`
   rebuilt at e076542, whose DEF equals the record run's (*Release notes*, *Release
-  1.0.1*, *Clock trees*).
+  1.0.1*, *Clock trees*). The drains are the worst of `make eco-drain-clocks` over its
+  clock sets, whose load ends about 1,086 core cycles after a pass start (*Drain over
+  clock phases and ratios* in `runs/`).
 * 1.1: the record run of `flow_counter_eco` (20e1c6a on the flow of 7edd8bb, *ECO of
   release 1.1*) and `make eco-checks` on that layout, with the switchover in
-  `runs/eco_1_1_switchover_record.txt` and the host-clears drain from `make
-  eco-drain-clears` at 4eb42d6.
+  `runs/eco_1_1_switchover_record.txt` and the drains from `make eco-drain-clocks`, as
+  for 1.0.1.
 * 1.2.1: the record run of `flow_counter_1250` (a3f9547, layout from the sources of
   2f224ea, figures from 9736961) and `make grade-*` on that layout at 2f224ea to a3f9547,
   with the host-clears drain from `make grade-drain-clears` at bf383d2.
@@ -118,9 +121,16 @@ None of these is a sign-off failure. *Release notes* give the details under each
   `make grade-eco-timeout-drain`.
 * Release 1.2.1. The corrected-count case fails for rows 58 to 61 (R41), and the
   host-clears drain misses 16 passes at 800 ps (R47). Release 1.3 closes both.
-* Release 1.1. The host-clears drain misses 16 passes, and releases 1.3 and 1.4 carry the
-  fix. The random runs and the trace checker accept either value of the counts-left bit
-  when a flow's counts change around its visit.
+* Releases 1.0.1 and 1.1. Both drains miss 16 passes with `clk_hi` and `clk_dma` off
+  nominal within their ±200 ppm. The all-idle drain takes up to 19.6 passes and the
+  host-clears drain up to 22.6. `make eco-drain-clocks` measures both over its clock sets
+  and fails, so it is not part of CI. The bench's own clocks give 15.8 passes, and 20.8
+  with host clears.
+  Release 1.3's pace is the fix, and releases 1.3 to 1.5 carry it. Over the same clock
+  sets `make lp-drain-clocks` passes on release 1.5's bench, with at most 7.9 and 10.1
+  passes.
+* Release 1.1. The random runs and the trace checker accept either value of the
+  counts-left bit when a flow's counts change around its visit.
 * Every release. Register-file paths, power and IR drop rest on the kit's typical-only
   view. The clock switch's phase margin (0.2 ps, 0.1 ps in the grade) holds only for
   `clk_hi` pin slews near those of the constraints' driver. Mutants 2 and 99 survive up
@@ -203,7 +213,9 @@ Other targets:
 * drains: `make grade-drain-figures` and `make grade-drain-clears` (the grade's drain pass
   by pass, and with a host that clears each flow on its timeout), `make eco-drain-clears`
   (the same host on release 1.1's final netlist and RTL), `make derivative-drain-figures`
-  (the derivative's drain pass by pass, with the timeout queue's peak)
+  (the derivative's drain pass by pass, with the timeout queue's peak), `make
+  eco-drain-clocks` and `make lp-drain-clocks` (both drains of releases 1.0.1 and 1.1,
+  or of release 1.5, over clock sets off nominal, outside CI)
 * release 1.5: `make lp-lockstep` and `make lp-lockstep-selftest`, `make lp-gate-groups`,
   `make derivative-power-breakdown` and `make lp-power-breakdown` (power by unit and by
   class against the sign-off's figure)
