@@ -81,6 +81,14 @@ proc pin_names {net} {
 }
 
 read_routed_parasitics $spef
+
+# PLANNED LOADS
+# A layout that a later metal-only change will tap is repaired with that change's loads
+# on the nets it reads, so that the change keeps setup without cells of its own. The
+# loads are set in this session only and never reach the database.
+if {[env_var_exists_and_non_empty ECO_PLANNED_LOADS]} {
+  source $::env(ECO_PLANNED_LOADS)
+}
 set before [worst_slacks]
 report_slacks before $before
 set setup_short [expr {[dict get $before slow max] < $setup_margin}]
