@@ -460,7 +460,7 @@ derivative at 888.9 ps, with the same hold column.
      - 3,740
      - Release notes, *Release 1.5*, *Release run*
    * - Drain over clock sets, releases 1.0.1, 1.1 and 1.5 (``make eco-drain-clocks``, ``make lp-drain-clocks``)
-     - 413093e with the targets in the working tree, not committed
+     - e8ac569
      - testbench drain on the RTL, 150 runs, worst 19.6 passes all-idle and 22.6 with host clears (misses), 7.9 and 10.1 in release 1.5
      - ``-``
      - ``-``
