@@ -82,12 +82,13 @@ proc pin_names {net} {
 
 read_routed_parasitics $spef
 
-# PLANNED LOADS
-# A layout that a later metal-only change will tap is repaired with that change's loads
-# on the nets it reads, so that the change keeps setup without cells of its own. The
-# loads are set in this session only and never reach the database.
-if {[env_var_exists_and_non_empty ECO_PLANNED_LOADS]} {
-  source $::env(ECO_PLANNED_LOADS)
+# PLANNED CHANGE
+# A layout that a later ECO changes, with repair limited to that ECO's own cells or wires, is
+# repaired here for what the ECO will take: loads on the nets it taps, or port budgets that
+# count from another register. The script sets constraints of this session only, which never
+# reach the database.
+if {[env_var_exists_and_non_empty ECO_PLANNED_CHANGE]} {
+  source $::env(ECO_PLANNED_CHANGE)
 }
 set before [worst_slacks]
 report_slacks before $before
@@ -114,12 +115,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Setup repair keeps the logic as it is, without pin swaps or clones, so that few nets need
-# new wires. The tree cells keep the dont_touch of the clock tree stage.
+# Setup repair keeps the logic as it is, without pin swaps, clones, rebuilt cones or removed
+# buffers, so that few nets need new wires and every cell that a later ECO names stays. The
+# tree cells keep the dont_touch of the clock tree stage.
 global_route -start_incremental
 if {$setup_short} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_last_gasp -verbose
+    -skip_remap -skip_buffer_removal -skip_last_gasp -verbose
 }
 # Setup repair can take hold below its margin, so hold is judged again after it.
 if {[worst_hold [worst_slacks]] < $hold_margin} {

@@ -4,13 +4,16 @@ set dbu [$block getDbUnitsPerMicron]
 lassign $::floor_notch notch_x notch_y die_width die_height
 
 # NOTCH
-# Rows stop at the notch edge, so that no tap, rail or cell lands in it.
+# Rows stop at the notch edge, so that no tap, rail or cell lands in it. The row under the
+# notch floor stops there too. Its top rail lies on the notch floor, where the M5 straps
+# end, so in the foot that rail meets no strap and would feed its cells along the rail from
+# the head, 40 um and more away.
 set notch_left [expr {round($notch_x * $dbu)}]
 set notch_bottom [expr {round($notch_y * $dbu)}]
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   set box [$row getBBox]
-  if {$row_y < $notch_bottom || [$box xMax] <= $notch_left} {
+  if {[$box yMax] < $notch_bottom || [$box xMax] <= $notch_left} {
     continue
   }
   set site [$row getSite]
