@@ -14,6 +14,11 @@ ECO_MAKE = $(FLOW_LATE_MAKE) FLOW_VARIANT=eco ECO_DIR=$(FLOW_PROJECT)/eco
 
 .PHONY: eco-source eco-synth eco-cones eco-edit eco-route eco-repair eco-layout eco eco-check
 
+# The post-route ECO stage of release 1.0.1 repairs its layout for the port budgets that this
+# ECO will take (eco/port_budgets.tcl).
+$(FLOW_PROJECT)/build/flow/eco.sha $(FLOW_PROJECT)/build/flow/eco.stamp: \
+  FLOW_ECO_PLANNED_CHANGE = $(FLOW_PROJECT)/eco/port_budgets.tcl
+
 # SOURCES
 # The copy is made again whenever the patch or a copied file changes in content.
 $(ECO_WORK)/source.sha: synth-inputs

@@ -99,7 +99,9 @@ picture-routed: $(FLOW_RESULTS)/6_final.def
 # limit keeps clock pins under 60 ps at the typical corner. Its clock layer range misses
 # the leaf nets, which the router's own hook puts on M5 and M6.
 FLOW_ROUTE_THREADS ?= 8
+FLOW_KEEP_LOGIC ?=
 FLOW_LATE_MAKE = $(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) CTS_ARGS='-max_skew 50 -max_slew 60' \
+	FLOW_KEEP_LOGIC=$(FLOW_KEEP_LOGIC) \
 	FLOW_PROJECT_TOOLS=$(FLOW_PROJECT)/tools PRE_CTS_TCL=$(FLOW_PROJECT)/tools/pre_cts.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/tools/pre_global_route.tcl
 
@@ -107,7 +109,7 @@ FLOW_LATE_MAKE = $(FLOW_MAKE) NUM_CORES=$(FLOW_ROUTE_THREADS) CTS_ARGS='-max_ske
 define flow_stage_hash
 $(FLOW_WORK)/$(1).sha: flow-inputs
 	mkdir -p $(FLOW_WORK)
-	sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |' > $$@.new
+	{ sha256sum $(2) | sed 's| $(FLOW_PROJECT)/| |'; echo "keep logic $(FLOW_KEEP_LOGIC)"; } > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call flow_stage_hash,cts,$(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
