@@ -779,7 +779,7 @@ registers. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF on every port.
 The match inputs get 40% of the core period. What is left inside is 888.9 −
 355.6 − 27 = 506 ps at ``clk_hi`` and 760 ps at ``clk_lo``, for a path from
 the pin to the input register beside it. The stream output has 2,000 − 1,100 −
-60 = 840 ps and ``record_tready`` 940 ps, both next to the left edge. In scan
+60 = 840 ps and ``record_tready`` 940 ps, both by the bottom edge. In scan
 shift every port gets 40% of the scan period.
 
 Uncertainty, derates and corners
@@ -861,14 +861,14 @@ stages whose rise and fall delays cancel (see *Clock structure*). The change
 is in ``clock_switch``, ``switch_gate``, ``clock_merge`` and ``clock_mux``, and
 is recorded with each attempt's figures in *Clock switch duty cycle* in
 ``runs/``. The changed cells would size the box 0.378 µm wider, so the flow
-takes the frozen box from its settings and the outline and pins stay those of
-release 1.0.
+takes the frozen box from its settings and the outline stays that of release
+1.0.
 
 The 1.25 GHz grade changed its own copy of the RTL in release 1.2.1, for the reason that
 its drain record gives: the all-idle timeout drain missed the testbench's bound of 16
 passes at 800 ps. That sweep pace is in ``sweep_timer``, ``sweeper``, ``bank_slice``,
 ``flow_counter`` and the package, and the locked RTL of releases 1.0.1 and 1.1 is
-unchanged. The grade keeps the slot, outline and pins of release 1.0.1.
+unchanged. The grade keeps the slot, outline and pins of ``flow_counter``.
 
 Release 1.3 changes the grade's RTL again, in ``sweep_timer``, ``timeout_queue``,
 ``flow_counter`` and the package, for the pace of section *Pacing*. The queue gains two
@@ -877,6 +877,11 @@ the routed database of release 1.2.1 (*Plan of the release 1.3 metal-only change
 row order, one update per core cycle, the accumulate loop, the bank write within 8 cycles,
 the queues of 32, the FIFO of 8, the records and their order rules, and every port are
 unchanged.
+
+Releases 1.0.2, 1.1.1, 1.2.2, 1.3.1, 1.4.1 and 1.5.1 lay out the six configurations
+again with the pins of section *Pins*, and change no RTL. This specification names a
+feature by the release that brought it, and the feature holds in the later releases of
+its configuration.
 
 At 10 banks synthesis gives 21,661 cells. After the scan swap they take 4,029
 µm², and with the macros 4,029 + 2,809 = 6,838 µm². At 54% the L needs
@@ -921,34 +926,51 @@ Macros and channels
   decoders and encoders, and their sweepers.
 * The update core (input register, hash, bank mux, forwarding, accumulate)
   sits at the notch's inner corner.
-* The queues and the FIFO's write side fill the body toward the left edge, and
-  the FIFO's read side and the output register sit at the left edge.
+* The queues and the FIFO's write side fill the body below and to the left of
+  the update core. The FIFO's read side and the output register sit near the
+  bottom edge, by the record pins.
 
 Pins
 ~~~~
 
+With the notch at the upper right, the L has two whole outer edges. The left
+edge (130.140 µm) is the long outer edge and the bottom edge is the far outer
+edge.
+
 * The match bus enters on the notch's vertical edge near its inner corner,
   facing the neighbouring stage.
-* The record stream leaves on the left edge, the far outer edge, toward the
-  DMA spine.
-* Clocks, ``rate_select``, resets and scan are on the bottom edge, the long
-  outer edge.
+* Clocks, ``rate_select``, resets and scan are on the left edge, where the
+  chip's clock trunk runs. The group ends a macro halo below the lowest macro
+  on that edge, as near to centring ``clk_hi`` on the L's centroid height as
+  that allows.
+* The record stream leaves on the bottom edge toward the DMA spine, centred on
+  the L's centroid along that edge.
 
-The order along each edge is given in *Integration notes*, section *Pins*.
+The clock group takes the long outer edge as the requirements ask, and the
+record stream takes the only other whole outer edge, so that the 66 stream
+pins and the FIFO's read side stay clear of the clock switch and the top can
+run its clock trunk and its DMA spine along different edges of the block.
+The floorplan check fails any clock, reset, ``rate_select`` or scan pin off
+the long outer edge and any record pin off the far outer edge. The order and
+places along each edge are given in *Integration notes*, section *Pins*.
 
 Clock root
 ~~~~~~~~~~
 
-The clock switch and test mux sit at the bottom edge below the L's centroid,
-and a trunk runs up to the centroid, from where the tree spreads to the
-corners. The centroid and the reach of the tree are recorded in the placement
-run record.
+The clock switch and test mux are placed at the left edge beside ``clk_hi``,
+and a trunk runs from there to the L's centroid, from where the tree spreads
+to the corners. The centroid is derived in the placement run record, and the
+arrivals of each layout's tree are given in *Integration notes*.
 
 Notch, layers and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The notch has a hard placement blockage and routing obstructions on M1 to
   M7. It is kept for the neighbouring stage's TCAM.
+* Every row whose top edge reaches the notch floor stops at the notch side, the
+  foot's top row included. That row's top rail lies on the notch
+  floor, where the M5 straps end, so over the foot it would meet no strap and
+  feed its cells along the rail from the head.
 * Signals route on M1 to M7. Clock nets use M5 and M6, with the wire RC set to
   match for the tree.
 * The power grid's top straps and the supply pins are on M7. The top's M8
@@ -968,7 +990,7 @@ asks 50 ps of hold on every input at every corner, against 46 ps of
 clock-to-output and inverter from a write register. A feed from higher up the
 tree would hang long wires on the trunk, so the lead reached is a few ps at
 most, and hold repair puts about one small hold cell on each register-file
-input (503 cells on the record layout, *Hold-fix recovery* in ``runs/``).
+input (503 cells on the layout of release 1.0, *Hold-fix recovery* in ``runs/``).
 These figures rest on the register file's typical-only view.
 
 Budgets
@@ -1036,9 +1058,10 @@ registers, in both modes, with skew of 80 ps or less.
      -
 
 Only SLVT leaves the tree enough time to reach the far corners of the L from
-the root at the bottom edge. The root, trunk and tree buffers are therefore
-SLVT (about 700 cells). The DMA tree may take 350 ps with 80 ps skew. It has
-only the test mux and the small DMA domain at the left edge.
+the root at the left edge beside ``clk_hi``. The root, trunk and tree buffers
+are therefore SLVT (about 700 cells). The DMA tree may take 350 ps with 80 ps
+skew. It has only the test mux at the left edge and the small DMA domain by
+the record pins on the bottom edge.
 
 SLVT share
 ~~~~~~~~~~
@@ -1057,8 +1080,8 @@ which is 2 pins × 2 edges × 1.345 pJ × 1.125 GHz = 6.1 mW a macro. The flow
 and sign-off therefore read a copy of that Liberty, made at build time with
 the internal power set to zero, and add the specified 3 mW (R14). Before the
 RTL we estimated the logic at 25 to 35 mW. The sign-off power check of the
-record layout gave 39.7 mW on the ``func_high`` workload, 9.7 mW of it logic
-(*Sign-off of the recovered layout*). All of these are estimates, since the
+record run of release 1.0.2 gave 39.8 mW on the ``func_high`` workload, 9.8 mW
+of it logic. All of these are estimates, since the
 macro has only a typical model.
 
 IR drop
@@ -1071,7 +1094,7 @@ that the project builds. ``flow_counter`` is flat, a single level, so the whole
 top's M8 straps cross the block's M7 straps, to every cell. The drop in the
 top's M8 and M9, from the bumps to those feed points, is the top's budget, and
 the integration notes give the feed-point pattern that our figure assumes. At
-39.7 mW the block draws about 57 mA per rail.
+39.8 mW the block draws about 57 mA per rail.
 
 Size
 ----
@@ -1110,9 +1133,11 @@ Core chains hold at most 900 flops (the limit is 1,000) and the DMA domain has
 a chain of its own. At 10 banks about 6,560 core flops and 81 DMA flops go on
 chains, so eight core chains and one DMA chain are needed, and ``SCAN_CHAINS``
 is 9. The chains are stitched by location after global placement and ordered
-again after the clock tree. Each chain keeps its flops, and the flops of one
-leaf buffer become neighbours on it, so that a scan link sees the skew of one
-leaf net only.
+again after the clock tree. The first order gives each chain a horizontal
+strip of its domain's flops, walked in bands from the left edge, where the scan
+ports are, in alternating directions. The second keeps each chain's flops and
+makes the flops of one leaf buffer neighbours, so that a scan link sees the
+skew of one leaf net only.
 
 Known risks
 -----------
@@ -1186,9 +1211,11 @@ loop and the bank write within 8 cycles.
   two facing pairs stacked against the head's left edge, which leaves the inner corner to
   the input register and the update core. The farthest pin edge is 93.9 µm from the
   corner.
-* **Pins.** The match pins keep their places relative to the notch's inner corner, the
-  record stream stays on the left edge and the clocks, resets and scan on the bottom edge
-  in release 1.0.1's order, centred under the L's centroid.
+* **Pins.** The pins are on the edges and layers of ``flow_counter`` and in its order. The match
+  pins keep their places relative to the notch's inner corner, and the clocks, resets and
+  scan keep their places on the left edge, because the lowest macro there stands at the
+  same height. The record stream is centred on the narrower L's centroid along the bottom edge,
+  at x = 39.372 to 51.852 µm.
 * **Spare cells.** 216 in six clusters of 36, by the head's two channels, the foot's
   channel, the update core, the record path and the eviction queue, tied off and kept off
   the chains as in the grade.
@@ -1200,7 +1227,7 @@ loop and the bank write within 8 cycles.
   mutant draw of the derivative, mutants 1 and 100 survive. They are the two faults that
   survive in the release's draw as mutants 2 and 99 (section *Verification*).
 
-The derivative's figures against release 1.0.1 are in *Layout of the eight-bank
+The derivative's first layout is set against release 1.0.1 in *Layout of the eight-bank
 derivative*.
 
 Power recovery of the derivative
@@ -1242,8 +1269,8 @@ port carries the value that release 1.4 gives in the same cycle for the same sti
   release 1.5, mutant 102 survives: it is the reset of bank 5's read enable, mutant 99 of
   release 1.0.1 (section *Verification*).
 
-Release 1.5's figures against release 1.4 are in *Power recovery of the derivative
-(release 1.5)* among the run records.
+Release 1.5's first layout is set against release 1.4 in *Power recovery of the
+derivative (release 1.5)* among the run records.
 
 Verification
 ------------

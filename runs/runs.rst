@@ -469,3 +469,33 @@ derivative at 888.9 ps, with the same hold column.
      - ``-``
      - ``-``
      - Drain over clock phases and ratios
+   * - Pin sides, first pass of six layouts
+     - 200b34d
+     - routed; ``signoff run --only`` on the ECO configurations
+     - −6.7 (1.3, SS)
+     - −6.7
+     - ``-``
+     - 0
+     - 0
+     - ``-``
+     - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter``
+     - f3cb8b0
+     - sign-off, all modes and corners
+     - +59.0 (SS)
+     - 0
+     - +3.9 (FF, sign-off)
+     - 0
+     - 0
+     - 4,299
+     - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter_eco``
+     - f3cb8b0
+     - sign-off, all modes and corners
+     - +25.7 (SS)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0
+     - 4,354
+     - Pin sides of every layout

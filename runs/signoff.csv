@@ -3,19 +3,19 @@ flow_counter,bench_load_end_ns,14473
 flow_counter,bench_load_start_ns,251
 flow_counter,bench_sweep_cycles,2035
 flow_counter,bench_update_rate_pct,93.75
-flow_counter,cell_area_um2,4285.03
-flow_counter,core_area_um2,15024.3
+flow_counter,cell_area_um2,4299.03
+flow_counter,core_area_um2,13662.9
 flow_counter,die_area_um2,15559
 flow_counter,excepted_endpoints,320
 flow_counter,exceptions,11
-flow_counter,hold_slack_ns,0.004937
+flow_counter,hold_slack_ns,0.003931
 flow_counter,max_delays_ns,0.889
 flow_counter,period_ns,0.8889
-flow_counter,power_mw,39.7447
-flow_counter,setup_slack_ns,0.037423
+flow_counter,power_mw,39.7976
+flow_counter,setup_slack_ns,0.059039
 flow_counter,synth_cells,21921
 flow_counter,timed_endpoints,42656
-flow_counter,wire_length_um,183068
+flow_counter,wire_length_um,176816
 flow_counter_1250,bench_load_end_ns,13035
 flow_counter_1250,bench_load_start_ns,235
 flow_counter_1250,bench_sweep_cycles,2035
@@ -100,16 +100,16 @@ flow_counter_eco,bench_load_end_ns,14473
 flow_counter_eco,bench_load_start_ns,251
 flow_counter_eco,bench_sweep_cycles,2035
 flow_counter_eco,bench_update_rate_pct,93.75
-flow_counter_eco,cell_area_um2,4338.69
-flow_counter_eco,core_area_um2,15024.3
+flow_counter_eco,cell_area_um2,4353.68
+flow_counter_eco,core_area_um2,13662.9
 flow_counter_eco,die_area_um2,15559
 flow_counter_eco,excepted_endpoints,320
 flow_counter_eco,exceptions,11
-flow_counter_eco,hold_slack_ns,0.004963
+flow_counter_eco,hold_slack_ns,0.00402
 flow_counter_eco,max_delays_ns,0.889
 flow_counter_eco,period_ns,0.8889
-flow_counter_eco,power_mw,39.7741
-flow_counter_eco,setup_slack_ns,0.028233
+flow_counter_eco,power_mw,39.8279
+flow_counter_eco,setup_slack_ns,0.025746
 flow_counter_eco,synth_cells,21860
 flow_counter_eco,timed_endpoints,42914
-flow_counter_eco,wire_length_um,188167
+flow_counter_eco,wire_length_um,182354

@@ -23,6 +23,17 @@ with eight banks in a smaller L.
 | `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
 | `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
 
+The sources on main lay out all six configurations again with the clocks, `rate_select`,
+the resets and scan on the long outer edge (the left edge) and the record stream on the far
+outer edge (the bottom edge), as the requirements ask (*Pin sides of every layout* in
+`runs/`). These layouts are not yet released. The record runs of `flow_counter` and
+`flow_counter_eco` on them (sources of f3cb8b0) gave SIGNOFF PASS, and their figures are in
+`runs/signoff.csv`. The other four configurations are laid out and pass every own check and
+the switchover runs, but their record runs were not run, so they are not signed off on the
+new layouts. The hand-off views in `views/` and the switchover records in `runs/` are
+those of the new layouts (commit 1dba441). The table below, *Integration notes* and
+*Release notes* still give the released layouts, whose clock group is on the bottom edge.
+
 Every release commit was built by `make signoff` from a clean checkout, which gave SIGNOFF
 PASS on each configuration of its time and passed every own check. The last of these runs,
 of release 1.5's commit ce1028e, rebuilt all six layouts in 130 min 29 s. Release 1.2 of the grade (f166b8e)
@@ -101,6 +112,12 @@ every run that decided something are in `runs/`, with the table in `runs/runs.rs
 ## Open items
 
 None of these is a sign-off failure. *Release notes* give the details under each release.
+
+* Pin sides on main. `flow_counter_1250`, `flow_counter_1250_eco`, `flow_counter_8bank`
+  and `flow_counter_8bank_lp` are not signed off on their new layouts (record runs not run),
+  no `make signoff` ran from a clean checkout of main, and *Integration notes* and *Release
+  notes* do not yet describe the new layouts (new point releases 1.0.2 to 1.5.1 are not
+  cut). The views in `views/` change the pin sides of every configuration.
 
 * Release 1.5. The worst hold end at FF, `scan_in[8]` into a scan input of the stream
   output, keeps +1.7 ps, which the flow reads 8 ps better than the sign-off. The power
