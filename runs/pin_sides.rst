@@ -152,9 +152,12 @@ taken from the rows. The die area is unchanged.
 What was not run
 ----------------
 
-The record runs of ``flow_counter_1250``, ``flow_counter_1250_eco``,
-``flow_counter_8bank`` and ``flow_counter_8bank_lp`` on their final layouts were not run,
-so these four are not signed off on the new layouts and ``runs/signoff.csv`` keeps their
+The record run of ``flow_counter_8bank`` on its final layout failed on one hold end at FF
+and is not recorded: ``scan_in[8]`` to ``u_fifo.read_pointer[0]`` (scan input), −1.1 ps in
+both functional modes, 1 of 12,703 ends. Its other 28 checks passed, among them the static
+drop that had failed on the first pass, now 1.41% on VDD and 1.61% on VSS. The record runs
+of ``flow_counter_1250``, ``flow_counter_1250_eco`` and ``flow_counter_8bank_lp`` were not
+run. These four are not signed off on the new layouts, and ``runs/signoff.csv`` keeps their
 earlier figures. On the first pass, ``flow_counter_1250_eco`` passed ``signoff run --only
 slack,frozen`` (+40.2 ps setup, +7.1 ps hold) and ``flow_counter_eco`` passed ``--only
 slack,frozen,ir``. No ``make signoff`` ran from a clean checkout of these sources.
