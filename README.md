@@ -29,8 +29,8 @@ outer edge (the bottom edge), as the requirements ask (*Pin sides of every layou
 `runs/`). These layouts are not yet released. The record runs of `flow_counter` and
 `flow_counter_eco` on them (sources of f3cb8b0) gave SIGNOFF PASS, and their figures are in
 `runs/signoff.csv`. The other four configurations are laid out and pass every own check and
-the switchover runs, but are not signed off on the new layouts: the record run of
-`flow_counter_8bank` missed hold by 1.1 ps on one scan input, and the other three were not
+the switchover runs (own checks at 1dba441), but are not signed off on the new layouts: the
+record run of `flow_counter_8bank` on the layout of f3cb8b0 missed hold by 1.1 ps on one scan input, and the other three were not
 run. The hand-off views in `views/` and the switchover records in `runs/` are
 those of the new layouts (commit 1dba441). The table below, *Integration notes* and
 *Release notes* still give the released layouts, whose clock group is on the bottom edge.
@@ -116,7 +116,7 @@ None of these is a sign-off failure. *Release notes* give the details under each
 
 * Pin sides on main. `flow_counter_1250`, `flow_counter_1250_eco`, `flow_counter_8bank`
   and `flow_counter_8bank_lp` are not signed off on their new layouts (record runs not run),
-  the record run of `flow_counter_8bank` failed on one scan-in hold end at FF
+  the record run of `flow_counter_8bank` (layout of f3cb8b0) failed on one scan-in hold end at FF
   (`scan_in[8]` to `u_fifo.read_pointer[0]`, −1.1 ps) with its VSS drop now 1.61%, no `make
   signoff` ran from a clean checkout of main, and *Integration notes* and *Release
   notes* do not yet describe the new layouts (new point releases 1.0.2 to 1.5.1 are not
