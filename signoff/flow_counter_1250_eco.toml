@@ -21,8 +21,8 @@ keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
   "eco13_*", "spare_3_low", "spare_3_high", "spare_4_low", "spare_4_high",
-  "_06330_", "_06334_", "_06335_", "_06344_", "_06345_",
-  "_11343_", "_17586_", "_17633_", "_04133_", "_22191_", "_22194_",
+  "_06330_", "_06331_", "_06332_", "_06333_", "_06334_", "_06335_", "_06344_", "_06345_",
+  "_11343_", "_17584_", "_17586_", "_17633_", "_22191_", "_22194_",
 ]
 reason = "the changed nets reach their pins through V1 vias, whose M1 enclosure lies on the cells' own M1 pins, so the merged M1 of the two GDS files is unchanged (make grade-eco-masks compares every layer)"
 
