@@ -408,10 +408,12 @@ and the record path model are described in *Model checking*.
      - ``pace_row`` drives the read control of every bank across the die, 23
        to 24 loads a bit, at +26.2 ps in synthesis with ideal clocks.
      - moderate
-     - None needed after layout. The record layout's worst setup path is a
-       register-file read in bank 7 (+36.0 ps), and the pace paths keep
-       +71.7 ps at SS.
-     - record run of the grade, *Layout of the 1.25 GHz grade*
+     - None needed after layout. On the layout of release 1.2.2 the worst
+       setup path at SS runs from the sweep period to the pass timer
+       (+36.1 ps), so every pace path keeps at least that. On the layout of
+       release 1.2.1 the pace paths kept +71.7 ps.
+     - record runs of the grade (release 1.2.2 on the layout of f3cb8b0),
+       *Layout of the 1.25 GHz grade*
    * - R45
      - The pace frees row 127 318 cycles into a pass. A period shorter than
        that would stop the sweepers, which only the configuration register's

@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Releases 1.0.2, 1.1.1, 1.2.2, 1.3.1, 1.4.1 and 1.5.1
+----------------------------------------------------
+
+Every configuration was laid out again with the pins on the sides that the requirements
+give them. The earlier layouts had the clock group on the bottom edge and the record
+stream on the left edge, the other way round, and the floorplan check held the clock group
+to the bottom edge, so it passed on the wrong side (*Pin sides of every layout* in
+``runs/``). The new layouts are point releases, all from release commit 4c95de8:
+
+=====================================  ==========  =========
+Configuration                          Release     Replaces
+=====================================  ==========  =========
+``flow_counter``                       1.0.2       1.0.1
+``flow_counter_eco``                   1.1.1       1.1
+``flow_counter_1250``                  1.2.2       1.2.1
+``flow_counter_1250_eco``              1.3.1       1.3
+``flow_counter_8bank``                 1.4.1       1.4
+``flow_counter_8bank_lp``              1.5.1       1.5
+=====================================  ==========  =========
+
+What the top sees
+~~~~~~~~~~~~~~~~~
+
+* The clock group (``clk_hi``, ``clk_lo``, ``clk_dma``, ``scan_clk``, both resets,
+  ``rate_select`` and the scan ports, 27 pins on M4) is on the long outer edge, the left
+  edge of 130.140 µm, at y = 32.4 to 57.4 µm in every configuration.
+* The record stream (66 pins on M5) is on the far outer edge, the bottom edge, at x = 46.2
+  to 58.7 µm at ten banks and 39.4 to 51.9 µm at eight.
+* The match bus stays on the notch edge at the same places.
+* No shape of the block reaches into the notch any more (it was 22 nm), so the TCAM needs
+  only the kit's spacing from the notch edges.
+* Ports, function, clocks, modes, constraints, the outline and the feed points are
+  unchanged. The clock arrivals, IR drop and power moved with the layouts (*Integration
+  notes*).
+
+The pin order files and every other view are in the same folders as before:
+``views/`` (1.0.2), ``views/release_1_1`` (1.1.1), ``views/release_1_2_1`` (1.2.2),
+``views/release_1_3`` (1.3.1), ``views/release_1_4`` (1.4.1) and ``views/release_1_5``
+(1.5.1).
+
+Closure changes
+~~~~~~~~~~~~~~~
+
+* The foot's row under the notch floor stops at the notch, as the rows above it do. Its
+  VSS rail lay on the notch floor, where no M5 strap reached it, and the first layout of
+  release 1.4.1 read 2.45% of static drop on VSS against 2%.
+* Release 1.0.2's post-route ECO repairs the match bus for hold as if it arrived 35 ps
+  ahead of its port reference (``eco/port_budgets.tcl``), because release 1.1.1's ECO
+  moves the register that the port budgets count from.
+* The grade's post-route ECO repairs with 8 fF on each of the twelve nets that release
+  1.3.1 taps (``grade_1250/eco_taps.tcl``), and the grade's layout keeps its synthesized
+  logic through repair, so that every cell that release 1.3.1 names stays.
+* Release 1.4.1's post-route ECO adds the functional modes' hold budget of ``scan_in[8]``
+  (``eco/dma_chain_budget.tcl``). The flow times every chain on ``scan_clk``, while
+  sign-off times that port on ``clk_dma`` from a register of the DMA tree, and the first
+  record run of the layout failed there by 1.1 ps.
+
+Release 1.3.1's change is the same netlist change as release 1.3's, with its wires on V1
+to M7 of the new layout (12 masks by ``make grade-eco-masks``, against 6 in release 1.3).
+
+Figures
+~~~~~~~
+
+The sign-off figures come from the record runs on the final layouts, those of f3cb8b0 and
+for release 1.4.1 that of 6c67625 (``flow_counter`` and ``flow_counter_eco`` ran at
+1dba441). The ``clk_core`` skew comes from the own checks on the same layouts (``make
+clock-check`` and its ``eco-``, ``grade-``, ``grade-eco-``, ``derivative-`` and ``lp-``
+forms). The previous release's figures, from
+its section below, stand in parentheses. Setup is the worst over the modes at SS, hold the
+worst at FF, power ``func_high`` at TT with the register files estimated, and skew is at
+SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 13 12 17 12 12
+
+   * - Release
+     - Sign-off
+     - Setup at SS
+     - Hold at FF
+     - IR drop VDD / VSS
+     - Power
+     - ``clk_core`` skew
+   * - 1.0.2 (1.0.1)
+     - PASS, 29 checks (PASS)
+     - +59.0 ps (+37.4)
+     - +3.9 ps (+4.9)
+     - 1.11% / 1.73% (1.02% / 1.70%)
+     - 39.80 mW (39.75)
+     - 40.5 ps (39.9)
+   * - 1.1.1 (1.1)
+     - PASS, 30 checks (PASS)
+     - +25.7 ps (+28.2)
+     - +4.0 ps (+5.0)
+     - 1.11% / 1.73% (1.02% / 1.70%)
+     - 39.83 mW (39.77)
+     - 40.9 ps (39.9)
+   * - 1.2.2 (1.2.1)
+     - PASS, 30 checks (PASS)
+     - +36.1 ps (+36.0)
+     - +7.8 ps (+7.8)
+     - 1.13% / 1.94% (1.13% / 1.86%)
+     - 44.53 mW (44.55)
+     - 31.8 ps (35.2)
+   * - 1.3.1 (1.3)
+     - PASS, 30 checks (PASS)
+     - +36.2 ps (+36.0)
+     - +7.8 ps (+7.8)
+     - 1.13% / 1.94% (1.13% / 1.86%)
+     - 44.45 mW (44.47)
+     - 31.8 ps (35.2)
+   * - 1.4.1 (1.4)
+     - PASS, 29 checks (PASS)
+     - +127.6 ps (+103.1)
+     - +7.5 ps (+5.5)
+     - 1.41% / 1.61% (0.87% / 1.61%)
+     - 32.63 mW (32.45)
+     - 32.6 ps (36.6)
+   * - 1.5.1 (1.5)
+     - PASS, 30 checks (PASS)
+     - +106.1 ps (+98.7)
+     - +3.8 ps (+1.7)
+     - 0.97% / 1.99% (1.18% / 1.53%)
+     - 28.38 mW (28.40)
+     - 44.6 ps (34.6)
+
+Every own check passed on all six layouts: clock check, SLVT share, four-state run, scan
+shift, power, drains, floorplan check, feed points, spares, gate groups and places, and
+lockstep, and the switchover runs on each layout passed 192 of 192 (shortest ``clk_core``
+phase 444.2 / 444.2 ps at SS / FF at ten banks, 444.3 / 444.1 ps in release 1.4.1 and
+444.2 / 444.2 ps in release 1.5.1 against 444 ps, and 399.8 / 399.7 ps in the grade
+against 399.6 ps). The drains and every other RTL figure are those of the previous
+releases, whose RTL is unchanged.
+
+The first record run of release 1.4.1's layout, before its ECO took the DMA chain's budget,
+failed on ``scan_in[8]`` at −1.1 ps of hold at FF. On the final layout the worst hold end
+is a register-file write of bank 1 (+7.5 ps), and the ECO's two hold buffers on that port
+move the Liberty models by at most 0.05 ps.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.5.1's worst hold end at FF is ``scan_in[8]`` into a scan input of the FIFO
+  (+3.8 ps, ``u_fifo.read_pointer_gray[1]``), the port that release 1.4.1's ECO now
+  budgets. Release 1.5.1's ECO does not take that budget, nor does the grade's, whose
+  worst hold end in the functional modes is the same port (+7.8 ps into
+  ``u_fifo.read_pointer_gray[1]``). Both meet it by the margin of their flows.
+* VSS drop is close to its limit in the grade (1.94%, 13.6 mV of 14 mV) and in release
+  1.5.1 (1.99%, 13.9 mV), so a top must feed them at exactly the listed feed points.
+* The grade's ``func_low`` and ``scan_shift`` power, the early clock arrival at every sink
+  (``make known-risks``) and the switch's slew sensitivity (``make switch-duty``) were
+  measured on the earlier layouts only. *Integration notes* gives those figures with the
+  layout that they come from.
+* The all-idle and host-clears drains of releases 1.0.2 and 1.1.1 still miss the bench's
+  16 passes over the clock sets of ``make eco-drain-clocks``, since their RTL is that of
+  releases 1.0.1 and 1.1.
+* The open items of the previous releases on the register file's typical-only view, the
+  surviving mutants and the shortest ``clk_core`` phase hold.
+* ``make signoff`` from a clean checkout of 4c95de8 was not run.
+
 Release 1.5
 -----------
 

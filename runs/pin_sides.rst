@@ -35,18 +35,18 @@ Pins and chains
 
 The clock group (27 pins, 0.96 µm apart on M4) is centred on ``clk_hi`` at the L's
 centroid height and kept a macro halo below the lowest macro on the left edge, which puts
-it at y = 32.4 to 58.3 µm in every configuration. The record stream (66 pins, 0.192 µm
-apart on M5) is centred on the L's centroid along the bottom edge, x = 46.2 to 58.9 µm at
-10 banks and 39.4 to 52.1 µm at 8. Scan chains are cut into horizontal strips and walked in
+it at y = 32.4 to 57.4 µm in every configuration. The record stream (66 pins, 0.192 µm
+apart on M5) is centred on the L's centroid along the bottom edge, x = 46.2 to 58.7 µm at
+10 banks and 39.4 to 51.9 µm at 8. Scan chains are cut into horizontal strips and walked in
 bands from the left edge. The mended check passes on the new placement of every
 configuration.
 
 Closure
 -------
 
-The first full pass of the six layouts, at 200b34d, met every target but three, and one more
-came from the next pass. Each was traced to its cause and mended in the flow. No limit or
-target changed.
+The first full pass of the six layouts, at 200b34d, met every target but three, and three more
+came from later passes. Each was traced to its cause and mended in the flow, or, for release
+1.3's exception list, in its sign-off configuration. No limit or target changed.
 
 * **Release 1.3 setup.** Release 1.3's metal-only change missed setup at SS by 6.7 ps, from
   ``u_sweep_timer.remaining[1]`` to ``pace_cycle[4]``. Its wires from the pass timer's nets
@@ -74,6 +74,23 @@ target changed.
   buffers or swapped pins), and the ECO stage's setup repair does the same in every
   configuration.
 
+* **Release 1.4 hold.** The record run of ``flow_counter_8bank`` on the layout of f3cb8b0
+  missed hold at FF by 1.1 ps in both functional modes, from ``scan_in[8]`` to the scan
+  input of ``u_fifo.read_pointer[0]``. The flow times every chain on ``scan_clk`` from a
+  core-tree register, and there the reference and the chain's first flop were clocked
+  together (119.2 ps at FF). Outside shift the sign-off times the DMA chain on ``clk_dma``
+  from the DMA tree's register nearest that tree's mean (``u_stream.output_data[4]``), which
+  is clocked 11.2 ps ahead of the first flop (66.0 against 77.2 ps). The ECO stage had
+  repaired the port to +10.4 ps in its own view. Release 1.4's post-route ECO stage now adds
+  the functional modes' hold budget of that port (``eco/dma_chain_budget.tcl``). It added
+  56 cells in place of 54, and a timing session with only the fast corner and the
+  ``func_high`` constraints then read +22.0 ps on that end, against −0.9 ps before.
+* **Release 1.3 exceptions.** Once the grade kept its logic, release 1.3's change landed
+  V1 vias on M1 on a slightly different set of its 29 rerouted nets, and the ``frozen``
+  check failed on four unlisted nets and one listed net that no longer changed. The list of
+  ``signoff/flow_counter_1250_eco.toml`` now names the rerouted nets whose M1 changes on
+  this layout.
+
 One pass in between was built with a parallel make, which ran the flow's fill step beside
 its detailed route: the fill step read the routed database of the pass before, and the
 layouts mixed two passes. Those layouts were deleted unread, and every layout since has been
@@ -82,8 +99,46 @@ built by one make process at a time.
 Results
 -------
 
-Record runs (``signoff run signoff/NAME.toml --record``) on the layouts of f3cb8b0 with the
-views of 1dba441, and the own checks on the same layouts:
+Record runs (``signoff run signoff/NAME.toml --record``) on the final layouts, and the own
+checks on the same layouts. ``flow_counter`` and ``flow_counter_eco`` ran at 1dba441 on the
+layouts of f3cb8b0, and the other four at 4c95de8, on the layouts of f3cb8b0 and, for
+``flow_counter_8bank``, of 6c67625. All six gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Setup at SS
+     - Hold at FF
+     - Static drop VDD / VSS
+     - Power
+   * - ``flow_counter_1250``
+     - 30
+     - +36.1 ps
+     - +7.8 ps
+     - 1.13% / 1.94%
+     - 44.53 mW
+   * - ``flow_counter_1250_eco``
+     - 30
+     - +36.2 ps
+     - +7.8 ps
+     - 1.13% / 1.94%
+     - 44.45 mW
+   * - ``flow_counter_8bank``
+     - 29
+     - +127.6 ps
+     - +7.5 ps
+     - 1.41% / 1.61%
+     - 32.63 mW
+   * - ``flow_counter_8bank_lp``
+     - 30
+     - +106.1 ps
+     - +3.8 ps
+     - 0.97% / 1.99%
+     - 28.38 mW
+
+The two configurations of ten banks at 888.9 ps against their previous releases:
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +207,13 @@ taken from the rows. The die area is unchanged.
 What was not run
 ----------------
 
-The record run of ``flow_counter_8bank`` on its final layout failed on one hold end at FF
-and is not recorded: ``scan_in[8]`` to ``u_fifo.read_pointer[0]`` (scan input), −1.1 ps in
-both functional modes, 1 of 12,703 ends. Its other 28 checks passed, among them the static
-drop that had failed on the first pass, now 1.41% on VDD and 1.61% on VSS. The record runs
-of ``flow_counter_1250``, ``flow_counter_1250_eco`` and ``flow_counter_8bank_lp`` were not
-run. These four are not signed off on the new layouts, and ``runs/signoff.csv`` keeps their
-earlier figures. On the first pass, ``flow_counter_1250_eco`` passed ``signoff run --only
-slack,frozen`` (+40.2 ps setup, +7.1 ps hold) and ``flow_counter_eco`` passed ``--only
-slack,frozen,ir``. No ``make signoff`` ran from a clean checkout of these sources.
+The first record run of ``flow_counter_8bank``, on the layout of f3cb8b0, failed on one hold
+end at FF (above) and is not recorded. The static drop that had failed on the first pass
+read 1.41% on VDD and 1.61% on VSS in it. On the first pass ``flow_counter_1250_eco``
+passed ``signoff run --only slack,frozen`` and ``flow_counter_eco`` passed ``--only
+slack,frozen,ir``. After the release 1.4 ECO change ``make derivative-checks`` ran again on
+the new layout and passed, and its switchover record equals the committed one but for the
+runs' wall times, so the committed record stays. The other five layouts did not change and
+their own checks were not run again. The ECO budget of ``scan_in[8]`` is taken by release
+1.4's layout only: in the grade and in release 1.5 the worst functional hold end is the same
+port, met at +7.8 and +3.8 ps by the flows' own margins.

@@ -499,3 +499,43 @@ derivative at 888.9 ps, with the same hold column.
      - 0
      - 4,354
      - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter_1250``
+     - f3cb8b0
+     - sign-off, all modes and corners
+     - +36.1 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,387
+     - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter_1250_eco``
+     - f3cb8b0
+     - sign-off, all modes and corners
+     - +36.2 (SS)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 4,387
+     - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter_8bank``
+     - 6c67625
+     - sign-off, all modes and corners
+     - +127.6 (SS)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0
+     - 3,822
+     - Pin sides of every layout
+   * - Pin sides, record run of ``flow_counter_8bank_lp``
+     - f3cb8b0
+     - sign-off, all modes and corners
+     - +106.1 (SS)
+     - 0
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0
+     - 3,750
+     - Pin sides of every layout
