@@ -13,8 +13,9 @@ def = "build/grade/flow/results/asap7/flow_counter/eco13/6_final.def"
 gds = "build/grade/flow/results/asap7/flow_counter/eco13/6_final.gds"
 
 # FROZEN
-# Every cell of release 1.2.1 keeps its master and place, and only the layers that the
-# change routes on may differ: V1 to M4.
+# Every cell of release 1.2.1 keeps its master and place. The change routes on V1 to M4, and
+# its rerouted nets lose their old wires, which on this layout reach up to M7 for two of
+# them, so only the listed nets may differ on M1 and above M4.
 [frozen]
 start = "build/grade/flow/results/asap7/flow_counter/base/6_final.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]

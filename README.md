@@ -10,41 +10,35 @@ outline, with a glitch-free switch between a 1.125 GHz and a 750 MHz core clock.
 releases change it by ECO on a routed database, run it at 1.25 GHz, or lay it out anew
 with eight banks in a smaller L.
 
-![routed layout of release 1.4: eight register files, banks 4 to 7 stacked at the left edge of the head, the six spare clusters in green](runs/derivative_8bank_routed.png)
+![routed layout of release 1.4.1: eight register files, banks 4 to 7 stacked at the left edge of the head, the six spare clusters in green](runs/derivative_8bank_routed.png)
 
 ## Status
 
 | configuration | release | release commit | sign-off |
 |---|---|---|---|
-| `flow_counter_8bank_lp`, release 1.4 with clock gating, in its slot | 1.5 | ce1028e | SIGNOFF PASS |
-| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4 | 74cd018 | SIGNOFF PASS |
-| `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3 | c5a7cda | SIGNOFF PASS |
-| `flow_counter_1250`, 1.25 GHz grade | 1.2.1 | c7cda82 | SIGNOFF PASS |
-| `flow_counter_eco`, counts-left bit as an ECO | 1.1 | 646b70f | SIGNOFF PASS |
-| `flow_counter`, first hand-off | 1.0.1 | 7edd8bb | SIGNOFF PASS |
+| `flow_counter_8bank_lp`, release 1.4.1 with clock gating, in its slot | 1.5.1 | 4c95de8 | SIGNOFF PASS |
+| `flow_counter_8bank`, eight-bank derivative in a smaller L | 1.4.1 | 4c95de8 | SIGNOFF PASS |
+| `flow_counter_1250_eco`, 1.25 GHz grade, record-path pace as a metal-only ECO | 1.3.1 | 4c95de8 | SIGNOFF PASS |
+| `flow_counter_1250`, 1.25 GHz grade | 1.2.2 | 4c95de8 | SIGNOFF PASS |
+| `flow_counter_eco`, counts-left bit as an ECO | 1.1.1 | 4c95de8 | SIGNOFF PASS |
+| `flow_counter`, first hand-off | 1.0.2 | 4c95de8 | SIGNOFF PASS |
 
-The sources on main lay out all six configurations again with the clocks, `rate_select`,
-the resets and scan on the long outer edge (the left edge) and the record stream on the far
-outer edge (the bottom edge), as the requirements ask (*Pin sides of every layout* in
-`runs/`). These layouts are not yet released. The record runs of `flow_counter` and
-`flow_counter_eco` on them (sources of f3cb8b0) gave SIGNOFF PASS, and their figures are in
-`runs/signoff.csv`. The other four configurations are laid out and pass every own check and
-the switchover runs (own checks at 1dba441), but are not signed off on the new layouts: the
-record run of `flow_counter_8bank` on the layout of f3cb8b0 missed hold by 1.1 ps on one scan input, and the other three were not
-run. The hand-off views in `views/` and the switchover records in `runs/` are
-those of the new layouts (commit 1dba441). The table below, *Integration notes* and
-*Release notes* still give the released layouts, whose clock group is on the bottom edge.
+Releases 1.0.2 to 1.5.1 lay out all six configurations again with the clocks,
+`rate_select`, the resets and scan on the long outer edge of the L (the left edge) and the
+record stream on the far outer edge (the bottom edge), as the requirements ask. They
+replace releases 1.0.1 to 1.5, whose clock group was on the bottom edge (*Release notes*,
+*Releases 1.0.2, 1.1.1, 1.2.2, 1.3.1, 1.4.1 and 1.5.1*, and *Pin sides of every layout* in
+`runs/`). Nothing changed at the ports, in function, clocks, modes or outline. The hand-off
+views in `views/` and the switchover records in `runs/` are those of the new layouts.
 
-Every release commit was built by `make signoff` from a clean checkout, which gave SIGNOFF
-PASS on each configuration of its time and passed every own check. The last of these runs,
-of release 1.5's commit ce1028e, rebuilt all six layouts in 130 min 29 s. Release 1.2 of the grade (f166b8e)
-is superseded by release 1.2.1. The sources of releases 1.0.1 and 1.1 are locked, and
-make rebuilds their databases unchanged. *Release notes* give the changes, figures and
-release run of each release.
+Each configuration was signed off by its record run on the layout that the release commit
+builds (figures in `runs/signoff.csv`). `make signoff` from a clean checkout of 4c95de8 is
+the release run (*Release notes*). The sources of releases 1.0.1 and 1.1 are locked, and
+make rebuilds the databases of the current releases unchanged.
 
 ## Targets
 
-Releases 1.2.1 and 1.3 run `clk_hi` at 800 ps, the others at 888.9 ps. Timing and clock
+Releases 1.2.2 and 1.3.1 run `clk_hi` at 800 ps, the others at 888.9 ps. Timing and clock
 figures are at SS unless noted, and power at TT. A dash marks a figure that is not
 recorded for that release, or a target that it does not have.
 
@@ -56,22 +50,23 @@ in the host-clears runs of releases 1.1 and 1.2.1, the last update falls 639 cor
 after a pass start (638 at 800 ps), and in the clock-set runs of `make eco-drain-clocks`
 1,086 cycles after one. The host-clears run from release 1.3 loads until every
 flow holds an entry, and the phase of the pass at which its load ends is not recorded.
+The drains are figures of the RTL, which the new releases did not change.
 
-| target | limit | 1.0.1 | 1.1 | 1.2.1 | 1.3 | 1.4 | 1.5 |
+| target | limit | 1.0.2 | 1.1.1 | 1.2.2 | 1.3.1 | 1.4.1 | 1.5.1 |
 |---|---|---|---|---|---|---|---|
-| Setup, func_high / func_low / scan_shift | >= 0 | +37.4 / +336.2 / +336.8 ps | +28.2 / +336.1 / +336.8 ps | +36.0 / +275.6 / +294.7 ps | +36.0 / +275.5 / +294.7 ps | +103.1 / +235.6 / +335.3 ps | +98.7 / +166.1 / +336.8 ps |
-| Hold at FF, every mode | >= 0 | +4.9 ps | +5.0 ps | +7.8 ps | +7.8 ps | +5.5 ps | +1.7 ps |
-| clk_core skew, func_high / func_low | <= 80 ps | 39.9 / 39.9 ps | 39.9 / 40.0 ps | 35.2 / 35.2 ps | 35.2 / 35.2 ps | 36.6 / 36.6 ps | 34.6 / 34.6 ps |
-| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 249.6 / 255.8 ps | 249.8 / 256.0 ps | 255.6 / 260.0 ps | 255.6 / 260.0 ps | 258.6 / 261.5 ps | 280.4 / 285.2 ps |
-| clk_dma skew / insertion | <= 80 / 350 ps | 1.6 / 129.5 ps | 1.5 / 129.5 ps | 1.9 / 125.7 ps | 1.9 / 125.7 ps | 3.7 / 128.9 ps | 2.3 / 128.7 ps |
-| SLVT share of cells | <= 25% | 2.3% | 2.2% | 3.0% | 3.0% | 3.7% | 2.8% |
-| Static IR drop, VDD / VSS | <= 2% | 1.02% / 1.70% | 1.02% / 1.70% | 1.13% / 1.86% | 1.13% / 1.86% | 0.87% / 1.61% | 1.18% / 1.53% |
-| Power, func_high workload (register files estimated) | none (goals: 1.4 <= 34.0 mW, 1.5 <= 31.0 mW) | 39.74 mW | 39.77 mW | 44.55 mW | 44.47 mW | 32.45 mW | 28.40 mW |
-| Die area | <= 15,560 µm² (1.4 goal <= 13,800 µm², 1.4 and 1.5 <= 13,690 µm² locked) | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 13,689.7 µm² | 13,689.7 µm² |
-| Cells | <= 100,000 | 21,921 synthesized | 21,860 synthesized | 22,309 synthesized, 252 spares | those of 1.2.1, 10 spares used | 19,008 synthesized, 216 spares | 18,178 synthesized, 216 spares |
-| ECO change | the ECO's goals | - | 477 cells added (<= 765), 15 removed (<= 22), 0 moved | - | 0 cells changed, 29 nets rerouted (<= 42), V1 to M4 | - | - |
-| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core of <= 819, DMA 71 | 8 core of <= 841, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 740, DMA 71 | 8 core of <= 740, DMA 71 |
-| Switchover, shortest clk_core phase on the netlist, SS / FF | >= 444 ps (399.6 ps at 800 ps) | 444.2 / 444.2 ps | 444.2 / 444.2 ps | 399.8 / 399.7 ps | 399.8 / 399.7 ps | 444.2 / 444.2 ps | 444.3 / 444.2 ps |
+| Setup, func_high / func_low / scan_shift | >= 0 | +59.0 / +261.4 / +336.6 ps | +25.7 / +261.4 / +336.6 ps | +36.1 / +294.8 / +294.8 ps | +36.2 / +294.8 / +294.8 ps | +127.6 / +254.2 / +335.8 ps | +106.1 / +211.7 / +336.6 ps |
+| Hold at FF, every mode | >= 0 | +3.9 ps | +4.0 ps | +7.8 ps | +7.8 ps | +7.5 ps | +3.8 ps |
+| clk_core skew, func_high / func_low | <= 80 ps | 40.5 / 40.5 ps | 40.9 / 40.9 ps | 31.8 / 31.8 ps | 31.8 / 31.8 ps | 32.6 / 32.6 ps | 44.6 / 44.6 ps |
+| clk_core insertion from the pin, func_high / func_low | <= 380 ps | 260.9 / 265.1 ps | 261.5 / 265.7 ps | 256.2 / 259.8 ps | 256.2 / 259.8 ps | 248.8 / 257.6 ps | 273.4 / 276.1 ps |
+| clk_dma skew / insertion | <= 80 / 350 ps | 4.0 / 133.8 ps | 4.0 / 133.9 ps | 1.1 / 120.7 ps | 1.1 / 120.7 ps | 1.6 / 126.1 ps | 1.8 / 124.9 ps |
+| SLVT share of cells | <= 25% | 3.9% | 3.8% | 2.4% | 2.4% | 3.3% | 2.5% |
+| Static IR drop, VDD / VSS | <= 2% | 1.11% / 1.73% | 1.11% / 1.73% | 1.13% / 1.94% | 1.13% / 1.94% | 1.41% / 1.61% | 0.97% / 1.99% |
+| Power, func_high workload (register files estimated) | none (goals: 1.4.1 <= 34.0 mW, 1.5.1 <= 31.0 mW) | 39.80 mW | 39.83 mW | 44.53 mW | 44.45 mW | 32.63 mW | 28.38 mW |
+| Die area | <= 15,560 µm² (1.4.1 goal <= 13,800 µm², 1.4.1 and 1.5.1 <= 13,690 µm² locked) | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 15,559.02 µm² | 13,689.7 µm² | 13,689.7 µm² |
+| Cells | <= 100,000 | 21,921 synthesized | 21,860 synthesized | 22,309 synthesized, 252 spares | those of 1.2.2, 10 spares used | 19,008 synthesized, 216 spares | 18,178 synthesized, 216 spares |
+| ECO change | the ECO's goals | - | 495 cells added (<= 765), 16 removed (<= 22), 0 moved | - | 0 cells changed, 29 nets rerouted (<= 42), new wires on V1 to M4 | - | - |
+| Scan chains, flushed in the final netlist | <= 1,000 flops, DMA apart | 8 core of <= 819, DMA 71 | 8 core of <= 837, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 827, DMA 71 | 8 core of <= 740, DMA 71 | 8 core of <= 740, DMA 71 |
+| Switchover, shortest clk_core phase on the netlist, SS / FF | >= 444 ps (399.6 ps at 800 ps) | 444.2 / 444.2 ps | 444.2 / 444.2 ps | 399.8 / 399.7 ps | 399.8 / 399.7 ps | 444.3 / 444.1 ps | 444.2 / 444.2 ps |
 | Switchover, time to the new clock | <= 16 clk_lo cycles | 3.96 | 3.96 | 4.15 | 4.15 | 3.80 | 3.80 |
 | Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,048 | 93.75% / 2,048 |
 | All-idle timeout drain | <= 16 passes (bench) | 19.6 passes (miss) | 19.6 passes (miss) | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | 7.9 passes |
@@ -83,29 +78,23 @@ flow holds an entry, and the phase of the pass at which its load ends is not rec
 
 The runs behind each column:
 
-* 1.0.1: the record run of `flow_counter` on the flow of c112058 (*Sign-off of release
-  1.0.1* in `runs/`, figures in `runs/signoff.csv`) and the own checks on that layout,
-  with the switchover in `runs/switchover_record.txt`. The clock figures come from `make
-  clock-check FLOW_ROUTE_THREADS=4` on the layout that `make route FLOW_ROUTE_THREADS=4`
-  rebuilt at e076542, whose DEF equals the record run's (*Release notes*, *Release
-  1.0.1*, *Clock trees*). The drains are the worst of `make eco-drain-clocks` over its
+* Sign-off figures (setup, hold, IR drop, power, cells, ECO change, update rate and sweep,
+  the record runs' host-clears drains, routing, coverage, mutants): the record run of each
+  configuration (`signoff run signoff/NAME.toml --record`), `flow_counter` and
+  `flow_counter_eco` at 1dba441 and the other four at 4c95de8, on the layouts that
+  4c95de8 builds (*Pin sides of every layout* in `runs/`, figures in `runs/signoff.csv`).
+* Clock, SLVT, chains and four-state figures: the own checks on the same layouts, `make
+  clock-check slvt-share four-state scan-shift floorplan-check power-modes` and `make
+  eco-checks`, `grade-checks`, `grade-eco-checks` and `lp-checks` at 1dba441, and `make
+  derivative-checks` at e6f00d3. The switchover figures are the records in `runs/`
+  (`make switchover-layout` and its `eco-`, `grade-`, `grade-eco-`, `derivative-` and
+  `lp-` forms).
+* Drains: releases 1.0.2 and 1.1.1 give the worst of `make eco-drain-clocks` over its
   clock sets, whose load ends about 1,086 core cycles after a pass start (*Drain over
-  clock phases and ratios* in `runs/`).
-* 1.1: the record run of `flow_counter_eco` (20e1c6a on the flow of 7edd8bb, *ECO of
-  release 1.1*) and `make eco-checks` on that layout, with the switchover in
-  `runs/eco_1_1_switchover_record.txt` and the drains from `make eco-drain-clocks`, as
-  for 1.0.1.
-* 1.2.1: the record run of `flow_counter_1250` (a3f9547, layout from the sources of
-  2f224ea, figures from 9736961) and `make grade-*` on that layout at 2f224ea to a3f9547,
-  with the host-clears drain from `make grade-drain-clears` at bf383d2.
-* 1.3: the record run of `flow_counter_1250_eco` on the sources of c221993 (figures from
-  f590f96) and `make grade-eco-*` on that layout at 86c313c.
-* 1.4: the record run of `flow_counter_8bank` on the sources of 7c687fc (figures from
-  2452051) and `make derivative-checks` on that layout at 2452051.
-* 1.5: the record run of `flow_counter_8bank_lp` on the sources of cc47b6d (figures in
-  `runs/signoff.csv`, unchanged from the record run of 867323b) and `make lp-checks` and
-  `make lp-power-breakdown` on that layout at cc47b6d (*Power recovery of the derivative
-  (release 1.5)* in `runs/`).
+  clock phases and ratios* in `runs/`). The grade's all-idle drain comes from `make
+  grade-checks` at 1dba441, its host-clears drain from `make grade-drain-clears` at
+  bf383d2, and the drains of releases 1.3.1 to 1.5.1 from their own check targets as in
+  their release notes.
 
 *Release notes* give each release's full table with the run of every row. The records of
 every run that decided something are in `runs/`, with the table in `runs/runs.rst`.
@@ -114,21 +103,21 @@ every run that decided something are in `runs/`, with the table in `runs/runs.rs
 
 None of these is a sign-off failure. *Release notes* give the details under each release.
 
-* Pin sides on main. `flow_counter_1250`, `flow_counter_1250_eco`, `flow_counter_8bank`
-  and `flow_counter_8bank_lp` are not signed off on their new layouts (record runs not run),
-  the record run of `flow_counter_8bank` (layout of f3cb8b0) failed on one scan-in hold end at FF
-  (`scan_in[8]` to `u_fifo.read_pointer[0]`, −1.1 ps) with its VSS drop now 1.61%, no `make
-  signoff` ran from a clean checkout of main, and *Integration notes* and *Release
-  notes* do not yet describe the new layouts (new point releases 1.0.2 to 1.5.1 are not
-  cut). The views in `views/` change the pin sides of every configuration.
-
-* Release 1.5. The worst hold end at FF, `scan_in[8]` into a scan input of the stream
-  output, keeps +1.7 ps, which the flow reads 8 ps better than the sign-off. The power
-  recovery saved 7.5 µW. Mutant 102 survives (bank 5's read-enable reset, mutant 99 of
-  release 1.0.1). One branch of the configuration registers (a clock edge with neither
-  reset nor a write) cannot be reached behind their gate, so branch coverage is 99.4%.
-  The bench counts gate pulses only where the kit cells' models run, so a netlist run, or
-  an RTL run without those models, counts none and says so.
+* Releases 1.0.2 to 1.5.1. The worst functional hold end of releases 1.2.2, 1.3.1 and
+  1.5.1 is `scan_in[8]`, the DMA chain's input (+7.8 ps and +3.8 ps). The layout flow times
+  every chain on `scan_clk`, and only release 1.4.1's ECO adds the functional modes'
+  budget of that port, so the others meet it by margin. VSS drop is close to its limit in
+  the grade (1.94%) and in release 1.5.1 (1.99%, 13.9 mV of 14 mV), at a macro clock
+  driver by the top edge, so a top must feed them at exactly the listed feed points. The
+  grade's `func_low` and `scan_shift` power, the early clock arrivals of `make
+  known-risks` and the switch's slew figures of `make switch-duty` were measured on the
+  earlier layouts only.
+* Release 1.5.1 (items of release 1.5). The power recovery saved 7.5 µW. Mutant 102
+  survives (bank 5's read-enable reset, mutant 99 of release 1.0.1). One branch of the
+  configuration registers (a clock edge with neither reset nor a write) cannot be reached
+  behind their gate, so branch coverage is 99.4%. The bench counts gate pulses only where
+  the kit cells' models run, so a netlist run, or an RTL run without those models, counts
+  none and says so.
 * Release 1.4. The sign-off's twelve bench runs take the slow-sink run in place of
   `sweep_bound`, whose pass-start spacing and single-requester grant are checked only in
   `make derivative-timeout-drain` (R64). With eight banks `sweep_sink` traces three
@@ -156,8 +145,7 @@ None of these is a sign-off failure. *Release notes* give the details under each
   `clk_hi` pin slews near those of the constraints' driver. Mutants 2 and 99 survive up
   to release 1.2.1 (2, 19 and 101 in release 1.3, 1 and 100 in release 1.4, 102 in
   release 1.5). `scan_shift`
-  has no Liberty model, and the notch rows' rails reach 22 nm into the notch, which the
-  neighbour's halo must cover.
+  has no Liberty model.
 
 ## Layout of the repository
 
@@ -171,11 +159,11 @@ None of these is a sign-off failure. *Release notes* give the details under each
 | `flow/` | floorplan, power grid, scan, clock tree, routing and ECO scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the view generators |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `eco/` | the release 1.1 ECO and the release 1.3 metal-only ECO of the grade (patches, layout scripts, pace bench) |
+| `eco/` | the release 1.1 ECO and the release 1.3 metal-only ECO of the grade (patches, layout scripts, pace bench), and the hold budgets that the post-route ECO stage of releases 1.0.2 and 1.4.1 adds |
 | `grade_1250/` | the 1.25 GHz grade: its patch, constraints, flow settings, spare cells and pace bench |
 | `derivative_8bank/` | the eight-bank derivative (release 1.4): its patch and its ECO margin |
 | `derivative_8bank_lp/` | release 1.5: its patch on release 1.4's copy and its ECO margin |
-| `views/` | committed hand-off views of release 1.0.1, and of later releases in `views/release_*` |
+| `views/` | committed hand-off views of release 1.0.2, and of the other configurations in `views/release_*` |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
 | `runs/` | runs table, run records, layout pictures and the switchover records |
@@ -214,12 +202,12 @@ derivative-ci` still run.
 
 | configuration | built by | own checks |
 |---|---|---|
-| `flow_counter` (release 1.0.1) | synthesis, layout through routing and the post-route ECO stage (`make route`), `make views` | `clock-check`, `slvt-share`, `switchover-layout`, `four-state`, `scan-shift` |
-| `flow_counter_eco` (release 1.1) | the ECO on release 1.0.1's database (`make eco-layout`), `make eco-views` | `make eco-checks`, which adds `func_high` power |
-| `flow_counter_1250` (release 1.2.1) | the grade's synthesis and layout (`make grade-route`), `make grade-views` | `make grade-checks` (with the timeout drain and the bench at 888.9 ps), `make grade-floorplan-check` |
-| `flow_counter_1250_eco` (release 1.3) | the metal-only ECO on the grade's database (`make grade-eco-layout`), `make grade-eco-views` | `make grade-eco-checks` (with the bench at both clocks, the floorplan and spare cells, and the masks) |
-| `flow_counter_8bank` (release 1.4) | the derivative's synthesis and layout (`make derivative-route`), `make derivative-views` | `make derivative-checks` (with power in every mode, the drains, the floorplan, the feed points and the spare cells) |
-| `flow_counter_8bank_lp` (release 1.5) | its synthesis and layout (`make lp-route`), `make lp-views` | `make lp-checks` (release 1.4's, with the gating plan, the gates' places, the macro places and the lockstep port comparison with release 1.4's RTL) |
+| `flow_counter` (release 1.0.2) | synthesis, layout through routing and the post-route ECO stage (`make route`), `make views` | `clock-check`, `slvt-share`, `switchover-layout`, `four-state`, `scan-shift` |
+| `flow_counter_eco` (release 1.1.1) | the ECO on release 1.0.2's database (`make eco-layout`), `make eco-views` | `make eco-checks`, which adds `func_high` power |
+| `flow_counter_1250` (release 1.2.2) | the grade's synthesis and layout (`make grade-route`), `make grade-views` | `make grade-checks` (with the timeout drain and the bench at 888.9 ps), `make grade-floorplan-check` |
+| `flow_counter_1250_eco` (release 1.3.1) | the metal-only ECO on the grade's database (`make grade-eco-layout`), `make grade-eco-views` | `make grade-eco-checks` (with the bench at both clocks, the floorplan and spare cells, and the masks) |
+| `flow_counter_8bank` (release 1.4.1) | the derivative's synthesis and layout (`make derivative-route`), `make derivative-views` | `make derivative-checks` (with power in every mode, the drains, the floorplan, the feed points and the spare cells) |
+| `flow_counter_8bank_lp` (release 1.5.1) | its synthesis and layout (`make lp-route`), `make lp-views` | `make lp-checks` (release 1.4.1's, with the gating plan, the gates' places, the macro places and the lockstep port comparison with release 1.4's RTL) |
 
 It runs the whole sign-off of each configuration and every own check, each whatever the
 others gave, and fails if any of them fails.
