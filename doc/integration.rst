@@ -105,11 +105,14 @@ grade-power``, the register files at their estimate of 3.33 mW each at 1.25 GHz:
 Mode            Total     Logic  Register files
 ==============  ========  =====  ==============
 ``func_high``   44.52 mW  11.19  33.33
+``func_low``    26.81 mW  6.81   20.00
+``scan_shift``  5.36 mW   2.69   2.67
 ==============  ========  =====  ==============
 
-``func_high`` is taken over the whole workload run. ``func_low`` and ``scan_shift`` were
-measured only on the layout of release 1.2.1 (26.82 and 5.37 mW, ``make grade-power`` with
-every mode, *Layout of the 1.25 GHz grade*), and not again on the new layout.
+``func_high`` is taken over the whole workload run. ``func_low`` and ``scan_shift`` come
+from ``make grade-power GRADE_POWER_MODES="func_high func_low scan_shift"`` on the same
+layout, in the build of the release run of 4c95de8, which gave ``func_high`` the same
+44.52 mW.
 
 What the host sees of the sweepers in release 1.3 follows. When every flow goes idle at
 once, the last timeout comes 9.9 passes later at 800 ps and at 888.9 ps, about 17.4 µs and
@@ -469,10 +472,11 @@ Clock, mode                SS     TT     FF
 ``scan_clk``, shift        214.1  165.6  141.3
 =========================  =====  =====  =====
 
-Release 1.1.1's arrivals are within 0.4 ps of these. The early arrival at every sink was
-not measured on the new layouts (``make known-risks`` was not run on them). On the layout
-of release 1.0.1 the earliest early arrival at a sink was 146.3 ps at SS and 95.4 ps at FF
-from ``clk_hi`` (*Known-risk timing on the release 1.0.1 layout*, section *Clock trees*).
+Release 1.1.1's arrivals are within 0.4 ps of these. On the layout of release 1.0.2 the
+earliest early arrival at a sink is 160.3 ps at SS and 108.0 ps at FF from ``clk_hi``
+(``make known-risks`` in the build of the release run of 4c95de8, *Known-risk timing on
+the release 1.0.2 layout*, section *Clock trees*). It was not measured on the other
+layouts.
 The top balances the neighbouring stages on the same trunk to the latency that the
 Liberty views give.
 
@@ -484,13 +488,14 @@ clock.
 The path from the ``clk_hi`` pin through the port buffer, the switch's gate
 and its merge passes every phase of ``clk_hi`` on within 0.44 ps, so that no
 ``clk_core`` phase is shorter than 444 ps (*Specification*, section
-*Switchover*). That balance holds for the slews that the constraints' driver,
-a ``BUFx2_ASAP7_75t_R``, gives the pin: 14.9 ps rising and 13.6 ps falling at
-SS, 6.7 and 6.2 ps at FF. A falling slew 1 ps longer than the rising one
-lengthens the high phase by about 0.25 ps, and equal slews of 16 ps lengthen it
-by 0.58 ps at SS. These slew figures come from ``make switch-duty`` on the layout of
-release 1.0.1 (*Clock switch duty cycle*, in ``runs/``) and were not measured again on the
-new layouts. The top should
+*Switchover*). On the layout of release 1.0.2 the path lengthens the high phase by
+0.16 ps at SS and shortens it by 0.23 ps at FF, with the slews that the constraints'
+driver, a ``BUFx2_ASAP7_75t_R``, gives the pin there: 14.1 ps rising and 13.0 ps falling
+at SS, 6.4 and 6.0 ps at FF (``make switch-duty`` in the build of the release run of
+4c95de8). The pin's sensitivity to other slews was timed only on an earlier layout of the
+switch, of flow commit fe328ec (*Clock switch duty cycle*, in ``runs/``, section *Pin
+slew*): a falling slew 1 ps longer than the rising one lengthened the high phase by about
+0.25 ps, and equal slews of 16 ps lengthened it by 0.58 ps at SS. The top should
 drive ``clk_hi`` through a ``BUFx2_ASAP7_75t_R`` or a driver of the same rise
 and fall slews, or run ``make switchover-layout`` again with its own driver.
 

@@ -150,16 +150,64 @@ Open items
   ``u_fifo.read_pointer_gray[1]``). Both meet it by the margin of their flows.
 * VSS drop is close to its limit in the grade (1.94%, 13.6 mV of 14 mV) and in release
   1.5.1 (1.99%, 13.9 mV), so a top must feed them at exactly the listed feed points.
-* The grade's ``func_low`` and ``scan_shift`` power, the early clock arrival at every sink
-  (``make known-risks``) and the switch's slew sensitivity (``make switch-duty``) were
-  measured on the earlier layouts only. *Integration notes* gives those figures with the
-  layout that they come from.
+* The switch's sensitivity to other pin slews was timed on an earlier layout only, and
+  ``make known-risks`` and ``make switch-duty`` ran on release 1.0.2's layout only.
+  *Integration notes* gives those figures with the layout that they come from.
 * The all-idle and host-clears drains of releases 1.0.2 and 1.1.1 still miss the bench's
   16 passes over the clock sets of ``make eco-drain-clocks``, since their RTL is that of
   releases 1.0.1 and 1.1.
 * The open items of the previous releases on the register file's typical-only view, the
   surviving mutants and the shortest ``clk_core`` phase hold.
-* ``make signoff`` from a clean checkout of 4c95de8 was not run.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is 4c95de8; later commits change only documents, run records and a
+comment. ``make signoff`` ran from a clean clone of it placed beside the locked copy of
+the sources, so that ``lock`` applied, with an empty ``build/`` and an empty ``HOME``, and
+with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``TERM`` in the
+environment. It took 156 min 20 s, of which the first 21 minutes shared the machine with a
+CI run of 4b26417 and 8 minutes with ``make known-risks`` in the same build, and exited 0.
+It rebuilt the six layouts with their views, ran the six sign-off configurations whole and
+the project's own checks on each layout, and every own check passed. The six DEF files are
+byte for byte those of the builds that the record runs judged (sha256 ``100eafab3378…``,
+``c369655a4b21…``, ``b98839103e4d…``, ``da689b0c39d7…``, ``f3cf551b24bd…`` and
+``c83b6a422844…`` in the order of the table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks
+   * - ``flow_counter`` (1.0.2)
+     - SIGNOFF PASS
+     - 30
+   * - ``flow_counter_eco`` (1.1.1)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_1250`` (1.2.2)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_1250_eco`` (1.3.1)
+     - SIGNOFF PASS
+     - 31
+   * - ``flow_counter_8bank`` (1.4.1)
+     - SIGNOFF PASS
+     - 30
+   * - ``flow_counter_8bank_lp`` (1.5.1)
+     - SIGNOFF PASS
+     - 31
+
+Each configuration counts one check more here than in its record run (29 or 30 checks,
+*Pin sides of every layout*); the record runs' lists of checks were not kept, so which
+check that is was not read. The own checks in that run gave the figures of the record
+builds: ``clk_core`` skew at SS 40.5 / 40.9 / 31.8 / 31.8 / 32.6 / 44.6 ps in the order of
+the table, SLVT 3.9 / 3.8 / 2.4 / 2.4 / 3.3 / 2.5%, switchover 192 of 192 on each layout,
+four-state 26, scan shift 39 and every scan flop on its chain, power calibration within
+0.5% of the record runs, 106 feed points equal in both derivatives, and in release 1.5.1
+lockstep 23 of 23, 65 gates within 9.8 µm of their registers, drain within 7.9 passes and
+queue peak 29 of 32.
 
 Release 1.5
 -----------

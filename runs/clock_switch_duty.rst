@@ -175,3 +175,34 @@ Not checked
 * Corners other than SS and FF, and on-chip variation of the switch cells, were not
   simulated. The margin left, 0.2 to 0.3 ps, is smaller than the derates that timing
   applies.
+
+Release 1.0.2 layout
+--------------------
+
+``make switch-duty`` ran again at commit 4c95de8 on the layout of release 1.0.2, with the
+clock group on the left edge, in the build of the release run of that commit (routed
+netlist and flow parasitics of ``6_final.def``, sha256 ``100eafab3378…``), and took
+19 min 19 s. The pin slews that the constraints' driver gives ``clk_hi`` there are
+14.1 ps rising and 13.0 ps falling at SS, 6.4 and 6.0 ps at FF. The path as timed, rising
+and falling edge from the pin, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS rise / fall
+     - FF rise / fall
+   * - ``clock_port_buffer_hi/Y``
+     - 25.087 / 25.298
+     - 12.367 / 12.447
+   * - ``u_clock_reset.u_clock_switch.u_gate_hi.u_nand/Y``
+     - 39.661 / 46.174
+     - 18.309 / 20.966
+   * - ``u_clock_reset.u_core_mux.u_cell/Y`` (merge output)
+     - 56.677 / 56.836
+     - 26.503 / 26.270
+
+The distortion is +0.159 ps at SS and −0.232 ps at FF, against +0.15 and −0.24 ps on the
+release 1.0.1 layout, and ``make switchover-layout`` on this layout in the same release
+run passed all 192 checks with shortest phases of 444.6 / 444.2 ps at SS and 444.2 /
+444.6 ps at FF (high / low). The distortion at other pin slews was not timed again on this layout.

@@ -217,3 +217,26 @@ runs' wall times, so the committed record stays. The other five layouts did not 
 their own checks were not run again. The ECO budget of ``scan_in[8]`` is taken by release
 1.4's layout only: in the grade and in release 1.5 the worst functional hold end is the same
 port, met at +7.8 and +3.8 ps by the flows' own margins.
+
+Release run and the figures measured after it
+---------------------------------------------
+
+``make signoff`` from a clean clone of the release commit 4c95de8, with an empty
+``build/`` and ``HOME``, exited 0 in 156 min 20 s: SIGNOFF PASS on all six configurations
+(30, 31, 31, 31, 30 and 31 checks), every own check passed, and the six DEF files came out
+byte for byte those of the record runs' layouts (*Release notes*, section *Release run* of
+releases 1.0.2 to 1.5.1). In that run's build three figures that had been measured on the
+earlier layouts only were measured again:
+
+* ``make known-risks`` on release 1.0.2 (8 min 6 s): worst bank-hop setup +130.1 ps and hold
+  +3.9 ps, earliest early arrival at a core sink 160.3 ps at SS and 108.0 ps at FF, every
+  path within 0.1 ps of sign-off's (*Known-risk timing on the release 1.0.2 layout*).
+* ``make switch-duty`` on release 1.0.2 (19 min 19 s): distortion +0.159 ps at SS and
+  −0.232 ps at FF at the driver's pin slews of 14.1 / 13.0 ps and 6.4 / 6.0 ps (*Clock
+  switch duty cycle*, section *Release 1.0.2 layout*).
+* ``make grade-power GRADE_POWER_MODES="func_high func_low scan_shift"`` on release 1.2.2
+  (3 min 29 s): 44.52, 26.81 and 5.36 mW at TT, against 26.82 and 5.37 mW in ``func_low``
+  and ``scan_shift`` on release 1.2.1.
+
+``make grade-known-risks`` and the pin-slew sweep of the switch were not run on the new
+layouts.

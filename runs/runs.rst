@@ -539,3 +539,23 @@ derivative at 888.9 ps, with the same hold column.
      - 0
      - 3,750
      - Pin sides of every layout
+   * - Release run 1.0.2 to 1.5.1, clean checkout, six configurations
+     - 4c95de8
+     - sign-off, all modes and corners, and own checks
+     - as the record runs
+     - 0
+     - as the record runs
+     - 0
+     - 0
+     - as the record runs
+     - Release notes, *Releases 1.0.2, 1.1.1, 1.2.2, 1.3.1, 1.4.1 and 1.5.1*, *Release run*
+   * - Known risks and switch duty, release 1.0.2 layout
+     - 4c95de8 (release run build)
+     - timing of the bank paths, loop, trees and switch path
+     - +130.1 (SS, bank hops)
+     - ``-``
+     - +3.9 (FF, bank hops)
+     - ``-``
+     - ``-``
+     - ``-``
+     - Known-risk timing on the release 1.0.2 layout; Clock switch duty cycle

@@ -32,8 +32,11 @@ replace releases 1.0.1 to 1.5, whose clock group was on the bottom edge (*Releas
 views in `views/` and the switchover records in `runs/` are those of the new layouts.
 
 Each configuration was signed off by its record run on the layout that the release commit
-builds (figures in `runs/signoff.csv`). `make signoff` from a clean checkout of 4c95de8 is
-the release run (*Release notes*). The sources of releases 1.0.1 and 1.1 are locked, and
+builds (figures in `runs/signoff.csv`). The release run, `make signoff` from a clean
+checkout of 4c95de8 with an empty `build/` and `HOME`, exited 0 in 156 minutes: all six
+configurations SIGNOFF PASS, every own check passed, and the six layouts came out byte for
+byte those of the record runs (*Release notes*, *Release run* of releases 1.0.2 to 1.5.1).
+The sources of releases 1.0.1 and 1.1 are locked, and
 make rebuilds the databases of the current releases unchanged.
 
 ## Targets
@@ -108,10 +111,9 @@ None of these is a sign-off failure. *Release notes* give the details under each
   every chain on `scan_clk`, and only release 1.4.1's ECO adds the functional modes'
   budget of that port, so the others meet it by margin. VSS drop is close to its limit in
   the grade (1.94%) and in release 1.5.1 (1.99%, 13.9 mV of 14 mV), at a macro clock
-  driver by the top edge, so a top must feed them at exactly the listed feed points. The
-  grade's `func_low` and `scan_shift` power, the early clock arrivals of `make
-  known-risks` and the switch's slew figures of `make switch-duty` were measured on the
-  earlier layouts only.
+  driver by the top edge, so a top must feed them at exactly the listed feed points. `make
+  known-risks` and `make switch-duty` were run on release 1.0.2's layout only, and the
+  switch's sensitivity to other pin slews was timed on an earlier layout only.
 * Release 1.5.1 (items of release 1.5). The power recovery saved 7.5 µW. Mutant 102
   survives (bank 5's read-enable reset, mutant 99 of release 1.0.1). One branch of the
   configuration registers (a clock edge with neither reset nor a write) cannot be reached
