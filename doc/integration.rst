@@ -291,9 +291,9 @@ The eight core chains hold 740 flops each, the last 736, and the DMA chain 71.
 ``flow_counter_scan_chains.txt``.
 
 What the host sees of the sweepers is release 1.3's, with eight flows in a row instead of
-up to ten. When every flow goes idle at once, the last timeout comes 7.9 passes later at
-888.9 ps, about 15.4 µs at a ``SWEEP_PERIOD`` of 2,200, and 9.1 passes later with a host
-that reads and clears each flow as its timeout arrives. Every pass ends within 2,048
+up to ten. When every flow goes idle at once, the last timeout comes within the drain that
+*Interface*, section *Sweep visits*, gives for the eight-bank derivative, with or without
+a host that reads and clears each flow as its timeout arrives. Every pass ends within 2,048
 cycles at full load with any of the bench's sinks.
 
 The derivative carries 216 spare cells, six clusters of the grade's mix, named and tied as

@@ -511,13 +511,13 @@ like any other.
 When all 1,024 flows go idle together, the last timeout of releases 1.0.1 and
 1.1 can come 19.6 passes late, or 22.6 when the host reads and clears each flow
 as its timeout arrives, with ``clk_hi`` and ``clk_dma`` off nominal within their
-tolerance. In the 1.25 GHz grade from release
-1.3 every row with an idle flow gives one timeout a pass, and the last comes
-9.9 passes late at 800 ps and at 888.9 ps, or 11.1 and 12.4 passes late when
-the host reads and clears each flow as its timeout arrives. In the eight-bank derivative
-every row holds eight flows, and the last timeout comes 7.9 passes late, or 9.1 with host
-clears. When one row is
-uncorrectable in every bank, the sweepers' error records leave one per pass, and
+tolerance. In the eight-bank derivative every row holds eight flows, and the last
+timeout comes 7.9 passes late, or 10.1 with host clears, with ``clk_hi`` and
+``clk_dma`` off nominal within their tolerance. In the 1.25 GHz grade from release
+1.3 every row with an idle flow gives one timeout a pass, and at the bench's own
+clocks the last comes 9.9 passes late at 800 ps and at 888.9 ps, or 11.1 and 12.4
+passes late when the host reads and clears each flow as its timeout arrives. When one
+row is uncorrectable in every bank, the sweepers' error records leave one per pass, and
 the last can come ``NUM_BANKS`` − 1 passes late. Both delays are derived in *Specification*,
 section *Late sweeper records*.
 

@@ -372,11 +372,12 @@ the left edge of the head. The six spare clusters are shown in green.
 What the host sees
 ~~~~~~~~~~~~~~~~~~
 
-Records, their order rules, the stream and every port behave as in release 1.3. The
-all-idle drain takes 7.9 passes at 888.9 ps, and 9.1 with a host that reads and clears
-each flow as its timeout arrives, within the bench's 16. A pass ends within 2,048 cycles
-at full load with the sink full, half-rate, slow, stalled or in DMA reset. The hand-off
-views are in ``views/release_1_4``.
+Records, their order rules, the stream and every port behave as in release 1.3. At the
+bench's own clocks the all-idle drain takes 7.9 passes at 888.9 ps, and 9.1 with a host
+that reads and clears each flow as its timeout arrives, within the bench's 16
+(*Interface*, section *Sweep visits*, gives the worst over the clocks' tolerance). A pass
+ends within 2,048 cycles at full load with the sink full, half-rate, slow, stalled or in
+DMA reset. The hand-off views are in ``views/release_1_4``.
 
 Figures
 ~~~~~~~

@@ -1194,12 +1194,14 @@ loop and the bank write within 8 cycles.
   flows, and every 10-bit index has a place. A pass still visits 128 rows in every bank, so
   the full-load sweep bound stays 2,055 cycles.
 * **Drain.** The timeout queue grants one timeout a row in a pass, and each row holds eight
-  flows, so an all-idle drain takes at least eight passes. The bench measures 7.9 passes
-  from the flows going idle, 9.1 with a host that reads and clears each flow as its
-  timeout arrives (8.5 in the sign-off's run of ``host_clears``), and a timeout queue peak
-  of 29 of 32 (``make derivative-timeout-drain`` and ``derivative-drain-figures``). The
-  longest pass is 2,048 cycles with the sink full, half-rate, on every 12th cycle, stalled
-  and in DMA reset, at full load, and at most 1,567 cycles at zero load.
+  flows, so an all-idle drain takes at least eight passes. At its own clocks the bench
+  measures 7.9 passes from the flows going idle, 9.1 with a host that reads and clears
+  each flow as its timeout arrives (8.5 in the sign-off's run of ``host_clears``), and a
+  timeout queue peak of 29 of 32 (``make derivative-timeout-drain`` and
+  ``derivative-drain-figures``). *Interface*, section *Sweep visits*, gives the worst drain
+  with ``clk_hi`` and ``clk_dma`` off nominal. The longest pass is 2,048 cycles with the
+  sink full, half-rate, on every 12th cycle, stalled and in DMA reset, at full load, and at
+  most 1,567 cycles at zero load.
 * **Outline.** A 105.192 × 130.140 µm box less the notch, which keeps the neighbouring
   TCAM's 41.796 × 58.320 µm whatever the box. The foot's two stacked pairs set the height
   as in release 1.0.1, and 54% starting utilization over the first synthesis (scan flops

@@ -152,6 +152,12 @@ were each reported as an error from the bench's own failure, with exit 2. A pass
 edited to 1,023 timeouts, and one with its BENCH PASS line removed, were each judged an
 error, and one edited to fail the bench's own drain bound was judged a miss.
 
+The documents give release 1.5's worst figures over the sets, 7.9 passes all-idle and 10.1
+with host clears, as the drains of the eight-bank derivative in releases 1.4.1 and 1.5.1,
+whose ports behave cycle for cycle alike (``make lp-lockstep``). The 9.1 passes of release
+1.5's host-clears run are a figure of the bench's own clocks only. Release 1.4's bench was
+not run over the sets.
+
 Unchecked
 ---------
 

@@ -51,9 +51,13 @@ core edge that takes the last update to the first of the testbench's checks, mad
 figure therefore lies up to 0.09 pass above the last acceptance. In the workload run, and
 in the host-clears runs of releases 1.1 and 1.2.1, the last update falls 639 core cycles
 after a pass start (638 at 800 ps), and in the clock-set runs of `make eco-drain-clocks`
-1,086 cycles after one. The host-clears run from release 1.3 loads until every
-flow holds an entry, and the phase of the pass at which its load ends is not recorded.
-The drains are figures of the RTL, which the new releases did not change.
+and `make lp-drain-clocks` 1,086 cycles after one. The host-clears run from release 1.3
+loads until every flow holds an entry, and the phase of the pass at which its load ends is
+not recorded. The drains of releases 1.0.2, 1.1.1, 1.4.1 and 1.5.1 are the worst over those
+clock sets, with `clk_hi` and `clk_dma` off nominal within their tolerance; those of 1.4.1
+are release 1.5's, whose ports behave cycle for cycle alike (`make lp-lockstep`). The
+grade's are at the bench's own clocks, and a record run's at the sign-off's. The drains are
+figures of the RTL, which the new releases did not change.
 
 | target | limit | 1.0.2 | 1.1.1 | 1.2.2 | 1.3.1 | 1.4.1 | 1.5.1 |
 |---|---|---|---|---|---|---|---|
@@ -73,7 +77,7 @@ The drains are figures of the RTL, which the new releases did not change.
 | Switchover, time to the new clock | <= 16 clk_lo cycles | 3.96 | 3.96 | 4.15 | 4.15 | 3.80 | 3.80 |
 | Update rate / full sweep at full load | >= 93.75% / <= 2,200 cycles | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,035 | 93.75% / 2,048 | 93.75% / 2,048 |
 | All-idle timeout drain | <= 16 passes (bench) | 19.6 passes (miss) | 19.6 passes (miss) | 9.9 passes at 800 and 888.9 ps | 9.9 passes at 800 and 888.9 ps | 7.9 passes | 7.9 passes |
-| Host-clears drain | <= 16 passes | 22.6 passes (miss) | 22.6 passes (miss) | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 9.1 passes, 8.5 in the record run | 9.1 passes, 8.5 in the record run |
+| Host-clears drain | <= 16 passes | 22.6 passes (miss) | 22.6 passes (miss) | 19.9 / 14.8 passes at 800 / 888.9 ps | 11.4 (record run) / 12.4 passes at 800 / 888.9 ps | 10.1 passes, 8.5 in the record run | 10.1 passes, 8.5 in the record run |
 | Routing, DRC / LVS | M1 to M7, no class beyond a stock block's | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass | 0 violations, pass / pass |
 | Coverage, lines / branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 99.4% |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 93.3% / 95% | 96.7% / 95% | 100% / 95% |
@@ -138,8 +142,7 @@ None of these is a sign-off failure. *Release notes* give the details under each
   and fails, so it is not part of CI. The bench's own clocks give 15.8 passes, and 20.8
   with host clears.
   Release 1.3's pace is the fix, and releases 1.3 to 1.5 carry it. Over the same clock
-  sets `make lp-drain-clocks` passes on release 1.5's bench, with at most 7.9 and 10.1
-  passes.
+  sets release 1.5's bench holds both drains to 16 passes (`make lp-drain-clocks`).
 * Release 1.1. The random runs and the trace checker accept either value of the
   counts-left bit when a flow's counts change around its visit.
 * Every release. Register-file paths, power and IR drop rest on the kit's typical-only
