@@ -54,8 +54,9 @@ after a pass start (638 at 800 ps), and in the clock-set runs of `make eco-drain
 and `make lp-drain-clocks` 1,086 cycles after one. The host-clears run from release 1.3
 loads until every flow holds an entry, and the phase of the pass at which its load ends is
 not recorded. The drains of releases 1.0.2, 1.1.1, 1.4.1 and 1.5.1 are the worst over those
-clock sets, with `clk_hi` and `clk_dma` off nominal within their tolerance; those of 1.4.1
-are release 1.5's, whose ports behave cycle for cycle alike (`make lp-lockstep`). The
+clock sets, with `clk_hi` and `clk_dma` off nominal within their tolerance, from the runs that
+landed in e8ac569 (run record *Drain over clock phases and ratios*); those of 1.4.1 are
+release 1.5's, whose ports behave cycle for cycle alike (`make lp-lockstep`). The
 grade's are at the bench's own clocks, and a record run's at the sign-off's. The drains are
 figures of the RTL, which the new releases did not change.
 
